@@ -1,0 +1,235 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by working concrete cases
+through it against the requirements. Each row below is a fault shown by such a
+case, with the fix that the specification takes and the test or run that
+covers it. No requirement was eased. A second review of the plan, after the
+first fixes, gave the cases R2-1 to R2-5.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 9 30 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A read covers PSNs 100 to 103. 102 is lost and 103 dropped, and the
+       transport resumes with a first packet at 102. It was compared with the
+       read's first PSN (100) and dropped for ever, so the queue pair hung.
+     - serious
+     - While a read is in progress, a first or only packet with the expected
+       PSN is accepted as the read resuming, with packet index (PSN - first
+       PSN) modulo 2^24.
+     - ``model/messages.m``, bench run ``test=review_matcher`` (middle packet
+       lost, read resumed)
+   * - DR-2
+     - A core reset cleared the W FIFO's write pointer while the fabric kept
+       its read pointer, so stale words were written and stale results reached
+       reused tags. A fabric reset lost the results of bursts in flight and
+       leaked their tags.
+     - serious
+     - Each core-fabric FIFO is cleared as a unit, with each reset
+       synchronised into the other domain. The fabric side finishes a started
+       burst with strobes low and drops results of bursts in flight. Commands
+       voided by a fabric reset complete with an error status.
+     - Bench runs ``test=reset_core``, ``test=reset_fabric`` and
+       ``test=reset_ring``, each in mid-traffic with an access in the first
+       cycle after the reset
+   * - DR-3
+     - The transport counts a read done once it has sent its last response,
+       so a fifth descriptor can arrive before the matcher retires the head
+       read, and its install overwrote the head slot.
+     - serious
+     - ``rdd_ready`` stays low while the descriptor's queue pair has four
+       reads counted.
+     - ``test=review_matcher`` (fifth descriptor in the cycle of the head
+       read's last response)
+   * - DR-4
+     - A one-beat response followed at once by the next read's first packet
+       on one queue pair. The second lookup used the head from before the
+       first advanced it and was dropped.
+     - serious
+     - The input takes a one-cycle bubble after a one-beat response.
+     - ``model/pipeline.m``, ``test=review_matcher`` (back-to-back one-beat
+       reads on one queue pair)
+   * - DR-5
+     - A three-beat response followed by an idle input left its third beat in
+       the pack register without a partner. The mirror packet never got
+       tlast, no ACK came and the CQE never posted.
+     - serious
+     - A lone beat is written as a half word with a half-valid flag that the
+       reader honours.
+     - ``test=review_staging`` (odd lengths each followed by idle, tlast and
+       CQE checked), latency figure on a one-beat response
+   * - DR-6
+     - An exclusive clock group on ``core_a`` and ``core_b`` left the
+       cross-coupled enables, real crossings in both functional modes,
+       unbounded.
+     - serious
+     - No group on the rate clocks. The enables and ``rate_sel`` keep a
+       ``set_max_delay -ignore_clock_latency`` bound with hold cut, and case
+       analysis sets only the unused gate enable to 0.
+     - ``signoff run --early``, and the full run's constrained, exceptions
+       and crossings checks in both rate modes
+   * - DR-7
+     - With rotation before the W FIFO, a 4 KB read at offset 16 took 129
+       core cycles for 128 beats.
+     - serious
+     - The W FIFO carries beats with their byte offset. Rotation, strobes and
+       the extra beat are made on the fabric side, with a two-beat output
+       stage.
+     - ``test=workload`` with unaligned offsets (local throughput figure), the
+       depth simulation at 5 and 7
+   * - DR-8
+     - Installs ahead of lookups. Four descriptors in a burst delayed a
+       waiting response by four cycles (latency 13), and descriptor pairs
+       held two-beat traffic to 67 to 74%.
+     - serious
+     - Lookups take the read-tracking port first. Descriptors wait in a
+       four-entry queue, and a lookup that matches a queued slot bypasses from
+       it.
+     - ``model/pipeline.m``, ``test=workload`` latency figure with descriptor
+       bursts, ``test=review_matcher`` (response in the cycle after its
+       descriptor)
+   * - DR-9
+     - Every response of a read was marked last-of-command. An 8 KB read in
+       two packets posted its CQE after the first packet's write result and
+       ACK.
+     - serious
+     - Only the last or only packet of a marked read is marked, only on its
+       final burst, and only it pushes a pending-ack entry.
+     - ``test=review_completion`` (multi-packet single-read command, CQE after
+       every write result and the final ACK)
+   * - DR-10
+     - Local-done and peer-acked for one tag in one cycle. Each event saw the
+       other flag clear, so the tag leaked, or each queued a CQE and two
+       posted.
+     - serious
+     - Flags are updated in one place, and a tag is queued when the merged
+       next state has both flags and it is not yet queued.
+     - ``test=review_completion`` (ACK delay swept across the final write
+       result)
+   * - DR-11
+     - ICG, OR and test mux in series (about 110 ps in LVT at SS) plus an LVT
+       tree of about 300 ps gave about 410 ps of insertion, over 350 ps.
+     - serious
+     - Scan joins as the third gated input of one OR3. Gates and tree buffers
+       are SLVT, with budgets of 75 ps for gating and 260 ps for the tree.
+     - Insertion and skew script in both rate modes after CTS and at sign-off
+   * - DR-12
+     - A response of 2 to 14 beats at an unaligned offset needs n+1 AXI beats
+       at 1.0 GHz for n core cycles (71% at two beats).
+     - serious
+     - None possible with a 256-bit AXI port at 1.0 GHz. The specification
+       states the bound and its derived rates.
+     - ``test=short_unaligned``, whose measured rates fill the throughput
+       table of the specification
+   * - DR-13
+     - The kit's fakeram models OR each write into the old word and one
+       macro has no model. Correct RTL then fails once staging wraps.
+     - minor
+     - Plain-overwrite models for all three macros.
+     - ``test=workload``, which wraps the staging buffer
+   * - DR-14
+     - A pointer counting modulo twice a depth of 5, 6 or 7 in plain Gray
+       code changes three bits at the wrap.
+     - minor
+     - Pointers use the middle 2 x depth codes of the 4-bit Gray sequence.
+     - Assertion in ``wmr_async_fifo`` that every pointer step changes one
+       bit, the depth simulations
+   * - DR-15
+     - Over the macros M1 to M4 are blocked, so the west-to-east datapath has
+       M6 alone, and the cut between the staging pairs was 70 to 90% full.
+     - minor
+     - Part of that traffic goes through the north and south bands.
+     - Global-route congestion map in the run record under ``runs/``
+   * - DR-16
+     - The east macros side by side left the command table's pins facing the
+       back of the pending-ack macro.
+     - minor
+     - Both stacked in MY with pins facing east.
+     - ``scripts/check_floorplan.py`` (orientation, pin side)
+   * - DR-17
+     - The pass-through was counted at 594 wires, and ready cannot travel
+       beside the data.
+     - minor
+     - 512 data and 80 control bits with valid and ready. Ready runs north
+       through its own registers.
+     - Design check on port widths, ``test=backpressure`` (pass-through
+       back-pressure)
+   * - DR-18
+     - Negative-edge synchroniser flops in the clock mux would not be swapped
+       to scan flops.
+     - minor
+     - Positive-edge synchronisers with the ICG's own latch. No negative-edge
+       flop in the design.
+     - Scan shift simulation through every chain, chain report
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 25 13 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - R2-1
+     - A 128-beat response has its AW and 60 beats in the FIFOs when
+       ``fabric_rst_n`` is asserted alone. The FIFOs are cleared, the other 68
+       beats enter the W FIFO with no AW, and every later burst is shifted.
+     - serious
+     - The core side discards the local beats of the interrupted response and
+       still mirrors them. The FIFOs restart at a response's first beat with
+       its AW.
+     - Fixed in the plan and the design
+     - ``test=reset_fabric`` (reset in mid-response, later bursts checked)
+   * - R2-2
+     - A peer NAK had no defined effect and the data for a replay was gone. A
+       final mirror packet is lost and a sequence NAK names its PSN. The
+       cumulative rule would retire it and post a successful CQE.
+     - serious
+     - The transport keeps and replays unacknowledged mirror packets. A
+       sequence NAK retires only PSNs before its own, a fatal NAK retires
+       entries at or before its PSN with error status, and an RNR NAK retires
+       nothing.
+     - Fixed in the plan and the design
+     - ``model/messages.m``, ``test=review_completion`` (sequence, fatal and
+       RNR NAKs)
+   * - R2-3
+     - ``scan_en`` on every ICG is ORed with the enable and opens both rate
+       clock gates, so the rate clocks reach the core tree during shift.
+     - serious
+     - SE of the three clock-mux ICGs is tied low. ``scan_en`` drives only
+       the gates below the mux.
+     - Fixed in the plan and the design
+     - Scan shift simulation with the functional clocks toggling
+   * - R2-4
+     - After a fabric reset the flags cannot tell which commands will still
+       get a final write result. Tag 5 has its second read still to come and
+       tag 6 has its final burst in flight.
+     - serious
+     - A per-tag final-issued flag is set when the last-of-command burst
+       enters the AW FIFO. A fabric reset marks unfinished commands failed and
+       sets local-done only where that flag is set.
+     - Fixed in the plan and the design
+     - ``test=reset_fabric`` (one command of each kind)
+   * - R2-5
+     - A queue pair that fails with reads outstanding keeps its count at four.
+       ``rdd_ready`` stays low for every queue pair and only a core reset
+       recovers.
+     - serious
+     - A per-QP flush register, stated in the specification as planned work.
+     - Open, not built yet
+     - None yet

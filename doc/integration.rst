@@ -1,0 +1,143 @@
+Integration notes
+=================
+
+``lympstone_wmr`` is a flat hard block with one instance per 200G front-end
+port. Its ports and rules are given in *Lympstone-WMR interface*, and its
+plan, clocking and floorplan in *Lympstone-WMR specification*.
+
+Deliverables
+------------
+
+The Makefile builds every view below from a clean checkout and the installed
+tools.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Contents
+   * - GDS
+     - Routed layout of the block, macros included.
+   * - LEF
+     - Abstract with pins on their edges and supply pins on M7.
+   * - Liberty
+     - Timing views at the slow and fast corners, each written in a session
+       of its own.
+   * - Netlist
+     - Final Verilog netlist after scan stitching and routing.
+   * - SPEF
+     - Extracted parasitics of the final layout, one per corner.
+   * - SDC
+     - One file for each mode: ``func_200g``, ``func_100g`` and
+       ``scan_shift``.
+   * - Scripts
+     - Pin order and floorplan scripts, which place pins and macros by query.
+
+Clocks and straps
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Pin
+     - Frequency
+     - Note
+   * - ``clk_core_a``
+     - 937.5 MHz
+     - Port PLL, 200G mode.
+   * - ``clk_core_b``
+     - 468.75 MHz
+     - Second PLL output, 100G mode.
+   * - ``clk_fabric``
+     - 1.0 GHz
+     - Asynchronous to the others.
+   * - ``clk_ring``
+     - 100 MHz
+     - Asynchronous to the others.
+   * - ``scan_clk``
+     - 100 MHz
+     - Scan shift only.
+
+Both rate clocks must run in both functional modes, because the glitch-free
+mux synchronises its enables in each of them. The logic on the far side of the
+core ports must be clocked by the rate clock that the block selects, since the
+block presents each core port on that clock.
+
+``rate_sel`` may change only with traffic paused. Paused means that
+``rsp_tvalid``, ``rdd_valid``, ``cmd_valid`` and ``ack_valid`` are low and
+``mir_tready`` and ``cpl_tready`` are held low, for at least 32 core cycles
+before the change, so that no ``oos_`` pulse is pending. The switch takes at
+most three cycles of each rate clock (under 10 ns), and the core clock is held
+low meanwhile. Traffic may resume 16 cycles of ``clk_core_b`` after the
+change. ``test_mode`` is static and must be 0 in functional use.
+
+Resets
+------
+
+Each reset is active low, asynchronous at the pin and synchronised inside.
+The domain's clock must run while its reset is asserted, for at least three of
+its cycles, and the core clock mux must have a rate clock selected for the core
+reset to act. Each reset may be asserted alone, with the results given in the
+Resets section of *Lympstone-WMR specification*. The interconnect behind
+``axi_`` and the back-end neighbours of the pass-through must share
+``fabric_rst_n``.
+
+Pins and pass-through
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Interfaces
+   * - North
+     - ``pt_in_``, ``ring_``, clocks (centre), resets, ``rate_sel``,
+       ``test_mode``, ``scan_en``, ``scan_in``
+   * - West
+     - ``rsp_``, ``rdd_``, ``cmd_``, ``ack_``, ``oos_``
+   * - East
+     - ``mir_``, ``cpl_``
+   * - South
+     - ``axi_``, ``pt_out_``, ``scan_out``
+
+Each ``pt_out_`` bit is at the same x as its ``pt_in_`` bit. The neighbours
+above and below must keep that alignment, so that the back-end bus runs
+straight through. The bus passes exactly two fabric-clock register stages in
+the block, and the neighbour owns that latency.
+
+Power
+-----
+
+The supply pins are the block's M7 straps. The chip grid joins them from M8.
+The block's static drop is signed off against the specification's 3% per rail,
+with sources on its M7 pins, and the figure is kept in the run records. The
+chip grid's own drop to those pins adds to it, so the chip's share is its
+limit less the block's recorded drop.
+
+What the chip must guarantee
+----------------------------
+
+- The ring master keeps at most one access outstanding on the ring, and it
+  reissues an access lost to a ring reset.
+- The transport keeps every mirror packet until the peer acknowledges it, and
+  replays after a sequence NAK. The block keeps no copy.
+- A command's descriptor transfers on ``cmd_`` before the descriptor of its
+  first read, and a read's descriptor transfers at least one cycle before the
+  first beat of its first response.
+- The transport sends no fifth read on a queue pair before the matcher has
+  retired the head read. It waits for the ``rdd_`` transfer of the
+  descriptor before issuing the read.
+- Each response packet has exactly ceil(``rsp_len`` / 32) beats, with its
+  sideband stable over the packet.
+- EPSN and QP context words are written only while the queue pair is idle, and
+  PEER_PSN only while the mirror path is idle.
+- A core reset is applied together with a reset of the transport's mirror
+  queue pair and of the host's view of outstanding commands, because commands
+  in flight are lost and a mirror packet may end early.
+- After a fatal NAK the transport recovers the peer queue pair or resets the
+  core, because later commands wait for ACKs that the peer will not send.
+- A queue pair that fails with reads outstanding blocks ``rdd_`` for every
+  queue pair until a core reset, because the per-QP flush is not built.

@@ -1,0 +1,888 @@
+Lympstone-WMR specification
+===========================
+
+Lympstone-WMR is the write mirror of one 200G front-end port of a
+dual-controller flash-array controller. For each host write the target issues
+RDMA READs, and the block receives their responses from the transport engine.
+Each response is checked against its queue pair's expected PSN and matched to
+its outstanding read and to its command. The data then goes two ways. Rotated
+to its buffer offset, it is written to the local write buffer through a 256-bit
+AXI4 write master. Held in a staging buffer, it is sent to the peer controller
+as an RDMA WRITE on a peer queue pair. A 16-byte completion queue entry (CQE)
+is posted once the local write responses and the peer ACK of the command have
+both arrived. A response that is out of sequence is dropped and flagged to the
+transport.
+
+The block also carries the flash back end's 512-bit bus from its north edge to
+its south edge through two register stages, and it is a node of the
+daisy-chained register ring.
+
+The block is implemented flat in ASAP7 as one level, ``lympstone_wmr``, with
+one instance per front-end port. It is timed at SS 0.63 V 100 C with 5% OCV for
+setup and at FF for hold. Ports, transfer rules, registers and the outcome of
+every meeting of two requests are given in *Lympstone-WMR interface*.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Response matcher
+     - ``wmr_matcher``
+     - core
+     - Input registers, expected-PSN check, read and command match, drop and
+       ``oos_`` flag, read descriptor install.
+   * - Placement with AXI master
+     - ``wmr_placement``, ``wmr_axi_master``
+     - core, fabric
+     - Burst split at 4 KB, core-to-fabric FIFOs, byte rotation and strobes,
+       AW, W and B channels.
+   * - Staging buffer
+     - ``wmr_staging``
+     - core
+     - 16 KB elastic store for the mirror path.
+   * - Mirror transmitter
+     - ``wmr_mirror_tx``
+     - core
+     - One RDMA WRITE per response, peer PSN, pending-ack push.
+   * - Ack tracker
+     - ``wmr_ack_tracker``
+     - core
+     - ACK and NAK against the pending-ack FIFO.
+   * - Completion poster
+     - ``wmr_completion``
+     - core
+     - Command table, per-command flags, CQE build and post.
+   * - Register ring node
+     - ``wmr_ring_node``
+     - ring, core
+     - Ring protocol, register file and decode.
+   * - Pass-through
+     - ``wmr_passthrough``
+     - fabric
+     - Two register slices for the flash back end's bus.
+
+The matcher keeps in flops, for each of the 64 queue pairs, the expected PSN
+(24 bits), an in-read flag, and the head and count of a four-slot ring of
+outstanding reads. The expected PSNs are flops rather than memory because two
+responses back to back on one queue pair must compare, increment and forward
+the PSN in one cycle. Read tracking is a memory addressed by {qpn, slot}. It
+holds each read's first PSN, write-buffer offset, command tag and
+last-of-command flag.
+
+An accepted response leaves the matcher as a stream of beats, each carrying the
+response's destination offset, length, tag and last-of-command mark. Placement
+and the staging buffer take every beat together (``m_ready`` is the AND of
+their two readies), and the input stalls when either of them cannot take it.
+
+Placement splits each response into bursts at 4 KB boundaries on the core side
+and passes the beats unrotated to the fabric side, each with its five-bit byte
+offset. Rotation, strobes and the extra beat of an unaligned response are made
+on the fabric side, which has the headroom of the faster clock. A burst never
+holds beats of two responses. Write responses come back in order because the
+master uses one ID.
+
+The mirror transmitter sends one RDMA WRITE per accepted response. Only the
+final mirror packet of a command pushes an entry ({tag, PSN}) into the
+pending-ack FIFO. The ack tracker retires entries from the head of that FIFO
+as ACKs and NAKs arrive. The block keeps no copy of a packet once it has been
+sent, because the transport keeps and replays unacknowledged mirror packets.
+
+The completion poster keeps, for each of the 256 tags, the flags valid,
+local-done, peer-acked, queued, error and final-issued, all updated in one
+place. The write response of a command's final burst sets local-done, and the
+retire of its pending-ack entry sets peer-acked. A tag is queued for its CQE
+when the merged next state has valid, local-done and peer-acked set and queued
+clear. Two events for one tag in one cycle therefore queue it once. The CQE
+is built from the command table and leaves on ``cpl_`` with the tag, which is
+then free.
+
+Pipeline and latency
+--------------------
+
+The mirror latency limit is 12 core cycles from a response's first beat at
+the west edge to the first mirror beat at the east edge, with no
+back-pressure. The matcher takes four register stages from ``rsp_`` to its
+output, and the staging buffer and mirror transmitter take about five more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Edge
+     - Unit
+     - Step
+   * - 1
+     - matcher
+     - Input register (beat and sideband).
+   * - 2
+     - matcher
+     - Expected-PSN forwarding mux, head lookup, read-tracking read (or
+       install-queue bypass) and QP-context read issued.
+   * - 3
+     - matcher
+     - PSN compare, accept or drop, expected PSN, head, count and in-read
+       updated.
+   * - 4
+     - matcher
+     - Destination offset, tag and last-of-command mark, beat on the output
+       register.
+   * - 5
+     - staging
+     - Beat in the pack register.
+   * - 6 to 7
+     - staging
+     - Word written on the next write slot.
+   * - 7 to 8
+     - staging
+     - Word read on the next read slot.
+   * - 8 to 9
+     - mirror
+     - Mirror output register, first beat on ``mir_``.
+
+Nine cycles are used and three are spare. The head, count and in-read flag are
+not forwarded from edge 3 to edge 2, and the input takes a one-cycle bubble
+after a one-beat response to avoid a lookup with a stale head. Full rate is
+required from two beats.
+
+The four staging macros work in lockstep as 512-bit words of two beats. Writes
+and reads alternate, which gives each direction one beat per core cycle.
+Beats are packed into words regardless of response boundaries, because a word
+per response would not keep up with three-beat responses. A lone beat with no
+partner in the next cycle is written as a half word (each macro has its own
+write enable), and a per-word half-valid flag tells the reader to skip the
+empty half. No beat therefore waits for later traffic. The response
+descriptors travel beside the data in a 16-entry flop FIFO.
+
+Memories
+--------
+
+All memories are the kit's single-port macros, each behind a wrapper
+(``wmr_sram_256x128``, ``wmr_sram_64x256``, ``wmr_sram_256x64``) with a
+one-cycle read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 7 27 32
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+     - Port use, in priority order
+   * - Read tracking
+     - fakeram_256x64
+     - 1
+     - {qpn, slot}: first PSN 24, offset 31, tag 8, last-of-command 1
+     - Lookup per response, then install from the queue.
+   * - QP contexts
+     - fakeram7_64x256
+     - 1
+     - By QP: PMTU, drop counter, words kept for the transport
+     - Read per response, then drop-counter update, then register access.
+   * - Command table
+     - fakeram_256x128
+     - 1
+     - By tag: CQE fields, host QP
+     - Read per CQE, write per command, register read.
+   * - Pending-ack
+     - fakeram_256x64
+     - 1
+     - FIFO of {tag 8, PSN 24}
+     - Push per command, read per retire.
+   * - Staging
+     - fakeram_256x128
+     - 4
+     - 256 words of 512 bits, in lockstep
+     - Writes and reads on alternate cycles.
+
+Read tracking carries one lookup per response and one install per read.
+Two-beat single-packet reads therefore fill its port. Lookups are on the
+latency path (edge 2) and take the port first. Accepted descriptors wait in a
+four-entry flop queue and are installed in free cycles, and a lookup whose
+{qpn, slot} matches a queued descriptor takes the fields from the queue. Were
+installs to go first, a burst of four descriptors would delay a waiting
+response by four cycles and descriptor pairs in two-beat traffic would cut the
+rate to 67 to 74%.
+
+The command table is kept off the per-response path for the same reason. Its
+fields are needed only when the CQE is built, and the tag travels with the
+response instead.
+
+The kit's fakeram models OR each write into the old word, and the
+fakeram7_64x256 has none. The project supplies plain-overwrite models for all
+three macros, with the write data also appearing on the read output.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 42 30
+
+   * - From
+     - To
+     - Scheme
+     - Content
+   * - core
+     - fabric
+     - Asynchronous FIFO of ``FABRIC_FIFO_DEPTH`` entries (default 6, range 5
+       to 7). Pointers step through the middle 2 x depth codes of the 4-bit
+       reflected Gray sequence, and the wrap also changes one bit.
+     - Response beats (data 256, keep 32, last, byte offset 5).
+   * - core
+     - fabric
+     - Asynchronous FIFO, 4 entries.
+     - Bursts (address, length, tag, last-of-command).
+   * - fabric
+     - core
+     - Asynchronous FIFO, 4 entries.
+     - Write results (tag, last-of-command, error).
+   * - ring
+     - core
+     - Four-phase request and acknowledge, data held.
+     - Register accesses.
+   * - core_a, core_b
+     - core_b, core_a
+     - Two-flop synchroniser.
+     - Cross-coupled rate-clock enables.
+   * - port
+     - core_a, core_b
+     - Two-flop synchroniser.
+     - ``rate_sel``.
+   * - port
+     - each domain
+     - Reset synchroniser.
+     - ``core_rst_n``, ``fabric_rst_n``, ``ring_rst_n``.
+   * - core, fabric
+     - fabric, core
+     - Two-flop synchroniser.
+     - Each side's reset, to clear the FIFOs as a unit.
+
+Every synchroniser is ``wmr_sync`` with stages ``stage1_q`` and ``stage2_q``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 20 18 34
+
+   * - SDC clock
+     - Port
+     - Period
+     - Setup uncertainty
+     - Drives
+   * - ``core_a``
+     - ``clk_core_a``
+     - 1066.667 ps (937.5 MHz)
+     - 32.0 ps
+     - Core domain in 200G mode.
+   * - ``core_b``
+     - ``clk_core_b``
+     - 2133.333 ps (468.75 MHz)
+     - 64.0 ps
+     - Core domain in 100G mode.
+   * - ``fabric``
+     - ``clk_fabric``
+     - 1000 ps
+     - 30.0 ps
+     - AXI master, fabric side of the FIFOs, pass-through.
+   * - ``ring``
+     - ``clk_ring``
+     - 10000 ps
+     - 300 ps
+     - Ring node.
+   * - ``scan``
+     - ``scan_clk``
+     - 10000 ps
+     - 300 ps
+     - Every flop in scan shift.
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 8 ps on
+every clock. Skew is at most 80 ps within each clock.
+Insertion delay is at most 350 ps from the clock pin, mux included, in both
+rate modes.
+
+Core clock mux
+~~~~~~~~~~~~~~
+
+The core clock is the OR of three gated inputs, built by ``wmr_core_clock_mux``
+from kit cells behind ``wmr_clock_gate``, ``wmr_clock_or3`` and
+``wmr_clock_mux2``. Synthesis keeps these cells as instantiated. One core tree
+is built below the OR3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 44 20
+
+   * - Gate
+     - Clock input
+     - Enable
+     - Test enable (SE)
+   * - rate a
+     - ``clk_core_a``
+     - ``en_a``: two-flop synchroniser in ``clk_core_a`` of
+       ``~rate_sel & ~en_b``, forced low by ``test_mode``
+     - tied low
+   * - rate b
+     - ``clk_core_b``
+     - ``en_b``: two-flop synchroniser in ``clk_core_b`` of
+       ``rate_sel & ~en_a``, forced low by ``test_mode``
+     - tied low
+   * - scan
+     - ``scan_clk``
+     - ``test_mode``
+     - tied low
+
+The ICG latches its enable while its clock is low. An enable that changes
+just after a rising edge takes effect only after the next falling edge, and
+the gated clock carries no short pulse. The cross-coupling lets one enable
+rise only after the other's synchroniser output has fallen, and the two rate
+clocks cannot pass together. A switch takes at most three cycles of each rate
+clock (under 10 ns), and the core clock stays low meanwhile. All synchroniser
+flops are positive-edge, and they are clocked through small test muxes
+(``test_mode ? scan_clk : clk_core_x``) so that scan reaches them.
+
+The SE pins of the three mux gates are tied low. Were ``scan_en`` on them, it
+would be ORed with the enables and open both rate clocks into the core tree
+during shift. ``scan_en`` drives the SE pin of every clock gate below the mux,
+so shift reaches the registers behind them.
+
+The fabric and ring clocks each pass one test mux (``test_mode ? scan_clk :
+clk_x``).
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Mode
+     - Active clocks
+     - Case analysis
+   * - ``func_200g``
+     - core_a, core_b, fabric, ring
+     - ``test_mode`` 0, ``scan_en`` 0, rate b gate enable 0
+   * - ``func_100g``
+     - core_a, core_b, fabric, ring
+     - ``test_mode`` 0, ``scan_en`` 0, rate a gate enable 0
+   * - ``scan_shift``
+     - scan
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Both rate clocks are created in both functional modes so that the mux's
+synchroniser flops are clocked. Case analysis sets only the unused gate's
+enable to 0, never an enable to 1, because OpenSTA passes no edge through an
+ICG whose enable is held at 1. No clock group is set on ``core_a`` and
+``core_b``, since the cross-coupled enables are real crossings between them.
+
+Every crossing between clocks, the enables and ``rate_sel`` included, keeps a
+bound with ``set_max_delay -ignore_clock_latency`` and its hold check cut. The
+bound is the smaller period of the two clocks (1.0 ns between ``core_a`` and
+``fabric``, 1.066667 ns between ``core_a`` and ``core_b``). An
+asynchronous input to a synchroniser (``rate_sel``, the resets) is bounded by
+the receiving clock's period. Minimum pulse width is met in both rate modes.
+
+Resets
+------
+
+Each domain has its own port reset, active low. The port reset passes a
+two-flop synchroniser in the domain's clock, whose output is the domain's
+active-high synchronous reset. Flops have synchronous resets only, because no
+ASAP7 scan flop has an asynchronous one. A domain's clock must therefore run
+while its reset is asserted. ``test_mode`` bypasses each synchroniser, and the
+tester drives the resets directly. Each reset is also synchronised into the
+other side of the core-fabric FIFOs, and a FIFO side stays clear while its own
+reset or the other side's synchronised reset is asserted. Each FIFO is
+therefore cleared as one unit.
+
+No port accepts a transfer while the logic behind it is in reset. Every ready
+output is low and every valid output is low during its domain's reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset alone
+     - Inside the domain
+     - Other domains
+   * - core
+     - Read counts, heads and in-read flags, install queue, staging, mirror
+       transmitter (peer PSN 0), pending-ack FIFO, every tag flag and the
+       register file are cleared. EPSN, QP contexts and the command table keep
+       their contents. Every command in flight is lost without a CQE. A
+       mirror packet in progress ends without its last beat.
+     - The fabric side finishes a burst whose AW it has issued, from its own
+       beat count and with strobes low, and discards the write results of
+       bursts in flight. Bursts not yet issued are dropped with the FIFOs. A
+       ring access for this node waits and completes after the reset. The
+       pass-through is not affected.
+   * - fabric
+     - AXI master, fabric side of the FIFOs and both pass-through slices are
+       cleared. Every burst in flight is void, since the interconnect
+       shares this reset.
+     - The core side discards the local beats of the interrupted response and
+       still mirrors them. Later responses wait until the FIFOs restart at a
+       response's first beat with its AW. Every valid command that is not
+       local-done is marked failed, and those that are final-issued are also
+       marked local-done, since their final write result will never come.
+   * - ring
+     - Flits held in the node are lost.
+     - An access already handed to the core half completes there, and its
+       response flit is lost. Registers keep their values.
+
+A command is final-issued when the burst that carries its last-of-command
+mark has entered the AW FIFO. A command also counts as final-issued when its
+final response has started and the fabric reset keeps that burst from entering
+the AW FIFO. This covers an interrupted final response and the second burst of
+a 4 KB split that is still waiting for the AW FIFO. Such a burst is never
+issued and its result cannot come. A failed command that is not final-issued
+waits for the write result of its final burst, which is issued after the
+reset, and its CQE carries the error status.
+
+Sizes and margins
+-----------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port budget is a fixed share of the receiving clock's period, counted from
+the mean clock arrival at the port registers (``at_mean_arrival``). The share
+left inside the block is the period less the budget and the setup uncertainty.
+Every port is registered right behind the pin, and the inside share holds only
+a buffer, the wire and the flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 15 15 15 15
+
+   * - Ports
+     - Share
+     - Budget 200G
+     - Inside 200G
+     - Budget 100G
+     - Inside 100G
+   * - ``rsp_`` ``rdd_`` ``cmd_`` ``ack_`` ``oos_``
+     - 40%
+     - 426.7 ps
+     - 608.0 ps
+     - 853.3 ps
+     - 1216.0 ps
+   * - ``mir_``
+     - 45%
+     - 480.0 ps
+     - 554.7 ps
+     - 960.0 ps
+     - 1109.3 ps
+   * - ``cpl_``
+     - 50%
+     - 533.3 ps
+     - 501.3 ps
+     - 1066.7 ps
+     - 1002.7 ps
+   * - ``axi_``
+     - 40%
+     - 400.0 ps
+     - 570.0 ps
+     - 400.0 ps
+     - 570.0 ps
+   * - ``pt_in_`` ``pt_out_``
+     - 50%
+     - 500.0 ps
+     - 470.0 ps
+     - 500.0 ps
+     - 470.0 ps
+   * - ``ring_``
+     - 40%
+     - 4000 ps
+     - 5700 ps
+     - 4000 ps
+     - 5700 ps
+
+SRAM timing
+~~~~~~~~~~~
+
+The macros' Liberty views are typical only, so their cell delays carry a 10%
+derate (late 1.10 for setup, early 0.90 for hold). The read clock-to-output is
+218 ps in the view and 240 ps derated, which leaves about 790 ps for the path
+from a macro output to the next flop in 200G mode. SRAM outputs therefore feed
+a short path before a flop.
+
+The macros need 50 ps of hold at every corner, which a flop next to the pin
+does not give at the fast corner. About five hold buffers are planned on each
+of the 1,102 macro inputs (138 on each 256x128, 264 on the 64x256 and 74 on
+each 256x64), about 5,500 cells, and the cell estimate includes them.
+
+Fabric FIFO depth
+~~~~~~~~~~~~~~~~~
+
+The W FIFO must take one beat per core cycle while its writer sees freed
+entries only through the synchronisers. An entry written at a core edge is
+seen by the fabric side after two fabric edges and popped at the next one,
+between 2 and 3 ns later. The pop returns through two core stages, and the
+freed entry is written at the following core edge. Counted in core cycles the
+round trip is ceil((p + 2 Tf) / Tc) + 2, where p (0 to 1 ns) is the phase of
+the first fabric edge after the write, Tf = 1.0 ns and Tc = 1.0667 ns. That is
+4 or 5 cycles. A depth of 5 covers it with no margin, provided that the
+fabric side pops in the first cycle it can.
+
+The fabric side can always do so. It reads 16/15 = 1.067 beats per core cycle,
+and its two-beat output stage (rotation remainder and W register) holds the
+extra beat of an unaligned response without stopping the pop. The default of 6
+leaves one entry for a pop delayed by a fabric cycle, and 7 leaves two. With
+AXI back-pressure the FIFO fills and the input stalls, as it must. The depth
+simulation at 5 and 7 shows full rate at both ends of the range.
+
+The AW and B FIFOs hold one entry per burst. At full rate a burst starts at
+most every second core cycle (responses of two beats or more, plus one split
+per 4 KB). At most three entries are then in flight over the 5-cycle round
+trip, and four entries suffice.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+The staging buffer holds 256 words of two beats, 16 KB or 512 beats. It
+decouples the mirror port from the local path. A stall of the mirror port up
+to 512 beat times (546 ns in 200G mode) is absorbed before ``rsp_tready``
+falls. Lone beats use a half word each, and a stream of one-beat responses
+fills it at 256 responses. A word is freed as soon as it has been sent.
+Unacknowledged packets are kept and replayed by the transport, so the buffer
+never holds data until the peer ACK, which would need far more than 16 KB at
+240 Gb/s.
+
+Install queue
+~~~~~~~~~~~~~
+
+At full rate a lookup takes the read-tracking port at most every second cycle,
+so the install queue drains at least one entry every two cycles. Descriptors
+arriving one per cycle fill it at half an entry per cycle. Four entries
+therefore take a burst of about eight descriptors before ``rdd_ready`` falls. A
+deeper queue would lengthen the bypass compare and mux, which sit in the lookup
+cycle beside the read-tracking read.
+
+Pending-ack FIFO
+~~~~~~~~~~~~~~~~
+
+Only the final mirror packet of a command pushes an entry, and at most 256
+commands are in flight. The 256-entry FIFO therefore cannot refuse a push. Each
+64-bit word holds the tag (8 bits) and the PSN (24 bits).
+
+CQE queue
+~~~~~~~~~
+
+In normal operation at most two tags become ready in one cycle, one by a final
+write result and one by a retire. A fabric reset can make many ready at once,
+since every final-issued command that is already peer-acked becomes
+local-done. The queue is therefore the per-tag queued flag together with a
+picker over the 256 tags, which takes any number of tags in a cycle and can
+never overflow, because each tag is queued at most once. One CQE leaves per
+cycle at most, while at full rate commands finish at most one every two
+cycles. The order of CQEs among tags that are ready together is free.
+
+Cell count
+~~~~~~~~~~
+
+The cell count and the chosen fabric FIFO depth are recorded from the first
+synthesis in the run records, and the outline is set from them.
+
+Throughput of short unaligned responses
+---------------------------------------
+
+The AXI port carries one beat per fabric cycle, which at 1.0 GHz is 16/15 =
+1.0667 beats per core cycle in 200G mode. A response of n beats that starts
+off a 32-byte boundary and carries 32n bytes needs n+1 AXI beats, since its
+bytes span n+1 aligned words. This holds whether or not it continues the
+previous response of its read, because every response has bursts of its own.
+In general a response of ``len`` bytes at offset ``o`` needs
+ceil(((o mod 32) + len) / 32) AXI beats. A 4 KB split adds no beat because
+the boundary is aligned.
+
+A stream of such responses therefore runs at min(1, (16/15) n / (n+1)) of full
+rate. Full rate holds at any offset from n = 15, and for aligned responses
+from n = 2. No design meets full rate below 15 beats with a 256-bit AXI port at
+1.0 GHz. In 100G mode the AXI port carries 2.133 beats per core cycle and
+every response of two beats or more runs at full rate.
+
+The measured column is filled from the bench run ``test=short_unaligned``,
+which streams responses of each length at unrelated unaligned offsets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 24 24
+
+   * - Beats n
+     - AXI beats
+     - Derived rate
+     - Derived beats per 1,000 core cycles
+     - Measured beats per 1,000 core cycles
+   * - 2
+     - 3
+     - 71.1%
+     - 711
+     -
+   * - 3
+     - 4
+     - 80.0%
+     - 800
+     -
+   * - 4
+     - 5
+     - 85.3%
+     - 853
+     -
+   * - 5
+     - 6
+     - 88.9%
+     - 889
+     -
+   * - 6
+     - 7
+     - 91.4%
+     - 914
+     -
+   * - 7
+     - 8
+     - 93.3%
+     - 933
+     -
+   * - 8
+     - 9
+     - 94.8%
+     - 948
+     -
+   * - 9
+     - 10
+     - 96.0%
+     - 960
+     -
+   * - 10
+     - 11
+     - 97.0%
+     - 970
+     -
+   * - 11
+     - 12
+     - 97.8%
+     - 978
+     -
+   * - 12
+     - 13
+     - 98.5%
+     - 985
+     -
+   * - 13
+     - 14
+     - 99.0%
+     - 990
+     -
+   * - 14
+     - 15
+     - 99.6%
+     - 996
+     -
+
+A one-beat response is followed by the one-cycle bubble of the matcher, and
+a stream of them runs at half rate. Full rate is not required there.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as tall, at 48% starting
+utilisation with the macros counted. The macros cover 9,983 um2 and the cells
+are estimated at 7,000 to 8,000 um2, which gives a core of about 242 um by
+151 um. The final outline is set from the first synthesis. Routing uses M1 to
+M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - West band
+     - Response input registers, matcher, expected-PSN flops.
+   * - West macro column
+     - QP contexts above read tracking, pins facing west toward the matcher.
+   * - Centre
+     - The four staging macros in one row, as two facing pairs, with the
+       staging logic in the channel of each pair.
+   * - East macro column
+     - Command table above pending-ack, pins facing east.
+   * - East band
+     - Mirror transmitter, ack tracker, completion poster.
+   * - South-west
+     - Placement, core-to-fabric FIFOs and AXI master, under the AXI pins.
+   * - North band
+     - Pass-through stage 1 under the ``pt_in_`` pins, ring node at the
+       north-west, clock mux at the north centre.
+   * - South band
+     - Pass-through stage 2 above the ``pt_out_`` pins.
+
+Macros
+~~~~~~
+
+The fakeram pins are all on the macro's left edge on M4. A macro in R0 faces
+west and one in MY faces east. Macros are placed flush with a row, in R0 or MY
+only. The halo is at least 2 um on the three closed sides, which leaves room
+for taps. On the pin side the channel is at least 10 um for a single macro and
+at least 20 um between a facing pair, for the hold buffers and the logic that
+the pins serve. Soft blockages cover the channel mouths so that the placer
+does not fill them. The macro clock pins are taken off the tree builder's
+macro tree and hung on the register tree after CTS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 22 18
+
+   * - Memory
+     - Macro (width x height)
+     - Orientation
+     - Place
+     - Pins face
+   * - QP contexts
+     - fakeram7_64x256 (33.25 x 46.8 um)
+     - R0
+     - west column, upper
+     - west
+   * - Read tracking
+     - fakeram_256x64 (16.72 x 42.0 um)
+     - R0
+     - west column, lower
+     - west
+   * - Staging 0 and 2
+     - fakeram_256x128 (16.72 x 84.0 um)
+     - MY
+     - centre, west of each pair
+     - east, into the pair channel
+   * - Staging 1 and 3
+     - fakeram_256x128 (16.72 x 84.0 um)
+     - R0
+     - centre, east of each pair
+     - west, into the pair channel
+   * - Command table
+     - fakeram_256x128 (16.72 x 84.0 um)
+     - MY
+     - east column, upper
+     - east
+   * - Pending-ack
+     - fakeram_256x64 (16.72 x 42.0 um)
+     - MY
+     - east column, lower
+     - east
+
+Pins
+~~~~
+
+North and south pins are on M5 and west and east pins on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15
+
+   * - Edge
+     - Interfaces
+     - Pins
+   * - North
+     - ``pt_in_`` (592), ``ring_`` (98) at the west end, clocks (5) at the
+       centre, resets (3), ``rate_sel``, ``test_mode``, ``scan_en``,
+       ``scan_in`` (16)
+     - 717
+   * - West
+     - ``rsp_`` (336), ``rdd_`` (72), ``cmd_`` (129), ``ack_`` (34),
+       ``oos_`` (55)
+     - 626
+   * - East
+     - ``mir_`` (377), ``cpl_`` (144)
+     - 521
+   * - South
+     - ``axi_`` (336) at the west end, ``pt_out_`` (592), ``scan_out`` (16)
+     - 944
+
+Each ``pt_out_`` bit sits at the same x as its ``pt_in_`` bit, in the same
+order, so the 592 long wires run straight down over the staging field on M5
+and M7. The pass-through span lies over the staging field and clear of the
+AXI pins.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails along the rows, M5 and M6 straps over both cells
+and macros, and M7 straps that carry the block's supply pins. The macros'
+supply pins on M4 are reached by the M5 straps. Signals and supplies stay
+within M1 to M7. For IR analysis the macros draw 3 mW for each 256x128 and
+64x256 and 2 mW for each 256x64. The limit is 3% static drop
+per rail.
+
+Routing over the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, and over the staging row M5 and M7 run north to
+south. The west-to-east datapath therefore has M6 alone across the 84 um row,
+about 1,100 tracks once the M6 straps are taken. The staging write and read
+data take about 512 of them. If all west-to-east traffic crossed there, the
+cut between the two staging pairs would be 70 to 90% full. The rest of that
+traffic (descriptors, ``cmd_`` and ``ack_`` fields after their input
+registers, mirror sideband) is therefore placed and routed through the north
+and south bands on M2 to M6. The global-route congestion map decides the
+split, and its run record keeps the map.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pins sit at the north centre above the tree root. The 350 ps
+insertion limit is split as 75 ps for the gating cells (ICG, OR3, and the test
+mux on the fabric and ring clocks) and 260 ps for the tree, leaving 15 ps for
+the pin wire. Clock gates and tree buffers are SLVT, swapped after CTS (a few
+hundred cells), and the tree is estimated with M5 resistance. The core and
+fabric trees share the north and south bands, where the pass-through
+registers sit. SLVT cells are at most 35% of all cells.
+
+Test
+----
+
+There are 16 scan chains, ``scan_in[15:0]`` on the north edge and
+``scan_out[15:0]`` on the south edge. Each chain stays within one clock
+domain, chains are stitched by location, and no chain ends on a synchroniser's
+first stage. The scan ports stand in the RTL (``scan_in`` unread,
+``scan_out`` tied low) and the flow stitches them.
+
+Synthesis keeps DFFHQx4 out, and a script swaps every DFFHQN for SDFH. The
+scan flop has only an inverted output, and the chains invert. The design has no
+negative-edge flop, the clock-mux synchronisers included.
+
+In ``scan_shift`` the core tree is clocked through the scan gate of the mux
+and the fabric and ring clocks through their test muxes. The mux's own gates
+ignore ``scan_en`` as described under Core clock mux. The scan shift
+simulation shifts a pattern through every chain with the functional clocks
+toggling, which shows that no rate clock reaches the core tree in shift.
+
+Models
+------
+
+Two Murphi models check the PSN, replay and acknowledgement rules: a message
+model (``model/messages.m``) and a cycle-by-cycle model of the matcher
+pipeline with its tables, the install priority and the forwarding mux
+(``model/pipeline.m``). A Python reference model gives the expected port
+traffic for the testbench. What each model covers and leaves out, and what its
+writer had to decide, is given in *Lympstone-WMR models*.
+
+Queue-pair flush (open)
+-----------------------
+
+A queue pair that fails with reads outstanding keeps its count at four. A
+descriptor for it then holds ``rdd_ready`` low, which blocks read descriptors
+for all 64 queue pairs, and only a core reset recovers. A per-QP flush
+register is planned and is not built. Writing a queue pair's number to it will
+clear that queue pair's count, head and in-read flag and discard its queued
+descriptors, so that ``rdd_ready`` is no longer held for the others. The
+transport will write it only after it has stopped the queue pair's reads. The
+completion of commands whose reads were on the flushed queue pair is part of
+the open item.

@@ -1,0 +1,99 @@
+kind = "block"
+kit = "asap7"
+cells = 100000                   # twice the planned 50,000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeram_256x64 = 2.0
+
+# clocks
+
+[[timing.clock]]
+name = ["core_a"]
+modes = ["func_200g", "func_100g"]
+period_ns = 1.066667
+uncertainty_ns = [0.008, 0.032]
+
+[[timing.clock]]
+name = ["core_b"]
+modes = ["func_200g", "func_100g"]
+period_ns = 2.133333
+uncertainty_ns = [0.008, 0.064]
+
+[[timing.clock]]
+name = ["fabric"]
+modes = ["func_200g", "func_100g"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["ring"]
+modes = ["func_200g", "func_100g"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+[[timing.clock]]
+name = ["scan"]
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# port budgets
+
+[[timing.port]]
+name = ["rsp_*", "rdd_*", "cmd_*", "ack_*", "oos_*"]
+modes = ["func_200g", "func_100g"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["mir_*"]
+modes = ["func_200g", "func_100g"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = ["cpl_*"]
+modes = ["func_200g", "func_100g"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func_200g", "func_100g"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["pt_in_*", "pt_out_*"]
+modes = ["func_200g", "func_100g"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func_200g", "func_100g"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# throughput and mirror latency
+
+[[goal]]
+figure = "bench_local_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mirror_beats_per_kcycle"
+min = 1000
+
+[[goal]]
+figure = "bench_mirror_latency_cycles"
+max = 12
