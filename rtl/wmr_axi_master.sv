@@ -1,0 +1,360 @@
+module wmr_axi_master (
+  input  logic clk,
+  input  logic rst,
+  input  logic core_rst,
+  input  logic scan_en,
+  input  logic word_valid,
+  output logic word_ready,
+  input  logic [255:0] word_data,
+  input  logic [31:0] word_keep,
+  input  logic [4:0] word_offset,
+  input  logic word_last,
+  input  logic word_extra,
+  input  logic burst_valid,
+  output logic burst_ready,
+  input  logic [25:0] burst_block,
+  input  logic [7:0] burst_len,
+  input  logic [7:0] burst_tag,
+  input  logic burst_cmd_last,
+  output logic result_valid,
+  input  logic result_ready,
+  output logic [7:0] result_tag,
+  output logic result_cmd_last,
+  output logic result_error,
+  output logic axi_awvalid,
+  input  logic axi_awready,
+  output logic [30:0] axi_awaddr,
+  output logic [7:0] axi_awlen,
+  output logic axi_wvalid,
+  input  logic axi_wready,
+  output logic [255:0] axi_wdata,
+  output logic [31:0] axi_wstrb,
+  output logic axi_wlast,
+  input  logic axi_bvalid,
+  output logic axi_bready,
+  input  logic [1:0] axi_bresp
+);
+
+  localparam int INFLIGHT_DEPTH = 16;
+  localparam int WORD_WIDTH = 256 + 32 + 5 + 2;
+
+  logic aw_stage_ready;
+  logic burst_take;
+
+  logic [7:0] inflight_tag [INFLIGHT_DEPTH];
+  logic [INFLIGHT_DEPTH-1:0] inflight_cmd_last;
+  logic [INFLIGHT_DEPTH-1:0] inflight_live_q;
+  logic [3:0] inflight_wr_q;
+  logic [3:0] inflight_rd_q;
+  logic [4:0] inflight_count_q;
+  logic inflight_pop;
+
+  logic [7:0] queue_len [2];
+  logic [1:0] queue_live_q;
+  logic queue_wr_q;
+  logic queue_rd_q;
+  logic [1:0] queue_count_q;
+  logic queue_pop;
+
+  logic held_valid_q;
+  logic [WORD_WIDTH-1:0] held_word_q;
+  logic held_load;
+  logic held_clk;
+  logic source_valid;
+  logic [255:0] source_data;
+  logic [31:0] source_keep;
+  logic [4:0] source_offset;
+  logic source_last;
+  logic source_extra;
+  logic consume;
+
+  logic head_valid;
+  logic [7:0] head_len;
+  logic head_live;
+  logic [7:0] beat_q;
+  logic extra_pending_q;
+  logic w_free;
+  logic send_word;
+  logic send_extra;
+  logic send_fill;
+  logic emit;
+  logic burst_end;
+
+  logic [255:0] rotated_data;
+  logic [31:0] rotated_keep;
+  logic [31:0] upper_lanes;
+  logic [255:0] remainder_data_q;
+  logic [31:0] remainder_keep_q;
+  logic [255:0] wdata_next;
+  logic [31:0] wstrb_next;
+  logic [255:0] wdata_q;
+  logic [31:0] wstrb_q;
+  logic wvalid_q;
+  logic wlast_q;
+  logic w_clk;
+  logic remainder_clk;
+
+  logic b_valid;
+  logic [1:0] b_resp;
+  logic b_take;
+  logic head_result_live;
+
+  // burst intake
+  assign burst_ready = aw_stage_ready && inflight_count_q != 5'(INFLIGHT_DEPTH) && queue_count_q != 2'd2;
+  assign burst_take = burst_valid && burst_ready;
+
+  logic [25:0] aw_block;
+
+  wmr_placement_skid #(.WIDTH(34)) aw_stage (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(burst_take),
+    .in_ready(aw_stage_ready),
+    .in_data({burst_block, burst_len}),
+    .out_valid(axi_awvalid),
+    .out_ready(axi_awready),
+    .out_data({aw_block, axi_awlen})
+  );
+
+  assign axi_awaddr = {aw_block, 5'd0};
+
+  // bursts waiting for their write response
+  always_ff @(posedge clk) begin
+    if (burst_take) begin
+      inflight_tag[inflight_wr_q] <= burst_tag;
+      inflight_cmd_last[inflight_wr_q] <= burst_cmd_last;
+    end
+  end
+
+  // a core reset voids every burst in flight, so its response is dropped
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      inflight_live_q <= '0;
+      inflight_wr_q <= '0;
+      inflight_rd_q <= '0;
+      inflight_count_q <= '0;
+    end else begin
+      for (int i = 0; i < INFLIGHT_DEPTH; i++) begin
+        if (core_rst) begin
+          inflight_live_q[i] <= 1'b0;
+        end else if (burst_take && inflight_wr_q == 4'(i)) begin
+          inflight_live_q[i] <= 1'b1;
+        end else if (inflight_pop && inflight_rd_q == 4'(i)) begin
+          inflight_live_q[i] <= 1'b0;
+        end
+      end
+      if (burst_take) begin
+        inflight_wr_q <= inflight_wr_q + 4'd1;
+      end
+      if (inflight_pop) begin
+        inflight_rd_q <= inflight_rd_q + 4'd1;
+      end
+      inflight_count_q <= inflight_count_q + 5'(burst_take) - 5'(inflight_pop);
+    end
+  end
+
+  // burst lengths for the w channel
+  always_ff @(posedge clk) begin
+    if (burst_take) begin
+      queue_len[queue_wr_q] <= burst_len;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_live_q <= '0;
+      queue_wr_q <= 1'b0;
+      queue_rd_q <= 1'b0;
+      queue_count_q <= '0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (core_rst) begin
+          queue_live_q[i] <= 1'b0;
+        end else if (burst_take && queue_wr_q == 1'(i)) begin
+          queue_live_q[i] <= 1'b1;
+        end
+      end
+      if (burst_take) begin
+        queue_wr_q <= !queue_wr_q;
+      end
+      if (queue_pop) begin
+        queue_rd_q <= !queue_rd_q;
+      end
+      queue_count_q <= queue_count_q + 2'(burst_take) - 2'(queue_pop);
+    end
+  end
+
+  // an empty queue passes the burst being taken straight to the w channel
+  always_comb begin
+    if (queue_count_q != 2'd0) begin
+      head_valid = 1'b1;
+      head_len = queue_len[queue_rd_q];
+      head_live = queue_live_q[queue_rd_q];
+    end else begin
+      head_valid = burst_take;
+      head_len = burst_len;
+      head_live = 1'b1;
+    end
+  end
+
+  // word source: a word that arrives while the w register is busy waits in
+  // the held register, so the fifo is read as soon as a word is visible and
+  // the extra beat of an unaligned response does not delay the pointer
+  assign consume = w_free && head_valid && head_live && !extra_pending_q;
+  assign word_ready = !held_valid_q || consume;
+  assign held_load = word_valid && (held_valid_q ? consume : !consume);
+
+  always_ff @(posedge clk) begin
+    if (rst || core_rst) begin
+      held_valid_q <= 1'b0;
+    end else if (held_valid_q) begin
+      held_valid_q <= !consume || word_valid;
+    end else begin
+      held_valid_q <= word_valid && !consume;
+    end
+  end
+
+  wmr_clock_gate held_gate (
+    .clk(clk),
+    .enable(held_load),
+    .test_enable(scan_en),
+    .gated_clk(held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_word_q <= {word_data, word_keep, word_offset, word_last, word_extra};
+  end
+
+  assign source_valid = held_valid_q || word_valid;
+  assign {source_data, source_keep, source_offset, source_last, source_extra} =
+    held_valid_q ? held_word_q : {word_data, word_keep, word_offset, word_last, word_extra};
+
+  // beat selection
+  assign w_free = !wvalid_q || axi_wready;
+  assign send_extra = head_valid && extra_pending_q;
+  assign send_fill = head_valid && !head_live && !extra_pending_q;
+  assign send_word = head_valid && head_live && !extra_pending_q && source_valid;
+  assign emit = w_free && (send_extra || send_fill || send_word);
+  assign burst_end = emit && beat_q == head_len;
+  assign queue_pop = burst_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_q <= '0;
+      extra_pending_q <= 1'b0;
+      remainder_keep_q <= '0;
+    end else begin
+      if (burst_end) begin
+        beat_q <= '0;
+      end else if (emit) begin
+        beat_q <= beat_q + 8'd1;
+      end
+
+      if (core_rst) begin
+        extra_pending_q <= 1'b0;
+        remainder_keep_q <= '0;
+      end else if (w_free && send_word) begin
+        extra_pending_q <= source_last && source_extra;
+        remainder_keep_q <= rotated_keep & ~upper_lanes;
+      end else if (w_free && send_extra) begin
+        extra_pending_q <= 1'b0;
+        remainder_keep_q <= '0;
+      end
+    end
+  end
+
+  // rotation to the buffer offset
+  always_comb begin
+    rotated_data = source_data;
+    rotated_keep = source_keep;
+    for (int s = 0; s < 5; s++) begin
+      if (source_offset[s]) begin
+        rotated_data = (rotated_data << (8 << s)) | (rotated_data >> (256 - (8 << s)));
+        rotated_keep = (rotated_keep << (1 << s)) | (rotated_keep >> (32 - (1 << s)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      upper_lanes[i] = 5'(i) >= source_offset;
+    end
+  end
+
+  // lanes below the offset come from the previous beat, and the extra beat
+  // is the remainder alone
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      if (upper_lanes[i] && !extra_pending_q) begin
+        wdata_next[8*i +: 8] = rotated_data[8*i +: 8];
+        wstrb_next[i] = rotated_keep[i];
+      end else begin
+        wdata_next[8*i +: 8] = remainder_data_q[8*i +: 8];
+        wstrb_next[i] = remainder_keep_q[i];
+      end
+    end
+    if (!head_live) begin
+      wstrb_next = '0;
+    end
+  end
+
+  wmr_clock_gate remainder_gate (
+    .clk(clk),
+    .enable(w_free && send_word),
+    .test_enable(scan_en),
+    .gated_clk(remainder_clk)
+  );
+
+  always_ff @(posedge remainder_clk) begin
+    remainder_data_q <= rotated_data;
+  end
+
+  // w register
+  wmr_clock_gate w_gate (
+    .clk(clk),
+    .enable(emit),
+    .test_enable(scan_en),
+    .gated_clk(w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    wdata_q <= wdata_next;
+    wstrb_q <= wstrb_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wvalid_q <= 1'b0;
+      wlast_q <= 1'b0;
+    end else if (w_free) begin
+      wvalid_q <= emit;
+      wlast_q <= burst_end;
+    end
+  end
+
+  assign axi_wvalid = wvalid_q;
+  assign axi_wdata = wdata_q;
+  assign axi_wstrb = wstrb_q;
+  assign axi_wlast = wlast_q;
+
+  // write responses
+  wmr_placement_skid #(.WIDTH(2)) b_stage (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(axi_bvalid),
+    .in_ready(axi_bready),
+    .in_data(axi_bresp),
+    .out_valid(b_valid),
+    .out_ready(b_take),
+    .out_data(b_resp)
+  );
+
+  assign head_result_live = inflight_live_q[inflight_rd_q];
+  assign b_take = !head_result_live || result_ready;
+  assign inflight_pop = b_valid && b_take && inflight_count_q != 5'd0;
+  assign result_valid = b_valid && head_result_live;
+  assign result_tag = inflight_tag[inflight_rd_q];
+  assign result_cmd_last = inflight_cmd_last[inflight_rd_q];
+  assign result_error = b_resp != 2'b00;
+
+endmodule

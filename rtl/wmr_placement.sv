@@ -1,0 +1,316 @@
+module wmr_placement #(
+  parameter int FABRIC_FIFO_DEPTH = 6
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic fabric_clk,
+  input  logic fabric_rst,
+  input  logic core_side_fabric_rst,
+  input  logic fabric_side_core_rst,
+  input  logic scan_en,
+  input  logic m_valid,
+  output logic place_ready,
+  input  logic m_ready,
+  input  logic [255:0] m_data,
+  input  logic [31:0] m_keep,
+  input  logic m_first,
+  input  logic m_last,
+  input  logic [30:0] m_offset,
+  input  logic [12:0] m_len,
+  input  logic [7:0] m_tag,
+  input  logic m_cmd_last,
+  output logic final_burst_valid,
+  output logic [7:0] final_burst_tag,
+  output logic bresp_valid,
+  output logic [7:0] bresp_tag,
+  output logic bresp_cmd_last,
+  output logic bresp_error,
+  output logic fabric_reset_event,
+  output logic axi_awvalid,
+  input  logic axi_awready,
+  output logic [30:0] axi_awaddr,
+  output logic [7:0] axi_awlen,
+  output logic axi_wvalid,
+  input  logic axi_wready,
+  output logic [255:0] axi_wdata,
+  output logic [31:0] axi_wstrb,
+  output logic axi_wlast,
+  input  logic axi_bvalid,
+  output logic axi_bready,
+  input  logic [1:0] axi_bresp
+);
+
+  localparam int WORD_WIDTH = 256 + 32 + 5 + 2;
+  localparam int BURST_WIDTH = 26 + 8 + 8 + 1;
+  localparam int RESULT_WIDTH = 8 + 1 + 1;
+
+  logic core_clear;
+  logic fabric_clear;
+
+  logic beat_fire;
+  logic in_response_q;
+  logic in_response_next;
+  logic discard_q;
+  logic discarding;
+
+  logic [4:0] lane_offset;
+  logic [12:0] page_end;
+  logic crosses_page;
+  logic [7:0] total_beats;
+  logic [7:0] first_beats;
+  logic [7:0] second_beats;
+  logic [4:0] last_lane;
+  logic [5:0] last_lane_end;
+  logic extra_beat;
+  logic [BURST_WIDTH-1:0] first_burst;
+  logic [BURST_WIDTH-1:0] second_burst;
+
+  logic second_pending_q;
+  logic [BURST_WIDTH-1:0] second_burst_q;
+
+  logic word_push;
+  logic word_ready;
+  logic burst_push;
+  logic burst_ready;
+  logic burst_fire;
+  logic [BURST_WIDTH-1:0] burst_data;
+
+  logic fabric_rst_seen_q;
+  logic fabric_reset_rise;
+  logic fabric_reset_event_q;
+  logic void_valid_q;
+  logic [7:0] void_tag_q;
+
+  logic final_burst_valid_q;
+  logic [7:0] final_burst_tag_q;
+
+  logic result_rd_valid;
+  logic result_rd_ready;
+  logic [RESULT_WIDTH-1:0] result_rd_data;
+  logic bresp_valid_q;
+  logic [7:0] bresp_tag_q;
+  logic bresp_cmd_last_q;
+  logic bresp_error_q;
+
+  logic fabric_word_valid;
+  logic fabric_word_ready;
+  logic [WORD_WIDTH-1:0] fabric_word;
+  logic fabric_burst_valid;
+  logic fabric_burst_ready;
+  logic [BURST_WIDTH-1:0] fabric_burst;
+  logic fabric_result_valid;
+  logic fabric_result_ready;
+  logic fabric_result_tag_last;
+  logic fabric_result_error;
+  logic [7:0] fabric_result_tag;
+
+  // each side of a fifo stays clear while either domain is in reset
+  assign core_clear = rst || core_side_fabric_rst;
+  assign fabric_clear = fabric_rst || fabric_side_core_rst;
+
+  // response framing
+  assign beat_fire = m_valid && m_ready;
+  assign in_response_next = beat_fire ? !m_last : in_response_q;
+
+  // after a fabric reset the rest of the interrupted response is accepted
+  // and dropped, so the staging path keeps its beats
+  assign discarding = (discard_q || core_side_fabric_rst) && in_response_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_response_q <= 1'b0;
+      discard_q <= 1'b0;
+    end else begin
+      in_response_q <= in_response_next;
+      discard_q <= (discard_q || core_side_fabric_rst) && in_response_next;
+    end
+  end
+
+  // a new response needs a free aw entry and no second burst waiting
+  assign place_ready = !rst && (discarding || (word_ready && (in_response_q || (burst_ready && !second_pending_q))));
+
+  // burst split at the 4 KB boundary
+  assign lane_offset = m_offset[4:0];
+  assign page_end = {1'b0, m_offset[11:0]} + m_len;
+  assign crosses_page = page_end[12] && page_end[11:0] != 12'd0;
+  assign total_beats = 8'((13'(lane_offset) + m_len + 13'd31) >> 5);
+  assign first_beats = crosses_page ? 8'd128 - {1'b0, m_offset[11:5]} : total_beats;
+  assign second_beats = total_beats - first_beats;
+  assign last_lane = m_len[4:0] - 5'd1;
+  assign last_lane_end = {1'b0, lane_offset} + {1'b0, last_lane};
+  assign extra_beat = last_lane_end >= 6'd32;
+
+  assign first_burst = {m_offset[30:5], first_beats - 8'd1, m_tag, m_cmd_last && !crosses_page};
+  assign second_burst = {m_offset[30:12] + 19'd1, 7'd0, second_beats - 8'd1, m_tag, m_cmd_last};
+
+  always_ff @(posedge clk) begin
+    if (core_clear) begin
+      second_pending_q <= 1'b0;
+    end else if (beat_fire && m_first) begin
+      second_pending_q <= crosses_page;
+    end else if (burst_fire) begin
+      second_pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_fire && m_first) begin
+      second_burst_q <= second_burst;
+    end
+  end
+
+  // fifo writes
+  assign word_push = beat_fire && !discarding;
+  assign burst_push = second_pending_q || (beat_fire && m_first);
+  assign burst_data = second_pending_q ? second_burst_q : first_burst;
+  assign burst_fire = burst_push && burst_ready;
+
+  wmr_async_fifo #(.WIDTH(WORD_WIDTH), .DEPTH(FABRIC_FIFO_DEPTH)) word_fifo (
+    .wr_clk(clk),
+    .wr_rst(core_clear),
+    .wr_valid(word_push),
+    .wr_ready(word_ready),
+    .wr_data({m_data, m_keep, lane_offset, m_last, extra_beat}),
+    .rd_clk(fabric_clk),
+    .rd_rst(fabric_clear),
+    .rd_valid(fabric_word_valid),
+    .rd_ready(fabric_word_ready),
+    .rd_data(fabric_word),
+    .scan_en(scan_en)
+  );
+
+  wmr_async_fifo #(.WIDTH(BURST_WIDTH), .DEPTH(4)) burst_fifo (
+    .wr_clk(clk),
+    .wr_rst(core_clear),
+    .wr_valid(burst_push),
+    .wr_ready(burst_ready),
+    .wr_data(burst_data),
+    .rd_clk(fabric_clk),
+    .rd_rst(fabric_clear),
+    .rd_valid(fabric_burst_valid),
+    .rd_ready(fabric_burst_ready),
+    .rd_data(fabric_burst),
+    .scan_en(scan_en)
+  );
+
+  wmr_async_fifo #(.WIDTH(RESULT_WIDTH), .DEPTH(4)) result_fifo (
+    .wr_clk(fabric_clk),
+    .wr_rst(fabric_clear),
+    .wr_valid(fabric_result_valid),
+    .wr_ready(fabric_result_ready),
+    .wr_data({fabric_result_tag, fabric_result_tag_last, fabric_result_error}),
+    .rd_clk(clk),
+    .rd_rst(core_clear),
+    .rd_valid(result_rd_valid),
+    .rd_ready(result_rd_ready),
+    .rd_data(result_rd_data),
+    .scan_en(scan_en)
+  );
+
+  // fabric side
+  wmr_axi_master axi_master (
+    .clk(fabric_clk),
+    .rst(fabric_rst),
+    .core_rst(fabric_side_core_rst),
+    .scan_en(scan_en),
+    .word_valid(fabric_word_valid),
+    .word_ready(fabric_word_ready),
+    .word_data(fabric_word[WORD_WIDTH-1 -: 256]),
+    .word_keep(fabric_word[38:7]),
+    .word_offset(fabric_word[6:2]),
+    .word_last(fabric_word[1]),
+    .word_extra(fabric_word[0]),
+    .burst_valid(fabric_burst_valid),
+    .burst_ready(fabric_burst_ready),
+    .burst_block(fabric_burst[42:17]),
+    .burst_len(fabric_burst[16:9]),
+    .burst_tag(fabric_burst[8:1]),
+    .burst_cmd_last(fabric_burst[0]),
+    .result_valid(fabric_result_valid),
+    .result_ready(fabric_result_ready),
+    .result_tag(fabric_result_tag),
+    .result_cmd_last(fabric_result_tag_last),
+    .result_error(fabric_result_error),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp)
+  );
+
+  // final burst notice
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_burst_valid_q <= 1'b0;
+    end else begin
+      final_burst_valid_q <= burst_fire && burst_data[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (burst_fire) begin
+      final_burst_tag_q <= burst_data[8:1];
+    end
+  end
+
+  assign final_burst_valid = final_burst_valid_q;
+  assign final_burst_tag = final_burst_tag_q;
+
+  // fabric reset seen from the core
+  assign fabric_reset_rise = core_side_fabric_rst && !fabric_rst_seen_q;
+
+  // a final burst still waiting to enter the aw fifo will never get a write
+  // response, so it is answered here with an error one cycle after the event
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fabric_reset_event_q <= 1'b0;
+      void_valid_q <= 1'b0;
+    end else begin
+      fabric_reset_event_q <= fabric_reset_rise;
+      void_valid_q <= fabric_reset_rise && second_pending_q && second_burst_q[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fabric_rst_seen_q <= core_side_fabric_rst;
+    if (fabric_reset_rise) begin
+      void_tag_q <= second_burst_q[8:1];
+    end
+  end
+
+  assign fabric_reset_event = fabric_reset_event_q;
+
+  // write responses
+  assign result_rd_ready = !void_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bresp_valid_q <= 1'b0;
+    end else begin
+      bresp_valid_q <= void_valid_q || result_rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (void_valid_q) begin
+      bresp_tag_q <= void_tag_q;
+      bresp_cmd_last_q <= 1'b1;
+      bresp_error_q <= 1'b1;
+    end else if (result_rd_valid) begin
+      {bresp_tag_q, bresp_cmd_last_q, bresp_error_q} <= result_rd_data;
+    end
+  end
+
+  assign bresp_valid = bresp_valid_q;
+  assign bresp_tag = bresp_tag_q;
+  assign bresp_cmd_last = bresp_cmd_last_q;
+  assign bresp_error = bresp_error_q;
+
+endmodule

@@ -1,0 +1,352 @@
+module wmr_staging (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         m_valid,
+  output logic         stage_ready,
+  input  logic         m_ready,
+  input  logic [255:0] m_data,
+  // tkeep is rebuilt from s_len by the mirror transmitter
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]  m_keep,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic         m_first,
+  input  logic         m_last,
+  input  logic [30:0]  m_offset,
+  input  logic [12:0]  m_len,
+  input  logic [7:0]   m_tag,
+  input  logic         m_cmd_last,
+
+  output logic         s_valid,
+  input  logic         s_ready,
+  output logic [255:0] s_data,
+  output logic         s_first,
+  output logic         s_last,
+  output logic [30:0]  s_offset,
+  output logic [12:0]  s_len,
+  output logic [7:0]   s_tag,
+  output logic         s_cmd_last
+);
+
+  localparam int DESC_WIDTH = 53;
+  localparam int DESC_DEPTH = 16;
+
+  logic                  transfer;
+  logic                  write_slot;
+  logic                  pack_low_valid;
+  logic                  pack_high_valid;
+  logic                  pack_low_last;
+  logic                  pack_high_last;
+  logic [255:0]          pack_low;
+  logic [255:0]          pack_high;
+  logic                  load_low;
+  logic                  load_high;
+  logic                  pack_low_clk;
+  logic                  pack_high_clk;
+
+  logic                  write_word;
+  logic                  read_word;
+  logic [7:0]            write_addr;
+  logic [7:0]            read_addr;
+  logic [8:0]            stored;
+  logic [255:0]          word_half;
+  logic [255:0]          word_last_low;
+  logic [255:0]          word_last_high;
+
+  logic                  macro_ce_low;
+  logic                  macro_ce_high;
+  logic [7:0]            macro_addr;
+  logic [511:0]          read_data;
+
+  logic                  read_live;
+  logic                  read_half;
+  logic                  read_last_low;
+  logic                  read_last_high;
+  logic [1:0]            held_count;
+  logic [255:0]          held_first_beat;
+  logic [255:0]          held_second_beat;
+  logic                  held_first_last;
+  logic                  held_second_last;
+  logic                  load_held_first;
+  logic                  held_first_clk;
+  logic                  held_second_clk;
+  logic                  pop;
+  logic                  at_start;
+
+  logic [DESC_WIDTH-1:0] desc_entry [DESC_DEPTH];
+  logic [3:0]            desc_write_ptr;
+  logic [3:0]            desc_next_ptr;
+  logic [4:0]            desc_count;
+  logic                  desc_push;
+  logic                  desc_pop;
+  logic [DESC_WIDTH-1:0] desc_in;
+  logic [DESC_WIDTH-1:0] desc_head;
+
+  assign transfer = m_valid & m_ready;
+
+  // slot phase, write edge when set
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= 1'b0;
+    end else begin
+      write_slot <= ~write_slot;
+    end
+  end
+
+  // pack register
+  // a beat arriving on a write edge starts a new word, because the pack register is written to the macros on that edge.
+  // a beat on a read edge completes the word when the low half is waiting, otherwise it starts one.
+  assign load_low = transfer & (write_slot | ~pack_low_valid);
+  assign load_high = transfer & ~write_slot & pack_low_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pack_low_valid <= 1'b0;
+      pack_high_valid <= 1'b0;
+    end else if (write_slot) begin
+      pack_low_valid <= transfer;
+      pack_high_valid <= 1'b0;
+    end else begin
+      pack_low_valid <= pack_low_valid | transfer;
+      pack_high_valid <= load_high;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_low) begin
+      pack_low_last <= m_last;
+    end
+    if (load_high) begin
+      pack_high_last <= m_last;
+    end
+  end
+
+  wmr_clock_gate u_pack_low_gate (
+    .clk         (clk),
+    .enable      (load_low),
+    .test_enable (scan_en),
+    .gated_clk   (pack_low_clk)
+  );
+
+  wmr_clock_gate u_pack_high_gate (
+    .clk         (clk),
+    .enable      (load_high),
+    .test_enable (scan_en),
+    .gated_clk   (pack_high_clk)
+  );
+
+  always_ff @(posedge pack_low_clk) begin
+    pack_low <= m_data;
+  end
+
+  always_ff @(posedge pack_high_clk) begin
+    pack_high <= m_data;
+  end
+
+  // word store
+  assign write_word = write_slot & pack_low_valid;
+  assign read_word = ~write_slot & (stored != 9'd0) & ((held_count == 2'd0) | ((held_count == 2'd1) & s_ready));
+
+  assign macro_ce_low = write_word | read_word;
+  assign macro_ce_high = (write_word & pack_high_valid) | read_word;
+  assign macro_addr = write_slot ? write_addr : read_addr;
+
+  for (genvar i = 0; i < 4; i++) begin : gen_macro
+    wmr_sram_256x128 u_macro (
+      .clk   (clk),
+      .ce    (i < 2 ? macro_ce_low : macro_ce_high),
+      .we    (write_slot),
+      .addr  (macro_addr),
+      .wdata (i < 2 ? pack_low[128*(i%2) +: 128] : pack_high[128*(i%2) +: 128]),
+      .rdata (read_data[128*i +: 128])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_addr <= 8'd0;
+      read_addr <= 8'd0;
+      stored <= 9'd0;
+    end else begin
+      if (write_word) begin
+        write_addr <= write_addr + 8'd1;
+      end
+      if (read_word) begin
+        read_addr <= read_addr + 8'd1;
+      end
+      if (write_word) begin
+        stored <= stored + 9'd1;
+      end else if (read_word) begin
+        stored <= stored - 9'd1;
+      end
+    end
+  end
+
+  // per-word flags
+  always_ff @(posedge clk) begin
+    if (write_word) begin
+      word_half[write_addr] <= ~pack_high_valid;
+      word_last_low[write_addr] <= pack_low_last;
+      word_last_high[write_addr] <= pack_high_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_word) begin
+      read_half <= word_half[read_addr];
+      read_last_low <= word_last_low[read_addr];
+      read_last_high <= word_last_high[read_addr];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_live <= 1'b0;
+    end else begin
+      read_live <= read_word;
+    end
+  end
+
+  // held beats
+  // read data is live for one cycle only, since the write edge that follows changes the macro outputs.
+  // a read is issued only when the held beats will be gone by then, so the word always fits.
+  assign pop = s_valid & s_ready;
+  assign load_held_first = read_live | (pop & held_count[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_count <= 2'd0;
+    end else if (read_live) begin
+      held_count <= (read_half ? 2'd1 : 2'd2) - {1'b0, pop};
+    end else begin
+      held_count <= held_count - {1'b0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_live) begin
+      held_first_last <= pop ? read_last_high : read_last_low;
+      held_second_last <= read_last_high;
+    end else if (pop) begin
+      held_first_last <= held_second_last;
+    end
+  end
+
+  wmr_clock_gate u_held_first_gate (
+    .clk         (clk),
+    .enable      (load_held_first),
+    .test_enable (scan_en),
+    .gated_clk   (held_first_clk)
+  );
+
+  wmr_clock_gate u_held_second_gate (
+    .clk         (clk),
+    .enable      (read_live),
+    .test_enable (scan_en),
+    .gated_clk   (held_second_clk)
+  );
+
+  always_ff @(posedge held_first_clk) begin
+    if (!read_live) begin
+      held_first_beat <= held_second_beat;
+    end else if (pop) begin
+      held_first_beat <= read_data[511:256];
+    end else begin
+      held_first_beat <= read_data[255:0];
+    end
+  end
+
+  always_ff @(posedge held_second_clk) begin
+    held_second_beat <= read_data[511:256];
+  end
+
+  // output beat
+  assign s_valid = read_live | (held_count != 2'd0);
+  assign s_data = read_live ? read_data[255:0] : held_first_beat;
+  assign s_last = read_live ? read_last_low : held_first_last;
+  assign s_first = at_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      at_start <= 1'b1;
+    end else if (pop) begin
+      at_start <= s_last;
+    end
+  end
+
+  // response descriptors
+  // the head entry is also kept in its own register so that the mirror address adder starts from a flop.
+  assign desc_push = transfer & m_first;
+  assign desc_pop = pop & s_last;
+  assign desc_in = {m_cmd_last, m_tag, m_len, m_offset};
+
+  for (genvar i = 0; i < DESC_DEPTH; i++) begin : gen_desc
+    logic                  entry_clk;
+    logic [DESC_WIDTH-1:0] entry;
+
+    wmr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (desc_push && desc_write_ptr == 4'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= desc_in;
+    end
+
+    assign desc_entry[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (desc_pop && desc_count >= 5'd2) begin
+      desc_head <= desc_entry[desc_next_ptr];
+    end else if (desc_push && (desc_count == 5'd0 || (desc_count == 5'd1 && desc_pop))) begin
+      desc_head <= desc_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_write_ptr <= 4'd0;
+      desc_next_ptr <= 4'd1;
+      desc_count <= 5'd0;
+    end else begin
+      if (desc_push) begin
+        desc_write_ptr <= desc_write_ptr + 4'd1;
+      end
+      if (desc_pop) begin
+        desc_next_ptr <= desc_next_ptr + 4'd1;
+      end
+      desc_count <= desc_count + {4'd0, desc_push} - {4'd0, desc_pop};
+    end
+  end
+
+  assign s_offset = desc_head[30:0];
+  assign s_len = desc_head[43:31];
+  assign s_tag = desc_head[51:44];
+  assign s_cmd_last = desc_head[52];
+
+  // input ready
+  // ready is registered against the state before this edge, so it leaves room for one beat and one descriptor still
+  // arriving in the current cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_ready <= 1'b0;
+    end else begin
+      stage_ready <= (stored <= 9'd253) & (desc_count <= 5'd14);
+    end
+  end
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(read_live && held_count != 2'd0));
+      assert (held_count != 2'd3);
+      assert (stored <= 9'd256);
+      assert (!(desc_pop && desc_count == 5'd0));
+    end
+  end
+
+endmodule
