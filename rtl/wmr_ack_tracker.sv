@@ -1,0 +1,194 @@
+module wmr_ack_tracker (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        ack_valid,
+  output logic        ack_ready,
+  input  logic [23:0] ack_psn,
+  input  logic [7:0]  ack_syndrome,
+  input  logic        pend_push_valid,
+  input  logic [7:0]  pend_push_tag,
+  input  logic [23:0] pend_push_psn,
+  output logic        peer_ack_valid,
+  output logic [7:0]  peer_ack_tag,
+  output logic        peer_ack_error
+);
+
+  localparam int HEAD_DEPTH = 3;
+
+  // held ack
+  logic        held_valid;
+  logic [23:0] held_psn;
+  logic        held_cumulative;
+  logic        held_sequence;
+  logic        held_fatal;
+  logic        ack_take;
+  logic        ack_done;
+
+  // push register
+  logic        push_valid;
+  logic [31:0] push_entry;
+
+  // memory part of the queue
+  logic [8:0]  write_pointer;
+  logic [8:0]  read_pointer;
+  logic        memory_empty;
+  logic        read_pending;
+  logic        memory_write;
+  logic        memory_read;
+  logic        bypass;
+  // one entry in the low half of each word
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0] memory_rdata;
+  // verilator lint_on UNUSEDSIGNAL
+
+  // head prefetch, slot 0 is the head
+  logic [HEAD_DEPTH-1:0] head_valid;
+  logic [31:0]           head_entry [HEAD_DEPTH];
+  logic [2:0]            head_count;
+  logic                  fill;
+  logic [31:0]           fill_entry;
+
+  // retire decision
+  logic        at_or_before;
+  logic        equal;
+  logic        covered;
+  logic        retire;
+  logic        queue_empty;
+
+  // ack input
+  assign ack_take = ack_valid & ack_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+      ack_ready <= 1'b0;
+    end else if (ack_take) begin
+      held_valid <= 1'b1;
+      ack_ready <= 1'b0;
+    end else if (ack_done) begin
+      held_valid <= 1'b0;
+      ack_ready <= 1'b1;
+    end else begin
+      ack_ready <= ~held_valid;
+    end
+  end
+
+  // syndrome classes: 000 ack, 011 nak, others (rnr included) retire nothing
+  always_ff @(posedge clk) begin
+    if (ack_take) begin
+      held_psn <= ack_psn;
+      held_cumulative <= ack_syndrome[7:5] == 3'b000;
+      held_sequence <= ack_syndrome[7:5] == 3'b011 && ack_syndrome[4:0] == 5'd0;
+      held_fatal <= ack_syndrome[7:5] == 3'b011 && ack_syndrome[4:0] != 5'd0;
+    end
+  end
+
+  // push register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_valid <= 1'b0;
+    end else begin
+      push_valid <= pend_push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pend_push_valid) begin
+      push_entry <= {pend_push_tag, pend_push_psn};
+    end
+  end
+
+  // port use
+  // A push goes straight to the head slots while the memory holds nothing,
+  // otherwise it takes the port ahead of any head read.
+  assign memory_empty = write_pointer == read_pointer;
+  assign head_count = 3'(head_valid[0]) + 3'(head_valid[1]) + 3'(head_valid[2]);
+  assign bypass = push_valid & memory_empty & ~read_pending & ~head_valid[HEAD_DEPTH-1];
+  assign memory_write = push_valid & ~bypass;
+  assign memory_read = ~push_valid & ~memory_empty & (head_count + 3'(read_pending) < 3'(HEAD_DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      read_pending <= 1'b0;
+    end else begin
+      if (memory_write) begin
+        write_pointer <= write_pointer + 9'd1;
+      end
+      if (memory_read) begin
+        read_pointer <= read_pointer + 9'd1;
+      end
+      read_pending <= memory_read;
+    end
+  end
+
+  wmr_sram_256x64 u_pending (
+    .clk   (clk),
+    .ce    (memory_write | memory_read),
+    .we    (memory_write),
+    .addr  (memory_write ? write_pointer[7:0] : read_pointer[7:0]),
+    .wdata ({32'd0, push_entry}),
+    .rdata (memory_rdata)
+  );
+
+  // head slots
+  assign fill = read_pending | bypass;
+  assign fill_entry = read_pending ? memory_rdata[31:0] : push_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= '0;
+    end else begin
+      for (int i = 0; i < HEAD_DEPTH; i++) begin
+        if (retire) begin
+          if (i == HEAD_DEPTH - 1) begin
+            head_valid[i] <= 1'b0;
+          end else begin
+            head_valid[i] <= head_valid[i + 1] | (fill & head_valid[i]);
+          end
+        end else begin
+          head_valid[i] <= head_valid[i] | (fill & (i == 0 || head_valid[i - 1]));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HEAD_DEPTH; i++) begin
+      if (retire) begin
+        if (i < HEAD_DEPTH - 1) begin
+          head_entry[i] <= head_valid[i + 1] ? head_entry[i + 1] : fill_entry;
+        end
+      end else if (!head_valid[i]) begin
+        head_entry[i] <= fill_entry;
+      end
+    end
+  end
+
+  // retire rule, serial order mod 2^24
+  assign at_or_before = 24'(held_psn - head_entry[0][23:0]) < 24'h800000;
+  assign equal = held_psn == head_entry[0][23:0];
+  assign covered = (held_cumulative | held_fatal) ? at_or_before : held_sequence & at_or_before & ~equal;
+  assign retire = held_valid & head_valid[0] & covered;
+
+  assign queue_empty = ~head_valid[0] & memory_empty & ~read_pending & ~push_valid;
+  assign ack_done = held_valid & ~retire & (head_valid[0] | queue_empty);
+
+  // retired entries
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      peer_ack_valid <= 1'b0;
+    end else begin
+      peer_ack_valid <= retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      peer_ack_tag <= head_entry[0][31:24];
+      peer_ack_error <= held_fatal;
+    end
+  end
+
+endmodule

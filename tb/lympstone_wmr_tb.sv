@@ -1,0 +1,2825 @@
+`timescale 1ns/1ps
+
+module lympstone_wmr_tb;
+
+  localparam bit [1:0] OP_FIRST = 2'd0;
+  localparam bit [1:0] OP_MIDDLE = 2'd1;
+  localparam bit [1:0] OP_LAST = 2'd2;
+  localparam bit [1:0] OP_ONLY = 2'd3;
+
+  localparam bit [1:0] RING_READ = 2'd0;
+  localparam bit [1:0] RING_WRITE = 2'd1;
+  localparam bit [1:0] RING_READ_RESPONSE = 2'd2;
+  localparam bit [1:0] RING_WRITE_ACK = 2'd3;
+
+  localparam bit [7:0] SYNDROME_ACK = 8'h00;
+  localparam bit [7:0] SYNDROME_RNR_NAK = 8'h2e;
+  localparam bit [7:0] SYNDROME_SEQUENCE_NAK = 8'h60;
+  localparam bit [7:0] SYNDROME_FATAL_NAK = 8'h63;
+  localparam bit [7:0] SYNDROME_RESERVED = 8'h40;
+
+  localparam bit [9:0] REG_ID = 10'h000;
+  localparam bit [9:0] REG_MIRROR_BASE_LO = 10'h001;
+  localparam bit [9:0] REG_MIRROR_BASE_HI = 10'h002;
+  localparam bit [9:0] REG_PEER_PSN = 10'h003;
+  localparam bit [9:0] REG_ERR_STATUS = 10'h004;
+  localparam bit [9:0] REG_OOS_COUNT = 10'h005;
+  localparam bit [9:0] REG_CQE_COUNT = 10'h006;
+  localparam bit [9:0] REG_ERR_COUNT = 10'h007;
+  localparam bit [9:0] REG_CMD_SELECT = 10'h008;
+  localparam bit [9:0] REG_CMD_DATA = 10'h009;
+  localparam bit [9:0] REG_EPSN = 10'h100;
+  localparam bit [9:0] REG_QPCTX = 10'h200;
+
+  localparam realtime DRIVE_DELAY = 0.1;
+  localparam realtime RING_DRIVE_DELAY = 1.0;
+  localparam int ERROR_LIMIT = 25;
+  localparam int RING_TIMEOUT = 60;
+
+  // scoreboard records
+
+  typedef struct {
+    bit [7:0] tag;
+    bit [5:0] host_qpn;
+    bit [15:0] cid;
+    bit [15:0] sqid;
+    bit [15:0] sqhd;
+    bit [31:0] dw0;
+    bit [31:0] dw1;
+    bit phase;
+    bit force_send;
+    bit accepted;
+    bit waiting;
+    longint accepted_cycle;
+    int packets_total;
+    int packets_accepted;
+    bit final_accepted;
+    int bursts_expected;
+    int bursts_done;
+    bit final_b_seen;
+    longint final_b_cycle;
+    longint ack_cycle;
+    bit bresp_error;
+    bit final_mirrored;
+    bit [23:0] final_psn;
+    bit acked;
+    bit ack_error;
+    bit completed;
+    bit may_fail;
+    bit must_fail;
+    bit abandoned;
+    longint cqe_cycle;
+  } command_t;
+
+  typedef struct {
+    int command;
+    bit [5:0] qpn;
+    bit [23:0] psn;
+    bit [7:0] tag;
+    bit [30:0] offset;
+    bit last;
+    longint not_before;
+    bit force_send;
+  } descriptor_t;
+
+  typedef struct {
+    int command;
+    bit [5:0] qpn;
+    bit [23:0] psn;
+    bit [1:0] opcode;
+    int len;
+    bit [30:0] offset;
+    int descriptor;
+    longint not_before;
+    int gap_after;
+  } packet_t;
+
+  typedef struct {
+    bit [23:0] first_psn;
+    bit [30:0] offset;
+    bit [7:0] tag;
+    bit last;
+    int command;
+  } read_t;
+
+  typedef struct {
+    int serial;
+    int command;
+    bit [23:0] psn;
+    bit [47:0] raddr;
+    int len;
+    bit [30:0] offset;
+    bit last;
+    longint response_cycle;
+  } mirror_t;
+
+  typedef struct {
+    int command;
+    bit [30:0] awaddr;
+    int beats;
+    longint start;
+    longint stop;
+    bit response_first;
+    bit final_burst;
+    longint response_cycle;
+  } burst_t;
+
+  typedef struct {
+    burst_t burst;
+    int beats_seen;
+    bit lenient;
+  } write_t;
+
+  typedef struct {
+    bit [255:0] data;
+    bit [31:0] strobe;
+    bit last;
+  } wbeat_t;
+
+  typedef struct {
+    int command;
+    longint due;
+    bit [1:0] resp;
+    bit final_burst;
+  } bresp_t;
+
+  typedef struct {
+    bit [5:0] qpn;
+    bit [23:0] psn;
+    bit [23:0] expected;
+    bit expected_known;
+  } oos_t;
+
+  typedef struct {
+    int command;
+    bit [23:0] psn;
+  } pending_ack_t;
+
+  typedef struct {
+    bit [23:0] psn;
+    bit [7:0] syndrome;
+    longint due;
+  } ack_item_t;
+
+  typedef struct {
+    bit [511:0] data;
+    bit [77:0] ctrl;
+    longint cycle;
+  } passthrough_t;
+
+  typedef struct {
+    bit [47:0] flit;
+    bit response;
+  } ring_expect_t;
+
+  // payload and protocol helpers
+
+  function automatic bit [7:0] pattern_byte(bit [31:0] address);
+    bit [31:0] mixed;
+    mixed = (address ^ 32'h5a17_c3e1) * 32'h9e37_79b1;
+    return mixed[31:24] ^ mixed[7:0];
+  endfunction
+
+  function automatic bit [255:0] payload_beat(bit [30:0] offset, int len, int beat);
+    bit [255:0] data;
+    for (int b = 0; b < 32; b++) begin
+      int index;
+      index = 32 * beat + b;
+      data[8*b+:8] = pattern_byte(32'(offset) + 32'(index));
+      if (index >= len) begin
+        data[8*b+:8] = ~data[8*b+:8];
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic bit [31:0] keep_of(int len, int beat);
+    int bytes;
+    bytes = len - 32 * beat;
+    if (bytes >= 32) begin
+      return 32'hffff_ffff;
+    end
+    return (32'd1 << bytes) - 32'd1;
+  endfunction
+
+  function automatic int beats_of(int len);
+    return (len + 31) / 32;
+  endfunction
+
+  function automatic bit at_or_before(bit [23:0] a, bit [23:0] b);
+    bit [23:0] distance;
+    distance = b - a;
+    return distance < 24'h80_0000;
+  endfunction
+
+  function automatic int pmtu_bytes(bit [2:0] code);
+    case (code)
+      3'd0: return 256;
+      3'd1: return 512;
+      3'd2: return 1024;
+      3'd3: return 2048;
+      default: return 4096;
+    endcase
+  endfunction
+
+  function automatic int count_ones(bit [31:0] value);
+    int total;
+    total = 0;
+    for (int b = 0; b < 32; b++) begin
+      total += int'(value[b]);
+    end
+    return total;
+  endfunction
+
+  // design under test
+
+  logic clk_core_a = 1'b0;
+  logic clk_core_b = 1'b0;
+  logic clk_fabric = 1'b0;
+  logic clk_ring = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic rate_sel = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  logic [255:0] rsp_tdata = '0;
+  logic [31:0] rsp_tkeep = '0;
+  logic rsp_tlast = 1'b0;
+  logic rsp_tvalid = 1'b0;
+  logic rsp_tready;
+  logic [5:0] rsp_qpn = '0;
+  logic [23:0] rsp_psn = '0;
+  logic [1:0] rsp_opcode = '0;
+  logic [12:0] rsp_len = '0;
+
+  logic rdd_valid = 1'b0;
+  logic rdd_ready;
+  logic [5:0] rdd_qpn = '0;
+  logic [23:0] rdd_psn = '0;
+  logic [7:0] rdd_tag = '0;
+  logic [30:0] rdd_offset = '0;
+  logic rdd_last = 1'b0;
+
+  logic cmd_valid = 1'b0;
+  logic cmd_ready;
+  logic [7:0] cmd_tag = '0;
+  logic [15:0] cmd_cid = '0;
+  logic [15:0] cmd_sqid = '0;
+  logic [15:0] cmd_sqhd = '0;
+  logic [31:0] cmd_dw0 = '0;
+  logic [31:0] cmd_dw1 = '0;
+  logic cmd_phase = 1'b0;
+  logic [5:0] cmd_qpn = '0;
+
+  logic ack_valid = 1'b0;
+  logic ack_ready;
+  logic [23:0] ack_psn = '0;
+  logic [7:0] ack_syndrome = '0;
+
+  logic oos_valid;
+  logic [5:0] oos_qpn;
+  logic [23:0] oos_psn;
+  logic [23:0] oos_expected;
+
+  logic [255:0] mir_tdata;
+  logic [31:0] mir_tkeep;
+  logic mir_tlast;
+  logic mir_tvalid;
+  logic mir_tready = 1'b0;
+  logic [23:0] mir_psn;
+  logic [47:0] mir_raddr;
+  logic [12:0] mir_len;
+  logic mir_last;
+
+  logic [127:0] cpl_tdata;
+  logic cpl_tvalid;
+  logic cpl_tready = 1'b0;
+  logic [7:0] cpl_tag;
+  logic [5:0] cpl_qpn;
+
+  logic axi_awvalid;
+  logic axi_awready = 1'b0;
+  logic [30:0] axi_awaddr;
+  logic [7:0] axi_awlen;
+  logic axi_wvalid;
+  logic axi_wready = 1'b0;
+  logic [255:0] axi_wdata;
+  logic [31:0] axi_wstrb;
+  logic axi_wlast;
+  logic axi_bvalid = 1'b0;
+  logic axi_bready;
+  logic [1:0] axi_bresp = '0;
+
+  logic [511:0] pt_in_data = '0;
+  logic [77:0] pt_in_ctrl = '0;
+  logic pt_in_valid = 1'b0;
+  logic pt_in_ready;
+  logic [511:0] pt_out_data;
+  logic [77:0] pt_out_ctrl;
+  logic pt_out_valid;
+  logic pt_out_ready = 1'b0;
+
+  logic ring_in_valid = 1'b0;
+  logic [47:0] ring_in_flit = '0;
+  logic ring_out_valid;
+  logic [47:0] ring_out_flit;
+
+  lympstone_wmr dut (.*);
+
+  // clocks
+
+  real core_a_period = 1.066667;
+  real core_b_period = 2.133333;
+  real fabric_period = 1.0;
+  real ring_period = 10.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_a_period));
+    forever begin
+      #(core_a_period / 2.0);
+      clk_core_a = ~clk_core_a;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(core_b_period / 2.0);
+      clk_core_b = ~clk_core_b;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(fabric_period / 2.0);
+      clk_fabric = ~clk_fabric;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(ring_period / 2.0);
+      clk_ring = ~clk_ring;
+    end
+  end
+
+  // the bench follows the rate clock that rate_sel selects
+  logic bench_rate_b = 1'b0;
+  logic core_clk;
+  assign core_clk = bench_rate_b ? clk_core_b : clk_core_a;
+
+  // reporting
+
+  string test_name = "workload";
+  int error_count = 0;
+  string case_name = "";
+  int case_errors = 0;
+
+  task automatic fail(string message);
+    error_count++;
+    $display("BENCH FAIL %0t ps [%s] %s", $time, test_name, message);
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL stopping after %0d errors", error_count);
+      $finish;
+    end
+  endtask
+
+  task automatic note(string message);
+    $display("%0t ps [%s] %s", $time, test_name, message);
+  endtask
+
+  task automatic case_begin(string name);
+    case_name = name;
+    case_errors = error_count;
+    note($sformatf("case %s", name));
+  endtask
+
+  task automatic case_end();
+    if (error_count == case_errors) begin
+      $display("CASE %s: pass", case_name);
+    end else begin
+      $display("CASE %s: FAIL (%0d errors)", case_name, error_count - case_errors);
+    end
+  endtask
+
+  // random source
+
+  bit [31:0] random_state = 32'h2545_f491;
+
+  function automatic bit [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random_word() % 32'd100) < percent;
+  endfunction
+
+  // configuration of the responder models
+
+  int mirror_ready_percent = 100;
+  int cpl_ready_percent = 100;
+  int aw_ready_percent = 100;
+  int w_ready_percent = 100;
+  int b_valid_percent = 100;
+  int b_latency_min = 4;
+  int b_latency_max = 4;
+  int rsp_bubble_percent = 0;
+  int pt_valid_percent = 0;
+  int pt_ready_percent = 100;
+  bit ack_auto = 1'b1;
+  int ack_delay = 32;
+  int ack_delay_max = -1;
+  int rdd_burst = 1;
+  int bresp_error_command = -1;
+  bit traffic_hold = 1'b0;
+
+  // scoreboard state
+
+  command_t commands[$];
+  int tag_owner[256];
+  int tag_waiting[256];
+  int open_commands = 0;
+  int next_tag = 0;
+
+  descriptor_t rdd_queue[$];
+  packet_t packet_queue[$];
+  int cmd_queue[$];
+  int descriptor_serial = 0;
+  int descriptors_accepted = 0;
+
+  read_t model_reads[64][$];
+  bit [23:0] model_epsn[64];
+  bit model_epsn_known[64];
+  bit model_in_read[64];
+  int model_pmtu[64];
+  int model_drops[64];
+  bit [47:0] model_mirror_base = '0;
+  bit [23:0] model_peer_psn = '0;
+  bit [14:0] model_err_status = 15'h0004;
+  int model_oos_count = 0;
+  int model_cqe_count = 0;
+  int model_err_count = 0;
+
+  bit [23:0] transport_psn[64];
+  longint next_offset = 64'h0010_0000;
+
+  mirror_t mirror_queue[$];
+  burst_t burst_queue[$];
+  burst_t stale_bursts[$];
+  oos_t oos_queue[$];
+  pending_ack_t pending_acks[$];
+  ack_item_t ack_queue[$];
+  write_t aw_list[$];
+  wbeat_t w_pending[$];
+  bresp_t b_queue[$];
+  passthrough_t pt_queue[$];
+  ring_expect_t ring_expected[$];
+  bit axi_resync = 1'b0;
+  int response_serial = 0;
+
+  // measurement
+
+  longint core_cycle = 0;
+  longint fabric_cycle = 0;
+  longint ring_cycle = 0;
+  longint traffic_first_cycle = -1;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_local_bytes = 0;
+  longint window_mirror_bytes = 0;
+  longint window_input_beats = 0;
+  int latency_max = -1;
+  int latency_min = 1 << 30;
+  int latency_count = 0;
+  int tail_latency_max = -1;
+  longint rsp_stall_cycles = 0;
+  longint mirror_beats_total = 0;
+  longint local_beats_total = 0;
+  longint pt_transfers = 0;
+  int pt_latency_max = -1;
+  int pt_latency_min = 1 << 30;
+  longint response_last_cycle[int];
+
+  // core domain
+
+  bit rsp_fire = 1'b0;
+  bit rdd_fire = 1'b0;
+  bit cmd_fire = 1'b0;
+  bit ack_fire = 1'b0;
+  bit rsp_busy = 1'b0;
+  packet_t rsp_packet;
+  int rsp_beat = 0;
+  int rsp_beats = 0;
+  int rsp_idle_left = 0;
+  int rdd_burst_left = 0;
+  int cmd_current = -1;
+  descriptor_t rdd_current;
+
+  int monitor_beat = 0;
+  int monitor_beats = 0;
+  bit monitor_accept = 1'b0;
+  int monitor_serial = 0;
+  bit [5:0] monitor_qpn;
+
+  int mirror_beat = 0;
+
+  // the power-on reset is not checked at the ports, since the clock mux starts during it
+  bit power_on_reset = 1'b1;
+  bit core_release_pending = 1'b0;
+  int core_reset_cycles = 0;
+  int core_reset_tail = 0;
+
+  bit prev_mir_valid = 1'b0;
+  bit prev_mir_ready = 1'b0;
+  bit [374:0] prev_mir_payload;
+  bit prev_cpl_valid = 1'b0;
+  bit prev_cpl_ready = 1'b0;
+  bit [141:0] prev_cpl_payload;
+
+  longint probe_cycle = -1;
+  longint descriptor_cycle = -1;
+  int descriptor_gap_min = 1 << 30;
+  bit probe_rsp_last = 1'b0;
+  bit probe_rdd = 1'b0;
+
+  // matcher reference
+
+  task automatic model_response(input bit [5:0] qpn, input bit [23:0] psn, input bit [1:0] opcode, input int len);
+    bit accept;
+    bit [23:0] expected;
+    bit known;
+    read_t head;
+    accept = 1'b0;
+    known = 1'b1;
+    expected = model_epsn[qpn];
+    if (model_reads[qpn].size() == 0) begin
+      known = model_epsn_known[qpn];
+    end else begin
+      head = model_reads[qpn][0];
+      if (opcode == OP_FIRST || opcode == OP_ONLY) begin
+        if (model_in_read[qpn]) begin
+          accept = psn == model_epsn[qpn];
+        end else begin
+          accept = psn == head.first_psn;
+          expected = head.first_psn;
+        end
+      end else begin
+        accept = psn == model_epsn[qpn];
+        if (!model_in_read[qpn]) begin
+          expected = head.first_psn;
+        end
+      end
+    end
+    monitor_accept = accept;
+    monitor_qpn = qpn;
+    if (!accept) begin
+      oos_queue.push_back('{qpn: qpn, psn: psn, expected: expected, expected_known: known});
+      model_oos_count++;
+      model_drops[qpn]++;
+      return;
+    end
+    begin
+      bit [23:0] index;
+      bit [30:0] offset;
+      bit cmd_last;
+      int c;
+      index = psn - head.first_psn;
+      offset = head.offset + 31'(index) * 31'(model_pmtu[qpn]);
+      c = head.command;
+      model_epsn[qpn] = psn + 24'd1;
+      model_epsn_known[qpn] = 1'b1;
+      cmd_last = 1'b0;
+      if (opcode == OP_LAST || opcode == OP_ONLY) begin
+        void'(model_reads[qpn].pop_front());
+        model_in_read[qpn] = 1'b0;
+        cmd_last = head.last;
+      end else begin
+        model_in_read[qpn] = 1'b1;
+      end
+      if (rsp_busy && offset != rsp_packet.offset) begin
+        fail($sformatf("bench script: qp %0d psn %h lands at %h, generated for %h", qpn, psn, offset, rsp_packet.offset));
+      end
+      monitor_serial = response_serial++;
+      mirror_queue.push_back('{serial: monitor_serial, command: c, psn: model_peer_psn, raddr: model_mirror_base + 48'(offset),
+                               len: len, offset: offset, last: cmd_last, response_cycle: core_cycle});
+      model_peer_psn++;
+      if (c >= 0) begin
+        commands[c].packets_accepted++;
+        if (cmd_last) begin
+          commands[c].final_accepted = 1'b1;
+        end
+      end
+      expect_bursts(c, offset, len, cmd_last);
+    end
+  endtask
+
+  task automatic expect_bursts(input int c, input bit [30:0] offset, input int len, input bit cmd_last);
+    longint start;
+    longint stop;
+    bit first;
+    start = longint'(offset);
+    stop = start + longint'(len);
+    first = 1'b1;
+    while (start < stop) begin
+      longint boundary;
+      longint segment_end;
+      longint aligned;
+      burst_t burst;
+      boundary = (start & ~longint'(4095)) + 4096;
+      segment_end = (stop < boundary) ? stop : boundary;
+      aligned = start & ~longint'(31);
+      burst.command = c;
+      burst.awaddr = 31'(aligned);
+      burst.beats = int'((segment_end - aligned + 31) / 32);
+      burst.start = start;
+      burst.stop = segment_end;
+      burst.response_first = first;
+      burst.final_burst = cmd_last && segment_end == stop;
+      burst.response_cycle = core_cycle;
+      burst_queue.push_back(burst);
+      if (c >= 0) begin
+        commands[c].bursts_expected++;
+      end
+      first = 1'b0;
+      start = segment_end;
+    end
+  endtask
+
+  task automatic retire_acks(input bit [23:0] psn, input bit [7:0] syndrome);
+    bit strict;
+    bit error;
+    case (syndrome[7:5])
+      3'b000: begin
+        strict = 1'b0;
+        error = 1'b0;
+      end
+      3'b011: begin
+        strict = syndrome[4:0] == 5'd0;
+        error = !strict;
+      end
+      default: return;
+    endcase
+    while (pending_acks.size() > 0) begin
+      pending_ack_t entry;
+      entry = pending_acks[0];
+      if (!at_or_before(entry.psn, psn) || (strict && entry.psn == psn)) begin
+        break;
+      end
+      void'(pending_acks.pop_front());
+      if (entry.command >= 0) begin
+        commands[entry.command].acked = 1'b1;
+        commands[entry.command].ack_cycle = core_cycle;
+        commands[entry.command].ack_error |= error;
+      end
+    end
+  endtask
+
+  // core monitor
+
+  task automatic check_core_protocol();
+    bit [374:0] mir_payload;
+    bit [141:0] cpl_payload;
+    mir_payload = {mir_tdata, mir_tkeep, mir_tlast, mir_psn, mir_raddr, mir_len, mir_last};
+    cpl_payload = {cpl_tdata, cpl_tag, cpl_qpn};
+    if (prev_mir_valid && !prev_mir_ready) begin
+      assert (mir_tvalid && mir_payload == prev_mir_payload)
+      else fail("mir_: tvalid dropped or payload changed while tready was low");
+    end
+    if (prev_cpl_valid && !prev_cpl_ready) begin
+      assert (cpl_tvalid && cpl_payload == prev_cpl_payload)
+      else fail("cpl_: tvalid dropped or payload changed while tready was low");
+    end
+    prev_mir_valid = mir_tvalid;
+    prev_mir_ready = mir_tready;
+    prev_mir_payload = mir_payload;
+    prev_cpl_valid = cpl_tvalid;
+    prev_cpl_ready = cpl_tready;
+    prev_cpl_payload = cpl_payload;
+  endtask
+
+  task automatic monitor_core();
+    if (!core_rst_n) begin
+      core_reset_cycles++;
+      prev_mir_valid = 1'b0;
+      prev_cpl_valid = 1'b0;
+      monitor_beat = 0;
+      mirror_beat = 0;
+      if (core_reset_cycles > 3 && !power_on_reset) begin
+        if (rsp_tready || rdd_ready || cmd_ready || ack_ready) begin
+          fail("core port ready while the core domain is in reset");
+        end
+        if (mir_tvalid || cpl_tvalid || oos_valid) begin
+          fail("core output valid while the core domain is in reset");
+        end
+      end
+      core_reset_tail = 1;
+      return;
+    end
+    core_reset_cycles = 0;
+    if (core_reset_tail > 0) begin
+      core_reset_tail--;
+      if (rsp_tready || rdd_ready || cmd_ready || ack_ready) begin
+        fail("core port ready in the first cycle after reset, before its synchroniser has released");
+      end
+    end
+    check_core_protocol();
+
+    if (rsp_tvalid && !rsp_tready) begin
+      rsp_stall_cycles++;
+    end
+    if (rsp_tvalid && rsp_tready) begin
+      rsp_fire = 1'b1;
+      observe_response_beat();
+    end
+    if (rdd_valid && core_cycle == probe_cycle && rdd_current.force_send) begin
+      probe_rdd = 1'b1;
+    end
+    if (rdd_valid && rdd_ready) begin
+      rdd_fire = 1'b1;
+      model_reads[rdd_qpn].push_back('{first_psn: rdd_psn, offset: rdd_offset, tag: rdd_tag, last: rdd_last,
+                                       command: rdd_current.command});
+      descriptors_accepted++;
+      descriptor_cycle = core_cycle;
+    end
+    if (cmd_valid && cmd_ready) begin
+      cmd_fire = 1'b1;
+      observe_command();
+    end
+    if (ack_valid && ack_ready) begin
+      ack_fire = 1'b1;
+      retire_acks(ack_psn, ack_syndrome);
+    end
+
+    if (oos_valid) begin
+      observe_oos();
+    end
+    if (mir_tvalid && mir_tready) begin
+      observe_mirror_beat();
+    end
+    if (cpl_tvalid && cpl_tready) begin
+      observe_cqe();
+    end
+  endtask
+
+  task automatic observe_response_beat();
+    if (traffic_first_cycle < 0) begin
+      traffic_first_cycle = core_cycle;
+    end
+    if (core_cycle >= window_start && core_cycle < window_end) begin
+      window_input_beats++;
+    end
+    if (monitor_beat == 0) begin
+      if (rsp_busy && rsp_packet.descriptor == descriptors_accepted - 1 && core_cycle - descriptor_cycle < descriptor_gap_min) begin
+        descriptor_gap_min = int'(core_cycle - descriptor_cycle);
+      end
+      monitor_beats = beats_of(int'(rsp_len));
+      model_response(rsp_qpn, rsp_psn, rsp_opcode, int'(rsp_len));
+    end
+    if (rsp_tlast != (monitor_beat == monitor_beats - 1)) begin
+      fail("bench source: rsp_tlast does not agree with rsp_len");
+    end
+    if (rsp_tlast) begin
+      if (core_cycle == probe_cycle) begin
+        probe_rsp_last = 1'b1;
+      end
+      if (monitor_accept) begin
+        response_last_cycle[monitor_serial] = core_cycle;
+      end
+      monitor_beat = 0;
+    end else begin
+      monitor_beat++;
+    end
+  endtask
+
+  task automatic observe_command();
+    int c;
+    c = cmd_current;
+    if (c < 0) begin
+      fail("bench: cmd_ transfer without a command");
+      return;
+    end
+    if (tag_owner[cmd_tag] >= 0) begin
+      commands[c].waiting = 1'b1;
+      tag_waiting[cmd_tag] = c;
+    end else begin
+      tag_owner[cmd_tag] = c;
+      commands[c].accepted = 1'b1;
+      commands[c].accepted_cycle = core_cycle;
+    end
+  endtask
+
+  task automatic observe_oos();
+    oos_t expected;
+    if (oos_queue.size() == 0) begin
+      fail($sformatf("unexpected oos_ flag: qpn %0d psn %h expected %h", oos_qpn, oos_psn, oos_expected));
+      return;
+    end
+    expected = oos_queue.pop_front();
+    if (oos_qpn != expected.qpn || oos_psn != expected.psn || (expected.expected_known && oos_expected != expected.expected)) begin
+      fail($sformatf("oos_ flag: qpn %0d psn %h expected %h, model qpn %0d psn %h expected %h",
+                     oos_qpn, oos_psn, oos_expected, expected.qpn, expected.psn, expected.expected));
+    end
+  endtask
+
+  task automatic observe_mirror_beat();
+    mirror_t expected;
+    bit [31:0] keep;
+    mirror_beats_total++;
+    if (core_cycle >= window_start && core_cycle < window_end) begin
+      window_mirror_bytes += count_ones(mir_tkeep);
+    end
+    if (mirror_queue.size() == 0) begin
+      fail($sformatf("unexpected mirror beat: psn %h raddr %h len %0d", mir_psn, mir_raddr, mir_len));
+      return;
+    end
+    expected = mirror_queue[0];
+    if (mirror_beat == 0) begin
+      int latency;
+      latency = int'(core_cycle - expected.response_cycle);
+      if (expected.command >= 0 && commands[expected.command].abandoned) begin
+        latency = -1;
+      end
+      if (latency >= 0) begin
+        latency_count++;
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (latency < latency_min) begin
+          latency_min = latency;
+        end
+      end
+      if (expected.last) begin
+        pending_acks.push_back('{command: expected.command, psn: expected.psn});
+        if (expected.command >= 0) begin
+          commands[expected.command].final_mirrored = 1'b1;
+          commands[expected.command].final_psn = expected.psn;
+        end
+      end
+    end
+    if (mir_psn != expected.psn || mir_raddr != expected.raddr || int'(mir_len) != expected.len || mir_last != expected.last) begin
+      fail($sformatf("mirror sideband: psn %h raddr %h len %0d last %0d, expected psn %h raddr %h len %0d last %0d",
+                     mir_psn, mir_raddr, mir_len, mir_last, expected.psn, expected.raddr, expected.len, expected.last));
+    end
+    keep = keep_of(expected.len, mirror_beat);
+    if (mir_tkeep != keep) begin
+      fail($sformatf("mirror psn %h beat %0d: tkeep %h, expected %h", expected.psn, mirror_beat, mir_tkeep, keep));
+    end
+    for (int b = 0; b < 32; b++) begin
+      if (keep[b] && mir_tdata[8*b+:8] != pattern_byte(32'(expected.offset) + 32'(32 * mirror_beat + b))) begin
+        fail($sformatf("mirror psn %h beat %0d byte %0d: data %h, expected %h", expected.psn, mirror_beat, b,
+                       mir_tdata[8*b+:8], pattern_byte(32'(expected.offset) + 32'(32 * mirror_beat + b))));
+        break;
+      end
+    end
+    if (mir_tlast != (mirror_beat == beats_of(expected.len) - 1)) begin
+      fail($sformatf("mirror psn %h beat %0d: tlast %0d", expected.psn, mirror_beat, mir_tlast));
+    end
+    if (mirror_beat == beats_of(expected.len) - 1 || mir_tlast) begin
+      void'(mirror_queue.pop_front());
+      mirror_beat = 0;
+      if (response_last_cycle.exists(expected.serial)) begin
+        int tail;
+        tail = int'(core_cycle - response_last_cycle[expected.serial]);
+        if (tail > tail_latency_max) begin
+          tail_latency_max = tail;
+        end
+        response_last_cycle.delete(expected.serial);
+      end
+      if (ack_auto) begin
+        int delay;
+        delay = ack_delay_max >= ack_delay ? random_range(ack_delay, ack_delay_max) : ack_delay;
+        if (ack_queue.size() > 0 && ack_queue[$].due > core_cycle + delay) begin
+          delay = int'(ack_queue[$].due - core_cycle);
+        end
+        ack_queue.push_back('{psn: expected.psn, syndrome: SYNDROME_ACK, due: core_cycle + delay});
+      end
+    end else begin
+      mirror_beat++;
+    end
+  endtask
+
+  task automatic observe_cqe();
+    int c;
+    bit error;
+    bit [127:0] expected;
+    bit [14:0] status;
+    model_cqe_count++;
+    c = tag_owner[cpl_tag];
+    if (c < 0) begin
+      fail($sformatf("CQE for tag %0d, which has no command in flight", cpl_tag));
+      return;
+    end
+    status = cpl_tdata[127:113];
+    error = status != 15'd0;
+    if (error) begin
+      model_err_count++;
+    end
+    if (!commands[c].final_accepted) begin
+      fail($sformatf("CQE for tag %0d before the command's final response was accepted", cpl_tag));
+    end
+    if (!commands[c].acked) begin
+      fail($sformatf("CQE for tag %0d before its final mirror packet was acknowledged", cpl_tag));
+    end
+    if (!error && commands[c].bursts_done != commands[c].bursts_expected) begin
+      fail($sformatf("CQE for tag %0d after %0d of %0d write responses", cpl_tag, commands[c].bursts_done, commands[c].bursts_expected));
+    end
+    if (commands[c].ack_error || commands[c].bresp_error || commands[c].must_fail) begin
+      if (!error) begin
+        fail($sformatf("CQE for tag %0d has good status, expected an error", cpl_tag));
+      end
+    end else if (error && !commands[c].may_fail) begin
+      fail($sformatf("CQE for tag %0d has status %h, expected success", cpl_tag, status));
+    end
+    if (error && status != model_err_status) begin
+      fail($sformatf("CQE for tag %0d: error status %h, ERR_STATUS is %h", cpl_tag, status, model_err_status));
+    end
+    expected = {error ? model_err_status : 15'd0, commands[c].phase, commands[c].cid, commands[c].sqid, commands[c].sqhd,
+                commands[c].dw1, commands[c].dw0};
+    if (cpl_tdata != expected) begin
+      fail($sformatf("CQE for tag %0d: %h, expected %h", cpl_tag, cpl_tdata, expected));
+    end
+    if (cpl_qpn != commands[c].host_qpn) begin
+      fail($sformatf("CQE for tag %0d: qpn %0d, expected %0d", cpl_tag, cpl_qpn, commands[c].host_qpn));
+    end
+    commands[c].completed = 1'b1;
+    commands[c].cqe_cycle = core_cycle;
+    open_commands--;
+    tag_owner[cpl_tag] = -1;
+    if (tag_waiting[cpl_tag] >= 0) begin
+      int w;
+      w = tag_waiting[cpl_tag];
+      tag_waiting[cpl_tag] = -1;
+      tag_owner[cpl_tag] = w;
+      commands[w].accepted = 1'b1;
+      commands[w].waiting = 1'b0;
+      commands[w].accepted_cycle = core_cycle;
+    end
+  endtask
+
+  // core drivers
+
+  task automatic drive_core();
+    if (core_release_pending) begin
+      core_rst_n = 1'b1;
+      core_release_pending = 1'b0;
+    end
+    mir_tready = chance(mirror_ready_percent);
+    cpl_tready = chance(cpl_ready_percent);
+    if (!core_rst_n) begin
+      rsp_tvalid = 1'b0;
+      rdd_valid = 1'b0;
+      cmd_valid = 1'b0;
+      ack_valid = 1'b0;
+      rsp_fire = 1'b0;
+      rdd_fire = 1'b0;
+      cmd_fire = 1'b0;
+      ack_fire = 1'b0;
+      rsp_busy = 1'b0;
+      return;
+    end
+    drive_commands();
+    drive_descriptors();
+    drive_responses();
+    drive_acks();
+  endtask
+
+  task automatic drive_commands();
+    if (cmd_fire) begin
+      cmd_fire = 1'b0;
+      cmd_valid = 1'b0;
+      void'(cmd_queue.pop_front());
+    end
+    if (!cmd_valid && cmd_queue.size() > 0) begin
+      int c;
+      c = cmd_queue[0];
+      if (commands[c].force_send || (tag_owner[commands[c].tag] < 0 && tag_waiting[commands[c].tag] < 0)) begin
+        cmd_current = c;
+        cmd_valid = 1'b1;
+        cmd_tag = commands[c].tag;
+        cmd_cid = commands[c].cid;
+        cmd_sqid = commands[c].sqid;
+        cmd_sqhd = commands[c].sqhd;
+        cmd_dw0 = commands[c].dw0;
+        cmd_dw1 = commands[c].dw1;
+        cmd_phase = commands[c].phase;
+        cmd_qpn = commands[c].host_qpn;
+      end
+    end
+  endtask
+
+  int rdd_counted[64];
+
+  function automatic bit descriptor_eligible(int index);
+    descriptor_t d;
+    d = rdd_queue[index];
+    if (d.not_before > core_cycle) begin
+      return 1'b0;
+    end
+    if (d.force_send) begin
+      return 1'b1;
+    end
+    if (d.command >= 0 && !commands[d.command].accepted) begin
+      return 1'b0;
+    end
+    return model_reads[d.qpn].size() + rdd_counted[d.qpn] < 4;
+  endfunction
+
+  task automatic drive_descriptors();
+    if (rdd_fire) begin
+      rdd_fire = 1'b0;
+      rdd_valid = 1'b0;
+      void'(rdd_queue.pop_front());
+      if (rdd_burst_left > 0) begin
+        rdd_burst_left--;
+      end
+    end
+    if (rdd_valid || rdd_queue.size() == 0) begin
+      return;
+    end
+    for (int q = 0; q < 64; q++) begin
+      rdd_counted[q] = 0;
+    end
+    if (!descriptor_eligible(0)) begin
+      rdd_burst_left = 0;
+      return;
+    end
+    if (rdd_burst > 1 && rdd_burst_left == 0) begin
+      bit starving;
+      int ready_count;
+      starving = packet_queue.size() > 0 && packet_queue[0].descriptor >= descriptors_accepted && !rsp_busy;
+      ready_count = 0;
+      for (int i = 0; i < rdd_queue.size() && i < rdd_burst; i++) begin
+        if (!descriptor_eligible(i)) begin
+          break;
+        end
+        rdd_counted[rdd_queue[i].qpn]++;
+        ready_count++;
+      end
+      if (ready_count < rdd_burst && !starving) begin
+        return;
+      end
+      rdd_burst_left = ready_count;
+    end
+    rdd_current = rdd_queue[0];
+    rdd_valid = 1'b1;
+    rdd_qpn = rdd_current.qpn;
+    rdd_psn = rdd_current.psn;
+    rdd_tag = rdd_current.tag;
+    rdd_offset = rdd_current.offset;
+    rdd_last = rdd_current.last;
+  endtask
+
+  task automatic drive_responses();
+    if (rsp_fire) begin
+      rsp_fire = 1'b0;
+      rsp_beat++;
+      if (rsp_beat == rsp_beats) begin
+        rsp_busy = 1'b0;
+        rsp_idle_left = rsp_packet.gap_after;
+      end
+    end else if (rsp_tvalid) begin
+      return;
+    end
+    rsp_tvalid = 1'b0;
+    if (!rsp_busy) begin
+      if (rsp_idle_left > 0) begin
+        rsp_idle_left--;
+        return;
+      end
+      if (traffic_hold || packet_queue.size() == 0) begin
+        return;
+      end
+      if (packet_queue[0].not_before > core_cycle) begin
+        return;
+      end
+      if (packet_queue[0].descriptor >= descriptors_accepted) begin
+        return;
+      end
+      rsp_packet = packet_queue.pop_front();
+      rsp_busy = 1'b1;
+      rsp_beat = 0;
+      rsp_beats = beats_of(rsp_packet.len);
+    end
+    if (rsp_bubble_percent > 0 && chance(rsp_bubble_percent)) begin
+      return;
+    end
+    rsp_tvalid = 1'b1;
+    rsp_tdata = payload_beat(rsp_packet.offset, rsp_packet.len, rsp_beat);
+    rsp_tkeep = keep_of(rsp_packet.len, rsp_beat);
+    rsp_tlast = rsp_beat == rsp_beats - 1;
+    rsp_qpn = rsp_packet.qpn;
+    rsp_psn = rsp_packet.psn;
+    rsp_opcode = rsp_packet.opcode;
+    rsp_len = 13'(rsp_packet.len);
+  endtask
+
+  task automatic drive_acks();
+    if (ack_fire) begin
+      ack_fire = 1'b0;
+      ack_valid = 1'b0;
+    end
+    if (ack_valid || ack_queue.size() == 0 || ack_queue[0].due > core_cycle) begin
+      return;
+    end
+    begin
+      ack_item_t item;
+      item = ack_queue.pop_front();
+      while (item.syndrome == SYNDROME_ACK && ack_queue.size() > 0 && ack_queue[0].due <= core_cycle
+             && ack_queue[0].syndrome == SYNDROME_ACK) begin
+        item = ack_queue.pop_front();
+      end
+      ack_valid = 1'b1;
+      ack_psn = item.psn;
+      ack_syndrome = item.syndrome;
+    end
+  endtask
+
+  // Outputs are sampled at the falling edge and inputs change just after the rising edge. The core clock inside
+  // the block comes through gates, so driving on the rising edge itself would race it.
+  always @(negedge core_clk) begin
+    monitor_core();
+  end
+
+  always @(posedge core_clk) begin
+    #(DRIVE_DELAY);
+    core_cycle++;
+    drive_core();
+  end
+
+  // fabric domain
+
+  bit aw_fire = 1'b0;
+  bit w_fire = 1'b0;
+  bit b_fire = 1'b0;
+  bit pt_in_fire = 1'b0;
+  bit pt_first_access = 1'b0;
+  bit fabric_release_pending = 1'b0;
+  int fabric_reset_cycles = 0;
+  int fabric_reset_tail = 0;
+  longint fabric_release_core_cycle = -1;
+  int b_latency_now = 4;
+  bit pt_check_latency = 1'b0;
+
+  bit prev_aw_valid = 1'b0;
+  bit prev_aw_ready = 1'b0;
+  bit [38:0] prev_aw_payload;
+  bit prev_w_valid = 1'b0;
+  bit prev_w_ready = 1'b0;
+  bit [288:0] prev_w_payload;
+  bit prev_pt_valid = 1'b0;
+  bit prev_pt_ready = 1'b0;
+  bit [589:0] prev_pt_payload;
+  longint pt_in_present_cycle = -1;
+  int blank_beats = 0;
+
+  task automatic check_fabric_protocol();
+    bit [38:0] aw_payload;
+    bit [288:0] w_payload;
+    bit [589:0] pt_payload;
+    aw_payload = {axi_awaddr, axi_awlen};
+    w_payload = {axi_wdata, axi_wstrb, axi_wlast};
+    pt_payload = {pt_out_data, pt_out_ctrl};
+    if (prev_aw_valid && !prev_aw_ready) begin
+      assert (axi_awvalid && aw_payload == prev_aw_payload)
+      else fail("axi_ AW: awvalid dropped or address changed while awready was low");
+    end
+    if (prev_w_valid && !prev_w_ready) begin
+      assert (axi_wvalid && w_payload == prev_w_payload)
+      else fail("axi_ W: wvalid dropped or data changed while wready was low");
+    end
+    if (prev_pt_valid && !prev_pt_ready) begin
+      assert (pt_out_valid && pt_payload == prev_pt_payload)
+      else fail("pt_out_: valid dropped or data changed while ready was low");
+    end
+    prev_aw_valid = axi_awvalid;
+    prev_aw_ready = axi_awready;
+    prev_aw_payload = aw_payload;
+    prev_w_valid = axi_wvalid;
+    prev_w_ready = axi_wready;
+    prev_w_payload = w_payload;
+    prev_pt_valid = pt_out_valid;
+    prev_pt_ready = pt_out_ready;
+    prev_pt_payload = pt_payload;
+  endtask
+
+  task automatic monitor_fabric();
+    if (!fabric_rst_n) begin
+      fabric_reset_cycles++;
+      prev_aw_valid = 1'b0;
+      prev_w_valid = 1'b0;
+      prev_pt_valid = 1'b0;
+      if (fabric_reset_cycles > 3 && !power_on_reset) begin
+        if (axi_awvalid || axi_wvalid || pt_out_valid) begin
+          fail("fabric output valid while the fabric domain is in reset");
+        end
+        if (pt_in_ready || axi_bready) begin
+          fail("fabric port ready while the fabric domain is in reset");
+        end
+      end
+      fabric_reset_tail = 1;
+      return;
+    end
+    fabric_reset_cycles = 0;
+    if (fabric_reset_tail > 0) begin
+      fabric_reset_tail--;
+      if (pt_in_ready || axi_bready) begin
+        fail("fabric port ready in the first cycle after reset, before its synchroniser has released");
+      end
+    end
+    check_fabric_protocol();
+
+    if (axi_awvalid && axi_awready) begin
+      aw_fire = 1'b1;
+      observe_aw();
+    end
+    if (axi_wvalid && axi_wready) begin
+      w_fire = 1'b1;
+      local_beats_total++;
+      if (core_cycle >= window_start && core_cycle < window_end) begin
+        window_local_bytes += count_ones(axi_wstrb);
+      end
+      w_pending.push_back('{data: axi_wdata, strobe: axi_wstrb, last: axi_wlast});
+      match_write_beats();
+    end
+    if (axi_bvalid && axi_bready) begin
+      b_fire = 1'b1;
+      if (b_queue.size() > 0 && b_queue[0].command >= 0) begin
+        int c;
+        c = b_queue[0].command;
+        commands[c].bursts_done++;
+        commands[c].final_b_seen |= b_queue[0].final_burst;
+        if (b_queue[0].final_burst) begin
+          commands[c].final_b_cycle = core_cycle;
+        end
+        if (b_queue[0].resp != 2'b00) begin
+          commands[c].bresp_error = 1'b1;
+        end
+      end
+    end
+    if (pt_in_valid && pt_in_ready) begin
+      pt_in_fire = 1'b1;
+      pt_queue.push_back('{data: pt_in_data, ctrl: pt_in_ctrl, cycle: pt_in_present_cycle});
+    end
+    if (pt_out_valid && pt_out_ready) begin
+      observe_passthrough();
+    end
+  endtask
+
+  task automatic observe_aw();
+    write_t entry;
+    int beats;
+    beats = int'(axi_awlen) + 1;
+    if (axi_awaddr[4:0] != 5'd0) begin
+      fail($sformatf("AW address %h is not a multiple of 32 bytes", axi_awaddr));
+    end
+    if ((longint'(axi_awaddr) & 4095) + 32 * beats > 4096) begin
+      fail($sformatf("AW burst at %h of %0d beats crosses a 4 KB boundary", axi_awaddr, beats));
+    end
+    entry.beats_seen = 0;
+    entry.lenient = 1'b0;
+    if (stale_bursts.size() > 0) begin
+      int found;
+      found = -1;
+      foreach (stale_bursts[i]) begin
+        if (found < 0 && stale_bursts[i].awaddr == axi_awaddr && stale_bursts[i].beats == beats) begin
+          found = i;
+        end
+      end
+      if (found >= 0) begin
+        entry.burst = stale_bursts[found];
+        entry.burst.command = -1;
+        entry.lenient = 1'b1;
+        for (int i = 0; i <= found; i++) begin
+          void'(stale_bursts.pop_front());
+        end
+        aw_list.push_back(entry);
+        match_write_beats();
+        return;
+      end
+      stale_bursts.delete();
+    end
+    if (axi_resync) begin
+      int found;
+      found = -1;
+      foreach (burst_queue[i]) begin
+        if (found < 0 && burst_queue[i].response_first && burst_queue[i].awaddr == axi_awaddr && burst_queue[i].beats == beats) begin
+          found = i;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("AW after fabric reset at %h, %0d beats: no response starts there", axi_awaddr, beats));
+        return;
+      end
+      for (int i = 0; i < found; i++) begin
+        burst_t skipped;
+        skipped = burst_queue.pop_front();
+        if (skipped.command >= 0) begin
+          commands[skipped.command].must_fail = 1'b1;
+        end
+        if (skipped.response_cycle > fabric_release_core_cycle) begin
+          fail($sformatf("burst at %h of a response that started after the fabric reset was never written", skipped.awaddr));
+        end
+      end
+      note($sformatf("writing resumed after the fabric reset with %0d bursts void", found));
+      axi_resync = 1'b0;
+    end
+    if (burst_queue.size() == 0) begin
+      fail($sformatf("unexpected AW at %h, %0d beats", axi_awaddr, beats));
+      return;
+    end
+    entry.burst = burst_queue.pop_front();
+    if (entry.burst.awaddr != axi_awaddr || entry.burst.beats != beats) begin
+      fail($sformatf("AW at %h, %0d beats, expected %h, %0d beats", axi_awaddr, beats, entry.burst.awaddr, entry.burst.beats));
+    end
+    aw_list.push_back(entry);
+    match_write_beats();
+  endtask
+
+  task automatic match_write_beats();
+    while (w_pending.size() > 0 && aw_list.size() > 0) begin
+      wbeat_t beat;
+      write_t entry;
+      bit [31:0] expected_strobe;
+      longint base;
+      beat = w_pending.pop_front();
+      entry = aw_list[0];
+      base = longint'(entry.burst.awaddr) + 32 * entry.beats_seen;
+      for (int b = 0; b < 32; b++) begin
+        expected_strobe[b] = base + b >= entry.burst.start && base + b < entry.burst.stop;
+      end
+      if (entry.lenient && beat.strobe == 32'd0 && expected_strobe != 32'd0) begin
+        blank_beats++;
+      end
+      if (beat.strobe != expected_strobe && !(entry.lenient && beat.strobe == 32'd0)) begin
+        fail($sformatf("W beat %0d of burst %h: strobe %h, expected %h", entry.beats_seen, entry.burst.awaddr,
+                       beat.strobe, expected_strobe));
+      end
+      for (int b = 0; b < 32; b++) begin
+        if (beat.strobe[b] && beat.data[8*b+:8] != pattern_byte(32'(base + b))) begin
+          fail($sformatf("W beat %0d of burst %h byte %0d: data %h, expected %h", entry.beats_seen, entry.burst.awaddr, b,
+                         beat.data[8*b+:8], pattern_byte(32'(base + b))));
+          break;
+        end
+      end
+      if (beat.last != (entry.beats_seen == entry.burst.beats - 1)) begin
+        fail($sformatf("W beat %0d of %0d in burst %h: wlast %0d", entry.beats_seen, entry.burst.beats, entry.burst.awaddr, beat.last));
+      end
+      entry.beats_seen++;
+      aw_list[0] = entry;
+      if (entry.beats_seen == entry.burst.beats) begin
+        bit [1:0] resp;
+        resp = 2'b00;
+        if (entry.burst.command >= 0 && entry.burst.command == bresp_error_command) begin
+          resp = 2'b10;
+        end
+        b_queue.push_back('{command: entry.burst.command, due: fabric_cycle + random_range(b_latency_min, b_latency_max),
+                            resp: resp, final_burst: entry.burst.final_burst});
+        void'(aw_list.pop_front());
+      end
+    end
+  endtask
+
+  task automatic observe_passthrough();
+    passthrough_t expected;
+    int latency;
+    pt_transfers++;
+    if (pt_queue.size() == 0) begin
+      fail("pt_out_ transfer with nothing sent");
+      return;
+    end
+    expected = pt_queue.pop_front();
+    if (pt_out_data != expected.data || pt_out_ctrl != expected.ctrl) begin
+      fail("pt_out_ data or ctrl differs from what entered pt_in_");
+    end
+    latency = int'(fabric_cycle - expected.cycle);
+    if (latency > pt_latency_max) begin
+      pt_latency_max = latency;
+    end
+    if (latency < pt_latency_min) begin
+      pt_latency_min = latency;
+    end
+    if (pt_check_latency && latency != 2) begin
+      fail($sformatf("pass-through latency %0d cycles without back-pressure, expected 2", latency));
+    end
+  endtask
+
+  task automatic drive_fabric();
+    if (fabric_release_pending) begin
+      fabric_rst_n = 1'b1;
+      fabric_release_pending = 1'b0;
+      fabric_release_core_cycle = core_cycle;
+    end
+    if (!fabric_rst_n) begin
+      axi_awready = 1'b0;
+      axi_wready = 1'b0;
+      axi_bvalid = 1'b0;
+      pt_in_valid = 1'b0;
+      pt_out_ready = 1'b0;
+      aw_fire = 1'b0;
+      w_fire = 1'b0;
+      b_fire = 1'b0;
+      pt_in_fire = 1'b0;
+      return;
+    end
+    aw_fire = 1'b0;
+    w_fire = 1'b0;
+    axi_awready = chance(aw_ready_percent);
+    axi_wready = chance(w_ready_percent);
+    if (b_fire) begin
+      b_fire = 1'b0;
+      axi_bvalid = 1'b0;
+      void'(b_queue.pop_front());
+    end
+    if (!axi_bvalid && b_queue.size() > 0 && b_queue[0].due <= fabric_cycle && chance(b_valid_percent)) begin
+      axi_bvalid = 1'b1;
+      axi_bresp = b_queue[0].resp;
+    end
+    pt_out_ready = chance(pt_ready_percent);
+    if (pt_in_fire) begin
+      pt_in_fire = 1'b0;
+      pt_in_valid = 1'b0;
+    end
+    if (!pt_in_valid && (pt_first_access || (pt_valid_percent > 0 && chance(pt_valid_percent)))) begin
+      pt_first_access = 1'b0;
+      pt_in_valid = 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        pt_in_data[32*i+:32] = random_word();
+      end
+      pt_in_ctrl[31:0] = random_word();
+      pt_in_ctrl[63:32] = random_word();
+      pt_in_ctrl[77:64] = 14'(random_word());
+      pt_in_present_cycle = fabric_cycle;
+    end
+  endtask
+
+  always @(negedge clk_fabric) begin
+    monitor_fabric();
+  end
+
+  always @(posedge clk_fabric) begin
+    #(DRIVE_DELAY);
+    fabric_cycle++;
+    drive_fabric();
+  end
+
+  // ring domain
+
+  bit ring_busy = 1'b0;
+  bit ring_sent = 1'b0;
+  bit ring_retry = 1'b0;
+  bit ring_abandoned = 1'b0;
+  bit [47:0] ring_request_flit;
+  bit [31:0] ring_read_data;
+  int ring_wait_cycles = 0;
+  int ring_resends = 0;
+  bit [47:0] ring_inject[$];
+  bit ring_release_pending = 1'b0;
+  bit ring_first_access = 1'b0;
+  int ring_reset_cycles = 0;
+
+  task automatic monitor_ring();
+    bit [1:0] op;
+    if (!ring_rst_n) begin
+      ring_reset_cycles++;
+      if (ring_reset_cycles > 3 && !power_on_reset && ring_out_valid) begin
+        fail("ring_out_valid while the ring domain is in reset");
+      end
+      return;
+    end
+    ring_reset_cycles = 0;
+    if (ring_busy && ring_sent) begin
+      ring_wait_cycles++;
+      if (ring_wait_cycles > RING_TIMEOUT) begin
+        if (ring_retry) begin
+          note($sformatf("ring access %h unanswered after %0d cycles, sent again", ring_request_flit, RING_TIMEOUT));
+          ring_resends++;
+          ring_sent = 1'b0;
+        end else begin
+          fail($sformatf("ring access %h unanswered after %0d ring cycles", ring_request_flit, RING_TIMEOUT));
+          ring_busy = 1'b0;
+        end
+      end
+    end
+    if (!ring_out_valid) begin
+      return;
+    end
+    op = ring_out_flit[47:46];
+    foreach (ring_expected[i]) begin
+      if (ring_expected[i].flit == ring_out_flit) begin
+        ring_expected.delete(i);
+        return;
+      end
+    end
+    if (op == RING_READ_RESPONSE || op == RING_WRITE_ACK) begin
+      if (!ring_busy || !ring_sent || ring_request_flit[45:42] != 4'd0) begin
+        fail($sformatf("unexpected ring response %h", ring_out_flit));
+        return;
+      end
+      if (op != (ring_request_flit[47:46] == RING_READ ? RING_READ_RESPONSE : RING_WRITE_ACK)
+          || ring_out_flit[41:32] != ring_request_flit[41:32]) begin
+        fail($sformatf("ring response %h does not answer request %h", ring_out_flit, ring_request_flit));
+      end
+      ring_read_data = ring_out_flit[31:0];
+      ring_busy = 1'b0;
+      return;
+    end
+    fail($sformatf("unexpected ring flit %h", ring_out_flit));
+  endtask
+
+  task automatic drive_ring();
+    if (ring_release_pending) begin
+      ring_rst_n = 1'b1;
+      ring_release_pending = 1'b0;
+    end
+    ring_in_valid = 1'b0;
+    if (!ring_rst_n) begin
+      return;
+    end
+    if (ring_busy && !ring_sent) begin
+      ring_in_valid = 1'b1;
+      ring_in_flit = ring_request_flit;
+      ring_sent = 1'b1;
+      ring_wait_cycles = 0;
+      if (ring_request_flit[45:42] != 4'd0) begin
+        ring_expected.push_back('{flit: {ring_request_flit[47:46], ring_request_flit[45:42] - 4'd1, ring_request_flit[41:0]},
+                                  response: 1'b0});
+        ring_busy = 1'b0;
+      end
+      return;
+    end
+    if (ring_inject.size() > 0) begin
+      bit [47:0] flit;
+      flit = ring_inject.pop_front();
+      ring_in_valid = 1'b1;
+      ring_in_flit = flit;
+      if (flit[47:46] == RING_READ_RESPONSE || flit[47:46] == RING_WRITE_ACK) begin
+        ring_expected.push_back('{flit: flit, response: 1'b1});
+      end else begin
+        ring_expected.push_back('{flit: {flit[47:46], flit[45:42] - 4'd1, flit[41:0]}, response: 1'b0});
+      end
+    end
+  endtask
+
+  always @(negedge clk_ring) begin
+    monitor_ring();
+  end
+
+  always @(posedge clk_ring) begin
+    #(RING_DRIVE_DELAY);
+    ring_cycle++;
+    drive_ring();
+  end
+
+  // register access
+
+  task automatic ring_access(input bit [1:0] op, input bit [3:0] hop, input bit [9:0] address, input bit [31:0] data,
+                             output bit [31:0] read_data);
+    ring_request_flit = {op, hop, address, data};
+    ring_sent = 1'b0;
+    ring_abandoned = 1'b0;
+    ring_busy = 1'b1;
+    while (ring_busy) begin
+      @(negedge clk_ring);
+    end
+    read_data = ring_read_data;
+  endtask
+
+  task automatic reg_write(input bit [9:0] address, input bit [31:0] value);
+    bit [31:0] unused;
+    ring_access(RING_WRITE, 4'd0, address, value, unused);
+    if (ring_abandoned) begin
+      return;
+    end
+    case (address)
+      REG_MIRROR_BASE_LO: model_mirror_base[31:0] = value;
+      REG_MIRROR_BASE_HI: model_mirror_base[47:32] = value[15:0];
+      REG_PEER_PSN: model_peer_psn = value[23:0];
+      REG_ERR_STATUS: model_err_status = value[14:0];
+      default: ;
+    endcase
+    if (address >= REG_EPSN && address < REG_EPSN + 10'd64) begin
+      model_epsn[address[5:0]] = value[23:0];
+      model_epsn_known[address[5:0]] = 1'b1;
+    end
+    if (address >= REG_QPCTX && address[2:0] == 3'd0) begin
+      model_pmtu[address[8:3]] = pmtu_bytes(value[2:0]);
+    end
+    if (address >= REG_QPCTX && address[2:0] == 3'd1) begin
+      model_drops[address[8:3]] = int'(value);
+    end
+  endtask
+
+  task automatic reg_read(input bit [9:0] address, output bit [31:0] value);
+    ring_access(RING_READ, 4'd0, address, 32'd0, value);
+  endtask
+
+  task automatic reg_expect(input bit [9:0] address, input bit [31:0] expected, input bit [31:0] mask, input string name);
+    bit [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      fail($sformatf("register %s (%h) reads %h, expected %h under mask %h", name, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic check_status_registers();
+    reg_expect(REG_PEER_PSN, 32'(model_peer_psn), 32'h00ff_ffff, "PEER_PSN");
+    foreach (traffic_qpns[i]) begin
+      if (model_epsn_known[traffic_qpns[i]]) begin
+        reg_expect(REG_EPSN + {4'd0, traffic_qpns[i]}, 32'(model_epsn[traffic_qpns[i]]), 32'h00ff_ffff,
+                   $sformatf("EPSN[%0d]", traffic_qpns[i]));
+      end
+    end
+    reg_expect(REG_OOS_COUNT, 32'(model_oos_count), 32'hffff_ffff, "OOS_COUNT");
+    reg_expect(REG_CQE_COUNT, 32'(model_cqe_count), 32'hffff_ffff, "CQE_COUNT");
+    reg_expect(REG_ERR_COUNT, 32'(model_err_count), 32'hffff_ffff, "ERR_COUNT");
+  endtask
+
+  // traffic generation
+
+  function automatic int create_command(bit [5:0] host_qpn);
+    command_t command;
+    command = '{default: 0};
+    command.tag = 8'(next_tag);
+    next_tag = (next_tag + 1) % 256;
+    command.host_qpn = host_qpn;
+    command.cid = 16'(random_word());
+    command.sqid = 16'(random_word());
+    command.sqhd = 16'(random_word());
+    command.dw0 = random_word();
+    command.dw1 = random_word();
+    command.phase = random_word()[0];
+    command.cqe_cycle = -1;
+    commands.push_back(command);
+    open_commands++;
+    cmd_queue.push_back(commands.size() - 1);
+    return commands.size() - 1;
+  endfunction
+
+  function automatic longint allocate(int bytes, int misalign);
+    longint offset;
+    offset = ((next_offset + 63) & ~longint'(63)) + longint'(misalign);
+    next_offset = offset + bytes + 64 + (random_word() % 4) * 64;
+    return offset;
+  endfunction
+
+  // one read of the command, split into packets at the QP's PMTU
+  function automatic int add_read(int c, bit [5:0] qpn, int bytes, longint offset, bit last, longint not_before = 0,
+                                  int gap_after = 0);
+    descriptor_t d;
+    int pmtu;
+    int packets;
+    pmtu = model_pmtu[qpn];
+    packets = (bytes + pmtu - 1) / pmtu;
+    d.command = c;
+    d.qpn = qpn;
+    d.psn = transport_psn[qpn];
+    d.tag = commands[c].tag;
+    d.offset = 31'(offset);
+    d.last = last;
+    d.not_before = not_before;
+    d.force_send = 1'b0;
+    rdd_queue.push_back(d);
+    for (int k = 0; k < packets; k++) begin
+      packet_t p;
+      p.command = c;
+      p.qpn = qpn;
+      p.psn = transport_psn[qpn] + 24'(k);
+      p.opcode = packets == 1 ? OP_ONLY : k == 0 ? OP_FIRST : k == packets - 1 ? OP_LAST : OP_MIDDLE;
+      p.len = k == packets - 1 ? bytes - pmtu * (packets - 1) : pmtu;
+      p.offset = 31'(offset + longint'(k * pmtu));
+      p.descriptor = descriptor_serial;
+      p.not_before = not_before;
+      p.gap_after = gap_after;
+      packet_queue.push_back(p);
+    end
+    commands[c].packets_total += packets;
+    transport_psn[qpn] += 24'(packets);
+    descriptor_serial++;
+    return descriptor_serial - 1;
+  endfunction
+
+  function automatic int add_simple(bit [5:0] qpn, int bytes, int misalign, int gap_after = 0);
+    int c;
+    c = create_command(6'(random_word()));
+    void'(add_read(c, qpn, bytes, allocate(bytes, misalign), 1'b1, 0, gap_after));
+    return c;
+  endfunction
+
+  function automatic void add_mixed(int count, bit [5:0] qpns[4], int max_bytes);
+    for (int i = 0; i < count; i++) begin
+      bit [5:0] qpn;
+      int reads;
+      int c;
+      qpn = qpns[random_word() % 4];
+      reads = random_range(1, 3);
+      c = create_command(6'(random_word()));
+      for (int r = 0; r < reads; r++) begin
+        int bytes;
+        bytes = random_range(1, max_bytes);
+        void'(add_read(c, qpn, bytes, allocate(bytes, chance(50) ? random_range(1, 31) : 0), r == reads - 1));
+      end
+    end
+  endfunction
+
+  // waiting
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_fabric(int cycles);
+    repeat (cycles) @(posedge clk_fabric);
+  endtask
+
+  task automatic wait_traffic();
+    while (traffic_first_cycle < 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // mid-burst: a burst addressed at the slave and a long response still streaming in
+  task automatic wait_mid_burst();
+    while (!(aw_list.size() > 0 && rsp_busy && rsp_beats - rsp_beat > 20)) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_accepted(int c);
+    while (!commands[c].accepted) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_ring(int cycles);
+    repeat (cycles) @(posedge clk_ring);
+  endtask
+
+  function automatic bit traffic_done();
+    return cmd_queue.size() == 0 && rdd_queue.size() == 0 && packet_queue.size() == 0 && !rsp_busy && open_commands == 0
+           && mirror_queue.size() == 0 && burst_queue.size() == 0 && aw_list.size() == 0 && b_queue.size() == 0
+           && oos_queue.size() == 0 && !rsp_tvalid && !cmd_valid && !rdd_valid && w_pending.size() == 0;
+  endfunction
+
+  task automatic report_outstanding();
+    int shown;
+    note($sformatf("outstanding: cmd %0d rdd %0d packets %0d open commands %0d mirror %0d bursts %0d aw %0d w %0d b %0d oos %0d acks %0d pending acks %0d",
+                   cmd_queue.size(), rdd_queue.size(), packet_queue.size(), open_commands, mirror_queue.size(),
+                   burst_queue.size(), aw_list.size(), w_pending.size(), b_queue.size(), oos_queue.size(), ack_queue.size(),
+                   pending_acks.size()));
+    shown = 0;
+    foreach (commands[c]) begin
+      if (!commands[c].completed && !commands[c].abandoned && shown < 6) begin
+        shown++;
+        note($sformatf("command %0d tag %0d: accepted %0d packets %0d/%0d final %0d bursts %0d/%0d mirrored %0d acked %0d",
+                       c, commands[c].tag, commands[c].accepted, commands[c].packets_accepted, commands[c].packets_total,
+                       commands[c].final_accepted, commands[c].bursts_done, commands[c].bursts_expected,
+                       commands[c].final_mirrored, commands[c].acked));
+      end
+    end
+  endtask
+
+  task automatic drain(int limit = 40000);
+    int waited;
+    waited = 0;
+    while (!traffic_done() && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!traffic_done()) begin
+      fail($sformatf("traffic did not drain within %0d core cycles", limit));
+      report_outstanding();
+    end
+    wait_core(8);
+  endtask
+
+  // resets
+
+  task automatic abandon_core_state();
+    foreach (commands[c]) begin
+      if (!commands[c].completed && !commands[c].abandoned) begin
+        commands[c].abandoned = 1'b1;
+        open_commands--;
+      end
+    end
+    for (int t = 0; t < 256; t++) begin
+      tag_owner[t] = -1;
+      tag_waiting[t] = -1;
+    end
+    for (int q = 0; q < 64; q++) begin
+      model_reads[q].delete();
+      model_in_read[q] = 1'b0;
+      model_epsn_known[q] = 1'b0;
+      model_drops[q] = 0;
+    end
+    cmd_queue.delete();
+    rdd_queue.delete();
+    packet_queue.delete();
+    descriptors_accepted = descriptor_serial;
+    mirror_queue.delete();
+    oos_queue.delete();
+    pending_acks.delete();
+    ack_queue.delete();
+    response_last_cycle.delete();
+    foreach (burst_queue[i]) begin
+      stale_bursts.push_back(burst_queue[i]);
+    end
+    burst_queue.delete();
+    foreach (aw_list[i]) begin
+      aw_list[i].lenient = 1'b1;
+      aw_list[i].burst.command = -1;
+    end
+    foreach (b_queue[i]) begin
+      b_queue[i].command = -1;
+    end
+    model_oos_count = 0;
+    model_cqe_count = 0;
+    model_err_count = 0;
+    model_err_status = 15'h0004;
+    model_mirror_base = '0;
+    model_peer_psn = '0;
+  endtask
+
+  task automatic pulse_core_reset(int cycles);
+    @(posedge core_clk);
+    #0.3;
+    core_rst_n = 1'b0;
+    abandon_core_state();
+    wait_core(cycles);
+  endtask
+
+  task automatic release_core_reset();
+    core_release_pending = 1'b1;
+    @(posedge core_clk);
+    #(DRIVE_DELAY + 0.05);
+  endtask
+
+  task automatic pulse_fabric_reset(int cycles);
+    @(posedge clk_fabric);
+    #0.3;
+    fabric_rst_n = 1'b0;
+    foreach (aw_list[i]) begin
+      if (aw_list[i].burst.command >= 0) begin
+        commands[aw_list[i].burst.command].must_fail = 1'b1;
+      end
+    end
+    foreach (b_queue[i]) begin
+      if (b_queue[i].command >= 0) begin
+        commands[b_queue[i].command].must_fail = 1'b1;
+      end
+    end
+    aw_list.delete();
+    w_pending.delete();
+    b_queue.delete();
+    pt_queue.delete();
+    axi_resync = 1'b1;
+
+    // a command not yet local-done must fail, and one whose final result is still crossing may
+    foreach (commands[c]) begin
+      if (!commands[c].completed && !commands[c].abandoned) begin
+        if (commands[c].accepted && !commands[c].final_b_seen) begin
+          commands[c].must_fail = 1'b1;
+        end else if (commands[c].accepted || commands[c].waiting) begin
+          commands[c].may_fail = 1'b1;
+        end
+      end
+    end
+    wait_fabric(cycles);
+    fabric_release_pending = 1'b1;
+    pt_first_access = 1'b1;
+    @(posedge clk_fabric);
+    #(DRIVE_DELAY + 0.05);
+  endtask
+
+  task automatic mark_in_flight_may_fail();
+    foreach (commands[c]) begin
+      if (!commands[c].completed && !commands[c].abandoned && (commands[c].accepted || commands[c].waiting)) begin
+        commands[c].may_fail = 1'b1;
+      end
+    end
+  endtask
+
+  // set-up
+
+  bit [5:0] traffic_qpns[4] = '{6'd3, 6'd17, 6'd42, 6'd63};
+
+  task automatic program_qp(bit [5:0] qpn, bit [2:0] pmtu_code, bit [23:0] psn);
+    reg_write(REG_QPCTX + {1'b0, qpn, 3'd0}, {29'd0, pmtu_code});
+    reg_write(REG_QPCTX + {1'b0, qpn, 3'd1}, 32'd0);
+    reg_write(REG_EPSN + {4'd0, qpn}, {8'd0, psn});
+    transport_psn[qpn] = psn;
+  endtask
+
+  task automatic program_block(bit [2:0] pmtu_code);
+    reg_write(REG_MIRROR_BASE_LO, random_word());
+    reg_write(REG_MIRROR_BASE_HI, {16'd0, 16'(random_word())});
+    reg_write(REG_PEER_PSN, {8'd0, 24'hfffff0 + 24'(random_word() % 8)});
+    program_qp(traffic_qpns[0], pmtu_code, 24'h00_0100);
+    program_qp(traffic_qpns[1], pmtu_code, 24'hff_fff8);
+    program_qp(traffic_qpns[2], pmtu_code, 24'h12_3456);
+    program_qp(traffic_qpns[3], pmtu_code, 24'h7f_fffc);
+  endtask
+
+  task automatic start_block(bit rate);
+    rate_sel = rate;
+    bench_rate_b = rate;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #200;
+    @(posedge clk_ring);
+    #0.2;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_ring(4);
+    power_on_reset = 1'b0;
+  endtask
+
+  task automatic finish_test();
+    pt_valid_percent = 0;
+    pt_ready_percent = 100;
+    wait_fabric(16);
+    if (rsp_stall_cycles > 0) begin
+      note($sformatf("rsp_tready held off %0d cycles of offered beats", rsp_stall_cycles));
+    end
+    note($sformatf("mirror beats %0d, local beats %0d, pass-through transfers %0d, CQEs %0d with %0d errors, drops %0d",
+                   mirror_beats_total, local_beats_total, pt_transfers, model_cqe_count, model_err_count, model_oos_count));
+    if (latency_count > 0) begin
+      note($sformatf("mirror latency %0d to %0d core cycles over %0d responses", latency_min, latency_max, latency_count));
+    end
+    if (pt_queue.size() > 0) begin
+      fail($sformatf("%0d pass-through transfers never came out", pt_queue.size()));
+    end
+    if (ring_expected.size() > 0) begin
+      fail($sformatf("%0d forwarded ring flits never came out", ring_expected.size()));
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // runs
+
+  task automatic measure_window(longint start_after, longint length);
+    wait_traffic();
+    window_start = traffic_first_cycle + start_after;
+    window_end = window_start + length;
+    window_local_bytes = 0;
+    window_mirror_bytes = 0;
+    window_input_beats = 0;
+  endtask
+
+  function automatic int per_kcycle(longint bytes, longint cycles);
+    real value;
+    value = real'(bytes) / 32.0 * 1000.0 / real'(cycles);
+    return int'($floor(value + 0.5));
+  endfunction
+
+  task automatic run_workload();
+    int packets;
+    start_block(1'b0);
+    program_block(3'd4);
+    pt_valid_percent = 40;
+    ack_delay = 64;
+    b_latency_min = 8;
+    b_latency_max = 8;
+    rdd_burst = 4;
+    packets = 0;
+    for (int i = 0; packets < 116; i++) begin
+      int c;
+      int misalign;
+      bit [5:0] qpn;
+      qpn = traffic_qpns[i % 4];
+      misalign = (i % 3 == 1) ? (i % 2 == 1 ? 16 : 40) : (i % 7 == 5 ? 5 : 0);
+      c = create_command(6'(i));
+      if (i % 5 == 4) begin
+        longint offset;
+        offset = allocate(8192, misalign);
+        void'(add_read(c, qpn, 4096, offset, 1'b0));
+        void'(add_read(c, qpn, 4096, offset + 4096, 1'b1));
+        packets += 2;
+      end else begin
+        void'(add_read(c, qpn, 4096, allocate(4096, misalign), 1'b1));
+        packets++;
+      end
+    end
+    measure_window(1024, 12288);
+    while (core_cycle < window_end) begin
+      @(posedge core_clk);
+    end
+    drain();
+    check_status_registers();
+    $display("FIGURE local_beats_per_kcycle %0d", per_kcycle(window_local_bytes, window_end - window_start));
+    $display("FIGURE mirror_beats_per_kcycle %0d", per_kcycle(window_mirror_bytes, window_end - window_start));
+    $display("FIGURE mirror_latency_cycles %0d", latency_max);
+    note($sformatf("input %0d beats in the %0d-cycle window", window_input_beats, window_end - window_start));
+    $display("CASE DR-7 unaligned 4 KB responses at full rate: local %0d beats per kcycle",
+             per_kcycle(window_local_bytes, window_end - window_start));
+    $display("CASE DR-13 staging buffer wrapped %0d times", int'(mirror_beats_total / 512));
+  endtask
+
+  task automatic run_rate_switch();
+    start_block(1'b0);
+    program_block(3'd1);
+    pt_valid_percent = 30;
+    add_mixed(24, traffic_qpns, 3000);
+    drain();
+    note("paused in 200G, switching to 100G");
+    wait_core(16);
+    rate_sel = 1'b1;
+    @(negedge clk_core_b);
+    bench_rate_b = 1'b1;
+    wait_core(64);
+    add_mixed(24, traffic_qpns, 3000);
+    drain();
+    note("paused in 100G, switching to 200G");
+    wait_core(16);
+    rate_sel = 1'b0;
+    @(negedge clk_core_a);
+    bench_rate_b = 1'b0;
+    wait_core(64);
+    add_mixed(24, traffic_qpns, 3000);
+    drain();
+    check_status_registers();
+  endtask
+
+  task automatic run_core_reset();
+    int c;
+    packet_t stray;
+    start_block(1'b0);
+    program_block(3'd4);
+    pt_valid_percent = 50;
+    b_latency_max = 12;
+    add_mixed(40, traffic_qpns, 8000);
+    wait_traffic();
+    wait_core(600);
+    wait_mid_burst();
+    case_begin("DR-2 core reset alone in mid-traffic");
+    note("core reset asserted, with a ring read of MIRROR_BASE_LO during it");
+    pulse_core_reset(8);
+    note($sformatf("%0d bursts addressed and %0d queued when the core reset arrived", aw_list.size(), stale_bursts.size()));
+    fork
+      reg_expect(REG_MIRROR_BASE_LO, 32'd0, 32'hffff_ffff, "MIRROR_BASE_LO read during core reset");
+    join_none
+    wait_core(60);
+
+    // first-cycle accesses: a command, an ACK with nothing pending and a response on a QP with no read
+    c = create_command(6'd9);
+    ack_queue.push_back('{psn: 24'h000100, syndrome: SYNDROME_ACK, due: 0});
+    stray = '{command: -1, qpn: 6'd9, psn: 24'h00_0077, opcode: OP_ONLY, len: 40, offset: 31'h7100_0000, descriptor: -1,
+              not_before: 0, gap_after: 0};
+    packet_queue.push_back(stray);
+    void'(add_read(c, 6'd9, 700, allocate(700, 3), 1'b1));
+    note($sformatf("%0d W beats completed with strobes low", blank_beats));
+    release_core_reset();
+    if (!cmd_valid || !ack_valid || !rsp_tvalid) begin
+      fail("bench: first-cycle accesses after core reset were not presented");
+    end
+    drain();
+    while (ring_busy) begin
+      @(posedge clk_ring);
+    end
+    check_status_registers();
+
+    program_block(3'd2);
+    add_mixed(20, traffic_qpns, 5000);
+    drain();
+    check_status_registers();
+    case_end();
+  endtask
+
+  task automatic run_fabric_reset();
+    start_block(1'b0);
+    program_block(3'd4);
+    pt_valid_percent = 60;
+    pt_ready_percent = 80;
+    b_latency_min = 10;
+    b_latency_max = 30;
+    add_mixed(40, traffic_qpns, 6000);
+    wait_traffic();
+    wait_core(900);
+    wait_mid_burst();
+    case_begin("DR-2 fabric reset alone in mid-traffic");
+    note("fabric reset asserted");
+    pulse_fabric_reset(20);
+    if (!pt_in_valid) begin
+      fail("bench: first-cycle pass-through access after fabric reset was not presented");
+    end
+    wait_core(24);
+    mark_in_flight_may_fail();
+    add_mixed(16, traffic_qpns, 6000);
+    drain();
+    check_status_registers();
+    case_end();
+  endtask
+
+  task automatic run_ring_reset();
+    bit [31:0] value;
+    start_block(1'b0);
+    program_block(3'd4);
+    pt_valid_percent = 30;
+    add_mixed(40, traffic_qpns, 6000);
+    wait_traffic();
+    reg_expect(REG_ID, 32'h574d_5201, 32'hffff_ffff, "ID");
+    reg_expect(REG_MIRROR_BASE_LO, 32'(model_mirror_base[31:0]), 32'hffff_ffff, "MIRROR_BASE_LO");
+    case_begin("ring reset alone in mid-traffic");
+    fork
+      begin
+        bit [31:0] unused;
+        ring_access(RING_READ, 4'd0, REG_MIRROR_BASE_LO, 32'd0, unused);
+      end
+    join_none
+    while (!ring_sent) begin
+      @(posedge clk_ring);
+    end
+    wait_ring(1);
+    #3;
+    ring_rst_n = 1'b0;
+    ring_busy = 1'b0;
+    ring_abandoned = 1'b1;
+    ring_expected.delete();
+    wait_ring(6);
+    note("ring reset released with a read of ID in the first cycle");
+    ring_release_pending = 1'b1;
+    ring_retry = 1'b1;
+    reg_expect(REG_ID, 32'h574d_5201, 32'hffff_ffff, "ID, first access after ring reset");
+    ring_retry = 1'b0;
+    if (ring_resends > 0) begin
+      note($sformatf("the first access after ring reset was not answered and was sent %0d more times", ring_resends));
+    end
+    reg_expect(REG_MIRROR_BASE_LO, 32'(model_mirror_base[31:0]), 32'hffff_ffff, "MIRROR_BASE_LO after ring reset");
+    reg_expect(REG_MIRROR_BASE_HI, 32'(model_mirror_base[47:32]), 32'h0000_ffff, "MIRROR_BASE_HI after ring reset");
+    reg_expect(REG_ERR_STATUS, 32'(model_err_status), 32'h0000_7fff, "ERR_STATUS after ring reset");
+    reg_write(REG_QPCTX + {1'b0, 6'd50, 3'd3}, 32'hdead_beef);
+    reg_expect(REG_QPCTX + {1'b0, 6'd50, 3'd3}, 32'hdead_beef, 32'hffff_ffff, "QPCTX[50][3]");
+    drain();
+    check_status_registers();
+    case_end();
+  endtask
+
+  task automatic run_100g();
+    start_block(1'b1);
+    program_block(3'd2);
+    pt_valid_percent = 50;
+    add_mixed(48, traffic_qpns, 8000);
+    for (int i = 0; i < 8; i++) begin
+      void'(add_simple(traffic_qpns[i % 4], 4096, i % 2 == 1 ? 16 : 0));
+    end
+    drain();
+    check_status_registers();
+  endtask
+
+  task automatic run_backpressure();
+    start_block(1'b0);
+    program_block(3'd1);
+    mirror_ready_percent = 60;
+    cpl_ready_percent = 40;
+    aw_ready_percent = 50;
+    w_ready_percent = 60;
+    b_valid_percent = 50;
+    b_latency_min = 0;
+    b_latency_max = 40;
+    pt_valid_percent = 70;
+    pt_ready_percent = 40;
+    rsp_bubble_percent = 10;
+    ack_delay = 1;
+    ack_delay_max = 80;
+    rdd_burst = 3;
+    add_mixed(60, traffic_qpns, 4000);
+    drain(80000);
+    mirror_ready_percent = 5;
+    cpl_ready_percent = 5;
+    w_ready_percent = 10;
+    add_mixed(8, traffic_qpns, 1000);
+    drain(80000);
+    check_status_registers();
+  endtask
+
+  // reads of read_bytes each, spaced apart so that no response continues another
+  task automatic rate_phase(string name, int reads, int read_bytes, int spacing, int misalign, int bound);
+    int rate;
+    longint window;
+    traffic_first_cycle = -1;
+    for (int i = 0; i < reads; i += 8) begin
+      int c;
+      longint offset;
+      bit [5:0] qpn;
+      qpn = traffic_qpns[(i / 8) % 4];
+      c = create_command(6'(i));
+      offset = allocate(8 * spacing, misalign);
+      for (int r = 0; r < 8; r++) begin
+        void'(add_read(c, qpn, read_bytes, offset + longint'(r * spacing), r == 7));
+      end
+    end
+    window = 768;
+    measure_window(128, window);
+    while (core_cycle < window_end) begin
+      @(posedge core_clk);
+    end
+    rate = per_kcycle(window_local_bytes, window);
+    drain();
+    $display("FIGURE %s_beats_per_kcycle %0d", name, rate);
+    note($sformatf("%s: local %0d, mirror %0d, input %0d beats per kcycle, bound %0d", name, rate,
+                   per_kcycle(window_mirror_bytes, window), per_kcycle(window_input_beats * 32, window), bound));
+    if (rate < bound) begin
+      fail($sformatf("%s: %0d beats per kcycle, below %0d", name, rate, bound));
+    end
+  endtask
+
+  // min(1, (16/15) n / (n+1)) of full rate, less one percent for the window
+  function automatic int unaligned_bound(int beats);
+    real rate;
+    rate = 16.0 * real'(beats) / (15.0 * real'(beats + 1));
+    if (rate > 1.0) begin
+      rate = 1.0;
+    end
+    return int'($floor(1000.0 * rate + 0.5)) - 10;
+  endfunction
+
+  function automatic int reads_for(int beats, int bound);
+    return ((960 * bound / 1000) / beats + 15) / 8 * 8;
+  endfunction
+
+  task automatic run_short_unaligned();
+    start_block(1'b0);
+    program_block(3'd4);
+    ack_delay = 8;
+    b_latency_min = 2;
+    b_latency_max = 2;
+    case_begin("DR-12 short unaligned responses");
+    for (int n = 2; n <= 15; n++) begin
+      rate_phase($sformatf("unaligned_%0d_beat", n), reads_for(n, unaligned_bound(n)), 32 * n, 32 * n + 96, 8,
+                 unaligned_bound(n));
+    end
+    rate_phase("aligned_2_beat", reads_for(2, 1000), 64, 128, 0, 990);
+    case_end();
+
+    case_begin("4 KB boundary splits");
+    for (int i = 0; i < 4; i++) begin
+      program_qp(traffic_qpns[i], 3'd0, transport_psn[traffic_qpns[i]]);
+    end
+    for (int i = 0; i < 12; i++) begin
+      int c;
+      longint boundary;
+      boundary = ((next_offset + 4095) & ~longint'(4095)) + 4096;
+      next_offset = boundary + 16384;
+      c = create_command(6'(i));
+      void'(add_read(c, traffic_qpns[i % 4], 64 + 97 * i, boundary - 40 - 3 * i, i % 2 == 1));
+      if (i % 2 == 0) begin
+        void'(add_read(c, traffic_qpns[i % 4], 2048 + 5 * i, boundary + 4096 - 7 * i - 1, 1'b1));
+      end
+    end
+    drain();
+    rate_phase("contiguous_8_beat", 16, 2048, 2112, 12, unaligned_bound(8));
+    case_end();
+    check_status_registers();
+  endtask
+
+  task automatic run_passthrough();
+    start_block(1'b0);
+    case_begin("DR-17 pass-through with back-pressure");
+    pt_valid_percent = 100;
+    pt_ready_percent = 100;
+    wait_fabric(8);
+    pt_check_latency = 1'b1;
+    wait_fabric(300);
+    pt_check_latency = 1'b0;
+    if (pt_latency_min != 2 || pt_latency_max != 2) begin
+      fail($sformatf("pass-through latency %0d to %0d cycles, expected 2", pt_latency_min, pt_latency_max));
+    end
+    begin
+      longint transfers_before;
+      transfers_before = pt_transfers;
+      wait_fabric(200);
+      if (pt_transfers - transfers_before < 199) begin
+        fail($sformatf("pass-through moved %0d words in 200 cycles without back-pressure", pt_transfers - transfers_before));
+      end
+    end
+    pt_ready_percent = 50;
+    pt_valid_percent = 70;
+    wait_fabric(1500);
+    pt_ready_percent = 10;
+    pt_valid_percent = 100;
+    wait_fabric(800);
+    pt_ready_percent = 90;
+    pt_valid_percent = 30;
+    wait_fabric(800);
+    pt_valid_percent = 0;
+    pt_ready_percent = 100;
+    wait_fabric(20);
+    if (pt_queue.size() != 0) begin
+      fail($sformatf("%0d pass-through words lost", pt_queue.size()));
+    end
+    note($sformatf("pass-through: %0d words, latency %0d to %0d cycles", pt_transfers, pt_latency_min, pt_latency_max));
+    case_end();
+  endtask
+
+  task automatic run_ring_access();
+    bit [31:0] value;
+    int c;
+    start_block(1'b0);
+    case_begin("register map by the ring");
+    reg_expect(REG_ID, 32'h574d_5201, 32'hffff_ffff, "ID");
+    reg_expect(REG_ERR_STATUS, 32'h0000_0004, 32'h0000_7fff, "ERR_STATUS reset value");
+    reg_expect(REG_OOS_COUNT, 32'd0, 32'hffff_ffff, "OOS_COUNT reset value");
+    reg_expect(REG_CQE_COUNT, 32'd0, 32'hffff_ffff, "CQE_COUNT reset value");
+    reg_expect(REG_ERR_COUNT, 32'd0, 32'hffff_ffff, "ERR_COUNT reset value");
+    reg_expect(REG_MIRROR_BASE_LO, 32'd0, 32'hffff_ffff, "MIRROR_BASE_LO reset value");
+    reg_expect(REG_MIRROR_BASE_HI, 32'd0, 32'hffff_ffff, "MIRROR_BASE_HI reset value");
+    reg_expect(REG_PEER_PSN, 32'd0, 32'hffff_ffff, "PEER_PSN reset value");
+    reg_expect(REG_CMD_SELECT, 32'd0, 32'hffff_ffff, "CMD_SELECT reset value");
+    program_block(3'd2);
+    reg_write(REG_MIRROR_BASE_HI, {16'hffff, 16'(model_mirror_base[47:32])});
+    reg_write(REG_PEER_PSN, {8'hab, model_peer_psn});
+    reg_expect(REG_MIRROR_BASE_LO, 32'(model_mirror_base[31:0]), 32'hffff_ffff, "MIRROR_BASE_LO");
+    reg_expect(REG_MIRROR_BASE_HI, 32'(model_mirror_base[47:32]), 32'hffff_ffff, "MIRROR_BASE_HI");
+    reg_expect(REG_PEER_PSN, 32'(model_peer_psn), 32'hffff_ffff, "PEER_PSN");
+    reg_write(REG_ERR_STATUS, 32'hffff_da5a);
+    reg_expect(REG_ERR_STATUS, 32'h0000_5a5a, 32'hffff_ffff, "ERR_STATUS");
+    reg_write(REG_CMD_SELECT, 32'hffff_ffff);
+    reg_expect(REG_CMD_SELECT, 32'h0000_03ff, 32'hffff_ffff, "CMD_SELECT");
+    for (int q = 0; q < 64; q += 9) begin
+      bit is_traffic;
+      is_traffic = 1'b0;
+      foreach (traffic_qpns[i]) begin
+        is_traffic |= traffic_qpns[i] == 6'(q);
+      end
+      if (!is_traffic) begin
+        reg_write(REG_EPSN + 10'(q), {8'hff, 24'h00_1000 * 24'(q) + 24'h77});
+        reg_expect(REG_EPSN + 10'(q), {8'h00, 24'h00_1000 * 24'(q) + 24'h77}, 32'hffff_ffff, $sformatf("EPSN[%0d]", q));
+        for (int w = 1; w < 8; w++) begin
+          reg_write(REG_QPCTX + 10'(q * 8 + w), {8'(q), 8'(w), 16'hc0de});
+        end
+        for (int w = 1; w < 8; w++) begin
+          reg_expect(REG_QPCTX + 10'(q * 8 + w), {8'(q), 8'(w), 16'hc0de}, 32'hffff_ffff, $sformatf("QPCTX[%0d][%0d]", q, w));
+        end
+        reg_write(REG_QPCTX + 10'(q * 8), 32'habcd_0003);
+        reg_expect(REG_QPCTX + 10'(q * 8), 32'habcd_0003, 32'hffff_ffff, $sformatf("QPCTX[%0d][0]", q));
+      end
+    end
+    foreach (traffic_qpns[i]) begin
+      reg_expect(REG_QPCTX + {1'b0, traffic_qpns[i], 3'd0}, 32'd2, 32'h0000_0007, "QPCTX PMTU");
+      reg_expect(REG_EPSN + {4'd0, traffic_qpns[i]}, 32'(model_epsn[traffic_qpns[i]]), 32'h00ff_ffff, "EPSN");
+    end
+    foreach (traffic_qpns[i]) begin
+      reg_write(REG_QPCTX + {1'b0, traffic_qpns[i], 3'd1}, 32'd0);
+    end
+    reg_write(REG_OOS_COUNT, 32'h1234);
+    reg_write(10'h00b, 32'hffff_ffff);
+    reg_expect(10'h00b, 32'd0, 32'hffff_ffff, "unmapped 0x00b");
+    reg_expect(10'h0ff, 32'd0, 32'hffff_ffff, "unmapped 0x0ff");
+    reg_expect(10'h140, 32'd0, 32'hffff_ffff, "unmapped 0x140");
+    reg_expect(REG_ID, 32'h574d_5201, 32'hffff_ffff, "ID after writes");
+    reg_expect(REG_OOS_COUNT, 32'd0, 32'hffff_ffff, "OOS_COUNT after a write");
+    case_end();
+
+    case_begin("command table window during traffic");
+    c = create_command(6'd21);
+    wait_accepted(c);
+    wait_core(4);
+    for (int w = 0; w < 4; w++) begin
+      bit [127:0] entry;
+      entry = {9'd0, commands[c].host_qpn, commands[c].phase, commands[c].cid, commands[c].sqid, commands[c].sqhd,
+               commands[c].dw1, commands[c].dw0};
+      reg_write(REG_CMD_SELECT, {22'd0, commands[c].tag, 2'(w)});
+      reg_expect(REG_CMD_SELECT, {22'd0, commands[c].tag, 2'(w)}, 32'h0000_03ff, "CMD_SELECT");
+      reg_expect(REG_CMD_DATA, entry[32*w+:32], 32'hffff_ffff, $sformatf("CMD_DATA word %0d", w));
+    end
+    void'(add_read(c, traffic_qpns[0], 300, allocate(300, 0), 1'b1));
+    add_mixed(30, traffic_qpns, 4000);
+    pt_valid_percent = 30;
+    for (int i = 0; i < 12; i++) begin
+      reg_expect(REG_ID, 32'h574d_5201, 32'hffff_ffff, "ID during traffic");
+      reg_expect(REG_MIRROR_BASE_HI, 32'(model_mirror_base[47:32]), 32'h0000_ffff, "MIRROR_BASE_HI during traffic");
+      reg_expect(REG_QPCTX + {1'b0, 6'd9, 3'd5}, {8'd9, 8'd5, 16'hc0de}, 32'hffff_ffff, "QPCTX[9][5] during traffic");
+      reg_read(REG_CQE_COUNT, value);
+      if (value > 32'(model_cqe_count)) begin
+        fail($sformatf("CQE_COUNT %0d during traffic exceeds the %0d CQEs seen", value, model_cqe_count));
+      end
+    end
+    drain();
+    begin
+      bit [127:0] entry;
+      entry = {9'd0, commands[c].host_qpn, commands[c].phase, commands[c].cid, commands[c].sqid, commands[c].sqhd,
+               commands[c].dw1, commands[c].dw0};
+      reg_write(REG_CMD_SELECT, {22'd0, commands[c].tag, 2'd3});
+      reg_expect(REG_CMD_DATA, entry[127:96], 32'hffff_ffff, "CMD_DATA word 3 of a released tag");
+    end
+    case_end();
+
+    case_begin("ring forwarding");
+    begin
+      bit [31:0] unused;
+      ring_access(RING_READ, 4'd2, REG_ID, 32'h0, unused);
+      ring_access(RING_WRITE, 4'd1, REG_ERR_STATUS, 32'h0000_0001, unused);
+      wait_ring(6);
+      reg_expect(REG_ERR_STATUS, 32'h0000_5a5a, 32'hffff_ffff, "ERR_STATUS after a write for another node");
+      ring_inject.push_back({RING_READ_RESPONSE, 4'd5, 10'h3ff, 32'hfeed_f00d});
+      reg_expect(REG_ID, 32'h574d_5201, 32'hffff_ffff, "ID with a passing response");
+      fork
+        begin
+          reg_expect(REG_PEER_PSN, 32'(model_peer_psn), 32'h00ff_ffff, "PEER_PSN with a passing response");
+        end
+        begin
+          wait_ring(2);
+          ring_inject.push_back({RING_WRITE_ACK, 4'd0, 10'h155, 32'h0bad_cafe});
+        end
+      join
+      wait_ring(8);
+    end
+    case_end();
+    check_status_registers();
+  endtask
+
+  // review cases, first part
+
+  task automatic run_review_a();
+    start_block(1'b0);
+    program_block(3'd0);
+    ack_delay = 6;
+
+    case_begin("DR-1 lost middle packet and retry resume");
+    begin
+      int c;
+      bit [5:0] qpn;
+      packet_t lost;
+      packet_t tail;
+      qpn = traffic_qpns[0];
+
+      // PSNs n to n+3: n+2 is lost, n+3 is dropped, the transport resumes at n+2 with a first packet
+      c = create_command(6'd1);
+      void'(add_read(c, qpn, 900, allocate(900, 8), 1'b1));
+      lost = packet_queue[2];
+      tail = packet_queue[3];
+      packet_queue.delete(2);
+      packet_queue[2].gap_after = 4;
+      lost.opcode = OP_FIRST;
+      packet_queue.push_back(lost);
+      packet_queue.push_back(tail);
+      drain();
+
+      // the last packet is lost and the resume is an only packet
+      c = create_command(6'd2);
+      void'(add_read(c, qpn, 1000, allocate(1000, 0), 1'b1));
+      tail = packet_queue[3];
+      packet_queue.delete(3);
+      packet_queue[2].gap_after = 6;
+      tail.opcode = OP_ONLY;
+      packet_queue.push_back(tail);
+      drain();
+      if (model_drops[qpn] != 1) begin
+        fail($sformatf("DR-1 expected one drop on qp %0d, the model counted %0d", qpn, model_drops[qpn]));
+      end
+    end
+    case_end();
+
+    case_begin("DR-3 fifth descriptor with the head read's last response");
+    begin
+      bit [5:0] qpn;
+      int leads[5] = '{0, 2, 6, 14, 30};
+      qpn = traffic_qpns[1];
+
+      // the head read has three packets in cycles start+40 to start+58, and the fifth descriptor
+      // arrives lead cycles before its last beat
+      foreach (leads[k]) begin
+        int c;
+        longint start;
+        c = create_command(6'd3);
+        wait_accepted(c);
+        start = core_cycle + 30;
+        void'(add_read(c, qpn, 600, allocate(600, 0), 1'b0, start));
+        for (int r = 1; r < 5; r++) begin
+          void'(add_read(c, qpn, 64, allocate(64, r == 2 ? 20 : 0), r == 4, start));
+        end
+        rdd_queue[4].force_send = 1'b1;
+        rdd_queue[4].not_before = start + 58 - leads[k];
+        packet_queue[0].not_before = start + 40;
+        for (int r = 3; r < 7; r++) begin
+          packet_queue[r].not_before = start + 70;
+        end
+        probe_cycle = start + 58 - leads[k];
+        probe_rsp_last = 1'b0;
+        probe_rdd = 1'b0;
+        while (core_cycle < start + 60) begin
+          @(posedge core_clk);
+        end
+        if (!probe_rdd || (leads[k] == 0 && !probe_rsp_last)) begin
+          fail($sformatf("DR-3 timing not reached for lead %0d: last beat %0d, fifth descriptor %0d", leads[k],
+                         probe_rsp_last, probe_rdd));
+        end
+        drain();
+      end
+    end
+    case_end();
+
+    case_begin("DR-4 back-to-back one-beat reads on one QP");
+    begin
+      bit [5:0] qpn;
+      qpn = traffic_qpns[2];
+      for (int round = 0; round < 3; round++) begin
+        int c;
+        c = create_command(6'd4);
+        for (int r = 0; r < 4; r++) begin
+          void'(add_read(c, qpn, r == 1 ? 7 : 32 - round, allocate(32, r * 5), r == 3));
+        end
+      end
+      drain();
+    end
+    case_end();
+
+    case_begin("DR-5 odd-length responses each followed by idle");
+    begin
+      tail_latency_max = -1;
+      latency_max = -1;
+      for (int i = 0; i < 6; i++) begin
+        void'(add_simple(traffic_qpns[i % 4], i == 0 ? 20 : 32 * (2 * i + 1) - i, i % 2 == 1 ? 12 : 0, 40));
+        drain();
+      end
+      if (tail_latency_max > 12 || latency_max > 12) begin
+        fail($sformatf("odd-length responses: first-beat latency %0d, last-beat latency %0d core cycles", latency_max,
+                       tail_latency_max));
+      end
+      note($sformatf("one-beat and odd responses: latency %0d, last-beat latency %0d", latency_max, tail_latency_max));
+    end
+    case_end();
+
+    case_begin("DR-8 response in the cycle after its descriptor");
+    begin
+      int c;
+      latency_max = -1;
+      descriptor_gap_min = 1 << 30;
+      for (int i = 0; i < 4; i++) begin
+        c = create_command(6'd8);
+        wait_accepted(c);
+        void'(add_read(c, traffic_qpns[i], 128 + 32 * i, allocate(256, 0), 1'b1));
+        wait_core(1);
+        drain();
+      end
+      rdd_burst = 4;
+      c = create_command(6'd8);
+      wait_accepted(c);
+      for (int i = 0; i < 4; i++) begin
+        void'(add_read(c, traffic_qpns[3 - i], 96, allocate(96, 4 * i), i == 3));
+      end
+      drain();
+      rdd_burst = 1;
+      if (latency_max > 12) begin
+        fail($sformatf("mirror latency %0d core cycles with the descriptor one cycle ahead", latency_max));
+      end
+      if (descriptor_gap_min != 1) begin
+        fail($sformatf("DR-8 timing not reached: closest response %0d cycles after its descriptor", descriptor_gap_min));
+      end
+    end
+    case_end();
+
+    case_begin("OOS drops with oos_ values");
+    begin
+      int c;
+      bit [5:0] qpn;
+      packet_t stray;
+      packet_t first;
+      packet_t middle;
+      packet_t last;
+      qpn = traffic_qpns[3];
+
+      // a response on a QP with no read outstanding
+      reg_write(REG_EPSN + 10'd33, 32'h0000_0040);
+      stray = '{command: -1, qpn: 6'd33, psn: 24'h00_0042, opcode: OP_ONLY, len: 64, offset: 31'h7000_0000, descriptor: -1,
+                not_before: 0, gap_after: 2};
+      packet_queue.push_back(stray);
+
+      // EPSN set apart from the next read's first PSN, so that the two expected values differ
+      reg_write(REG_EPSN + {4'd0, qpn}, {8'd0, transport_psn[qpn] - 24'd5});
+
+      // a middle packet before the read, a wrong first PSN, a wrong middle PSN and a repeated first packet
+      c = create_command(6'd5);
+      void'(add_read(c, qpn, 600, allocate(600, 4), 1'b1));
+      last = packet_queue.pop_back();
+      middle = packet_queue.pop_back();
+      first = packet_queue.pop_back();
+      stray = middle;
+      stray.psn = first.psn + 24'd3;
+      packet_queue.push_back(stray);
+      stray = first;
+      stray.psn = first.psn + 24'd9;
+      packet_queue.push_back(stray);
+      packet_queue.push_back(first);
+      stray = middle;
+      stray.psn = middle.psn + 24'd5;
+      packet_queue.push_back(stray);
+      packet_queue.push_back(middle);
+      stray = first;
+      packet_queue.push_back(stray);
+      packet_queue.push_back(last);
+      drain();
+      if (model_drops[qpn] != 4 || model_drops[33] != 1) begin
+        fail($sformatf("OOS case: the model counted %0d and %0d drops, expected 4 and 1", model_drops[qpn], model_drops[33]));
+      end
+      reg_expect(REG_QPCTX + {1'b0, qpn, 3'd1}, 32'(model_drops[qpn]), 32'hffff_ffff, "QP drop counter");
+      reg_expect(REG_QPCTX + 10'd33 * 8 + 10'd1, 32'(model_drops[33]), 32'hffff_ffff, "idle QP drop counter");
+      check_status_registers();
+    end
+    case_end();
+  endtask
+
+  // review cases, second part
+
+  task automatic run_review_b();
+    start_block(1'b0);
+    program_block(3'd4);
+    ack_delay = 4;
+
+    case_begin("DR-9 multi-packet single-read command");
+    begin
+      int c;
+      b_latency_min = 60;
+      b_latency_max = 60;
+      ack_delay = 1;
+      for (int i = 0; i < 2; i++) begin
+        c = create_command(6'd9);
+        void'(add_read(c, traffic_qpns[i], 8192 - 100 * i, allocate(8192, 16 * i), 1'b1));
+        drain();
+        if (commands[c].cqe_cycle < 0) begin
+          fail("DR-9 command never completed");
+        end
+      end
+      b_latency_min = 4;
+      b_latency_max = 4;
+    end
+    case_end();
+
+    case_begin("DR-10 ACK delay swept across the final write response");
+    begin
+      // a slow write result lets the sweep start well before it
+      b_latency_min = 16;
+      b_latency_max = 16;
+      for (int delay = 0; delay < 40; delay++) begin
+        int c;
+        ack_delay = delay;
+        c = create_command(6'd10);
+        void'(add_read(c, traffic_qpns[delay % 4], 64 + 32 * (delay % 3), allocate(160, 0), 1'b1));
+        drain();
+        note($sformatf("ACK delay %0d: ACK taken %0d core cycles after the final write result", delay,
+                       commands[c].ack_cycle - commands[c].final_b_cycle));
+      end
+      ack_delay = 4;
+      b_latency_min = 4;
+      b_latency_max = 4;
+    end
+    case_end();
+
+    case_begin("DR-12 short unaligned responses complete");
+    begin
+      for (int i = 0; i < 40; i++) begin
+        void'(add_simple(traffic_qpns[i % 4], 32 * random_range(2, 14) - random_range(0, 31), random_range(1, 31)));
+      end
+      drain();
+    end
+    case_end();
+
+    case_begin("NAK handling");
+    begin
+      int c[4];
+      bit [23:0] last_psn;
+      ack_auto = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        c[i] = add_simple(traffic_qpns[i], 200 + 64 * i, 0);
+      end
+      while (mirror_queue.size() != 0 || packet_queue.size() != 0 || rsp_busy || !commands[c[3]].final_mirrored) begin
+        @(posedge core_clk);
+      end
+      wait_core(40);
+      ack_queue.push_back('{psn: commands[c[1]].final_psn, syndrome: SYNDROME_SEQUENCE_NAK, due: 0});
+      ack_queue.push_back('{psn: commands[c[3]].final_psn, syndrome: SYNDROME_RNR_NAK, due: 0});
+      ack_queue.push_back('{psn: commands[c[3]].final_psn, syndrome: SYNDROME_RESERVED, due: 0});
+      wait_core(60);
+      if (!commands[c[0]].completed || commands[c[1]].completed || commands[c[2]].completed) begin
+        fail("sequence NAK did not retire exactly the packets before its PSN");
+      end
+      ack_queue.push_back('{psn: commands[c[2]].final_psn, syndrome: SYNDROME_ACK, due: 0});
+      wait_core(60);
+      if (!commands[c[2]].completed || commands[c[3]].completed) begin
+        fail("ACK after NAKs did not retire up to its PSN");
+      end
+      ack_queue.push_back('{psn: commands[c[3]].final_psn, syndrome: SYNDROME_FATAL_NAK, due: 0});
+      drain();
+      ack_auto = 1'b1;
+    end
+    case_end();
+
+    case_begin("write response error");
+    begin
+      int c;
+      reg_write(REG_ERR_STATUS, 32'h0000_4321);
+      c = create_command(6'd11);
+      void'(add_read(c, traffic_qpns[0], 5000, allocate(5000, 8), 1'b1));
+      bresp_error_command = c;
+      drain();
+      bresp_error_command = -1;
+    end
+    case_end();
+
+    case_begin("DR-17 pass-through under back-pressure");
+    pt_valid_percent = 80;
+    pt_ready_percent = 30;
+    wait_fabric(400);
+    pt_valid_percent = 0;
+    pt_ready_percent = 100;
+    wait_fabric(20);
+    if (pt_queue.size() != 0 || pt_transfers < 100) begin
+      fail($sformatf("pass-through: %0d words out, %0d still inside", pt_transfers, pt_queue.size()));
+    end
+    case_end();
+
+    case_begin("command for a tag still in flight waits");
+    begin
+      int first;
+      int second;
+      ack_auto = 1'b0;
+      first = add_simple(traffic_qpns[1], 96, 0);
+      while (!commands[first].final_mirrored) begin
+        @(posedge core_clk);
+      end
+      second = create_command(6'd12);
+      commands[second].tag = commands[first].tag;
+      commands[second].force_send = 1'b1;
+      next_tag = (next_tag + 255) % 256;
+      void'(add_read(second, traffic_qpns[1], 128, allocate(128, 0), 1'b1));
+      wait_core(80);
+      if (commands[second].accepted) begin
+        fail("a second command for a tag in flight was taken before the tag was released");
+      end
+      ack_auto = 1'b1;
+      ack_queue.push_back('{psn: commands[first].final_psn, syndrome: SYNDROME_ACK, due: 0});
+      drain();
+    end
+    case_end();
+    check_status_registers();
+  endtask
+
+  // main
+
+  initial begin
+    longint limit_ns;
+    for (int t = 0; t < 256; t++) begin
+      tag_owner[t] = -1;
+      tag_waiting[t] = -1;
+    end
+    for (int q = 0; q < 64; q++) begin
+      model_pmtu[q] = 4096;
+      model_epsn[q] = '0;
+      model_epsn_known[q] = 1'b0;
+      model_in_read[q] = 1'b0;
+      model_drops[q] = 0;
+      transport_psn[q] = '0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    random_state = 32'h2545_f491 ^ {test_name.len(), 24'h5a5a5a};
+    for (int i = 0; i < test_name.len(); i++) begin
+      random_state = random_state * 32'd31 + 32'(test_name[i]);
+    end
+    if (random_state == 0) begin
+      random_state = 32'h1;
+    end
+    note($sformatf("core_a period %0.6f ns", core_a_period));
+    case (test_name)
+      "workload": run_workload();
+      "rate_switch": run_rate_switch();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "ring_reset": run_ring_reset();
+      "mode_100g": run_100g();
+      "backpressure": run_backpressure();
+      "short_unaligned": run_short_unaligned();
+      "passthrough": run_passthrough();
+      "ring_access": run_ring_access();
+      "review_a": run_review_a();
+      "review_b": run_review_b();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  initial begin
+    #(400us);
+    fail("watchdog: the run did not finish within 400 us");
+    report_outstanding();
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
