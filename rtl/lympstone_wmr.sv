@@ -109,6 +109,14 @@ module lympstone_wmr #(
   logic fabric_side_core_rst;
   logic core_side_fabric_rst;
 
+  // ready ports
+  logic rsp_tready_unit;
+  logic rdd_ready_unit;
+  logic ack_ready_unit;
+  logic cmd_ready_unit;
+  logic axi_bready_held;
+  logic pt_in_ready_unit;
+
   logic         m_valid;
   logic         m_ready;
   logic         place_ready;
@@ -235,13 +243,13 @@ module lympstone_wmr #(
     .rsp_tkeep    (rsp_tkeep),
     .rsp_tlast    (rsp_tlast),
     .rsp_tvalid   (rsp_tvalid),
-    .rsp_tready   (rsp_tready),
+    .rsp_tready   (rsp_tready_unit),
     .rsp_qpn      (rsp_qpn),
     .rsp_psn      (rsp_psn),
     .rsp_opcode   (rsp_opcode),
     .rsp_len      (rsp_len),
     .rdd_valid    (rdd_valid),
-    .rdd_ready    (rdd_ready),
+    .rdd_ready    (rdd_ready_unit),
     .rdd_qpn      (rdd_qpn),
     .rdd_psn      (rdd_psn),
     .rdd_tag      (rdd_tag),
@@ -311,7 +319,7 @@ module lympstone_wmr #(
     .axi_wstrb            (axi_wstrb),
     .axi_wlast            (axi_wlast),
     .axi_bvalid           (axi_bvalid),
-    .axi_bready           (axi_bready),
+    .axi_bready           (axi_bready_held),
     .axi_bresp            (axi_bresp)
   );
 
@@ -379,7 +387,7 @@ module lympstone_wmr #(
     .clk             (core_clk),
     .rst             (core_rst),
     .ack_valid       (ack_valid),
-    .ack_ready       (ack_ready),
+    .ack_ready       (ack_ready_unit),
     .ack_psn         (ack_psn),
     .ack_syndrome    (ack_syndrome),
     .pend_push_valid (pend_push_valid),
@@ -396,7 +404,7 @@ module lympstone_wmr #(
     .rst                (core_rst),
     .scan_en            (scan_en),
     .cmd_valid          (cmd_valid),
-    .cmd_ready          (cmd_ready),
+    .cmd_ready          (cmd_ready_unit),
     .cmd_tag            (cmd_tag),
     .cmd_cid            (cmd_cid),
     .cmd_sqid           (cmd_sqid),
@@ -466,12 +474,21 @@ module lympstone_wmr #(
     .pt_in_data   (pt_in_data),
     .pt_in_ctrl   (pt_in_ctrl),
     .pt_in_valid  (pt_in_valid),
-    .pt_in_ready  (pt_in_ready),
+    .pt_in_ready  (pt_in_ready_unit),
     .pt_out_data  (pt_out_data),
     .pt_out_ctrl  (pt_out_ctrl),
     .pt_out_valid (pt_out_valid),
     .pt_out_ready (pt_out_ready),
     .scan_en      (scan_en)
   );
+
+  // no transfer is accepted while the logic behind a port is in reset, including
+  // the first reset cycle, in which the registered ready is still high
+  assign rsp_tready = rsp_tready_unit & ~core_rst;
+  assign rdd_ready = rdd_ready_unit & ~core_rst;
+  assign ack_ready = ack_ready_unit & ~core_rst;
+  assign cmd_ready = cmd_ready_unit & ~core_rst;
+  assign axi_bready = axi_bready_held & ~fabric_rst;
+  assign pt_in_ready = pt_in_ready_unit & ~fabric_rst;
 
 endmodule

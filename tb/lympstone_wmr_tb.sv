@@ -167,11 +167,6 @@ module lympstone_wmr_tb;
     longint cycle;
   } passthrough_t;
 
-  typedef struct {
-    bit [47:0] flit;
-    bit response;
-  } ring_expect_t;
-
   // payload and protocol helpers
 
   function automatic bit [7:0] pattern_byte(bit [31:0] address);
@@ -442,7 +437,6 @@ module lympstone_wmr_tb;
   int ack_delay_max = -1;
   int rdd_burst = 1;
   int bresp_error_command = -1;
-  bit traffic_hold = 1'b0;
 
   // scoreboard state
 
@@ -484,7 +478,7 @@ module lympstone_wmr_tb;
   wbeat_t w_pending[$];
   bresp_t b_queue[$];
   passthrough_t pt_queue[$];
-  ring_expect_t ring_expected[$];
+  bit [47:0] ring_expected[$];
   bit axi_resync = 1'b0;
   int response_serial = 0;
 
@@ -492,7 +486,6 @@ module lympstone_wmr_tb;
 
   longint core_cycle = 0;
   longint fabric_cycle = 0;
-  longint ring_cycle = 0;
   longint traffic_first_cycle = -1;
   longint window_start = -1;
   longint window_end = -1;
@@ -530,7 +523,6 @@ module lympstone_wmr_tb;
   int monitor_beats = 0;
   bit monitor_accept = 1'b0;
   int monitor_serial = 0;
-  bit [5:0] monitor_qpn;
 
   int mirror_beat = 0;
 
@@ -582,7 +574,6 @@ module lympstone_wmr_tb;
       end
     end
     monitor_accept = accept;
-    monitor_qpn = qpn;
     if (!accept) begin
       oos_queue.push_back('{qpn: qpn, psn: psn, expected: expected, expected_known: known});
       model_oos_count++;
@@ -1097,7 +1088,7 @@ module lympstone_wmr_tb;
         rsp_idle_left--;
         return;
       end
-      if (traffic_hold || packet_queue.size() == 0) begin
+      if (packet_queue.size() == 0) begin
         return;
       end
       if (packet_queue[0].not_before > core_cycle) begin
@@ -1159,8 +1150,6 @@ module lympstone_wmr_tb;
 
   // fabric domain
 
-  bit aw_fire = 1'b0;
-  bit w_fire = 1'b0;
   bit b_fire = 1'b0;
   bit pt_in_fire = 1'b0;
   bit pt_first_access = 1'b0;
@@ -1168,7 +1157,6 @@ module lympstone_wmr_tb;
   int fabric_reset_cycles = 0;
   int fabric_reset_tail = 0;
   longint fabric_release_core_cycle = -1;
-  int b_latency_now = 4;
   bit pt_check_latency = 1'b0;
 
   bit prev_aw_valid = 1'b0;
@@ -1240,11 +1228,9 @@ module lympstone_wmr_tb;
     check_fabric_protocol();
 
     if (axi_awvalid && axi_awready) begin
-      aw_fire = 1'b1;
       observe_aw();
     end
     if (axi_wvalid && axi_wready) begin
-      w_fire = 1'b1;
       local_beats_total++;
       if (core_cycle >= window_start && core_cycle < window_end) begin
         window_local_bytes += count_ones(axi_wstrb);
@@ -1426,14 +1412,10 @@ module lympstone_wmr_tb;
       axi_bvalid = 1'b0;
       pt_in_valid = 1'b0;
       pt_out_ready = 1'b0;
-      aw_fire = 1'b0;
-      w_fire = 1'b0;
       b_fire = 1'b0;
       pt_in_fire = 1'b0;
       return;
     end
-    aw_fire = 1'b0;
-    w_fire = 1'b0;
     axi_awready = chance(aw_ready_percent);
     axi_wready = chance(w_ready_percent);
     if (b_fire) begin
@@ -1485,7 +1467,6 @@ module lympstone_wmr_tb;
   int ring_resends = 0;
   bit [47:0] ring_inject[$];
   bit ring_release_pending = 1'b0;
-  bit ring_first_access = 1'b0;
   int ring_reset_cycles = 0;
 
   task automatic monitor_ring();
@@ -1516,7 +1497,7 @@ module lympstone_wmr_tb;
     end
     op = ring_out_flit[47:46];
     foreach (ring_expected[i]) begin
-      if (ring_expected[i].flit == ring_out_flit) begin
+      if (ring_expected[i] == ring_out_flit) begin
         ring_expected.delete(i);
         return;
       end
@@ -1552,8 +1533,7 @@ module lympstone_wmr_tb;
       ring_sent = 1'b1;
       ring_wait_cycles = 0;
       if (ring_request_flit[45:42] != 4'd0) begin
-        ring_expected.push_back('{flit: {ring_request_flit[47:46], ring_request_flit[45:42] - 4'd1, ring_request_flit[41:0]},
-                                  response: 1'b0});
+        ring_expected.push_back({ring_request_flit[47:46], ring_request_flit[45:42] - 4'd1, ring_request_flit[41:0]});
         ring_busy = 1'b0;
       end
       return;
@@ -1564,9 +1544,9 @@ module lympstone_wmr_tb;
       ring_in_valid = 1'b1;
       ring_in_flit = flit;
       if (flit[47:46] == RING_READ_RESPONSE || flit[47:46] == RING_WRITE_ACK) begin
-        ring_expected.push_back('{flit: flit, response: 1'b1});
+        ring_expected.push_back(flit);
       end else begin
-        ring_expected.push_back('{flit: {flit[47:46], flit[45:42] - 4'd1, flit[41:0]}, response: 1'b0});
+        ring_expected.push_back({flit[47:46], flit[45:42] - 4'd1, flit[41:0]});
       end
     end
   endtask
@@ -1577,7 +1557,6 @@ module lympstone_wmr_tb;
 
   always @(posedge clk_ring) begin
     #(RING_DRIVE_DELAY);
-    ring_cycle++;
     drive_ring();
   end
 
@@ -2694,7 +2673,6 @@ module lympstone_wmr_tb;
     case_begin("NAK handling");
     begin
       int c[4];
-      bit [23:0] last_psn;
       ack_auto = 1'b0;
       for (int i = 0; i < 4; i++) begin
         c[i] = add_simple(traffic_qpns[i], 200 + 64 * i, 0);
@@ -2774,7 +2752,6 @@ module lympstone_wmr_tb;
   // main
 
   initial begin
-    longint limit_ns;
     for (int t = 0; t < 256; t++) begin
       tag_owner[t] = -1;
       tag_waiting[t] = -1;
