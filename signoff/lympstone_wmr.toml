@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/orfs/results/asap7/lympstone_wmr/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/lympstone_wmr/base/6_final.odb"
-gds = "build/orfs/results/asap7/lympstone_wmr/base/6_final.gds"
+synth = "build/flow/results/asap7/lympstone_wmr/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/lympstone_wmr/base/6_final.odb"
+gds = "build/flow/results/asap7/lympstone_wmr/base/6_final.gds"
 
 # modes
 
@@ -22,6 +22,14 @@ name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
 # port drivers and loads
+
+# scan shift has no port budget in the specification; the scan ports are held
+# to 40% of the scan period like the other slow interfaces
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["*"]

@@ -1,0 +1,56 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = lympstone_wmr
+export DESIGN_NICKNAME = lympstone_wmr
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func_200g.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# LVT first gives the flops and the clock buffers LVT. RVT follows for
+# hold and area recovery, and SLVT comes last, so the resizer reaches for
+# it only on the paths that LVT cannot close.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# The stock adder map (FAx1, HAxp5) and Yosys's own ABC pass give slow
+# carry chains at this size. ORFS still runs its ABC delay script.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+
+# memories
+FAKERAM_NAMES = fakeram_256x128 fakeram7_64x256 fakeram_256x64
+FAKERAM_LIBS = $(foreach name,$(FAKERAM_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(foreach name,$(FAKERAM_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(FAKERAM_LIBS)
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIBS)
+
+# floorplan
+# Outline 1.6 times as wide as tall. The first synthesis gave 9,579 um2 of
+# cells, which with 9,983 um2 of macros fill 48% of this core. The die adds
+# 8 rows all round, so the pins stand clear of the straps.
+export CORE_AREA = 2.16 2.16 257.472 161.73
+export DIE_AREA = 0 0 259.632 163.89
+export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pin_placement.tcl
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macro_placement.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 4.32
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+
+# placement
+# chains are stitched by location once the flops have places
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_post.tcl
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,2 @@
+# repair buffers join the supply nets
+global_connect

@@ -1,0 +1,46 @@
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_CORES ?= 4
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/lympstone_wmr/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/lympstone_wmr/base
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on make's
+# command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+FLOORPLAN_SCRIPTS = $(FLOW_WORK)/floorplan/macro_placement.tcl $(FLOW_WORK)/floorplan/pin_placement.tcl
+
+.PHONY: synth floorplan-scripts floorplan place ci-flow
+
+synth:
+	$(ORFS) synth
+
+$(FLOORPLAN_SCRIPTS) &: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py flow/config.mk
+	openroad -python -exit flow/floorplan.py --odb $< --config flow/config.mk --out $(FLOW_WORK)/floorplan
+
+floorplan-scripts: synth
+	$(MAKE) --no-print-directory -f flow/flow.mk $(FLOORPLAN_SCRIPTS)
+
+floorplan: floorplan-scripts
+	$(ORFS) floorplan
+
+# the grid is judged once every cell is legal on a row
+place: floorplan-scripts
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=check_grid CI_MODE=grid CI_ODB=3_place.odb
+	openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --config flow/config.mk
+
+# CI stops after global placement. A name in an SDC that matches nothing
+# is only a warning to OpenSTA, so its log is searched for one.
+FLOW_MODES = func_200g func_100g scan_shift
+
+ci-flow: floorplan-scripts
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	for mode in $(FLOW_MODES); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_$$mode CI_MODE=$$mode CI_ODB=3_3_place_gp.odb || exit 1; \
+	  if grep -E "STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" $(FLOW_LOGS)/ci_$$mode.log; then exit 1; fi; \
+	done
+	openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk --global-placement
