@@ -25,6 +25,6 @@ early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 floorplan-check: ci-flow
-	openroad -python -exit scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk
+	openroad -python -exit scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk --global-placement
 
 include flow/flow.mk

@@ -429,6 +429,7 @@ module lympstone_wmr_tb;
   int b_valid_percent = 100;
   int b_latency_min = 4;
   int b_latency_max = 4;
+  int b_release_count = 0;
   int rsp_bubble_percent = 0;
   int pt_valid_percent = 0;
   int pt_ready_percent = 100;
@@ -706,22 +707,20 @@ module lympstone_wmr_tb;
       prev_cpl_valid = 1'b0;
       monitor_beat = 0;
       mirror_beat = 0;
-      if (core_reset_cycles > 3 && !power_on_reset) begin
-        if (rsp_tready || rdd_ready || cmd_ready || ack_ready) begin
-          fail("core port ready while the core domain is in reset");
-        end
-        if (mir_tvalid || cpl_tvalid || oos_valid) begin
-          fail("core output valid while the core domain is in reset");
-        end
+      if (core_reset_cycles >= 3 && !power_on_reset && (rsp_tready || rdd_ready || cmd_ready || ack_ready)) begin
+        fail("core port ready while the core domain is in reset");
       end
-      core_reset_tail = 1;
+      if (core_reset_cycles > 3 && !power_on_reset && (mir_tvalid || cpl_tvalid || oos_valid)) begin
+        fail("core output valid while the core domain is in reset");
+      end
+      core_reset_tail = 2;
       return;
     end
     core_reset_cycles = 0;
     if (core_reset_tail > 0) begin
       core_reset_tail--;
       if (rsp_tready || rdd_ready || cmd_ready || ack_ready) begin
-        fail("core port ready in the first cycle after reset, before its synchroniser has released");
+        fail("core port ready in the first two cycles after reset, before its synchroniser has released");
       end
     end
     check_core_protocol();
@@ -1207,22 +1206,20 @@ module lympstone_wmr_tb;
       prev_aw_valid = 1'b0;
       prev_w_valid = 1'b0;
       prev_pt_valid = 1'b0;
-      if (fabric_reset_cycles > 3 && !power_on_reset) begin
-        if (axi_awvalid || axi_wvalid || pt_out_valid) begin
-          fail("fabric output valid while the fabric domain is in reset");
-        end
-        if (pt_in_ready || axi_bready) begin
-          fail("fabric port ready while the fabric domain is in reset");
-        end
+      if (fabric_reset_cycles >= 3 && !power_on_reset && (pt_in_ready || axi_bready)) begin
+        fail("fabric port ready while the fabric domain is in reset");
       end
-      fabric_reset_tail = 1;
+      if (fabric_reset_cycles > 3 && !power_on_reset && (axi_awvalid || axi_wvalid || pt_out_valid)) begin
+        fail("fabric output valid while the fabric domain is in reset");
+      end
+      fabric_reset_tail = 2;
       return;
     end
     fabric_reset_cycles = 0;
     if (fabric_reset_tail > 0) begin
       fabric_reset_tail--;
       if (pt_in_ready || axi_bready) begin
-        fail("fabric port ready in the first cycle after reset, before its synchroniser has released");
+        fail("fabric port ready in the first two cycles after reset, before its synchroniser has released");
       end
     end
     check_fabric_protocol();
@@ -1423,7 +1420,9 @@ module lympstone_wmr_tb;
       axi_bvalid = 1'b0;
       void'(b_queue.pop_front());
     end
-    if (!axi_bvalid && b_queue.size() > 0 && b_queue[0].due <= fabric_cycle && chance(b_valid_percent)) begin
+    // with b_release_count set, results wait until that many are queued or the oldest is 200 cycles late
+    if (!axi_bvalid && b_queue.size() > 0 && b_queue[0].due <= fabric_cycle && chance(b_valid_percent)
+        && (b_queue.size() >= b_release_count || b_queue[0].due + 200 <= fabric_cycle)) begin
       axi_bvalid = 1'b1;
       axi_bresp = b_queue[0].resp;
     end
@@ -2159,6 +2158,18 @@ module lympstone_wmr_tb;
       void'(add_simple(traffic_qpns[i % 4], 4096, i % 2 == 1 ? 16 : 0));
     end
     drain();
+
+    // write results released in groups faster than the core side takes them
+    case_begin("write results in bursts");
+    b_release_count = 12;
+    b_latency_min = 0;
+    b_latency_max = 0;
+    for (int i = 0; i < 96; i++) begin
+      void'(add_simple(traffic_qpns[i % 4], random_range(33, 64), random_range(0, 31)));
+    end
+    drain();
+    b_release_count = 0;
+    case_end();
     check_status_registers();
   endtask
 
@@ -2331,6 +2342,35 @@ module lympstone_wmr_tb;
     reg_expect(REG_ERR_STATUS, 32'h0000_5a5a, 32'hffff_ffff, "ERR_STATUS");
     reg_write(REG_CMD_SELECT, 32'hffff_ffff);
     reg_expect(REG_CMD_SELECT, 32'h0000_03ff, 32'hffff_ffff, "CMD_SELECT");
+
+    // each register keeps its value while the others are written
+    reg_write(REG_MIRROR_BASE_LO, ~32'(model_mirror_base[31:0]));
+    reg_write(REG_MIRROR_BASE_HI, {16'd0, ~16'(model_mirror_base[47:32])});
+    reg_write(REG_ERR_STATUS, 32'h0000_25a5);
+    reg_write(REG_CMD_SELECT, 32'h0000_0155);
+    reg_write(REG_PEER_PSN, {8'd0, ~model_peer_psn});
+    reg_write(REG_ERR_STATUS, 32'h0000_7fff);
+    reg_write(REG_CMD_SELECT, 32'h0000_03ff);
+    reg_write(REG_MIRROR_BASE_LO, 32'h8421_1248);
+    reg_write(REG_PEER_PSN, 32'h00ff_ffff);
+    reg_write(REG_MIRROR_BASE_HI, 32'h0000_ffff);
+    reg_expect(REG_CMD_SELECT, 32'h0000_03ff, 32'hffff_ffff, "CMD_SELECT after other writes");
+    reg_expect(REG_ERR_STATUS, 32'h0000_7fff, 32'hffff_ffff, "ERR_STATUS after other writes");
+    reg_expect(REG_MIRROR_BASE_LO, 32'h8421_1248, 32'hffff_ffff, "MIRROR_BASE_LO after other writes");
+    reg_expect(REG_MIRROR_BASE_HI, 32'h0000_ffff, 32'hffff_ffff, "MIRROR_BASE_HI after other writes");
+    reg_expect(REG_PEER_PSN, 32'h00ff_ffff, 32'hffff_ffff, "PEER_PSN after other writes");
+    reg_write(REG_ERR_STATUS, 32'h0000_0000);
+    reg_write(REG_CMD_SELECT, 32'h0000_0000);
+    reg_write(REG_MIRROR_BASE_LO, 32'h0000_0000);
+    reg_write(REG_MIRROR_BASE_HI, 32'h0000_0000);
+    reg_write(REG_PEER_PSN, 32'h0000_0000);
+    reg_expect(REG_ERR_STATUS, 32'h0000_0000, 32'hffff_ffff, "ERR_STATUS cleared");
+    reg_expect(REG_CMD_SELECT, 32'h0000_0000, 32'hffff_ffff, "CMD_SELECT cleared");
+    reg_expect(REG_MIRROR_BASE_LO, 32'h0000_0000, 32'hffff_ffff, "MIRROR_BASE_LO cleared");
+    reg_expect(REG_MIRROR_BASE_HI, 32'h0000_0000, 32'hffff_ffff, "MIRROR_BASE_HI cleared");
+    reg_expect(REG_PEER_PSN, 32'h0000_0000, 32'hffff_ffff, "PEER_PSN cleared");
+    program_block(3'd2);
+    reg_write(REG_ERR_STATUS, 32'hffff_da5a);
     for (int q = 0; q < 64; q += 9) begin
       bit is_traffic;
       is_traffic = 1'b0;
@@ -2577,6 +2617,7 @@ module lympstone_wmr_tb;
 
       // a response on a QP with no read outstanding
       reg_write(REG_EPSN + 10'd33, 32'h0000_0040);
+      reg_write(REG_QPCTX + 10'd33 * 8 + 10'd1, 32'd0);
       stray = '{command: -1, qpn: 6'd33, psn: 24'h00_0042, opcode: OP_ONLY, len: 64, offset: 31'h7000_0000, descriptor: -1,
                 not_before: 0, gap_after: 2};
       packet_queue.push_back(stray);
@@ -2610,6 +2651,32 @@ module lympstone_wmr_tb;
       end
       reg_expect(REG_QPCTX + {1'b0, qpn, 3'd1}, 32'(model_drops[qpn]), 32'hffff_ffff, "QP drop counter");
       reg_expect(REG_QPCTX + 10'd33 * 8 + 10'd1, 32'(model_drops[33]), 32'hffff_ffff, "idle QP drop counter");
+      check_status_registers();
+    end
+    case_end();
+
+    case_begin("DR-1 on every queue pair");
+    begin
+      for (int q = 0; q < 64; q++) begin
+        reg_write(REG_QPCTX + 10'(q * 8), 32'd0);
+      end
+
+      // per QP: a three-packet read whose middle packet is lost, then a one-packet read
+      for (int q = 0; q < 64; q++) begin
+        int c;
+        packet_t middle;
+        packet_t last;
+        c = create_command(6'(q));
+        void'(add_read(c, 6'(q), 700, allocate(700, q % 32), 1'b0));
+        last = packet_queue.pop_back();
+        middle = packet_queue.pop_back();
+        packet_queue.push_back(last);
+        middle.opcode = OP_FIRST;
+        packet_queue.push_back(middle);
+        packet_queue.push_back(last);
+        void'(add_read(c, 6'(q), 100, allocate(100, 0), 1'b1));
+      end
+      drain();
       check_status_registers();
     end
     case_end();
