@@ -6,8 +6,8 @@ module wmr_axi_master (
   input  logic word_valid,
   output logic word_ready,
   input  logic [255:0] word_data,
-  input  logic [31:0] word_keep,
-  input  logic [4:0] word_offset,
+  input  logic [31:0] word_strobe,
+  input  logic [31:0] word_wrap_strobe,
   input  logic word_last,
   input  logic word_extra,
   input  logic burst_valid,
@@ -36,7 +36,7 @@ module wmr_axi_master (
 );
 
   localparam int INFLIGHT_DEPTH = 16;
-  localparam int WORD_WIDTH = 256 + 32 + 5 + 2;
+  localparam int WORD_WIDTH = 256 + 32 + 32 + 2;
 
   logic aw_stage_ready;
   logic burst_take;
@@ -54,7 +54,6 @@ module wmr_axi_master (
   logic queue_wr_q;
   logic queue_rd_q;
   logic [1:0] queue_count_q;
-  logic queue_pop;
 
   logic held_valid_q;
   logic [WORD_WIDTH-1:0] held_word_q;
@@ -62,29 +61,30 @@ module wmr_axi_master (
   logic held_clk;
   logic source_valid;
   logic [255:0] source_data;
-  logic [31:0] source_keep;
-  logic [4:0] source_offset;
+  logic [31:0] source_strobe;
+  logic [31:0] source_wrap_strobe;
   logic source_last;
   logic source_extra;
-  logic consume;
 
   logic head_valid;
   logic [7:0] head_len;
   logic head_live;
   logic [7:0] beat_q;
   logic extra_pending_q;
-  logic w_free;
   logic send_word;
   logic send_extra;
   logic send_fill;
+  logic beat_ready;
+  logic burst_done;
+  logic [7:0] beat_next;
+  logic extra_next;
+  logic [31:0] remainder_strobe_next;
+  logic w_free;
   logic emit;
-  logic burst_end;
+  logic consume;
 
-  logic [255:0] rotated_data;
-  logic [31:0] rotated_keep;
-  logic [31:0] upper_lanes;
   logic [255:0] remainder_data_q;
-  logic [31:0] remainder_keep_q;
+  logic [31:0] remainder_strobe_q;
   logic [255:0] wdata_next;
   logic [31:0] wstrb_next;
   logic [255:0] wdata_q;
@@ -177,40 +177,48 @@ module wmr_axi_master (
       if (burst_take) begin
         queue_wr_q <= !queue_wr_q;
       end
-      if (queue_pop) begin
-        queue_rd_q <= !queue_rd_q;
+      if (w_free) begin
+        queue_rd_q <= queue_rd_q ^ burst_done;
+        queue_count_q <= queue_count_q + 2'(burst_take) - 2'(burst_done);
+      end else begin
+        queue_count_q <= queue_count_q + 2'(burst_take);
       end
-      queue_count_q <= queue_count_q + 2'(burst_take) - 2'(queue_pop);
     end
   end
 
-  // an empty queue passes the burst being taken straight to the w channel
-  always_comb begin
-    if (queue_count_q != 2'd0) begin
-      head_valid = 1'b1;
-      head_len = queue_len[queue_rd_q];
-      head_live = queue_live_q[queue_rd_q];
-    end else begin
-      head_valid = burst_take;
-      head_len = burst_len;
-      head_live = 1'b1;
-    end
-  end
+  // the w channel starts a burst only once it is in the queue, which keeps
+  // the aw fifo read out of the beat decision
+  assign head_valid = queue_count_q != 2'd0;
+  assign head_len = queue_len[queue_rd_q];
+  assign head_live = queue_live_q[queue_rd_q];
+
+  // beat selection from registered state only
+  assign source_valid = held_valid_q || word_valid;
+  assign send_extra = head_valid && extra_pending_q;
+  assign send_fill = head_valid && !head_live && !extra_pending_q;
+  assign send_word = head_valid && head_live && !extra_pending_q && source_valid;
+  assign beat_ready = send_extra || send_fill || send_word;
+  assign burst_done = beat_ready && beat_q == head_len;
+
+  // axi_wready arrives late, so every state change below is worked out for
+  // a free w register and axi_wready only picks it as the last select
+  assign w_free = !wvalid_q || axi_wready;
+  assign emit = w_free && beat_ready;
+  assign consume = w_free && send_word;
 
   // word source: a word that arrives while the w register is busy waits in
   // the held register, so the fifo is read as soon as a word is visible and
   // the extra beat of an unaligned response does not delay the pointer
-  assign consume = w_free && head_valid && head_live && !extra_pending_q;
-  assign word_ready = !held_valid_q || consume;
-  assign held_load = word_valid && (held_valid_q ? consume : !consume);
+  assign word_ready = w_free ? !held_valid_q || send_word : !held_valid_q;
+  assign held_load = word_valid && (w_free ? held_valid_q == send_word : !held_valid_q);
 
   always_ff @(posedge clk) begin
     if (rst || core_rst) begin
       held_valid_q <= 1'b0;
-    end else if (held_valid_q) begin
-      held_valid_q <= !consume || word_valid;
+    end else if (w_free) begin
+      held_valid_q <= held_valid_q ? !send_word || word_valid : word_valid && !send_word;
     end else begin
-      held_valid_q <= word_valid && !consume;
+      held_valid_q <= held_valid_q || word_valid;
     end
   end
 
@@ -222,77 +230,56 @@ module wmr_axi_master (
   );
 
   always_ff @(posedge held_clk) begin
-    held_word_q <= {word_data, word_keep, word_offset, word_last, word_extra};
+    held_word_q <= {word_data, word_strobe, word_wrap_strobe, word_last, word_extra};
   end
 
-  assign source_valid = held_valid_q || word_valid;
-  assign {source_data, source_keep, source_offset, source_last, source_extra} =
-    held_valid_q ? held_word_q : {word_data, word_keep, word_offset, word_last, word_extra};
+  assign {source_data, source_strobe, source_wrap_strobe, source_last, source_extra} =
+    held_valid_q ? held_word_q : {word_data, word_strobe, word_wrap_strobe, word_last, word_extra};
 
-  // beat selection
-  assign w_free = !wvalid_q || axi_wready;
-  assign send_extra = head_valid && extra_pending_q;
-  assign send_fill = head_valid && !head_live && !extra_pending_q;
-  assign send_word = head_valid && head_live && !extra_pending_q && source_valid;
-  assign emit = w_free && (send_extra || send_fill || send_word);
-  assign burst_end = emit && beat_q == head_len;
-  assign queue_pop = burst_end;
+  // beat count and extra beat
+  always_comb begin
+    beat_next = beat_q;
+    extra_next = extra_pending_q;
+    remainder_strobe_next = remainder_strobe_q;
+    if (burst_done) begin
+      beat_next = 8'd0;
+    end else if (beat_ready) begin
+      beat_next = beat_q + 8'd1;
+    end
+    if (send_word) begin
+      extra_next = source_last && source_extra;
+      remainder_strobe_next = source_wrap_strobe;
+    end else if (send_extra) begin
+      extra_next = 1'b0;
+      remainder_strobe_next = '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_q <= '0;
+    end else if (w_free) begin
+      beat_q <= beat_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || core_rst) begin
       extra_pending_q <= 1'b0;
-      remainder_keep_q <= '0;
-    end else begin
-      if (burst_end) begin
-        beat_q <= '0;
-      end else if (emit) begin
-        beat_q <= beat_q + 8'd1;
-      end
-
-      if (core_rst) begin
-        extra_pending_q <= 1'b0;
-        remainder_keep_q <= '0;
-      end else if (w_free && send_word) begin
-        extra_pending_q <= source_last && source_extra;
-        remainder_keep_q <= rotated_keep & ~upper_lanes;
-      end else if (w_free && send_extra) begin
-        extra_pending_q <= 1'b0;
-        remainder_keep_q <= '0;
-      end
+      remainder_strobe_q <= '0;
+    end else if (w_free) begin
+      extra_pending_q <= extra_next;
+      remainder_strobe_q <= remainder_strobe_next;
     end
   end
 
-  // rotation to the buffer offset
-  always_comb begin
-    rotated_data = source_data;
-    rotated_keep = source_keep;
-    for (int s = 0; s < 5; s++) begin
-      if (source_offset[s]) begin
-        rotated_data = (rotated_data << (8 << s)) | (rotated_data >> (256 - (8 << s)));
-        rotated_keep = (rotated_keep << (1 << s)) | (rotated_keep >> (32 - (1 << s)));
-      end
-    end
-  end
-
+  // lanes still owed by the previous word come from the remainder, so the
+  // lane select is a register and the extra beat is the remainder alone
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      upper_lanes[i] = 5'(i) >= source_offset;
+      wdata_next[8*i +: 8] = remainder_strobe_q[i] ? remainder_data_q[8*i +: 8] : source_data[8*i +: 8];
     end
-  end
-
-  // lanes below the offset come from the previous beat, and the extra beat
-  // is the remainder alone
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      if (upper_lanes[i] && !extra_pending_q) begin
-        wdata_next[8*i +: 8] = rotated_data[8*i +: 8];
-        wstrb_next[i] = rotated_keep[i];
-      end else begin
-        wdata_next[8*i +: 8] = remainder_data_q[8*i +: 8];
-        wstrb_next[i] = remainder_keep_q[i];
-      end
-    end
+    wstrb_next = remainder_strobe_q | (extra_pending_q ? 32'd0 : source_strobe);
     if (!head_live) begin
       wstrb_next = '0;
     end
@@ -300,13 +287,13 @@ module wmr_axi_master (
 
   wmr_clock_gate remainder_gate (
     .clk(clk),
-    .enable(w_free && send_word),
+    .enable(consume),
     .test_enable(scan_en),
     .gated_clk(remainder_clk)
   );
 
   always_ff @(posedge remainder_clk) begin
-    remainder_data_q <= rotated_data;
+    remainder_data_q <= source_data;
   end
 
   // w register
@@ -327,8 +314,8 @@ module wmr_axi_master (
       wvalid_q <= 1'b0;
       wlast_q <= 1'b0;
     end else if (w_free) begin
-      wvalid_q <= emit;
-      wlast_q <= burst_end;
+      wvalid_q <= beat_ready;
+      wlast_q <= burst_done;
     end
   end
 

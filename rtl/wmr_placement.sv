@@ -40,7 +40,7 @@ module wmr_placement #(
   input  logic [1:0] axi_bresp
 );
 
-  localparam int WORD_WIDTH = 256 + 32 + 5 + 2;
+  localparam int WORD_WIDTH = 256 + 32 + 32 + 2;
   localparam int BURST_WIDTH = 26 + 8 + 8 + 1;
   localparam int RESULT_WIDTH = 8 + 1 + 1;
 
@@ -62,6 +62,11 @@ module wmr_placement #(
   logic [4:0] last_lane;
   logic [5:0] last_lane_end;
   logic extra_beat;
+  logic [255:0] rotated_data;
+  logic [31:0] rotated_keep;
+  logic [31:0] upper_lanes;
+  logic [31:0] beat_strobe;
+  logic [31:0] wrap_strobe;
   logic [BURST_WIDTH-1:0] first_burst;
   logic [BURST_WIDTH-1:0] second_burst;
 
@@ -159,6 +164,29 @@ module wmr_placement #(
     end
   end
 
+  // rotate before the fifo, so the fabric side only picks each lane from
+  // the word or from the previous word
+  always_comb begin
+    rotated_data = m_data;
+    rotated_keep = m_keep;
+    for (int s = 0; s < 5; s++) begin
+      if (lane_offset[s]) begin
+        rotated_data = (rotated_data << (8 << s)) | (rotated_data >> (256 - (8 << s)));
+        rotated_keep = (rotated_keep << (1 << s)) | (rotated_keep >> (32 - (1 << s)));
+      end
+    end
+  end
+
+  // lanes below the offset wrapped round and belong to the next beat
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      upper_lanes[i] = 5'(i) >= lane_offset;
+    end
+  end
+
+  assign beat_strobe = rotated_keep & upper_lanes;
+  assign wrap_strobe = rotated_keep & ~upper_lanes;
+
   // fifo writes
   assign word_push = beat_fire && !discarding;
   assign burst_push = second_pending_q || (beat_fire && m_first);
@@ -170,7 +198,7 @@ module wmr_placement #(
     .wr_rst(core_clear),
     .wr_valid(word_push),
     .wr_ready(word_ready),
-    .wr_data({m_data, m_keep, lane_offset, m_last, extra_beat}),
+    .wr_data({rotated_data, beat_strobe, wrap_strobe, m_last, extra_beat}),
     .rd_clk(fabric_clk),
     .rd_rst(fabric_clear),
     .rd_valid(fabric_word_valid),
@@ -216,8 +244,8 @@ module wmr_placement #(
     .word_valid(fabric_word_valid),
     .word_ready(fabric_word_ready),
     .word_data(fabric_word[WORD_WIDTH-1 -: 256]),
-    .word_keep(fabric_word[38:7]),
-    .word_offset(fabric_word[6:2]),
+    .word_strobe(fabric_word[65:34]),
+    .word_wrap_strobe(fabric_word[33:2]),
     .word_last(fabric_word[1]),
     .word_extra(fabric_word[0]),
     .burst_valid(fabric_burst_valid),
