@@ -27,7 +27,7 @@ First review
      - While a read is in progress, a first or only packet with the expected
        PSN is accepted as the read resuming, with packet index (PSN - first
        PSN) modulo 2^24.
-     - ``model/messages.m``, bench run ``test=review_matcher`` (middle packet
+     - ``model/messages.m``, bench run ``test=review_a`` (middle packet
        lost, read resumed)
    * - DR-2
      - A core reset cleared the W FIFO's write pointer while the fabric kept
@@ -39,8 +39,8 @@ First review
        synchronised into the other domain. The fabric side finishes a started
        burst with strobes low and drops results of bursts in flight. Commands
        voided by a fabric reset complete with an error status.
-     - Bench runs ``test=reset_core``, ``test=reset_fabric`` and
-       ``test=reset_ring``, each in mid-traffic with an access in the first
+     - Bench runs ``test=core_reset``, ``test=fabric_reset`` and
+       ``test=ring_reset``, each in mid-traffic with an access in the first
        cycle after the reset
    * - DR-3
      - The transport counts a read done once it has sent its last response,
@@ -49,7 +49,7 @@ First review
      - serious
      - ``rdd_ready`` stays low while the descriptor's queue pair has four
        reads counted.
-     - ``test=review_matcher`` (fifth descriptor in the cycle of the head
+     - ``test=review_a`` (fifth descriptor in the cycle of the head
        read's last response)
    * - DR-4
      - A one-beat response followed at once by the next read's first packet
@@ -57,7 +57,7 @@ First review
        first advanced it and was dropped.
      - serious
      - The input takes a one-cycle bubble after a one-beat response.
-     - ``model/pipeline.m``, ``test=review_matcher`` (back-to-back one-beat
+     - ``model/pipeline.m``, ``test=review_a`` (back-to-back one-beat
        reads on one queue pair)
    * - DR-5
      - A three-beat response followed by an idle input left its third beat in
@@ -66,7 +66,7 @@ First review
      - serious
      - A lone beat is written as a half word with a half-valid flag that the
        reader honours.
-     - ``test=review_staging`` (odd lengths each followed by idle, tlast and
+     - ``test=review_a`` (odd lengths each followed by idle, tlast and
        CQE checked), latency figure on a one-beat response
    * - DR-6
      - An exclusive clock group on ``core_a`` and ``core_b`` left the
@@ -82,9 +82,13 @@ First review
      - With rotation before the W FIFO, a 4 KB read at offset 16 took 129
        core cycles for 128 beats.
      - serious
-     - The W FIFO carries beats with their byte offset. Rotation, strobes and
-       the extra beat are made on the fabric side, with a two-beat output
-       stage.
+     - The extra beat is made on the fabric side, with a two-beat output
+       stage. The W FIFO carries each beat already rotated on the core side,
+       with its own and its wrapped strobe masks, so the fabric side only
+       chooses each lane from the current or the previous word. Rotation was
+       first planned on the fabric side and moved to the core side when the
+       fabric path missed timing after placement. That change was held to
+       this case by the runs named here.
      - ``test=workload`` with unaligned offsets (local throughput figure), the
        depth simulation at 5 and 7
    * - DR-8
@@ -96,7 +100,7 @@ First review
        four-entry queue, and a lookup that matches a queued slot bypasses from
        it.
      - ``model/pipeline.m``, ``test=workload`` latency figure with descriptor
-       bursts, ``test=review_matcher`` (response in the cycle after its
+       bursts, ``test=review_a`` (response in the cycle after its
        descriptor)
    * - DR-9
      - Every response of a read was marked last-of-command. An 8 KB read in
@@ -105,7 +109,7 @@ First review
      - serious
      - Only the last or only packet of a marked read is marked, only on its
        final burst, and only it pushes a pending-ack entry.
-     - ``test=review_completion`` (multi-packet single-read command, CQE after
+     - ``test=review_b`` (multi-packet single-read command, CQE after
        every write result and the final ACK)
    * - DR-10
      - Local-done and peer-acked for one tag in one cycle. Each event saw the
@@ -114,7 +118,7 @@ First review
      - serious
      - Flags are updated in one place, and a tag is queued when the merged
        next state has both flags and it is not yet queued.
-     - ``test=review_completion`` (ACK delay swept across the final write
+     - ``test=review_b`` (ACK delay swept across the final write
        result)
    * - DR-11
      - ICG, OR and test mux in series (about 110 ps in LVT at SS) plus an LVT
@@ -194,7 +198,7 @@ Second review
        still mirrors them. The FIFOs restart at a response's first beat with
        its AW.
      - Fixed in the plan and the design
-     - ``test=reset_fabric`` (reset in mid-response, later bursts checked)
+     - ``test=fabric_reset`` (reset in mid-response, later bursts checked)
    * - R2-2
      - A peer NAK had no defined effect and the data for a replay was gone. A
        final mirror packet is lost and a sequence NAK names its PSN. The
@@ -205,7 +209,7 @@ Second review
        entries at or before its PSN with error status, and an RNR NAK retires
        nothing.
      - Fixed in the plan and the design
-     - ``model/messages.m``, ``test=review_completion`` (sequence, fatal and
+     - ``model/messages.m``, ``test=review_b`` (sequence, fatal and
        RNR NAKs)
    * - R2-3
      - ``scan_en`` on every ICG is ORed with the enable and opens both rate
@@ -224,7 +228,7 @@ Second review
        enters the AW FIFO. A fabric reset marks unfinished commands failed and
        sets local-done only where that flag is set.
      - Fixed in the plan and the design
-     - ``test=reset_fabric`` (one command of each kind)
+     - ``test=fabric_reset`` (one command of each kind)
    * - R2-5
      - A queue pair that fails with reads outstanding keeps its count at four.
        ``rdd_ready`` stays low for every queue pair and only a core reset

@@ -81,10 +81,14 @@ response's destination offset, length, tag and last-of-command mark. Placement
 and the staging buffer take every beat together (``m_ready`` is the AND of
 their two readies), and the input stalls when either of them cannot take it.
 
-Placement splits each response into bursts at 4 KB boundaries on the core side
-and passes the beats unrotated to the fabric side, each with its five-bit byte
-offset. Rotation, strobes and the extra beat of an unaligned response are made
-on the fabric side, which has the headroom of the faster clock. A burst never
+Placement splits each response into bursts at 4 KB boundaries on the core side.
+It also rotates each beat to its byte offset there, with the select registered
+a cycle ahead, and writes the rotated beat into the W FIFO with two strobe
+masks: the lanes that belong to this AXI beat and the lanes that wrap into the
+next one. The extra beat of an unaligned response is made on the fabric side,
+which has the headroom of the faster clock. There each W lane is taken from the
+current FIFO word or from the previous one, so a beat never waits for the core
+side. A burst never
 holds beats of two responses. Write responses come back in order because the
 master uses one ID.
 
@@ -235,7 +239,7 @@ Crossings
      - Asynchronous FIFO of ``FABRIC_FIFO_DEPTH`` entries (default 6, range 5
        to 7). Pointers step through the middle 2 x depth codes of the 4-bit
        reflected Gray sequence, and the wrap also changes one bit.
-     - Response beats (data 256, keep 32, last, byte offset 5).
+     - Rotated response beats (data 256, strobes of this beat 32, wrapped strobes 32, last, extra-beat flag).
    * - core
      - fabric
      - Asynchronous FIFO, 4 entries.
@@ -535,7 +539,7 @@ the first fabric edge after the write, Tf = 1.0 ns and Tc = 1.0667 ns. That is
 fabric side pops in the first cycle it can.
 
 The fabric side can always do so. It reads 16/15 = 1.067 beats per core cycle,
-and its two-beat output stage (rotation remainder and W register) holds the
+and its two-beat output stage (remainder and W register) holds the
 extra beat of an unaligned response without stopping the pop. The default of 6
 leaves one entry for a pop delayed by a fabric cycle, and 7 leaves two. With
 AXI back-pressure the FIFO fills and the input stalls, as it must. The depth

@@ -54,3 +54,23 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_post.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# Tree buffers are SLVT from the start, as the clock gates and mux cells are
+# in the RTL, to keep the core clock within its insertion budget.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MODE_SDC = $(SDC_FILE)
+
+# timing repair, after the tree and at global route
+# 10 ps of hold margin at FF covers the step from placement estimates to
+# extracted wires, which moves short hold paths by a few ps.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+# ASAP7 has no antenna rules, so antenna repair has nothing to do.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

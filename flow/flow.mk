@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = $(FLOW_WORK)/floorplan/macro_placement.tcl $(FLOW_WORK)/floorplan/pin_placement.tcl
 
-.PHONY: synth floorplan-scripts floorplan place ci-flow
+.PHONY: synth floorplan-scripts floorplan place ci-flow cts grt route final clock-report
 
 synth:
 	$(ORFS) synth
@@ -44,3 +44,29 @@ ci-flow: floorplan-scripts
 	  if grep -E "STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)" $(FLOW_LOGS)/ci_$$mode.log; then exit 1; fi; \
 	done
 	openroad -python -exit scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config flow/config.mk --global-placement
+
+# Each stage from the tree on starts from the database that the stage before
+# it saved, without checking the RTL again, so that a landed RTL fix does not
+# restart synthesis in the middle of a run. Run them in order after place.
+cts:
+	$(ORFS) do-cts
+
+grt:
+	$(ORFS) do-5_1_grt
+
+route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# insertion delay, skew and SLVT share at SS, one session a rate mode
+REPORT_ODB ?= 4_cts.odb
+REPORT_SPEF ?=
+
+clock-report:
+	for mode in func_200g func_100g; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$mode \
+	    REPORT_MODE=$$mode REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(REPORT_SPEF) || exit 1; \
+	done

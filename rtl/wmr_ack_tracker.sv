@@ -44,14 +44,16 @@ module wmr_ack_tracker (
   // head prefetch, slot 0 is the head
   logic [HEAD_DEPTH-1:0] head_valid;
   logic [31:0]           head_entry [HEAD_DEPTH];
-  logic [2:0]            head_count;
+  logic                  head_room;
   logic                  fill;
   logic [31:0]           fill_entry;
 
   // retire decision
-  logic        at_or_before;
-  logic        equal;
-  logic        covered;
+  logic        head_cover;
+  logic        head_judged;
+  logic        head_load_fill;
+  logic        covers_head;
+  logic        covers_next;
   logic        retire;
   logic        queue_empty;
 
@@ -102,10 +104,11 @@ module wmr_ack_tracker (
   // A push goes straight to the head slots while the memory holds nothing,
   // otherwise it takes the port ahead of any head read.
   assign memory_empty = write_pointer == read_pointer;
-  assign head_count = 3'(head_valid[0]) + 3'(head_valid[1]) + 3'(head_valid[2]);
+  // slots fill in order, so a read has room unless the pending read takes the last free slot
+  assign head_room = retire ? ~(head_valid[2] & read_pending) : ~head_valid[2] & ~(head_valid[1] & read_pending);
   assign bypass = push_valid & memory_empty & ~read_pending & ~head_valid[HEAD_DEPTH-1];
   assign memory_write = push_valid & ~bypass;
-  assign memory_read = ~push_valid & ~memory_empty & (head_count + 3'(read_pending) < 3'(HEAD_DEPTH));
+  assign memory_read = ~push_valid & ~memory_empty & head_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -167,13 +170,42 @@ module wmr_ack_tracker (
   end
 
   // retire rule, serial order mod 2^24
-  assign at_or_before = 24'(held_psn - head_entry[0][23:0]) < 24'h800000;
-  assign equal = held_psn == head_entry[0][23:0];
-  assign covered = (held_cumulative | held_fatal) ? at_or_before : held_sequence & at_or_before & ~equal;
-  assign retire = held_valid & head_valid[0] & covered;
+  function automatic logic covers(input logic [23:0] ack, input logic [23:0] entry, input logic inclusive,
+                                  input logic exclusive);
+    return (24'(ack - entry) < 24'h800000) & (inclusive | (exclusive & (ack != entry)));
+  endfunction
+
+  assign covers_head = covers(held_psn, head_entry[0][23:0], held_cumulative | held_fatal, held_sequence);
+  assign covers_next = covers(held_psn, head_entry[1][23:0], held_cumulative | held_fatal, held_sequence);
+
+  // The compare is registered for the entry that will be the head next cycle,
+  // so retiring waits one cycle after a new ACK or after a fill straight into
+  // the head slot.
+  assign head_load_fill = fill & (retire ? ~head_valid[1] : ~head_valid[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_judged <= 1'b0;
+    end else begin
+      head_judged <= ~ack_take & ~head_load_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_cover <= retire ? covers_next : covers_head;
+  end
+
+  assign retire = held_valid & head_valid[0] & head_judged & head_cover;
 
   assign queue_empty = ~head_valid[0] & memory_empty & ~read_pending & ~push_valid;
-  assign ack_done = held_valid & ~retire & (head_valid[0] | queue_empty);
+  assign ack_done = held_valid & ((head_valid[0] & head_judged & ~head_cover) | queue_empty);
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(fill && head_valid[HEAD_DEPTH-1]));
+      assert (!(head_valid[2] && !head_valid[1]) && !(head_valid[1] && !head_valid[0]));
+    end
+  end
 
   // retired entries
   always_ff @(posedge clk) begin

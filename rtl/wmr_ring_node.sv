@@ -39,6 +39,9 @@ module wmr_ring_node (
   logic        in_for_node;
   logic        in_forward;
   logic [47:0] forward_flit;
+  logic        request_take;
+  logic        request_accept;
+  logic [1:0]  arrival;
   logic        request_held;
   logic        request_write;
   logic [9:0]  request_addr;
@@ -82,12 +85,10 @@ module wmr_ring_node (
   assign forward_flit = in_op[1] ? ring_in_flit : {in_op, in_hop - 4'd1, ring_in_flit[41:0]};
 
   // ring output, a passing flit goes ahead of a waiting response
+  // The forward path has no reset, so a flit that passes in the two cycles after
+  // ring_rst_n rises, while the synchronised reset is still asserted, is not lost.
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      ring_out_valid <= 1'b0;
-    end else begin
-      ring_out_valid <= in_forward | response_valid;
-    end
+    ring_out_valid <= in_forward | response_valid;
   end
 
   always_ff @(posedge ring_clk) begin
@@ -96,6 +97,18 @@ module wmr_ring_node (
     end else if (response_valid) begin
       ring_out_flit <= response_flit;
     end
+  end
+
+  // request arrival
+  // The synchronised reset lags ring_rst_n by two cycles. A request that arrives
+  // while it is asserted is judged two cycles later against the reset of that
+  // cycle, so a request in the first cycle after ring_rst_n rises is taken and
+  // one that arrived during the port reset is not.
+  assign request_take = in_for_node & ~request_held & ~response_valid;
+  assign request_accept = request_take | (arrival[1] & ~request_held & ~response_valid);
+
+  always_ff @(posedge ring_clk) begin
+    arrival <= {arrival[0], request_take & ring_rst};
   end
 
   // request hand-off
@@ -107,7 +120,7 @@ module wmr_ring_node (
       ring_req <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      if (in_for_node && !request_held && !response_valid) begin
+      if (request_accept) begin
         request_held <= 1'b1;
       end else if (ring_req && ring_ack) begin
         request_held <= 1'b0;
@@ -129,7 +142,7 @@ module wmr_ring_node (
 
   // the master keeps one access outstanding, so a second request is dropped
   always_ff @(posedge ring_clk) begin
-    if (in_for_node && !request_held && !response_valid) begin
+    if (request_take) begin
       request_write <= in_op[0];
       request_addr <= ring_in_flit[41:32];
       request_data <= ring_in_flit[31:0];

@@ -48,6 +48,7 @@ module lympstone_wmr_tb;
     bit [31:0] dw1;
     bit phase;
     bit force_send;
+    bit slave_error;
     bit accepted;
     bit waiting;
     longint accepted_cycle;
@@ -430,6 +431,7 @@ module lympstone_wmr_tb;
   int b_latency_min = 4;
   int b_latency_max = 4;
   int b_release_count = 0;
+  bit b_releasing = 1'b0;
   int rsp_bubble_percent = 0;
   int pt_valid_percent = 0;
   int pt_ready_percent = 100;
@@ -437,7 +439,6 @@ module lympstone_wmr_tb;
   int ack_delay = 32;
   int ack_delay_max = -1;
   int rdd_burst = 1;
-  int bresp_error_command = -1;
 
   // scoreboard state
 
@@ -1169,6 +1170,7 @@ module lympstone_wmr_tb;
   bit [589:0] prev_pt_payload;
   longint pt_in_present_cycle = -1;
   int blank_beats = 0;
+  int bready_low_cycles = 0;
 
   task automatic check_fabric_protocol();
     bit [38:0] aw_payload;
@@ -1234,6 +1236,9 @@ module lympstone_wmr_tb;
       end
       w_pending.push_back('{data: axi_wdata, strobe: axi_wstrb, last: axi_wlast});
       match_write_beats();
+    end
+    if (axi_bvalid && !axi_bready) begin
+      bready_low_cycles++;
     end
     if (axi_bvalid && axi_bready) begin
       b_fire = 1'b1;
@@ -1363,7 +1368,7 @@ module lympstone_wmr_tb;
       if (entry.beats_seen == entry.burst.beats) begin
         bit [1:0] resp;
         resp = 2'b00;
-        if (entry.burst.command >= 0 && entry.burst.command == bresp_error_command) begin
+        if (entry.burst.command >= 0 && commands[entry.burst.command].slave_error) begin
           resp = 2'b10;
         end
         b_queue.push_back('{command: entry.burst.command, due: fabric_cycle + random_range(b_latency_min, b_latency_max),
@@ -1420,9 +1425,14 @@ module lympstone_wmr_tb;
       axi_bvalid = 1'b0;
       void'(b_queue.pop_front());
     end
-    // with b_release_count set, results wait until that many are queued or the oldest is 200 cycles late
-    if (!axi_bvalid && b_queue.size() > 0 && b_queue[0].due <= fabric_cycle && chance(b_valid_percent)
-        && (b_queue.size() >= b_release_count || b_queue[0].due + 200 <= fabric_cycle)) begin
+    // with b_release_count set, results wait until that many are queued or the oldest is 200 cycles late,
+    // and then all go back to back
+    if (b_queue.size() >= b_release_count || (b_queue.size() > 0 && b_queue[0].due + 200 <= fabric_cycle)) begin
+      b_releasing = 1'b1;
+    end else if (b_queue.size() == 0) begin
+      b_releasing = 1'b0;
+    end
+    if (!axi_bvalid && b_queue.size() > 0 && b_queue[0].due <= fabric_cycle && chance(b_valid_percent) && b_releasing) begin
       axi_bvalid = 1'b1;
       axi_bresp = b_queue[0].resp;
     end
@@ -2161,14 +2171,17 @@ module lympstone_wmr_tb;
 
     // write results released in groups faster than the core side takes them
     case_begin("write results in bursts");
-    b_release_count = 12;
+    b_release_count = 14;
     b_latency_min = 0;
     b_latency_max = 0;
-    for (int i = 0; i < 96; i++) begin
-      void'(add_simple(traffic_qpns[i % 4], random_range(33, 64), random_range(0, 31)));
+    for (int i = 0; i < 144; i++) begin
+      int c;
+      c = add_simple(traffic_qpns[i % 4], random_range(33, 64), random_range(0, 31));
+      commands[c].slave_error = chance(25);
     end
     drain();
     b_release_count = 0;
+    note($sformatf("write results held off by axi_bready for %0d cycles", bready_low_cycles));
     case_end();
     check_status_registers();
   endtask
@@ -2710,6 +2723,11 @@ module lympstone_wmr_tb;
 
     case_begin("DR-10 ACK delay swept across the final write response");
     begin
+      longint earliest;
+      longint latest;
+      earliest = 1 << 30;
+      latest = -(1 << 30);
+
       // a slow write result lets the sweep start well before it
       b_latency_min = 16;
       b_latency_max = 16;
@@ -2719,9 +2737,14 @@ module lympstone_wmr_tb;
         c = create_command(6'd10);
         void'(add_read(c, traffic_qpns[delay % 4], 64 + 32 * (delay % 3), allocate(160, 0), 1'b1));
         drain();
-        note($sformatf("ACK delay %0d: ACK taken %0d core cycles after the final write result", delay,
-                       commands[c].ack_cycle - commands[c].final_b_cycle));
+        if (commands[c].ack_cycle - commands[c].final_b_cycle < earliest) begin
+          earliest = commands[c].ack_cycle - commands[c].final_b_cycle;
+        end
+        if (commands[c].ack_cycle - commands[c].final_b_cycle > latest) begin
+          latest = commands[c].ack_cycle - commands[c].final_b_cycle;
+        end
       end
+      note($sformatf("ACK taken from %0d to %0d core cycles after the final write result", earliest, latest));
       ack_delay = 4;
       b_latency_min = 4;
       b_latency_max = 4;
@@ -2772,9 +2795,8 @@ module lympstone_wmr_tb;
       reg_write(REG_ERR_STATUS, 32'h0000_4321);
       c = create_command(6'd11);
       void'(add_read(c, traffic_qpns[0], 5000, allocate(5000, 8), 1'b1));
-      bresp_error_command = c;
+      commands[c].slave_error = 1'b1;
       drain();
-      bresp_error_command = -1;
     end
     case_end();
 
