@@ -590,7 +590,11 @@ module wmr_matcher (
     if (s2_fresh) begin
       buffer_next[63:32] = drop_count;
     end else begin
-      buffer_next[{request_word, 5'b0} +: 32] = request_wdata;
+      for (int word = 0; word < 8; word++) begin
+        if (request_word == 3'(word)) begin
+          buffer_next[word*32 +: 32] = request_wdata;
+        end
+      end
     end
   end
 
