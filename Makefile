@@ -2,9 +2,9 @@ SIGNOFF_CONFIG := signoff/lympstone_wmr.toml
 FLOW_CORES ?= 8
 PLACED_ODB = build/flow/results/asap7/lympstone_wmr/base/3_3_place_gp.odb
 
-.PHONY: ci bench function reference model depth early floorplan-check
+.PHONY: ci bench function reference clock-mux model depth early floorplan-check
 
-ci: function reference ci-flow early floorplan-check
+ci: function reference clock-mux ci-flow early floorplan-check
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -14,6 +14,9 @@ function:
 
 reference:
 	python3 -m pytest -q tests/test_reference.py
+
+clock-mux:
+	python3 tests/clock_mux_scan.py
 
 model:
 	$(MAKE) -C model model

@@ -218,7 +218,9 @@ Second review
      - SE of the three clock-mux ICGs is tied low. ``scan_en`` drives only
        the gates below the mux.
      - Fixed in the plan and the design
-     - Scan shift simulation with the functional clocks toggling
+     - ``tests/clock_mux_scan.py``: the mux in test mode with both rate
+       clocks running, scan clock stopped and then running. It fails on a
+       copy whose rate-clock gates have SE tied high (``--broken``).
    * - R2-4
      - After a fabric reset the flags cannot tell which commands will still
        get a final write result. Tag 5 has its second read still to come and
