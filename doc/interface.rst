@@ -963,8 +963,15 @@ port reset rises is taken once ready rises and completes normally.
        ``rsp_`` are still taken and mirrored. The first beat of a new response
        waits until the fabric side is out of reset.
    * - ring
-     - ``ring_out_valid`` low and arriving flits ignored. The response to an
-       access in progress is lost.
+     - A request for this node that arrives while ``ring_rst_n`` is low is
+       ignored, and the response to an access in progress is lost. None is
+       sent after the reset. A request that arrives in any cycle after
+       ``ring_rst_n`` rises, the first included, is answered, provided that
+       ``ring_rst_n`` rises in step with ``clk_ring`` (with an asynchronous
+       release the answer is guaranteed from the second cycle). Flits for
+       other nodes are forwarded one cycle later in every cycle, reset or not,
+       so ``ring_out_valid`` is low in reset only while ``ring_in_valid`` is
+       low.
 
 Where requests meet
 -------------------

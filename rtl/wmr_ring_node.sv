@@ -105,7 +105,7 @@ module wmr_ring_node (
   // cycle, so a request in the first cycle after ring_rst_n rises is taken and
   // one that arrived during the port reset is not.
   assign request_take = in_for_node & ~request_held & ~response_valid;
-  assign request_accept = request_take | (arrival[1] & ~request_held & ~response_valid);
+  assign request_accept = request_take | (arrival[1] & ~request_held);
 
   always_ff @(posedge ring_clk) begin
     arrival <= {arrival[0], request_take & ring_rst};
