@@ -127,7 +127,7 @@ output, and the staging buffer and mirror transmitter take about five more.
      - Input register (beat and sideband).
    * - 2
      - matcher
-     - Expected-PSN forwarding mux, head lookup, read-tracking read (or
+     - Expected-PSN read, head lookup, read-tracking read (or
        install-queue bypass) and QP-context read issued.
    * - 3
      - matcher
@@ -150,10 +150,11 @@ output, and the staging buffer and mirror transmitter take about five more.
      - mirror
      - Mirror output register, first beat on ``mir_``.
 
-Nine cycles are used and three are spare. The head, count and in-read flag are
-not forwarded from edge 3 to edge 2, and the input takes a one-cycle bubble
-after a one-beat response to avoid a lookup with a stale head. Full rate is
-required from two beats.
+Nine cycles are used and three are spare. No queue-pair state is forwarded
+from edge 3 to edge 2. Instead a first beat waits one cycle at edge 1 while
+the previous response's first beat is still being evaluated, which happens
+only after a one-beat response, so no lookup sees a stale head, count or
+expected PSN. Full rate is required from two beats.
 
 The four staging macros work in lockstep as 512-bit words of two beats. Writes
 and reads alternate, which gives each direction one beat per core cycle.
@@ -873,10 +874,29 @@ Models
 
 Two Murphi models check the PSN, replay and acknowledgement rules: a message
 model (``model/messages.m``) and a cycle-by-cycle model of the matcher
-pipeline with its tables, the install priority and the forwarding mux
-(``model/pipeline.m``). A Python reference model gives the expected port
-traffic for the testbench. What each model covers and leaves out, and what its
-writer had to decide, is given in *Lympstone-WMR models*.
+pipeline with its tables, the install priority and the bubble
+(``model/pipeline.m``). A Python reference model (``model/wmr_reference.py``)
+states the block's function at transaction level and is tested on its own
+scenarios. What each model covers and leaves out is given in *Protocol models*.
+
+The models settled these rules, which the design follows:
+
+* A queue pair's count rises when its descriptor enters the install queue,
+  and the descriptor's slot (head plus count) is fixed then. A retire in the
+  same cycle leaves that sum unchanged.
+* When two queued descriptors match one {qpn, slot}, the bypass takes the
+  youngest. This cannot happen with four slots and a four-entry queue, but the
+  rule holds at any size.
+* First beats of two responses are always at least two cycles apart (a second
+  beat or the bubble), so an expected-PSN forwarding mux would never be
+  selected, and the matcher has none.
+* A command's ``cmd_`` transfer must come before the first ``rdd_`` of its
+  tag. Otherwise its write results and ACK reach a tag that is not valid and
+  the CQE never posts.
+* Unacknowledged mirror packets must stay within half the peer PSN space, so
+  that the serial-number order of ACKs and NAKs is defined.
+* The transport resumes a read at ``oos_expected`` after a drop, which lies in
+  the first read whose last PSN has not yet been passed.
 
 Queue-pair flush (open)
 -----------------------
