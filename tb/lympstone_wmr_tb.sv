@@ -363,10 +363,29 @@ module lympstone_wmr_tb;
     end
   end
 
-  // the bench follows the rate clock that rate_sel selects
+  // scan_clk runs only while the bench is in test mode
+  real scan_period = 10.0;
+  bit scan_running = 1'b0;
+
+  initial begin
+    forever begin
+      #(scan_period / 2.0);
+      if (scan_running || scan_clk) begin
+        scan_clk = ~scan_clk;
+      end
+    end
+  end
+
+  // the bench follows the clock that each domain receives, set apart from test_mode so that a switch is taken
+  // at a known edge
   logic bench_rate_b = 1'b0;
+  logic bench_scan = 1'b0;
   logic core_clk;
-  assign core_clk = bench_rate_b ? clk_core_b : clk_core_a;
+  logic fabric_clk;
+  logic ring_clk;
+  assign core_clk = bench_scan ? scan_clk : bench_rate_b ? clk_core_b : clk_core_a;
+  assign fabric_clk = bench_scan ? scan_clk : clk_fabric;
+  assign ring_clk = bench_scan ? scan_clk : clk_ring;
 
   // reporting
 
@@ -714,7 +733,7 @@ module lympstone_wmr_tb;
       if (core_reset_cycles > 3 && !power_on_reset && (mir_tvalid || cpl_tvalid || oos_valid)) begin
         fail("core output valid while the core domain is in reset");
       end
-      core_reset_tail = 2;
+      core_reset_tail = test_mode ? 0 : 2;
       return;
     end
     core_reset_cycles = 0;
@@ -1214,7 +1233,7 @@ module lympstone_wmr_tb;
       if (fabric_reset_cycles > 3 && !power_on_reset && (axi_awvalid || axi_wvalid || pt_out_valid)) begin
         fail("fabric output valid while the fabric domain is in reset");
       end
-      fabric_reset_tail = 2;
+      fabric_reset_tail = test_mode ? 0 : 2;
       return;
     end
     fabric_reset_cycles = 0;
@@ -1454,11 +1473,11 @@ module lympstone_wmr_tb;
     end
   endtask
 
-  always @(negedge clk_fabric) begin
+  always @(negedge fabric_clk) begin
     monitor_fabric();
   end
 
-  always @(posedge clk_fabric) begin
+  always @(posedge fabric_clk) begin
     #(DRIVE_DELAY);
     fabric_cycle++;
     drive_fabric();
@@ -1480,6 +1499,10 @@ module lympstone_wmr_tb;
 
   task automatic monitor_ring();
     bit [1:0] op;
+    int ring_timeout;
+    // in test mode the core half runs at the ring rate, so its share of an access takes ten times as many ring
+    // cycles, and an access just after a core reset takes more than RING_TIMEOUT
+    ring_timeout = test_mode ? 4 * RING_TIMEOUT : RING_TIMEOUT;
     if (!ring_rst_n) begin
       ring_reset_cycles++;
       if (ring_reset_cycles > 3 && !power_on_reset && ring_out_valid) begin
@@ -1490,13 +1513,13 @@ module lympstone_wmr_tb;
     ring_reset_cycles = 0;
     if (ring_busy && ring_sent) begin
       ring_wait_cycles++;
-      if (ring_wait_cycles > RING_TIMEOUT) begin
+      if (ring_wait_cycles > ring_timeout) begin
         if (ring_retry) begin
-          note($sformatf("ring access %h unanswered after %0d cycles, sent again", ring_request_flit, RING_TIMEOUT));
+          note($sformatf("ring access %h unanswered after %0d cycles, sent again", ring_request_flit, ring_timeout));
           ring_resends++;
           ring_sent = 1'b0;
         end else begin
-          fail($sformatf("ring access %h unanswered after %0d ring cycles", ring_request_flit, RING_TIMEOUT));
+          fail($sformatf("ring access %h unanswered after %0d ring cycles", ring_request_flit, ring_timeout));
           ring_busy = 1'b0;
         end
       end
@@ -1560,33 +1583,41 @@ module lympstone_wmr_tb;
     end
   endtask
 
-  always @(negedge clk_ring) begin
+  always @(negedge ring_clk) begin
     monitor_ring();
   end
 
-  always @(posedge clk_ring) begin
+  always @(posedge ring_clk) begin
     #(RING_DRIVE_DELAY);
     drive_ring();
   end
 
   // register access
 
+  // The ring master has one access outstanding, and the monitor matches a response to ring_request_flit, so
+  // every caller takes the ring in turn. Without this a forked access can collect the next one's data.
+  semaphore ring_owner = new(1);
+
   task automatic ring_access(input bit [1:0] op, input bit [3:0] hop, input bit [9:0] address, input bit [31:0] data,
-                             output bit [31:0] read_data);
+                             output bit [31:0] read_data, output bit abandoned);
+    ring_owner.get(1);
     ring_request_flit = {op, hop, address, data};
     ring_sent = 1'b0;
     ring_abandoned = 1'b0;
     ring_busy = 1'b1;
     while (ring_busy) begin
-      @(negedge clk_ring);
+      @(negedge ring_clk);
     end
     read_data = ring_read_data;
+    abandoned = ring_abandoned;
+    ring_owner.put(1);
   endtask
 
   task automatic reg_write(input bit [9:0] address, input bit [31:0] value);
     bit [31:0] unused;
-    ring_access(RING_WRITE, 4'd0, address, value, unused);
-    if (ring_abandoned) begin
+    bit abandoned;
+    ring_access(RING_WRITE, 4'd0, address, value, unused, abandoned);
+    if (abandoned) begin
       return;
     end
     case (address)
@@ -1609,7 +1640,8 @@ module lympstone_wmr_tb;
   endtask
 
   task automatic reg_read(input bit [9:0] address, output bit [31:0] value);
-    ring_access(RING_READ, 4'd0, address, 32'd0, value);
+    bit abandoned;
+    ring_access(RING_READ, 4'd0, address, 32'd0, value, abandoned);
   endtask
 
   task automatic reg_expect(input bit [9:0] address, input bit [31:0] expected, input bit [31:0] mask, input string name);
@@ -1727,7 +1759,7 @@ module lympstone_wmr_tb;
   endtask
 
   task automatic wait_fabric(int cycles);
-    repeat (cycles) @(posedge clk_fabric);
+    repeat (cycles) @(posedge fabric_clk);
   endtask
 
   task automatic wait_traffic();
@@ -1750,7 +1782,7 @@ module lympstone_wmr_tb;
   endtask
 
   task automatic wait_ring(int cycles);
-    repeat (cycles) @(posedge clk_ring);
+    repeat (cycles) @(posedge ring_clk);
   endtask
 
   function automatic bit traffic_done();
@@ -1853,7 +1885,7 @@ module lympstone_wmr_tb;
   endtask
 
   task automatic pulse_fabric_reset(int cycles);
-    @(posedge clk_fabric);
+    @(posedge fabric_clk);
     #0.3;
     fabric_rst_n = 1'b0;
     foreach (aw_list[i]) begin
@@ -1885,7 +1917,7 @@ module lympstone_wmr_tb;
     wait_fabric(cycles);
     fabric_release_pending = 1'b1;
     pt_first_access = 1'b1;
-    @(posedge clk_fabric);
+    @(posedge fabric_clk);
     #(DRIVE_DELAY + 0.05);
   endtask
 
@@ -1894,6 +1926,46 @@ module lympstone_wmr_tb;
       if (!commands[c].completed && !commands[c].abandoned && (commands[c].accepted || commands[c].waiting)) begin
         commands[c].may_fail = 1'b1;
       end
+    end
+  endtask
+
+  // test mode
+
+  // test_mode is a static strap and moves every domain onto scan_clk through plain muxes, so the traffic is
+  // drained and every domain is held in reset across the switch. The port resets then act directly.
+  task automatic enter_test_mode();
+    pt_valid_percent = 0;
+    while (pt_queue.size() > 0 || pt_in_valid) begin
+      @(posedge fabric_clk);
+    end
+    wait_core(8);
+
+    @(posedge core_clk);
+    #0.3;
+    power_on_reset = 1'b1;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    abandon_core_state();
+    wait_ring(2);
+
+    scan_running = 1'b1;
+    @(negedge scan_clk);
+    #0.5;
+    test_mode = 1'b1;
+    bench_scan = 1'b1;
+    wait_core(4);
+    power_on_reset = 1'b0;
+    wait_core(4);
+
+    core_release_pending = 1'b1;
+    fabric_release_pending = 1'b1;
+    ring_release_pending = 1'b1;
+    pt_first_access = 1'b1;
+    @(posedge core_clk);
+    #(RING_DRIVE_DELAY + 0.1);
+    if (!core_rst_n || !fabric_rst_n || !ring_rst_n) begin
+      fail("bench: port resets not released in test mode");
     end
   endtask
 
@@ -1925,7 +1997,7 @@ module lympstone_wmr_tb;
     fabric_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     #200;
-    @(posedge clk_ring);
+    @(posedge ring_clk);
     #0.2;
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
@@ -2043,6 +2115,20 @@ module lympstone_wmr_tb;
     add_mixed(24, traffic_qpns, 3000);
     drain();
     check_status_registers();
+
+    case_begin("capture clocking in test mode");
+    note("paused in 200G, entering test mode with scan_en low");
+    enter_test_mode();
+    reg_write(REG_MIRROR_BASE_LO, random_word());
+    pt_valid_percent = 30;
+    begin
+      int c;
+      c = create_command(6'd21);
+      void'(add_read(c, traffic_qpns[1], 1400, allocate(1400, 8), 1'b1));
+    end
+    drain(2000);
+    check_status_registers();
+    case_end();
   endtask
 
   task automatic run_core_reset();
@@ -2078,9 +2164,6 @@ module lympstone_wmr_tb;
       fail("bench: first-cycle accesses after core reset were not presented");
     end
     drain();
-    while (ring_busy) begin
-      @(posedge clk_ring);
-    end
     check_status_registers();
 
     program_block(3'd2);
@@ -2128,11 +2211,12 @@ module lympstone_wmr_tb;
     fork
       begin
         bit [31:0] unused;
-        ring_access(RING_READ, 4'd0, REG_MIRROR_BASE_LO, 32'd0, unused);
+        bit abandoned;
+        ring_access(RING_READ, 4'd0, REG_MIRROR_BASE_LO, 32'd0, unused, abandoned);
       end
     join_none
-    while (!ring_sent) begin
-      @(posedge clk_ring);
+    while (!(ring_busy && ring_sent)) begin
+      @(posedge ring_clk);
     end
     wait_ring(1);
     #3;
@@ -2456,8 +2540,9 @@ module lympstone_wmr_tb;
     case_begin("ring forwarding");
     begin
       bit [31:0] unused;
-      ring_access(RING_READ, 4'd2, REG_ID, 32'h0, unused);
-      ring_access(RING_WRITE, 4'd1, REG_ERR_STATUS, 32'h0000_0001, unused);
+      bit abandoned;
+      ring_access(RING_READ, 4'd2, REG_ID, 32'h0, unused, abandoned);
+      ring_access(RING_WRITE, 4'd1, REG_ERR_STATUS, 32'h0000_0001, unused, abandoned);
       wait_ring(6);
       reg_expect(REG_ERR_STATUS, 32'h0000_5a5a, 32'hffff_ffff, "ERR_STATUS after a write for another node");
       ring_inject.push_back({RING_READ_RESPONSE, 4'd5, 10'h3ff, 32'hfeed_f00d});
