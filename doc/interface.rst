@@ -956,7 +956,10 @@ port reset rises is taken once ready rises and completes normally.
        progress ends without ``mir_tlast``. On ``axi_`` a burst already
        addressed is completed with strobes low and later results are taken
        and dropped. A ring request for this node is answered after the core
-       reset ends.
+       reset ends. The core half starts no register access for 64 core cycles
+       after its synchronised reset is released, so that the ring half can
+       first settle an acknowledge raised before the reset. A write that meets
+       a core reset can therefore be executed twice.
    * - fabric
      - ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``pt_in_ready`` and
        ``pt_out_valid`` low. The remaining beats of a response in progress on
