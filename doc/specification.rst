@@ -237,8 +237,8 @@ Crossings
      - Content
    * - core
      - fabric
-     - Asynchronous FIFO of ``FABRIC_FIFO_DEPTH`` entries (default 6, range 5
-       to 7). Pointers step through the middle 2 x depth codes of the 4-bit
+     - Asynchronous FIFO of ``FABRIC_FIFO_DEPTH`` entries (5 as built,
+       range 5 to 7). Pointers step through the middle 2 x depth codes of the 4-bit
        reflected Gray sequence, and the wrap also changes one bit.
      - Rotated response beats (data 256, strobes of this beat 32, wrapped strobes 32, last, extra-beat flag).
    * - core
@@ -541,8 +541,8 @@ fabric side pops in the first cycle it can.
 
 The fabric side can always do so. It reads 16/15 = 1.067 beats per core cycle,
 and its two-beat output stage (remainder and W register) holds the
-extra beat of an unaligned response without stopping the pop. The default of 6
-leaves one entry for a pop delayed by a fabric cycle, and 7 leaves two. With
+extra beat of an unaligned response without stopping the pop. A depth of 6
+would leave one entry for a pop delayed by a fabric cycle, and 7 two. With
 AXI back-pressure the FIFO fills and the input stalls, as it must. The depth
 simulation at 5 and 7 shows full rate at both ends of the range.
 
@@ -595,8 +595,13 @@ cycles. The order of CQEs among tags that are ready together is free.
 Cell count
 ~~~~~~~~~~
 
-The cell count and the chosen fabric FIFO depth are recorded from the first
-synthesis in the run records, and the outline is set from them.
+The first synthesis of the full RTL gave 70,804 standard cells at a fabric
+FIFO depth of 6, against the plan's estimate of about 50,000. The depth was
+then set to 5, the value of the accepted range that comes nearest that
+estimate, since each entry costs about 300 flops with their muxes. Full rate
+at depth 5 rests on the fabric side popping in the first cycle that it can,
+which the depth simulation and the workload run confirm. The outline was set
+from the first synthesis (see the first placement's run record).
 
 Throughput of short unaligned responses
 ---------------------------------------

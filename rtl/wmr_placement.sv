@@ -1,5 +1,5 @@
 module wmr_placement #(
-  parameter int FABRIC_FIFO_DEPTH = 6
+  parameter int FABRIC_FIFO_DEPTH = 5
 ) (
   input  logic clk,
   input  logic rst,
