@@ -621,8 +621,11 @@ from n = 2. No design meets full rate below 15 beats with a 256-bit AXI port at
 1.0 GHz. In 100G mode the AXI port carries 2.133 beats per core cycle and
 every response of two beats or more runs at full rate.
 
-The measured column is filled from the bench run ``test=short_unaligned``,
-which streams responses of each length at unrelated unaligned offsets.
+The measured column comes from the bench run ``test=short_unaligned``, which
+streams responses of each length at unrelated unaligned offsets over a window
+of 768 core cycles (sign-off bench run on commit 01a1662). The window is
+short, so a figure may lie up to two beats per 1,000 cycles off the derived
+rate.
 
 .. list-table::
    :header-rows: 1
@@ -637,67 +640,67 @@ which streams responses of each length at unrelated unaligned offsets.
      - 3
      - 71.1%
      - 711
-     -
+     - 711
    * - 3
      - 4
      - 80.0%
      - 800
-     -
+     - 799
    * - 4
      - 5
      - 85.3%
      - 853
-     -
+     - 853
    * - 5
      - 6
      - 88.9%
      - 889
-     -
+     - 889
    * - 6
      - 7
      - 91.4%
      - 914
-     -
+     - 914
    * - 7
      - 8
      - 93.3%
      - 933
-     -
+     - 933
    * - 8
      - 9
      - 94.8%
      - 948
-     -
+     - 948
    * - 9
      - 10
      - 96.0%
      - 960
-     -
+     - 960
    * - 10
      - 11
      - 97.0%
      - 970
-     -
+     - 968
    * - 11
      - 12
      - 97.8%
      - 978
-     -
+     - 978
    * - 12
      - 13
      - 98.5%
      - 985
-     -
+     - 983
    * - 13
      - 14
      - 99.0%
      - 990
-     -
+     - 990
    * - 14
      - 15
      - 99.6%
      - 996
-     -
+     - 995
 
 A one-beat response is followed by the one-cycle bubble of the matcher, and
 a stream of them runs at half rate. Full rate is not required there.
