@@ -118,7 +118,7 @@ module wmr_completion (
   logic                 handshake;
 
   function automatic logic [255:0] one_hot(input logic enable, input logic [7:0] tag);
-    one_hot = 256'(enable) << tag;
+    one_hot = enable ? (256'd1 << tag) : '0;
   endfunction
 
   // command input register

@@ -50,6 +50,14 @@ module wmr_mirror_tx (
   logic                  out_first;
   logic [7:0]            out_tag;
   logic [BEAT_WIDTH-1:0] out_beat;
+  logic [BEAT_WIDTH-1:0] next_beat;
+  // the beat keeps both flags, which leave through their own reset flops
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                  out_beat_last;
+  logic                  out_beat_tlast;
+  /* verilator lint_on UNUSEDSIGNAL */
+  localparam int TLAST_BIT = 256 + 32;
+  localparam int LAST_BIT = 256 + 32 + 1 + 24 + 48 + 13;
   logic                  skid_valid;
   logic                  skid_load;
   logic [BEAT_WIDTH-1:0] skid_beat;
@@ -154,15 +162,28 @@ module wmr_mirror_tx (
     .gated_clk   (skid_clk)
   );
 
+  assign next_beat = skid_valid ? skid_beat : beat;
+
   always_ff @(posedge out_clk) begin
-    out_beat <= skid_valid ? skid_beat : beat;
+    out_beat <= next_beat;
+  end
+
+  // packet-end flags apart from the beat, so they are known from reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mir_tlast <= 1'b0;
+      mir_last <= 1'b0;
+    end else if (out_load) begin
+      mir_tlast <= (skid_valid | s_valid) & next_beat[TLAST_BIT];
+      mir_last <= (skid_valid | s_valid) & next_beat[LAST_BIT];
+    end
   end
 
   always_ff @(posedge skid_clk) begin
     skid_beat <= beat;
   end
 
-  assign {out_tag, out_first, mir_last, mir_len, mir_raddr, mir_psn, mir_tlast, mir_tkeep, mir_tdata} = out_beat;
+  assign {out_tag, out_first, out_beat_last, mir_len, mir_raddr, mir_psn, out_beat_tlast, mir_tkeep, mir_tdata} = out_beat;
 
   // pending-ack push on hand-over of the final packet
   always_ff @(posedge clk) begin
