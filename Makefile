@@ -2,9 +2,9 @@ SIGNOFF_CONFIG := signoff/lympstone_wmr.toml
 FLOW_CORES ?= 8
 PLACED_ODB = build/flow/results/asap7/lympstone_wmr/base/3_3_place_gp.odb
 
-.PHONY: ci bench function reference clock-mux model depth early floorplan-check
+.PHONY: ci bench function reference clock-mux reset-xsim scan-shift model depth early floorplan-check
 
-ci: function reference clock-mux ci-flow early floorplan-check
+ci: function reference clock-mux reset-xsim ci-flow early floorplan-check scan-shift
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -17,6 +17,12 @@ reference:
 
 clock-mux:
 	python3 tests/clock_mux_scan.py
+
+reset-xsim:
+	python3 tests/reset_xsim.py
+
+scan-shift: ci-flow
+	python3 tests/scan_shift.py --odb $(PLACED_ODB)
 
 model:
 	$(MAKE) -C model model
