@@ -174,7 +174,9 @@ First review
      - minor
      - Positive-edge synchronisers with the ICG's own latch. No negative-edge
        flop in the design.
-     - Scan shift simulation through every chain, chain report
+     - ``tests/scan_shift.py``: every flop of the placed netlist is on one
+       of the 16 chains, and each chain shifts a pattern with the
+       functional clocks running
 
 Second review
 -------------
