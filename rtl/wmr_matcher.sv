@@ -60,6 +60,8 @@ module wmr_matcher (
   logic [5:0]  request_qpn_local;
   logic [5:0]  request_qpn;
   logic        epsn_write;
+  logic        read_waited;
+  logic        epsn_read_forced;
 
   // per-QP state
   logic [23:0] expected_psn [QPS];
@@ -113,23 +115,27 @@ module wmr_matcher (
   logic flow;
   logic s1_leave;
   logic lookup;
+  logic lookup_select;
   logic s2_valid;
   logic s2_fresh;
 
   assign flow = ~m_valid | m_ready;
-  assign s1_ready = flow & ~(s1_first & s2_fresh);
+  assign s1_ready = flow & ~(s1_first & (s2_fresh | epsn_read_forced));
   assign s1_leave = s1_valid & s1_ready;
   assign lookup = s1_leave & s1_first;
 
   // stage 1 state reads
-  // register reads of an expected PSN borrow this multiplexer in cycles without
-  // a lookup, and only first beats use its value
+  // register reads of an expected PSN share this multiplexer, and only first
+  // beats use its value. The select comes from flops so that m_ready and the
+  // reset stay off the read path, and a read that finds a first beat waiting
+  // twice blocks it for one cycle.
   logic [23:0] s1_expected;
   logic        s1_in_read;
   logic [1:0]  s1_head;
   logic        s1_count_zero;
 
-  assign s1_expected = expected_psn[lookup ? s1_qpn : request_qpn_local];
+  assign lookup_select = s1_valid & s1_first & ~s2_fresh & ~epsn_read_forced;
+  assign s1_expected = expected_psn[lookup_select ? s1_qpn : request_qpn_local];
   assign s1_in_read = in_read[s1_qpn];
   assign s1_head = head[s1_qpn];
   assign s1_count_zero = count[s1_qpn] == 3'd0;
@@ -241,6 +247,14 @@ module wmr_matcher (
   logic         s2_count_zero;
   logic         s2_bypass;
   logic [63:0]  s2_bypass_word;
+  logic [QPS-1:0] s1_select;
+  logic [QPS-1:0] s2_select;
+
+  always_comb begin
+    for (int q = 0; q < QPS; q++) begin
+      s1_select[q] = s1_qpn == 6'(q);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,6 +288,7 @@ module wmr_matcher (
     s2_count_zero <= s1_count_zero;
     s2_bypass <= queue_hit;
     s2_bypass_word <= queue_hit_word;
+    s2_select <= s1_select;
   end
 
   // evaluation
@@ -292,6 +307,7 @@ module wmr_matcher (
   logic         read_last;
   logic         first_or_only;
   logic         ends_read;
+  logic         head_psn_met;
   logic         rule_met;
   logic         accepted;
   logic         dropped;
@@ -306,7 +322,9 @@ module wmr_matcher (
 
   assign first_or_only = s2_opcode[0] == s2_opcode[1];
   assign ends_read = s2_opcode[1];
-  assign rule_met = (first_or_only & ~s2_in_read) ? (s2_psn == read_first_psn)
+  assign head_psn_met = s2_bypass ? s2_psn == s2_bypass_word[63:40]
+                                  : s2_psn == track_rdata[63:40];
+  assign rule_met = (first_or_only & ~s2_in_read) ? head_psn_met
                                                   : (s2_psn == s2_expected);
   assign accepted = s2_fresh & ~s2_count_zero & rule_met;
   assign dropped = s2_fresh & ~(~s2_count_zero & rule_met);
@@ -328,31 +346,36 @@ module wmr_matcher (
 
   always_comb begin
     for (int q = 0; q < QPS; q++) begin
-      epsn_load[q] = (accepted && s2_qpn == 6'(q)) || (epsn_write && request_qpn_local == 6'(q));
+      epsn_load[q] = (accepted && s2_select[q]) || (epsn_write && request_qpn_local == 6'(q));
+    end
+  end
+
+  // expected PSNs have no reset value and are set up by register writes
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QPS; q++) begin
+      if (epsn_load[q]) begin
+        expected_psn[q] <= epsn_value;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int q = 0; q < QPS; q++) begin
-        expected_psn[q] <= '0;
         in_read[q] <= 1'b0;
         head[q] <= '0;
         count[q] <= '0;
       end
     end else begin
       for (int q = 0; q < QPS; q++) begin
-        if (epsn_load[q]) begin
-          expected_psn[q] <= epsn_value;
-        end
-        if (accepted && s2_qpn == 6'(q)) begin
+        if (accepted && s2_select[q]) begin
           in_read[q] <= ~ends_read;
         end
-        if (retire && s2_qpn == 6'(q)) begin
+        if (retire && s2_select[q]) begin
           head[q] <= head[q] + 2'd1;
         end
         count[q] <= count[q] + {2'b0, desc_push && desc_qpn == 6'(q)}
-                             - {2'b0, retire && s2_qpn == 6'(q)};
+                             - {2'b0, retire && s2_select[q]};
       end
     end
   end
@@ -496,8 +519,9 @@ module wmr_matcher (
   assign request_qpn_local = request_addr[5:0];
   assign request_qpn = request_addr[8:3];
   assign request_word = request_addr[2:0];
-  assign local_done = reg_state == REG_LOCAL && (request_write ? !s2_fresh : !lookup);
+  assign local_done = reg_state == REG_LOCAL && (request_write ? !s2_fresh : !lookup_select);
   assign epsn_write = local_done && request_is_epsn && request_write;
+  assign epsn_read_forced = reg_state == REG_LOCAL && !request_write && read_waited;
 
   // register accesses take the context port after lookups and pending writes
   assign buffer_issue = ~lookup & buffer_valid;
@@ -514,8 +538,10 @@ module wmr_matcher (
     if (rst) begin
       reg_state <= REG_IDLE;
       mreg_ack <= 1'b0;
+      read_waited <= 1'b0;
     end else begin
       mreg_ack <= 1'b0;
+      read_waited <= reg_state == REG_LOCAL && !request_write && !local_done;
       case (reg_state)
         REG_IDLE: begin
           if (mreg_req) begin
@@ -617,6 +643,7 @@ module wmr_matcher (
     if (!rst) begin
       assert (!(drop_load && register_load));
       assert (!(lookup && s2_fresh));
+      assert (!(lookup && !lookup_select));
       assert (!(retire && count[s2_qpn] == 3'd0));
       assert (!(desc_load && desc_valid && desc_blocked));
       assert (!(reg_state == REG_CTX_CAPTURE && s2_fresh));
