@@ -39,3 +39,40 @@ period, core_a is just outside the target of about 5%.
 placement, constrained (26 items), exceptions (3) and sdc (33). The
 floorplan check passed 54 items at global placement and 55 after detailed
 placement. Hold was not read here.
+
+Depth 5 and the matcher fix
+---------------------------
+
+The matcher's EPSN read and expected-PSN loads were then taken off the lookup
+decision, and ``FABRIC_FIFO_DEPTH`` was set to 5. Commit 4144fad was run
+through ``make ci`` (all steps passed, 23 minutes on 4 threads beside other
+runs) and ``make -f flow/flow.mk place`` in a clean clone. Synthesis gave
+70,165 cells (19,353 um2 with the macros).
+
+=========  ======  ==============  ==============
+Mode       Clock   WNS             TNS
+=========  ======  ==============  ==============
+func_200g  core_a  -82.9 ps        -5,461 ps
+func_200g  fabric  +37.8 ps        0
+func_200g  ring    +5,070.3 ps     0
+func_100g  core_b  not read        not read
+=========  ======  ==============  ==============
+
+The matcher paths are gone from the top of the list, and core_a got worse
+where it now ends. The worst path starts at the W FIFO's read pointer as
+synchronised into the core side and runs through the full compare
+(``word_ready``), ``place_ready`` and the buffered fan-out of ``m_ready`` into
+the write enable of an AW FIFO entry, through 15 cells:
+
+.. code-block:: text
+
+   162.1  u_placement.word_fifo.rd_to_wr.q[2]/QN (SDFHx1)
+   374.4  OR3x1   full compare
+   435.7  AOI211x1  word_ready
+   709.8  AO21x2  place_ready
+   1079.7 u_placement.burst_fifo.plain.entry[0].word_q[14]/D   slack -82.9
+
+``place_ready`` is combinational from the compare, so the whole core side
+waits on a pointer that arrives late in the cycle. A ready from a flop,
+computed a cycle ahead, removes the path. At 7.8% of the period, core_a is
+outside the target of about 5% on this commit.
