@@ -71,6 +71,11 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
+
 # ASAP7 has no antenna rules, so antenna repair has nothing to do.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# final report
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report_post.tcl

@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = $(FLOW_WORK)/floorplan/macro_placement.tcl $(FLOW_WORK)/floorplan/pin_placement.tcl
 
-.PHONY: synth floorplan-scripts floorplan place ci-flow cts grt route final clock-report
+.PHONY: synth floorplan-scripts floorplan place ci-flow cts grt route final clock-report stage-report pictures
 
 synth:
 	$(ORFS) synth
@@ -66,7 +66,28 @@ REPORT_ODB ?= 4_cts.odb
 REPORT_SPEF ?=
 
 clock-report:
+	status=0; \
 	for mode in func_200g func_100g; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$mode \
-	    REPORT_MODE=$$mode REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(REPORT_SPEF) || exit 1; \
-	done
+	    REPORT_MODE=$$mode REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(REPORT_SPEF) || status=1; \
+	done; \
+	exit $$status
+
+# slack per clock at both corners, area and cell count of a saved stage
+STAGE ?= 4_cts
+
+stage-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=stage_report_$(STAGE) \
+	  STAGE_ODB=$(STAGE).odb STAGE_SDC=$(STAGE).sdc
+
+# placed, clock tree, congestion and routed pictures
+PICTURES = $(FLOW_WORK)/pictures
+LAYOUT_IMAGE = openroad -python -exit flow/layout_image.py
+
+pictures:
+	mkdir -p $(PICTURES)
+	$(LAYOUT_IMAGE) --odb $(FLOW_RESULTS)/3_place.odb --view placed --out $(PICTURES)/placed.png
+	$(LAYOUT_IMAGE) --odb $(FLOW_RESULTS)/4_cts.odb --view clock --out $(PICTURES)/cts.png
+	$(LAYOUT_IMAGE) --odb $(FLOW_RESULTS)/4_cts.odb --view overflow \
+	  --report $(FLOW_WORK)/reports/asap7/lympstone_wmr/base/congestion.rpt --out $(PICTURES)/congestion.png
+	klayout -b -r flow/routed_image.py -rd def_file=$(FLOW_RESULTS)/6_final.def -rd out=$(PICTURES)/routed.png
