@@ -40,3 +40,51 @@ without macros.
      - not run
      - not run
      - not read
+   * - Depth 5 and the matcher fix (*Placement after the ack tracker and W path fixes*)
+     - 4144fad
+     - detailed placement
+     - -82.9
+     - +37.8
+     - -5,461
+     - not read
+     - not run
+     - not run
+     - not read
+   * - Clock tree (*Clock tree and routing, second pass*)
+     - dd20d89
+     - clock tree, repaired
+     - +0.7
+     - +8.3
+     - 0
+     - +2.5
+     - not run
+     - not run
+     - 13,218
+   * - Global route, margin 0.25 (*Clock tree and routing, second pass*)
+     - dd20d89
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - 27,816
+     - not run
+     - 13,218
+   * - Global route, margin 0.10 above M4 (*Clock tree and routing, second pass*)
+     - dd20d89
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1 at iteration 20
+     - not run
+     - 13,218
+
+The pictures here are drawn by ``flow/layout_image.py`` (``make -f
+flow/flow.mk pictures``) from the databases of the second pass:
+``placed.png`` from the first placement (scan flops blue, other cells grey,
+clock gates and clock buffers red, macros dark grey), ``clock_tree.png`` from its clock tree (core blue, fabric orange, ring
+green) and ``global_route_overflow.png`` from the tenth iteration of its
+global route at the platform margin (horizontal overflow red, vertical
+blue).
