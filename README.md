@@ -10,41 +10,71 @@ edge through two register stages. It is one flat ASAP7 block, `lympstone_wmr`,
 with eight SRAM macros, timed at 937.5 MHz (SS, 0.63 V, 100 C) in the modes
 `func_200g`, `func_100g` and `scan_shift`.
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow
-through placement are in; clock trees, routing, GDS and the full sign-off run are
-the next work (see Status).
+The design is **not signed off**. No full `signoff run` has been made yet: the
+clock tree misses its insertion and skew limits, and routing has not finished
+(see Status).
 
 ![placed layout](runs/placed.png)
+
+The picture is the first placement (scan flops blue, other cells grey, clock
+cells red, macros dark grey), drawn by `flow/layout_image.py`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| local write rate, 4 KB responses | at least 1000 beats per kcycle | 1000 | bench `test=workload` | FIGURES_COMMIT |
-| mirror rate | at least 1000 beats per kcycle | 1000 | bench `test=workload` | FIGURES_COMMIT |
-| mirror latency, first beat to first beat | at most 12 core cycles | 9 | bench `test=workload` | FIGURES_COMMIT |
-| full rate at FABRIC_FIFO_DEPTH 5 and 7 | 1000 / 1000 | 1000 / 1000 at both | `make depth` | FIGURES_COMMIT |
-| two-beat unaligned response rate (bound, DR-12) | 711 derived | 711 | bench `test=short_unaligned` | FIGURES_COMMIT |
-| cells at synthesis | about 50,000 planned | 70,804 (depth 6) | `runs/first_placement.rst` | 04916ac |
-| outline | 1.6 : 1 at 48% | 255.3 x 159.6 um at 48.2% | `runs/first_placement.rst` | 04916ac |
-| placed core_a WNS (SS, OCV, before repair) | within about 5% of the period (-53 ps) | -72.6 ps | `runs/first_placement.rst` | 04916ac |
-| placed fabric WNS (SS, OCV, before repair) | within about 5% (-50 ps) | -48.4 ps | `runs/first_placement.rst` | 04916ac |
-| setup and hold, all modes, SS and FF | met | not yet routed | | |
-| insertion delay, skew | 350 ps, 80 ps | not yet measured | | |
-| SLVT share | at most 35% of cells | 6.7% placed | `runs/first_placement.rst` | 04916ac |
-| static IR drop | 3% per rail | not yet run | | |
+| local write rate, 4 KB responses | at least 1000 beats per kcycle | 1000 | sign-off bench, `test=workload` | 4144fad |
+| mirror rate | at least 1000 beats per kcycle | 1000 | sign-off bench, `test=workload` | 4144fad |
+| mirror latency, first beat to first beat | at most 12 core cycles | 9 | sign-off bench, `test=workload` | 4144fad |
+| full rate at FABRIC_FIFO_DEPTH 5 and 7 | 1000 / 1000 | 1000 / 1000 at both | `make depth` | 01a1662 |
+| two-beat unaligned response rate (bound, DR-12) | 711 derived | 711 | sign-off bench, `test=short_unaligned` | 01a1662 |
+| line and branch coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass | `make function` | 4144fad |
+| cells at synthesis | about 50,000 planned | 70,165 at depth 5 | `runs/placement_after_fixes.rst` | 4144fad |
+| outline | 1.6 : 1 at 48% | 255.3 x 159.6 um at 48.2% | `runs/first_placement.rst` | dd20d89 |
+| placed core_a WNS (SS, OCV, before repair) | within about 5% (-53 ps) | -82.9 ps | `runs/placement_after_fixes.rst` | 4144fad |
+| placed fabric WNS (SS, OCV, before repair) | within about 5% (-50 ps) | +37.8 ps | `runs/placement_after_fixes.rst` | 4144fad |
+| setup and hold after the clock tree (estimates) | met | core_a +0.7 ps, hold +2.5 ps | `runs/second_pass.rst` | dd20d89 |
+| core clock insertion delay, skew (SS) | 350 ps, 80 ps | 433.6 ps, 98.3 ps | `runs/second_pass.rst` | dd20d89 |
+| fabric insertion delay, skew (SS) | 350 ps, 80 ps | 400.8 ps, 90.9 ps | `runs/second_pass.rst` | dd20d89 |
+| SLVT share | at most 35% of cells | 9.6% after the clock tree | `runs/second_pass.rst` | dd20d89 |
+| global route overflow | none | 1 left at iteration 20, not finished | `runs/second_pass.rst` | dd20d89 |
+| setup and hold at sign-off, DRC, LVS, IR drop (3%) | met | not yet run | | |
+
+Commit dd20d89 is the RTL of the first placement, before the timing fixes
+that followed it. The figures of the clock tree and global route come from that
+placement.
 
 ## Status
 
-Closed: the specification, interface and review documents under `doc/`; the full
-RTL under `rtl/`; the testbench (12 runs, all passing, with line and branch coverage
-above 90%); the mutant check; the three mode constraints; the flow through placement
-with scan flops, clock gates and 16 stitched chains; the floorplan rule script.
+Closed:
 
-Open: clock trees, routing, GDS and the full `signoff run`; the scan shift
-simulation through every chain; the four-state reset simulation; the per-queue-pair
-flush (second-review case R2-5, stated in the specification as planned work).
-Every miss of a full run will be listed in `signoff/pending` with its figure.
+- The specification, interface, review and integration documents under `doc/`.
+- The full RTL under `rtl/`, with `FABRIC_FIFO_DEPTH` set to 5.
+- Two Murphi models (`make model`) and the Python reference model with its tests.
+- The testbench of twelve runs, all passing in the sign-off command's bench check,
+  with coverage and mutants passing. Two mutants survive: one changes only which
+  clock the rate-B select synchroniser sees in test mode, which reaches no port;
+  the other changes the reset value of the matcher's head pointers, which every
+  slot sequence tolerates. Neither has a test that can catch it.
+- The project's own checks: the depth simulation, the clock-mux shift check, the
+  four-state reset simulation and the scan shift simulation through all 16 chains,
+  each seen to fail on a planted bad input (`runs/own_checks.rst`).
+- Constraints for the three modes, the flow through placement with scan flops,
+  clock gates and stitched chains, and the floorplan rule script.
+  `signoff run --early` passes every item on the placed database.
+
+Open:
+
+- Placed core_a timing: the W FIFO full compare drives `place_ready`
+  combinationally (-82.9 ps before repair).
+- Clock trees: insertion delay and skew over their limits in both rate modes.
+  The tree builder puts the clock gates on a tree of their own.
+- Routing: global route overflows in the west band beside the west macro
+  column and over the staging macros; the floorplan needs more room there.
+- No detailed route, GDS or full `signoff run` yet, so no `signoff/pending`
+  list; every miss of the first full run will be listed there with its figure.
+- The per-queue-pair flush (second-review case R2-5) is stated in the
+  specification as planned work and is not built.
 
 ## Building and testing
 
@@ -53,15 +83,18 @@ The test command, which `.ci/run` calls:
     make ci
 
 It runs `signoff run signoff/lympstone_wmr.toml --only lock,design,bench,coverage,mutants`,
-the reference-model tests, the clock-mux shift check, the flow through global
-placement with its constraint and supply checks, `signoff run --early` on the placed
-database, and `scripts/check_floorplan.py` on it. Other targets: `make model` (the
-Murphi models, outside CI), `make depth` (workload at FIFO depths 5 and 7),
-`make -f flow/flow.mk synth floorplan place`.
+the reference-model tests, the clock-mux shift check, the four-state reset
+simulation, the flow through global placement with its constraint and supply
+checks, `signoff run --early` on the placed database, the floorplan rule script
+and the scan shift simulation on it. It takes about 20 minutes on 8 threads.
+Other targets: `make model` (the Murphi models, outside CI), `make depth`
+(workload at FIFO depths 5 and 7), and `make -f flow/flow.mk synth floorplan
+place cts grt clock-report pictures`.
 
 Tools that the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform,
-Yosys with read_slang, OpenROAD, Verilator, KLayout, Python 3 with pytest, and
-rumur for `make model`. `build/` holds every generated file and is not committed.
+Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3
+with pytest, and rumur for `make model`. `build/` holds every generated file
+and is not committed.
 
 The block is flat, so no flat-timing script across levels is needed.
