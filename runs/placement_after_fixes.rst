@@ -76,3 +76,22 @@ the write enable of an AW FIFO entry, through 15 cells:
 waits on a pointer that arrives late in the cycle. A ready from a flop,
 computed a cycle ahead, removes the path. At 7.8% of the period, core_a is
 outside the target of about 5% on this commit.
+
+A registered ``place_ready`` was then tried in the unit alone: the W FIFO's
+ready computed a cycle ahead from the write pointer after this cycle's push
+and the synchronised read pointer. It took the unit's worst core path from
+-57.5 ps (15 levels) to +139.8 ps (11 levels) after placement, but the extra
+core cycle in the pointer round trip leaves depth 5 with no spare entry:
+
+=====  ==========================  ==========================
+Depth  Combinational ready         Registered ready
+=====  ==========================  ==========================
+5      1000 beats per kcycle       833 (bench run 835)
+6      1000                        1000
+7      1000                        1000
+=====  ==========================  ==========================
+
+Full rate at depths 5 to 7 is required, so the change was not taken. The
+core_a miss stays open. The next step is to cut the fan-out of ``m_ready``
+(a registered-ready skid at the matcher's output, so that ``m_ready`` loads
+only that skid) rather than to make the FIFO's ready late.
