@@ -122,8 +122,9 @@ proc order_flops { flops band_height } {
       lappend keyed [list {*}[location_key $inst $band_height] $inst]
     }
   }
+  # band first, then along the band: the last of two stable sorts decides
   set ordered {}
-  foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     set inst [lindex $item 2]
     lappend ordered $inst
     if { [dict exists $second_of [$inst getName]] } {
