@@ -763,12 +763,12 @@ macro tree and hung on the register tree after CTS.
    * - QP contexts
      - fakeram7_64x256 (33.25 x 46.8 um)
      - R0
-     - west column, upper
+     - west column, lower
      - west
    * - Read tracking
      - fakeram_256x64 (16.72 x 42.0 um)
      - R0
-     - west column, lower
+     - west column, upper
      - west
    * - Staging 0 and 2
      - fakeram_256x128 (16.72 x 84.0 um)
@@ -783,12 +783,12 @@ macro tree and hung on the register tree after CTS.
    * - Command table
      - fakeram_256x128 (16.72 x 84.0 um)
      - MY
-     - east column, upper
+     - east column, lower
      - east
    * - Pending-ack
      - fakeram_256x64 (16.72 x 42.0 um)
      - MY
-     - east column, lower
+     - east column, upper
      - east
 
 Pins
