@@ -80,6 +80,26 @@ without macros.
      - 1 at iteration 20
      - not run
      - 13,218
+   * - Floorplan rework, run 0, chains as stitched before (*Floorplan rework for routability*)
+     - 8449dc7
+     - global route probe on the placement
+     - -121.8
+     - +79.0
+     - not read
+     - not read
+     - 5,180 H, 18,135 V
+     - not run
+     - not read
+   * - Floorplan rework, run 4, chains stitched band by band (*Floorplan rework for routability*)
+     - 8449dc7
+     - global route probe on the placement
+     - +0.1
+     - +48.8
+     - 0
+     - not read
+     - 0
+     - not run
+     - not read
 
 The pictures here are drawn by ``flow/layout_image.py`` (``make -f
 flow/flow.mk pictures``) from the databases of the second pass:
