@@ -465,6 +465,13 @@ left inside the block is the period less the budget and the setup uncertainty.
 Every port is registered right behind the pin, and the inside share holds only
 a buffer, the wire and the flop.
 
+Each input is taken as driven by a BUFx4 port buffer of the neighbouring block,
+and each output as loaded with 10 fF, a short abutment wire and the
+neighbour's input buffer. The block sits between the transport engine, the
+peer link and the write-buffer interconnect, which all abut it, so a strong
+driver and a short wire are the expected case. A neighbour with a weaker
+driver or a longer wire must give back the difference from its own budget.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 10 15 15 15 15
