@@ -50,6 +50,16 @@ without macros.
      - not run
      - not run
      - not read
+   * - Chains stitched band by band (*Placement after the ack tracker and W path fixes*)
+     - cd4c472
+     - detailed placement
+     - +0.1
+     - +48.8
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
    * - Clock tree (*Clock tree and routing, second pass*)
      - dd20d89
      - clock tree, repaired

@@ -95,3 +95,26 @@ Full rate at depths 5 to 7 is required, so the change was not taken. The
 core_a miss stays open. The next step is to cut the fan-out of ``m_ready``
 (a registered-ready skid at the matcher's output, so that ``m_ready`` loads
 only that skid) rather than to make the FIFO's ready late.
+
+Chains stitched band by band
+----------------------------
+
+With the chain order of the stitch hook mended (see *Floorplan rework for
+routability*), commit cd4c472 was run through ``.ci/run`` (every step passed,
+22 minutes together with the placement below, on 8 threads) and
+``make -f flow/flow.mk place`` in a clean clone. The scan wire had loaded the
+flop outputs of the core side, and without it every clock meets before
+repair:
+
+=========  ======  ==============  ==============
+Mode       Clock   WNS             TNS
+=========  ======  ==============  ==============
+func_200g  core_a  +0.1 ps         0
+func_200g  fabric  +48.8 ps        0
+func_200g  ring    +5,074.9 ps     0
+=========  ======  ==============  ==============
+
+The worst core_a path is now ``rdd_valid`` to ``u_matcher.rdd_ready``, an
+input port at its 40% budget. The worst fabric path runs from the fabric
+reset synchroniser into the B FIFO. Synthesis gave 70,165 cells and placement
+reached 52% utilisation.
