@@ -11,8 +11,8 @@ with eight SRAM macros, timed at 937.5 MHz (SS, 0.63 V, 100 C) in the modes
 `func_200g`, `func_100g` and `scan_shift`.
 
 The design is **not signed off**. No full `signoff run` has been made yet: the
-clock tree misses its insertion and skew limits, and routing has not finished
-(see Status).
+clock tree misses its insertion and skew limits, and detailed routing has not
+been run (see Status).
 
 ![placed layout](runs/placed.png)
 
@@ -31,18 +31,19 @@ cells red, macros dark grey), drawn by `flow/layout_image.py`.
 | line and branch coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass | `make function` | 4144fad |
 | cells at synthesis | about 50,000 planned | 70,165 at depth 5 | `runs/placement_after_fixes.rst` | 4144fad |
 | outline | 1.6 : 1 at 48% | 255.3 x 159.6 um at 48.2% | `runs/first_placement.rst` | dd20d89 |
-| placed core_a WNS (SS, OCV, before repair) | within about 5% (-53 ps) | -82.9 ps | `runs/placement_after_fixes.rst` | 4144fad |
-| placed fabric WNS (SS, OCV, before repair) | within about 5% (-50 ps) | +37.8 ps | `runs/placement_after_fixes.rst` | 4144fad |
+| placed core_a WNS (SS, OCV, before repair) | within about 5% (-53 ps) | +0.1 ps | `runs/placement_after_fixes.rst` | cd4c472 |
+| placed fabric WNS (SS, OCV, before repair) | within about 5% (-50 ps) | +48.8 ps | `runs/placement_after_fixes.rst` | cd4c472 |
 | setup and hold after the clock tree (estimates) | met | core_a +0.7 ps, hold +2.5 ps | `runs/second_pass.rst` | dd20d89 |
 | core clock insertion delay, skew (SS) | 350 ps, 80 ps | 433.6 ps, 98.3 ps | `runs/second_pass.rst` | dd20d89 |
 | fabric insertion delay, skew (SS) | 350 ps, 80 ps | 400.8 ps, 90.9 ps | `runs/second_pass.rst` | dd20d89 |
 | SLVT share | at most 35% of cells | 9.6% after the clock tree | `runs/second_pass.rst` | dd20d89 |
-| global route overflow | none | 1 left at iteration 20, not finished | `runs/second_pass.rst` | dd20d89 |
+| global route overflow | none | 0 on the placement (probe, no clock tree) | `runs/floorplan_rework.rst` | 8449dc7 |
 | setup and hold at sign-off, DRC, LVS, IR drop (3%) | met | not yet run | | |
 
 Commit dd20d89 is the RTL of the first placement, before the timing fixes
-that followed it. The figures of the clock tree and global route come from that
-placement.
+and the chain-order fix that followed it. The clock tree figures come from
+that placement. The global-route probe of commit 8449dc7 ran on the same RTL
+as cd4c472, with the chain order mended.
 
 ## Status
 
@@ -61,16 +62,16 @@ Closed:
   each seen to fail on a planted bad input (`runs/own_checks.rst`).
 - Constraints for the three modes, the flow through placement with scan flops,
   clock gates and stitched chains, and the floorplan rule script.
-  `signoff run --early` passes every item on the placed database.
+  `signoff run --early` passes every item on the placed database, and
+  placed timing meets on every clock before repair.
 
 Open:
 
-- Placed core_a timing: the W FIFO full compare drives `place_ready`
-  combinationally (-82.9 ps before repair).
 - Clock trees: insertion delay and skew over their limits in both rate modes.
   The tree builder puts the clock gates on a tree of their own.
-- Routing: global route overflows in the west band beside the west macro
-  column and over the staging macros; the floorplan needs more room there.
+- Routing: the overflow of the first global route came from the scan chain
+  order, now mended. The global route of record on the current RTL, with its
+  clock tree, and detailed routing have not been run.
 - No detailed route, GDS or full `signoff run` yet, so no `signoff/pending`
   list; every miss of the first full run will be listed there with its figure.
 - The per-queue-pair flush (second-review case R2-5) is stated in the
