@@ -42,8 +42,10 @@ cells red, macros dark grey), drawn by `flow/layout_image.py`.
 
 Commit dd20d89 is the RTL of the first placement, before the timing fixes
 and the chain-order fix that followed it. The clock tree figures come from
-that placement. The global-route probe of commit 8449dc7 ran on the same RTL
-as cd4c472, with the chain order mended.
+that placement. The global-route probe was run on a synthesis made from the
+working tree at commit 8449dc7 with the chain order mended. Its placed slack
+equals that of cd4c472 on every clock to 0.1 ps, but the two netlists were
+not compared.
 
 ## Status
 
