@@ -110,6 +110,16 @@ without macros.
      - 0
      - not run
      - not read
+   * - Clock tree on the placement of record (*Clock tree and routing, second pass*)
+     - cd4c472
+     - clock tree, hold repair stopped (RSZ-0060)
+     - not read
+     - not read
+     - not read
+     - -36.7 after 16,138 buffers
+     - not run
+     - not run
+     - not read
 
 The pictures here are drawn by ``flow/layout_image.py`` (``make -f
 flow/flow.mk pictures``) from the databases of the second pass:

@@ -239,3 +239,30 @@ Unchecked
   ``congestion_margin010.png``. They are drawn by
   ``flow/layout_image.py``, because the OpenROAD GUI writes no image in
   this headless setup. There is no routed picture.
+
+Clock tree on the placement of record
+-------------------------------------
+
+The placement of commit cd4c472 (chains stitched band by band, every clock
+met before repair) was taken into ``make -f flow/flow.mk cts`` on 8 threads.
+The tree was built and setup repaired (79 endpoints), but hold repair stopped
+on the buffer limit:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 8514 endpoints with hold violations.
+       0 |  0 |     0 | 0 | +0.0% | -78.407 | -106431.102 | u_matcher.desc_word[9]/D
+   final |  0 | 16138 | 0 | +5.4% | -36.663 |   -1546.936 | u_staging.gen_desc[8].entry[47]/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+The first pass needed 6,039 hold buffers. The scan links are now a few um
+long, where before they averaged 22 um, so each shift path from QN to the next
+SI lost the wire delay that had covered its hold check, and the flow SDC
+leaves ``scan_en`` free so that shift paths get hold repair. Most of the
+16,138 buffers went there, one or more for each of about 17,000 links. The
+next run should give each short link a delay cell of its own at stitching
+(the HB delay cells are barred by the platform's ``*xp*`` rule and need to be
+allowed for this), or stitch with the chain order kept but the SI taken from
+a flop a few places away, and then compare the hold buffer count. No database
+of this tree was written, and its insertion delay and skew were not read.
