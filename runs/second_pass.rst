@@ -259,9 +259,10 @@ on the buffer limit:
 The first pass needed 6,039 hold buffers. The scan links are now a few um
 long, where before they averaged 22 um, so each shift path from QN to the next
 SI lost the wire delay that had covered its hold check, and the flow SDC
-leaves ``scan_en`` free so that shift paths get hold repair. Most of the
-16,138 buffers went there, one or more for each of about 17,000 links. The
-next run should give each short link a delay cell of its own at stitching
+leaves ``scan_en`` free so that shift paths get hold repair. The worst
+endpoint of the repair log is a scan flop's SI pin on 1,044 of its 1,064
+progress lines, which points at those links, though the buffers were not
+counted by endpoint. The next run should give each short link a delay cell of its own at stitching
 (the HB delay cells are barred by the platform's ``*xp*`` rule and need to be
 allowed for this), or stitch with the chain order kept but the SI taken from
 a flop a few places away, and then compare the hold buffer count. No database
