@@ -79,6 +79,17 @@ Open:
 - The per-queue-pair flush (second-review case R2-5) is stated in the
   specification as planned work and is not built.
 
+Known weaknesses, found while checking the bench and the RTL:
+
+- Of 17 faults planted by hand in copies of the RTL, the bench caught 16. It
+  missed a final burst entering the AW FIFO in the same cycle as the
+  fabric-reset event.
+- The invariant assertions in `wmr_staging` and `wmr_completion` fire in an RTL
+  simulation that starts from random register values, before the reset has
+  reached them. The sign-off bench starts from zeros and is not affected.
+- On the placement of record the clock tree step stops in hold repair
+  (`runs/second_pass.rst`): the short scan links need delay cells.
+
 ## Building and testing
 
 The test command, which `.ci/run` calls:
