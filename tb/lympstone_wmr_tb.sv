@@ -2778,6 +2778,92 @@ module lympstone_wmr_tb;
       check_status_registers();
     end
     case_end();
+
+    case_begin("cmd_ then rdd_ at the earliest");
+    begin
+      int c;
+      int cqes;
+      int errors;
+      b_latency_min = 0;
+      b_latency_max = 0;
+      ack_delay = 0;
+      descriptor_gap_min = 1 << 30;
+      cqes = model_cqe_count;
+      errors = model_err_count;
+
+      // the descriptor is queued first, so the driver offers it in the cycle after the cmd_ transfer
+      c = create_command(6'd9);
+      void'(add_read(c, traffic_qpns[0], 160, allocate(160, 0), 1'b1));
+      drain(4000);
+      if (descriptor_cycle != commands[c].accepted_cycle + 1 || descriptor_gap_min != 1) begin
+        fail($sformatf("timing not reached: cmd_ in cycle %0d, rdd_ in %0d, response %0d cycles after it",
+                       commands[c].accepted_cycle, descriptor_cycle, descriptor_gap_min));
+      end
+      if (!commands[c].completed || model_cqe_count != cqes + 1 || model_err_count != errors) begin
+        fail($sformatf("tag %0d: completed %0d with %0d CQEs and %0d errors", commands[c].tag, commands[c].completed,
+                       model_cqe_count - cqes, model_err_count - errors));
+      end
+      b_latency_min = 4;
+      b_latency_max = 4;
+      ack_delay = 6;
+    end
+    case_end();
+
+    case_begin("descriptor and response in the same cycle");
+    begin
+      int c;
+      int d;
+      int drops;
+      bit [5:0] qpn;
+      bit oos_seen;
+      bit [23:0] resume;
+      longint start;
+      packet_t early;
+      qpn = traffic_qpns[1];
+      reg_write(REG_EPSN + {4'd0, qpn}, {8'd0, transport_psn[qpn]});
+      drops = model_drops[qpn];
+
+      // the response is released from its descriptor so that both are offered in cycle start
+      c = create_command(6'd10);
+      wait_accepted(c);
+      start = core_cycle + 20;
+      d = add_read(c, qpn, 32, allocate(32, 0), 1'b1, start);
+      early = packet_queue.pop_back();
+      early.descriptor = -1;
+      packet_queue.push_back(early);
+      probe_cycle = start;
+      probe_rsp_last = 1'b0;
+      oos_seen = 1'b0;
+      resume = '0;
+      while (core_cycle < start + 40) begin
+        @(negedge core_clk);
+        if (oos_valid && oos_qpn == qpn && !oos_seen) begin
+          oos_seen = 1'b1;
+          resume = oos_expected;
+        end
+      end
+      if (descriptor_cycle != start || !probe_rsp_last) begin
+        fail($sformatf("timing not reached: descriptor in cycle %0d, response last beat in cycle %0d %0d", descriptor_cycle,
+                       start, probe_rsp_last));
+      end
+      if (!oos_seen || resume != early.psn || model_drops[qpn] != drops + 1) begin
+        fail($sformatf("same-cycle response: oos_ seen %0d expected %h, read starts at %h, model drops %0d",
+                       oos_seen, resume, early.psn, model_drops[qpn] - drops));
+      end
+
+      // retry at the reported PSN
+      early.psn = resume;
+      early.descriptor = d;
+      early.not_before = 0;
+      packet_queue.push_back(early);
+      drain(4000);
+      if (!commands[c].completed || model_drops[qpn] != drops + 1) begin
+        fail($sformatf("retry at %h: completed %0d, model drops %0d", resume, commands[c].completed, model_drops[qpn] - drops));
+      end
+      reg_expect(REG_QPCTX + {1'b0, qpn, 3'd1}, 32'(model_drops[qpn]), 32'hffff_ffff, "QP drop counter");
+      check_status_registers();
+    end
+    case_end();
   endtask
 
   // review cases, second part
