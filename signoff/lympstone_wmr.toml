@@ -69,56 +69,56 @@ reason = "scan flops are swapped in and the 16 chains stitched by the flow after
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n", "ring_rst_n"]
 to = ["u_core_reset.u_sync.stage1_q", "u_fabric_reset.u_sync.stage1_q", "u_ring_reset.u_sync.stage1_q"]
-reason = "each port reset enters its own domain through a two-flop reset synchroniser (specification, Resets and Crossings)"
+reason = "each port reset enters its own domain through a two-flop reset synchroniser (Lympstone-WMR specification, Resets and Crossings)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_reset.u_sync.q", "u_fabric_reset.u_sync.q"]
 to = ["u_core_reset_to_fabric.stage1_q", "u_fabric_reset_to_core.stage1_q"]
-reason = "the core and fabric resets are synchronised into the other side, so each core-fabric FIFO is cleared as one unit (specification, Resets and Crossings)"
+reason = "the core and fabric resets are synchronised into the other side, so each core-fabric FIFO is cleared as one unit (Lympstone-WMR specification, Resets and Crossings)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["rate_sel"]
 to = ["u_core_clock_mux.u_select_a.stage1_q", "u_core_clock_mux.u_select_b.stage1_q"]
 gated_by = ["u_core_clock_mux.u_select_a.q", "u_core_clock_mux.u_select_b.q"]
-reason = "rate_sel is an asynchronous strap, synchronised in each rate clock and combined there with the other side's enable (specification, Core clock mux and Crossings)"
+reason = "rate_sel is an asynchronous strap, synchronised in each rate clock and combined there with the other side's enable (Lympstone-WMR specification, Core clock mux and Crossings)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_clock_mux.u_select_a.q", "u_core_clock_mux.u_select_b.q"]
 to = ["u_core_clock_mux.u_select_a.stage1_q", "u_core_clock_mux.u_select_b.stage1_q"]
 gated_by = ["rate_sel"]
-reason = "the cross-coupled rate-clock enables, each synchronised in the other rate clock and gated by the mux select rate_sel (specification, Core clock mux and Crossings)"
+reason = "the cross-coupled rate-clock enables, each synchronised in the other rate clock and gated by the mux select rate_sel (Lympstone-WMR specification, Core clock mux and Crossings)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_placement.word_fifo.wr_gray_q", "u_placement.word_fifo.rd_gray_q", "u_placement.burst_fifo.wr_gray_q", "u_placement.burst_fifo.rd_gray_q", "u_placement.result_fifo.wr_gray_q", "u_placement.result_fifo.rd_gray_q", "u_placement.word_fifo.wr_index_q[3]", "u_placement.word_fifo.rd_index_q[3]", "u_placement.burst_fifo.wr_index_q[3]", "u_placement.burst_fifo.rd_index_q[3]", "u_placement.result_fifo.wr_index_q[3]", "u_placement.result_fifo.rd_index_q[3]"]
-reason = "Gray pointers of the three core-fabric FIFOs, each bit into a two-flop synchroniser (specification, Crossings). Bit 3 of a Gray pointer equals bit 3 of its index, and synthesis keeps one register for both."
+reason = "Gray pointers of the three core-fabric FIFOs, each bit into a two-flop synchroniser (Lympstone-WMR specification, Crossings). Synthesis keeps one register for bit 3 of a pointer and bit 3 of its index, which are equal."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_placement.word_fifo.gated.entry*.word_q", "u_placement.burst_fifo.plain.entry*.word_q", "u_placement.result_fifo.plain.entry*.word_q"]
-reason = "FIFO words are read only once the synchronised write pointer shows them written (specification, Crossings)"
+reason = "FIFO words are read only once the synchronised write pointer shows them written (Lympstone-WMR specification, Crossings)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_node.ring_req", "u_ring_node.core_ack"]
-reason = "request and acknowledge of the four-phase ring handshake (specification, Crossings)"
+reason = "request and acknowledge of the four-phase ring handshake (Lympstone-WMR specification, Crossings)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.request_write", "u_ring_node.request_addr", "u_ring_node.request_data", "u_ring_node.core_rdata"]
-reason = "access fields held under the ring request and read data held under the acknowledge, each taken after its synchroniser (specification, Crossings)"
+reason = "access fields held under the ring request and read data held under the acknowledge, each taken after its synchroniser (Lympstone-WMR specification, Crossings)"
 
 # intended structure
 
 [[allow]]
 what = "constant_output"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
-reason = "a burst address is rounded down to the 32-byte beat, so its five low bits are always 0 (interface, Local writes)"
+reason = "a burst address is rounded down to the 32-byte beat, so its five low bits are always 0 (Lympstone-WMR interface, Local writes)"
 
 [[allow]]
 what = "unread_input"
 names = ["rsp_tkeep"]
-reason = "responses are framed by rsp_len and rsp_tlast, and the block does not use the byte enables (interface, Read responses)"
+reason = "responses are framed by rsp_len and rsp_tlast, and the block does not use the byte enables (Lympstone-WMR interface, Read responses)"
