@@ -56,12 +56,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # clock tree
-# Tree buffers are SLVT from the start, as the clock gates and mux cells are
-# in the RTL, to keep the core clock within its insertion budget.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
+# flow/cts.tcl builds the trees itself (flow/clock_tree.tcl) and repairs
+# timing against them.
 export MODE_SDC = $(SDC_FILE)
 
 # timing repair, after the tree and at global route

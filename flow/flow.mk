@@ -49,7 +49,8 @@ ci-flow: floorplan-scripts
 # it saved, without checking the RTL again, so that a landed RTL fix does not
 # restart synthesis in the middle of a run. Run them in order after place.
 cts:
-	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS) do-4_cts
 
 grt:
 	$(ORFS) do-5_1_grt

@@ -24,10 +24,18 @@ if { [info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne "" } {
 }
 
 # latest arrival of the rising edge at each register clock pin, in ps
+# The clock mux's own synchroniser flops are clocked at the rate clock pin,
+# ahead of the tree, and feed only the mux gates, so they are listed apart
+# and left out of the tree's insertion and skew.
 proc arrivals { clock } {
   set registers {}
+  set mux {}
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    lappend registers [get_property $pin arrival_max_rise]
+    if { [regexp {^u_(core|fabric|ring)_clock_mux\.} [get_full_name $pin]] } {
+      lappend mux [get_property $pin arrival_max_rise]
+    } else {
+      lappend registers [get_property $pin arrival_max_rise]
+    }
   }
   set macros {}
   foreach pin [get_pins -quiet -hierarchical */clk] {
@@ -37,7 +45,7 @@ proc arrivals { clock } {
       }
     }
   }
-  return [list $registers $macros]
+  return [list $registers $macros $mux]
 }
 
 # insertion and skew
@@ -50,7 +58,7 @@ foreach clock [all_clocks] {
   lappend clocks [get_name $clock]
 }
 foreach clock [lsort $clocks] {
-  lassign [arrivals $clock] registers macros
+  lassign [arrivals $clock] registers macros mux
   if { ![llength $registers] } {
     puts [format "%-10s %-8s %9d   no register is clocked" $mode $clock 0]
     continue
@@ -70,6 +78,9 @@ foreach clock [lsort $clocks] {
     incr misses
   }
   puts [format "%-10s %-8s %9d %12.1f %12.1f %9.1f %16s  %s" $mode $clock [llength $registers] $latest $earliest $skew $memory $verdict]
+  if { [llength $mux] } {
+    puts [format "%-10s %-8s %9d mux synchroniser flops at %.1f to %.1f, ahead of the tree" $mode $clock [llength $mux] [tcl::mathfunc::min {*}$mux] [tcl::mathfunc::max {*}$mux]]
+  }
 }
 
 # threshold voltage mix

@@ -1,0 +1,122 @@
+# clock trees
+# Each clock gets a tree of its own below its mux cell. Free registers are
+# grouped 20 to a leaf buffer by location, and each clock gate clone, which
+# drives up to 20 registers itself, takes the place of a leaf buffer. The
+# leaves are then grouped level by level, bottom up, so that every register
+# sees the same number of stages. The flow's tree builder is not used: it put
+# the clock gates on a tree of their own and delayed the free registers to
+# match, which cost 80 to 100 ps of insertion delay.
+set ::leaf_loads 20
+set ::tree_buffers 0
+
+proc tree_buffer { master_name name x y output } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm Y] connect $output
+  incr ::tree_buffers
+  return $inst
+}
+
+proc clock_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# middle of the bounding box, which keeps the longest branch shortest
+proc centre { items } {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# a buffer in the middle of its loads drives them
+proc drive { prefix level loads master } {
+  lassign [centre $loads] x y
+  set name "${prefix}_l${level}_$::tree_buffers"
+  set net [clock_net "${name}_net"]
+  foreach load $loads {
+    [lindex $load 0] connect $net
+  }
+  set inst [tree_buffer $master $name $x $y $net]
+  return [list [$inst findITerm A] $x $y]
+}
+
+proc build_tree { prefix root fanout span } {
+  set free {}
+  set units {}
+  set macros {}
+  foreach iterm [$root getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set master [[$iterm getInst] getMaster]
+    if { [string match ICG* [$master getName]] } {
+      lappend units [list $iterm $x $y]
+    } elseif { [$master isBlock] } {
+      lappend macros [list $iterm $x $y]
+    } else {
+      lappend free [list $iterm $x $y]
+    }
+  }
+  foreach item [concat $free $units $macros] {
+    [lindex $item 0] disconnect
+  }
+
+  # SRAM clock pins
+  # A macro clock pin loads 25 fF, as much as a whole leaf, so each has a
+  # leaf buffer of its own.
+  foreach macro $macros {
+    lappend units [drive $prefix leaf [list $macro] BUFx12_ASAP7_75t_SL]
+  }
+
+  # leaf buffers
+  foreach group [split_groups $free $::leaf_loads] {
+    lappend units [drive $prefix leaf $group BUFx8_ASAP7_75t_SL]
+  }
+  set leaf_count [llength $units]
+
+  # levels of drivers, bottom up, each grouping up to fanout nearby items
+  set level 0
+  while { [llength $units] > 1 || $level == 0 } {
+    set master [expr {$span > 100 ? "BUFx24_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
+    set drivers {}
+    foreach group [split_groups $units $fanout $span] {
+      lappend drivers [drive $prefix $level $group $master]
+    }
+    set units $drivers
+    incr level
+    set span [expr {2 * $span}]
+  }
+  [lindex $units 0 0] connect $root
+  utl::info FLW 936 "[$root getName]: $leaf_count leaf units, [expr {$level + 1}] levels of buffers"
+}
+
+set block [ord::get_db_block]
+# Each level groups up to fanout drivers of the level below that lie within
+# span um, and the span doubles from level to level. The fabric registers lie
+# in a few separate fields, so the fabric tree starts wider and branches less.
+foreach {prefix driver fanout span} {
+  ctree_core u_core_clock_mux.u_merge.u_or 8 25
+  ctree_fabric u_fabric_clock_mux.u_mux 6 40
+  ctree_ring u_ring_clock_mux.u_mux 8 25
+} {
+  set inst [$block findInst $driver]
+  if { $inst == "NULL" } {
+    utl::error FLW 937 "clock mux cell $driver not found"
+  }
+  build_tree $prefix [[$inst findITerm Y] getNet] $fanout $span
+}
+
+global_connect
+detailed_placement
+utl::info FLW 938 "$::tree_buffers clock tree buffers placed"
