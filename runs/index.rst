@@ -120,11 +120,21 @@ without macros.
      - not run
      - not run
      - not read
+   * - Own clock trees on the placement of record (*Clock trees built by the flow*)
+     - 95a7c14
+     - clock tree, repaired
+     - +0.1
+     - -0.5
+     - -0.5
+     - +4.0
+     - not run
+     - not run
+     - not read
 
 The pictures here are drawn by ``flow/layout_image.py`` (``make -f
-flow/flow.mk pictures``) from the databases of the second pass:
-``placed.png`` from the first placement (scan flops blue, other cells grey,
-clock gates and clock buffers red, macros dark grey), ``clock_tree.png`` from its clock tree (core blue, fabric orange, ring
-green) and ``global_route_overflow.png`` from the tenth iteration of its
-global route at the platform margin (horizontal overflow red, vertical
-blue).
+flow/flow.mk pictures``). ``placed.png`` and ``global_route_overflow.png``
+come from the second pass: the first placement (scan flops blue, other cells
+grey, clock gates and clock buffers red, macros dark grey) and the tenth
+iteration of its global route at the platform margin (horizontal overflow
+red, vertical blue). ``clock_tree.png`` is the own tree on the placement of
+record (core blue, fabric orange, ring green).
