@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/lympstone_wmr.toml
 FLOW_CORES ?= 8
 PLACED_ODB = build/flow/results/asap7/lympstone_wmr/base/3_3_place_gp.odb
 
-.PHONY: ci bench function reference clock-mux reset-xsim scan-shift model depth early floorplan-check
+.PHONY: ci bench function reference clock-mux reset-xsim scan-shift model depth early floorplan-check signoff own-checks
 
 ci: function reference clock-mux reset-xsim ci-flow early floorplan-check scan-shift
 
@@ -35,5 +35,27 @@ early: ci-flow
 
 floorplan-check: ci-flow
 	openroad -python -exit scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk --global-placement
+
+# sign-off from a clean checkout: the flow to GDS, the command in full, then
+# the project's own checks on the routed database
+FINAL_RESULTS = build/flow/results/asap7/lympstone_wmr/base
+
+signoff:
+	$(MAKE) -f flow/flow.mk place FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) -f flow/flow.mk cts grt route final FLOW_CORES=$(FLOW_CORES)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	python3 tests/reset_xsim.py || status=1; \
+	python3 tests/depth_sim.py || status=1; \
+	$(MAKE) -f flow/flow.mk clock-report REPORT_ODB=6_final.odb REPORT_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef || status=1; \
+	$(MAKE) -f flow/flow.mk stage-report STAGE=6_final STAGE_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef || status=1; \
+	openroad -python -exit scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb --config flow/config.mk || status=1; \
+	python3 tests/scan_shift.py --odb $(FINAL_RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 include flow/flow.mk

@@ -755,8 +755,8 @@ only. The halo is at least 2 um on the three closed sides, which leaves room
 for taps. On the pin side the channel is at least 10 um for a single macro and
 at least 20 um between a facing pair, for the hold buffers and the logic that
 the pins serve. Soft blockages cover the channel mouths so that the placer
-does not fill them. The macro clock pins are taken off the tree builder's
-macro tree and hung on the register tree after CTS.
+does not fill them. Each macro clock pin has a leaf of the register tree to
+itself.
 
 .. list-table::
    :header-rows: 1
@@ -860,10 +860,22 @@ Clock tree
 The clock pins sit at the north centre above the tree root. The 350 ps
 insertion limit is split as 75 ps for the gating cells (ICG, OR3, and the test
 mux on the fabric and ring clocks) and 260 ps for the tree, leaving 15 ps for
-the pin wire. Clock gates and tree buffers are SLVT, swapped after CTS (a few
-hundred cells), and the tree is estimated with M5 resistance. The core and
-fabric trees share the north and south bands, where the pass-through
-registers sit. SLVT cells are at most 35% of all cells.
+the pin wire. Clock gates and tree buffers are SLVT, and the tree is
+estimated with M5 resistance. The core and fabric trees share the north and
+south bands, where the pass-through registers sit. SLVT cells are at most 35%
+of all cells.
+
+The flow builds the trees itself rather than with the tree builder of
+OpenROAD, which gives each clock gate a tree of its own and delays the free
+registers to match the slowest gated branch. Each clock gate of the RTL is
+split into ICGx5 clones, one for each group of at most 20 registers within
+25 um, with the enable and test enable of the original. A clone takes the
+place of a leaf buffer, so gated and free registers see the same number of
+stages. Free registers are driven 20 to a BUFx8 leaf, and each SRAM clock
+pin, which loads 25 fF, by a BUFx12 of its own. Leaves are grouped level by
+level, bottom up, with at most eight loads within 25 um at the first level
+of the core tree (six within 40 um for the fabric tree), the span doubling
+at each level.
 
 Test
 ----

@@ -2,6 +2,14 @@ utl::set_metrics_stage "cts__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
+# scan enable
+# The mode SDC holds scan_en at 0, so placement left it one net of about
+# 17,700 pins. Its buffer tree is built here with the constant lifted.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+
 source $::env(PROJECT_DIR)/flow/clock_prepare.tcl
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 

@@ -76,10 +76,11 @@ clock-report:
 
 # slack per clock at both corners, area and cell count of a saved stage
 STAGE ?= 4_cts
+STAGE_SPEF ?=
 
 stage-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/stage_report.tcl RUN_LOG_NAME_STEM=stage_report_$(STAGE) \
-	  STAGE_ODB=$(STAGE).odb STAGE_SDC=$(STAGE).sdc
+	  STAGE_ODB=$(STAGE).odb STAGE_SDC=$(STAGE).sdc STAGE_SPEF=$(STAGE_SPEF)
 
 # placed, clock tree, congestion and routed pictures
 PICTURES = $(FLOW_WORK)/pictures

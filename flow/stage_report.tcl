@@ -1,7 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
-if { [grt::have_routes] } {
+if { [info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne "" } {
+  read_spef -corner slow $::env(STAGE_SPEF)
+  read_spef -corner fast $::env(STAGE_SPEF)
+} elseif { [grt::have_routes] } {
   estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5
