@@ -66,27 +66,29 @@ bottom up, fanout 8, first span 40 um                 370.2    108.4    305.4   
 bottom up, fanout 6, first span 40 um                 344.5    57.7     327.6    48.6
 bottom up, fanout 8, first span 25 um                 323.4    51.8     336.7    70.4
 adopted: core 8 and 25 um, fabric 6 and 40 um         323.4    51.8     327.6    48.6
-adopted, after repair, ``func_200g``                  323.4    51.8     327.6    48.6
-adopted, after repair, ``func_100g`` (core_b)         323.7    51.8     327.6    48.6
+adopted, after repair, ``func_200g``                  323.4    51.6     327.6    48.5
+adopted, after repair, ``func_100g`` (core_b)         323.7    51.6     327.6    48.5
 ====================================================  =======  =======  =======  =======
 
 The ring tree (144 registers) has 215.8 ps and 29.8 ps. The SRAM clock pins
 arrive at 293 to 318 ps, inside the register spread. The trees add 1,118
-buffers. SLVT cells are 5,487 of 77,938 (7.0%) after repair.
+buffers. SLVT cells are 5,486 of 78,737 (7.0%) after repair.
 
-Repair after the tree (``make -f flow/flow.mk cts FLOW_CORES=8``) met setup
-with 6 buffers and 92 resized cells, and hold with 2,196 buffers, mostly HB
-delay cells on the short scan links and at the SRAM data inputs. The same
-repair on the flow builder's tree had stopped at its buffer limit after
-16,138 buffers, because skew of about 100 ps added to every short path's hold
-need. Slack after repair, placement estimates (``make -f flow/flow.mk
-stage-report STAGE=4_cts``)::
+The stage first buffers ``scan_en``, which placement had left as one net of
+17,701 pins because the mode SDC holds it at 0 (794 buffers in 3 nets). Repair
+after the tree (``make -f flow/flow.mk cts FLOW_CORES=8``) then met setup with
+6 buffers and 94 resized cells, and hold with 2,214 buffers, mostly HB delay
+cells on the short scan links and at the SRAM data inputs. The same repair
+on the flow builder's tree had stopped at its buffer limit after 16,138
+buffers, because skew of about 100 ps added to every short path's hold need.
+Slack after repair, placement estimates (``make -f flow/flow.mk stage-report
+STAGE=4_cts``)::
 
     group         setup WNS    setup TNS  failing   hold WNS     hold TNS  failing
-    core_a              0.1          0.0        0        4.0          0.0        0
+    core_a              0.2          0.0        0        4.0          0.0        0
     core_b           1960.6          0.0        0       15.8          0.0        0
-    fabric             -0.5         -0.5        1        9.1          0.0        0
-    ring             4985.3          0.0        0       10.0          0.0        0
+    fabric              0.4          0.0        0        9.1          0.0        0
+    ring             4985.1          0.0        0       10.0          0.0        0
 
 Not checked here
 ----------------

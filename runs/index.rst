@@ -123,9 +123,9 @@ without macros.
    * - Own clock trees on the placement of record (*Clock trees built by the flow*)
      - 95a7c14
      - clock tree, repaired
-     - +0.1
-     - -0.5
-     - -0.5
+     - +0.2
+     - +0.4
+     - 0
      - +4.0
      - not run
      - not run
