@@ -1,4 +1,4 @@
-# Run as: openroad -python -exit flow/layout_image.py --odb DB --view placed|clock|overflow --out PNG
+# Run as: openroad -python -exit flow/layout_image.py --odb DB --view placed|clock|overflow|usage --out PNG
 import argparse
 import re
 import struct
@@ -126,11 +126,64 @@ def overflow(canvas, block, report):
     print(f"overflow: horizontal {totals['Horizontal']}, vertical {totals['Vertical']}")
 
 
+def usage(canvas, block, guides, layers):
+    # route guide demand per gcell over the layers' track capacity, white at
+    # none, yellow at half and red at full; each net counts once per gcell
+    tech = block.getDataBase().getTech()
+    boxes = re.findall(r"^(\d+) (\d+) (\d+) (\d+) (\w+)$", open(guides).read(), re.M)
+    gcell = min(min(int(x1) - int(x0), int(y1) - int(y0)) for x0, y0, x1, y1, _ in boxes[:1000])
+    die = block.getDieArea()
+    shape = (die.yMax() // gcell + 1, die.xMax() // gcell + 1)
+    demand = numpy.zeros(shape)
+    capacity = sum(gcell / tech.findLayer(name).getPitch() for name in layers)
+    net = set()
+    for line in open(guides):
+        fields = line.split()
+        if len(fields) != 5:
+            for layer_name, gx, gy in net:
+                demand[gy, gx] += 1
+            net = set()
+            continue
+        if fields[4] not in layers:
+            continue
+        x0, y0, x1, y1 = (int(v) // gcell for v in fields[:4])
+        for gy in range(y0, max(y1, y0 + 1)):
+            for gx in range(x0, max(x1, x0 + 1)):
+                net.add((fields[4], gx, gy))
+    level = numpy.clip(demand / capacity, 0.0, 1.0)
+    red = numpy.where(level < 0.5, 255, 255).astype(numpy.uint8)
+    green = numpy.where(level < 0.5, 255, 255 * (1 - level) * 2).clip(0, 255).astype(numpy.uint8)
+    blue = numpy.where(level < 0.5, 255 * (1 - level * 2), 0).clip(0, 255).astype(numpy.uint8)
+    colours = numpy.stack([red, green, blue], axis=-1)
+    for gy in range(shape[0]):
+        for gx in range(shape[1]):
+            if demand[gy, gx]:
+                canvas.fill(odb.Rect(gx * gcell, gy * gcell, (gx + 1) * gcell, (gy + 1) * gcell), colours[gy, gx])
+    field = None
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            canvas.outline(inst.getBBox(), MACRO)
+            if inst.getName().startswith("u_staging."):
+                box = inst.getBBox()
+                field = box if field is None else odb.Rect(min(field.xMin(), box.xMin()), min(field.yMin(), box.yMin()),
+                                                           max(field.xMax(), box.xMax()), max(field.yMax(), box.yMax()))
+    ratio = demand / capacity
+    print(f"layers {' '.join(layers)}: gcell {gcell / canvas.units} um, capacity {capacity:.1f} tracks a gcell")
+    print(f"whole die: mean {ratio.mean() * 100:.1f}%, max {ratio.max() * 100:.1f}%")
+    if field is not None:
+        inside = ratio[field.yMin() // gcell:field.yMax() // gcell + 1, field.xMin() // gcell:field.xMax() // gcell + 1]
+        print(f"staging field {field.xMin() / canvas.units:.1f},{field.yMin() / canvas.units:.1f} to "
+              f"{field.xMax() / canvas.units:.1f},{field.yMax() / canvas.units:.1f} um: mean {inside.mean() * 100:.1f}%, "
+              f"max {inside.max() * 100:.1f}%, gcells over 80% {(inside > 0.8).sum()} of {inside.size}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--view", choices=["placed", "clock", "overflow"], required=True)
+    parser.add_argument("--view", choices=["placed", "clock", "overflow", "usage"], required=True)
     parser.add_argument("--report", help="global route congestion report, for the overflow view")
+    parser.add_argument("--guides", help="route guides, for the usage view")
+    parser.add_argument("--layers", default="M6", help="layers of the usage view, comma separated")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -146,8 +199,10 @@ def main():
         draw_cells(canvas, block, lambda inst: CELL)
         for root, colour in TREE_COLOURS.items():
             draw_tree(canvas, block, root, colour)
-    else:
+    elif args.view == "overflow":
         overflow(canvas, block, args.report)
+    else:
+        usage(canvas, block, args.guides, args.layers.split(","))
 
     canvas.outline(block.getCoreArea(), (0, 0, 0))
     write_png(args.out, canvas.image)
