@@ -170,6 +170,10 @@ module lympstone_wmr #(
   logic [23:0]  peer_psn_next;
   logic [14:0]  err_status;
   logic [9:0]   cmd_select;
+  logic         qp_flush_valid;
+  logic [5:0]   qp_flush_qpn;
+  logic         cmd_abort_valid;
+  logic [7:0]   cmd_abort_tag;
   logic         cqe_posted;
   logic         cqe_posted_error;
 
@@ -269,6 +273,8 @@ module lympstone_wmr #(
     .m_len        (m_len),
     .m_tag        (m_tag),
     .m_cmd_last   (m_cmd_last),
+    .qp_flush_valid (qp_flush_valid),
+    .qp_flush_qpn (qp_flush_qpn),
     .mreg_req     (mreg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
@@ -420,6 +426,8 @@ module lympstone_wmr #(
     .bresp_cmd_last     (bresp_cmd_last),
     .bresp_error        (bresp_error),
     .fabric_reset_event (fabric_reset_event),
+    .cmd_abort_valid    (cmd_abort_valid),
+    .cmd_abort_tag      (cmd_abort_tag),
     .peer_ack_valid     (peer_ack_valid),
     .peer_ack_tag       (peer_ack_tag),
     .peer_ack_error     (peer_ack_error),
@@ -462,6 +470,10 @@ module lympstone_wmr #(
     .peer_psn_next    (peer_psn_next),
     .err_status       (err_status),
     .cmd_select       (cmd_select),
+    .qp_flush_valid   (qp_flush_valid),
+    .qp_flush_qpn     (qp_flush_qpn),
+    .cmd_abort_valid  (cmd_abort_valid),
+    .cmd_abort_tag    (cmd_abort_tag),
     .oos_event        (oos_valid),
     .cqe_posted       (cqe_posted),
     .cqe_posted_error (cqe_posted_error)

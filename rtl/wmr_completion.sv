@@ -21,6 +21,8 @@ module wmr_completion (
   input  logic         bresp_cmd_last,
   input  logic         bresp_error,
   input  logic         fabric_reset_event,
+  input  logic         cmd_abort_valid,
+  input  logic [7:0]   cmd_abort_tag,
   input  logic         peer_ack_valid,
   input  logic [7:0]   peer_ack_tag,
   input  logic         peer_ack_error,
@@ -62,6 +64,8 @@ module wmr_completion (
   logic                 final_event;
   logic [7:0]           final_event_tag;
   logic                 reset_event;
+  logic                 abort_event;
+  logic [7:0]           abort_event_tag;
   logic                 release_event;
   logic [7:0]           release_tag;
 
@@ -74,6 +78,7 @@ module wmr_completion (
   logic [255:0]         set_local_done;
   logic [255:0]         set_error;
   logic [255:0]         fabric_failed;
+  logic [255:0]         aborted;
   logic [255:0]         kept;
   logic [255:0]         next_valid;
   logic [255:0]         next_local_done;
@@ -156,6 +161,7 @@ module wmr_completion (
       ack_event <= 1'b0;
       final_event <= 1'b0;
       reset_event <= 1'b0;
+      abort_event <= 1'b0;
       release_event <= 1'b0;
     end else begin
       install_event <= install_fire;
@@ -163,6 +169,7 @@ module wmr_completion (
       ack_event <= peer_ack_valid;
       final_event <= final_burst_valid;
       reset_event <= fabric_reset_event;
+      abort_event <= cmd_abort_valid;
       release_event <= handshake;
     end
   end
@@ -175,6 +182,7 @@ module wmr_completion (
     ack_event_tag <= peer_ack_tag;
     ack_event_error <= peer_ack_error;
     final_event_tag <= final_burst_tag;
+    abort_event_tag <= cmd_abort_tag;
     release_tag <= cpl_tag;
   end
 
@@ -190,12 +198,19 @@ module wmr_completion (
 
   assign set_local_done = bresp_event_last ? bresp_hot : 256'd0;
   assign fabric_failed = {256{reset_event}} & flag_valid & ~flag_local_done & ~set_local_done;
-  assign set_error = (bresp_event_error ? bresp_hot : 256'd0) | (ack_event_error ? ack_hot : 256'd0) | fabric_failed;
+
+  // an aborted command will get neither its final write response nor its peer
+  // ACK, so both are set here; one whose final burst is issued completes normally
+  assign aborted = one_hot(abort_event, abort_event_tag) & flag_valid & ~flag_queued
+                   & ~flag_final_issued & ~final_hot;
+  assign set_error = (bresp_event_error ? bresp_hot : 256'd0) | (ack_event_error ? ack_hot : 256'd0)
+                     | fabric_failed | aborted;
   assign kept = ~release_hot;
 
   assign next_valid = (flag_valid & kept) | install_hot;
-  assign next_local_done = (flag_local_done & kept) | set_local_done | (fabric_failed & (flag_final_issued | final_hot));
-  assign next_peer_acked = (flag_peer_acked & kept) | ack_hot;
+  assign next_local_done = (flag_local_done & kept) | set_local_done | (fabric_failed & (flag_final_issued | final_hot))
+                           | aborted;
+  assign next_peer_acked = (flag_peer_acked & kept) | ack_hot | aborted;
   assign queue_now = next_valid & next_local_done & next_peer_acked & ~flag_queued;
 
   always_ff @(posedge clk) begin

@@ -35,6 +35,8 @@ module wmr_matcher (
   output logic [12:0]  m_len,
   output logic [7:0]   m_tag,
   output logic         m_cmd_last,
+  input  logic         qp_flush_valid,
+  input  logic [5:0]   qp_flush_qpn,
   input  logic         mreg_req,
   input  logic         reg_write,
   input  logic [9:0]   reg_addr,
@@ -119,8 +121,11 @@ module wmr_matcher (
   logic s2_valid;
   logic s2_fresh;
 
+  logic flush_pending;
+  logic [5:0] flush_qpn;
+
   assign flow = ~m_valid | m_ready;
-  assign s1_ready = flow & ~(s1_first & (s2_fresh | epsn_read_forced));
+  assign s1_ready = flow & ~(s1_first & (s2_fresh | epsn_read_forced | flush_pending));
   assign s1_leave = s1_valid & s1_ready;
   assign lookup = s1_leave & s1_first;
 
@@ -153,6 +158,7 @@ module wmr_matcher (
   logic [2:0]  desc_count_next;
   logic [1:0]  desc_slot;
   logic        desc_clk;
+  logic        desc_flushed;
 
   logic        queue_head_valid;
   logic [7:0]  queue_head_key;
@@ -169,6 +175,7 @@ module wmr_matcher (
   assign desc_load = rdd_valid & rdd_ready;
   assign desc_valid_next = desc_load | (desc_valid & desc_blocked);
   assign desc_qpn_next = desc_load ? rdd_qpn : desc_qpn;
+  assign desc_flushed = flush_pending & (desc_qpn == flush_qpn);
 
   // rdd_ready is registered, so it is set from next-state counts that leave out
   // this cycle's retires and installs and can fall a cycle early
@@ -184,7 +191,7 @@ module wmr_matcher (
       desc_valid <= 1'b0;
       rdd_ready <= 1'b0;
     end else begin
-      desc_valid <= desc_valid_next;
+      desc_valid <= desc_load | (desc_valid & desc_blocked & ~desc_flushed);
       rdd_ready <= ~((queue_occupancy + {2'b0, desc_push} >= 3'd4)
                      | (desc_valid_next & desc_count_next[2]));
     end
@@ -359,15 +366,40 @@ module wmr_matcher (
     end
   end
 
+  // queue-pair flush
+  // The request is registered and applied like a reset of the queue pair, in a
+  // cycle without a lookup, so that no lookup and evaluation straddle the clear.
+  // Descriptors of the queue pair already in the install queue are still
+  // written to read tracking but are no longer counted, so none is matched.
+  logic [QPS-1:0] flush_select;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int q = 0; q < QPS; q++) begin
+      flush_pending <= 1'b0;
+    end else begin
+      flush_pending <= qp_flush_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (qp_flush_valid) begin
+      flush_qpn <= qp_flush_qpn;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QPS; q++) begin
+      flush_select[q] = flush_pending && flush_qpn == 6'(q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QPS; q++) begin
+      if (rst || flush_select[q]) begin
         in_read[q] <= 1'b0;
         head[q] <= '0;
         count[q] <= '0;
-      end
-    end else begin
-      for (int q = 0; q < QPS; q++) begin
+      end else begin
         if (accepted && s2_select[q]) begin
           in_read[q] <= ~ends_read;
         end
@@ -647,6 +679,7 @@ module wmr_matcher (
       assert (!(retire && count[s2_qpn] == 3'd0));
       assert (!(desc_load && desc_valid && desc_blocked));
       assert (!(reg_state == REG_CTX_CAPTURE && s2_fresh));
+      assert (!(lookup && flush_pending));
     end
   end
 

@@ -22,6 +22,10 @@ module wmr_ring_node (
   input  logic [23:0] peer_psn_next,
   output logic [14:0] err_status,
   output logic [9:0]  cmd_select,
+  output logic        qp_flush_valid,
+  output logic [5:0]  qp_flush_qpn,
+  output logic        cmd_abort_valid,
+  output logic [7:0]  cmd_abort_tag,
   input  logic        oos_event,
   input  logic        cqe_posted,
   input  logic        cqe_posted_error
@@ -278,8 +282,12 @@ module wmr_ring_node (
       err_status <= ERR_STATUS_RESET;
       cmd_select <= '0;
       peer_psn_load <= 1'b0;
+      qp_flush_valid <= 1'b0;
+      cmd_abort_valid <= 1'b0;
     end else begin
       peer_psn_load <= 1'b0;
+      qp_flush_valid <= 1'b0;
+      cmd_abort_valid <= 1'b0;
       if (core_state == ISSUE && reg_write) begin
         case (reg_addr)
           10'h001: mirror_base[31:0] <= reg_wdata;
@@ -287,6 +295,8 @@ module wmr_ring_node (
           10'h003: peer_psn_load <= 1'b1;
           10'h004: err_status <= reg_wdata[14:0];
           10'h008: cmd_select <= reg_wdata[9:0];
+          10'h00A: qp_flush_valid <= 1'b1;
+          10'h00B: cmd_abort_valid <= 1'b1;
           default: ;
         endcase
       end
@@ -294,6 +304,8 @@ module wmr_ring_node (
   end
 
   assign peer_psn_value = reg_wdata[23:0];
+  assign qp_flush_qpn = reg_wdata[5:0];
+  assign cmd_abort_tag = reg_wdata[7:0];
 
   // event counters
   always_ff @(posedge clk) begin
