@@ -28,6 +28,8 @@ module lympstone_wmr_tb;
   localparam bit [9:0] REG_ERR_COUNT = 10'h007;
   localparam bit [9:0] REG_CMD_SELECT = 10'h008;
   localparam bit [9:0] REG_CMD_DATA = 10'h009;
+  localparam bit [9:0] REG_QP_FLUSH = 10'h00a;
+  localparam bit [9:0] REG_CMD_ABORT = 10'h00b;
   localparam bit [9:0] REG_EPSN = 10'h100;
   localparam bit [9:0] REG_QPCTX = 10'h200;
 
@@ -68,6 +70,7 @@ module lympstone_wmr_tb;
     bit completed;
     bit may_fail;
     bit must_fail;
+    bit aborted;
     bit abandoned;
     longint cqe_cycle;
   } command_t;
@@ -935,10 +938,10 @@ module lympstone_wmr_tb;
     if (error) begin
       model_err_count++;
     end
-    if (!commands[c].final_accepted) begin
+    if (!commands[c].final_accepted && !commands[c].aborted) begin
       fail($sformatf("CQE for tag %0d before the command's final response was accepted", cpl_tag));
     end
-    if (!commands[c].acked) begin
+    if (!commands[c].acked && !commands[c].aborted) begin
       fail($sformatf("CQE for tag %0d before its final mirror packet was acknowledged", cpl_tag));
     end
     if (!error && commands[c].bursts_done != commands[c].bursts_expected) begin
@@ -1625,6 +1628,10 @@ module lympstone_wmr_tb;
       REG_MIRROR_BASE_HI: model_mirror_base[47:32] = value[15:0];
       REG_PEER_PSN: model_peer_psn = value[23:0];
       REG_ERR_STATUS: model_err_status = value[14:0];
+      REG_QP_FLUSH: begin
+        model_reads[value[5:0]].delete();
+        model_in_read[value[5:0]] = 1'b0;
+      end
       default: ;
     endcase
     if (address >= REG_EPSN && address < REG_EPSN + 10'd64) begin
@@ -2495,8 +2502,10 @@ module lympstone_wmr_tb;
       reg_write(REG_QPCTX + {1'b0, traffic_qpns[i], 3'd1}, 32'd0);
     end
     reg_write(REG_OOS_COUNT, 32'h1234);
-    reg_write(10'h00b, 32'hffff_ffff);
-    reg_expect(10'h00b, 32'd0, 32'hffff_ffff, "unmapped 0x00b");
+    reg_write(10'h00c, 32'hffff_ffff);
+    reg_expect(10'h00c, 32'd0, 32'hffff_ffff, "unmapped 0x00c");
+    reg_expect(REG_QP_FLUSH, 32'd0, 32'hffff_ffff, "QP_FLUSH reads 0");
+    reg_expect(REG_CMD_ABORT, 32'd0, 32'hffff_ffff, "CMD_ABORT reads 0");
     reg_expect(10'h0ff, 32'd0, 32'hffff_ffff, "unmapped 0x0ff");
     reg_expect(10'h140, 32'd0, 32'hffff_ffff, "unmapped 0x140");
     reg_expect(REG_ID, 32'h574d_5201, 32'hffff_ffff, "ID after writes");
@@ -3004,6 +3013,73 @@ module lympstone_wmr_tb;
       ack_auto = 1'b1;
       ack_queue.push_back('{psn: commands[first].final_psn, syndrome: SYNDROME_ACK, due: 0});
       drain();
+    end
+
+    case_begin("R2-5 queue-pair flush");
+    begin
+      bit [5:0] failed_qpn;
+      int stuck[5];
+      int other;
+      int reused;
+      int waited;
+      failed_qpn = 6'd21;
+      program_qp(failed_qpn, 3'd4, 24'h00_8000);
+
+      // the first read gets one of its two packets, the others none
+      for (int i = 0; i < 5; i++) begin
+        stuck[i] = create_command(6'd13);
+        wait_accepted(stuck[i]);
+        void'(add_read(stuck[i], failed_qpn, i == 0 ? 6000 : 96, allocate(i == 0 ? 6000 : 96, 0), 1'b1));
+        void'(packet_queue.pop_back());
+      end
+      rdd_queue[$].force_send = 1'b1;
+      while (rdd_queue.size() != 0 || packet_queue.size() != 0 || rsp_busy || burst_queue.size() != 0) begin
+        @(posedge core_clk);
+      end
+
+      // a read on another queue pair waits behind the fifth descriptor
+      other = add_simple(traffic_qpns[2], 300, 5);
+      wait_core(300);
+      if (rdd_ready || commands[other].packets_accepted != 0) begin
+        fail("rdd_ready not held by the fifth descriptor of a queue pair with four reads counted");
+      end
+
+      reg_write(REG_QP_FLUSH, {26'd0, failed_qpn});
+      waited = 0;
+      while (!commands[other].completed && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!commands[other].completed) begin
+        fail("a read on another queue pair did not complete after the flush");
+      end
+      foreach (stuck[i]) begin
+        if (commands[stuck[i]].completed) begin
+          fail("a flushed command completed before it was aborted");
+        end
+      end
+
+      foreach (stuck[i]) begin
+        commands[stuck[i]].aborted = 1'b1;
+        commands[stuck[i]].must_fail = 1'b1;
+        reg_write(REG_CMD_ABORT, {24'd0, commands[stuck[i]].tag});
+      end
+      drain();
+      foreach (stuck[i]) begin
+        if (!commands[stuck[i]].completed) begin
+          fail($sformatf("aborted tag %0d did not complete", commands[stuck[i]].tag));
+        end
+      end
+
+      // the queue pair starts again from its first slot
+      program_qp(failed_qpn, 3'd4, 24'hff_fffe);
+      reused = create_command(6'd14);
+      void'(add_read(reused, failed_qpn, 9000, allocate(9000, 3), 1'b0));
+      void'(add_read(reused, failed_qpn, 200, allocate(200, 0), 1'b1));
+      drain();
+      if (commands[reused].must_fail || !commands[reused].completed) begin
+        fail("the flushed queue pair did not carry a command again");
+      end
     end
     case_end();
     check_status_registers();
