@@ -112,6 +112,14 @@ class Matcher:
         qp.count += 1
         return True
 
+    def flush(self, qpn):
+        """QP_FLUSH: forget every read of the queue pair. The expected PSN is kept."""
+        qp = self.qps[qpn]
+        qp.count = 0
+        qp.head = 0
+        qp.in_read = False
+        qp.slots = [None] * SLOTS_PER_QP
+
     def flagged_expected(self, qpn):
         qp = self.qps[qpn]
         if qp.in_read or qp.count == 0:
@@ -329,10 +337,11 @@ class CompletionPoster:
         self.table[command.tag] = command
         return True
 
-    def step(self, final_bursts=(), write_responses=(), peer_acks=(), fabric_reset=False):
+    def step(self, final_bursts=(), write_responses=(), peer_acks=(), fabric_reset=False, aborts=()):
         """Apply the events of one cycle, then queue every tag that has become complete.
 
-        write_responses holds (tag, cmd_last, error), peer_acks holds (tag, error).
+        write_responses holds (tag, cmd_last, error), peer_acks holds (tag, error),
+        aborts holds tags written to CMD_ABORT.
         Every flag is updated before any tag is tested, so a write response and a
         peer ack of one tag in the same cycle queue it exactly once.
         """
@@ -357,6 +366,12 @@ class CompletionPoster:
                     flags.error = True
                     if flags.final_issued:
                         flags.local_done = True
+        for tag in aborts:
+            flags = self.flags[tag]
+            if flags.valid and not flags.queued and not flags.final_issued:
+                flags.error = True
+                flags.local_done = True
+                flags.peer_acked = True
         for tag, flags in enumerate(self.flags):
             if flags.valid and flags.local_done and flags.peer_acked and not flags.queued:
                 flags.queued = True
@@ -450,6 +465,12 @@ class WriteMirror:
         """Every burst in flight is voided and its write response never comes."""
         self.bursts_in_flight.clear()
         self.completion.step(fabric_reset=True)
+
+    def flush_queue_pair(self, qpn):
+        self.matcher.flush(qpn)
+
+    def abort_command(self, tag):
+        self.completion.step(aborts=[tag])
 
     def post(self):
         return self.completion.post()

@@ -363,3 +363,65 @@ def test_error_write_response_sets_error_status():
     result = wmr.response(0, 0, ref.Opcode.ONLY, payload(32))
     wmr.write_response(error=True, peer_ack=(result.mirror.psn, ACK))
     assert wmr.post().error
+
+
+# queue-pair flush and command abort
+
+def stuck_queue_pair(wmr, qpn=0):
+    for tag in range(1, 5):
+        wmr.command(command(tag))
+        assert wmr.read_descriptor(ref.ReadDescriptor(qpn, 100 * tag, tag, 0x10000 * tag, True))
+    wmr.command(command(5))
+    assert not wmr.read_descriptor(ref.ReadDescriptor(qpn, 500, 5, 0x50000, True))
+    wmr.response(qpn, 100, ref.Opcode.FIRST, payload(4096))
+    wmr.write_response()
+
+
+def test_flush_frees_the_queue_pair():
+    wmr = block()
+    stuck_queue_pair(wmr)
+    assert wmr.matcher.qps[0].in_read
+    wmr.flush_queue_pair(0)
+    qp = wmr.matcher.qps[0]
+    assert (qp.count, qp.head, qp.in_read) == (0, 0, False)
+    assert qp.expected == 101
+
+    stale = wmr.response(0, 101, ref.Opcode.LAST, payload(64))
+    assert stale.oos == ref.Oos(0, 101, 101)
+
+    wmr.command(command(6))
+    assert wmr.read_descriptor(ref.ReadDescriptor(0, 900, 6, 0x60000, True))
+    assert qp.slots[0].tag == 6
+    result = wmr.response(0, 900, ref.Opcode.ONLY, payload(64))
+    assert result.accepted.tag == 6 and result.accepted.cmd_last
+
+
+def test_aborted_commands_complete_with_error_status():
+    wmr = block()
+    wmr.set_err_status(0x1234)
+    stuck_queue_pair(wmr)
+    wmr.flush_queue_pair(0)
+    for tag in range(1, 6):
+        wmr.abort_command(tag)
+    completions = wmr.post_all()
+    assert [c.tag for c in completions] == [1, 2, 3, 4, 5]
+    assert all(c.error for c in completions)
+    assert all((c.tdata >> 113) == 0x1234 for c in completions)
+    assert wmr.completion.err_count == 5
+
+
+def test_abort_ignores_free_queued_and_final_issued_tags():
+    wmr = block()
+    wmr.abort_command(9)
+    assert not wmr.completion.flags[9].valid
+
+    wmr.command(command(1))
+    wmr.read_descriptor(ref.ReadDescriptor(0, 0, 1, 0, True))
+    final = wmr.response(0, 0, ref.Opcode.ONLY, payload(64))
+    wmr.abort_command(1)
+    flags = wmr.completion.flags[1]
+    assert flags.final_issued and not flags.error and not flags.local_done
+    wmr.write_response(peer_ack=(final.mirror.psn, ACK))
+    wmr.abort_command(1)
+    completion = wmr.post()
+    assert completion.tag == 1 and not completion.error
