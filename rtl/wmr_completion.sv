@@ -199,8 +199,8 @@ module wmr_completion (
   assign set_local_done = bresp_event_last ? bresp_hot : 256'd0;
   assign fabric_failed = {256{reset_event}} & flag_valid & ~flag_local_done & ~set_local_done;
 
-  // an aborted command will get neither its final write response nor its peer
-  // ACK, so both are set here; one whose final burst is issued completes normally
+  // an aborted command gets neither its final write result nor its peer ACK, so
+  // both are set here. One whose final burst is issued completes normally.
   assign aborted = one_hot(abort_event, abort_event_tag) & flag_valid & ~flag_queued
                    & ~flag_final_issued & ~final_hot;
   assign set_error = (bresp_event_error ? bresp_hot : 256'd0) | (ack_event_error ? ack_hot : 256'd0)
