@@ -241,6 +241,9 @@ Second review
        ``rdd_ready`` stays low for every queue pair and only a core reset
        recovers.
      - serious
-     - A per-QP flush register, stated in the specification as planned work.
-     - Open, not built yet
-     - None yet
+     - QP_FLUSH clears the queue pair's count, head and in-read flag and
+       discards its waiting descriptor. CMD_ABORT gives each of its commands
+       whose final mirror packet was not sent an error CQE, so no tag leaks.
+     - Fixed in the design
+     - ``test=review_b`` (queue pair stuck at four reads, flushed, its five
+       commands aborted, then reused), ``tests/test_reference.py``

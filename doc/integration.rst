@@ -140,4 +140,6 @@ What the chip must guarantee
 - After a fatal NAK the transport recovers the peer queue pair or resets the
   core, because later commands wait for ACKs that the peer will not send.
 - A queue pair that fails with reads outstanding blocks ``rdd_`` for every
-  queue pair until a core reset, because the per-QP flush is not built.
+  queue pair. The transport stops its reads, writes QP_FLUSH, and writes
+  CMD_ABORT for each of its commands whose final mirror packet was not sent,
+  so that these commands get an error CQE and release their tags.

@@ -216,7 +216,8 @@ response may transfer in the cycle after the descriptor, and no earlier.
 ``rdd_ready`` is low while the install queue is full, and while the descriptor
 held in the input register belongs to a queue pair that already has four reads
 counted. A read is counted from the acceptance of its descriptor until the
-matcher accepts its last or only packet.
+matcher accepts its last or only packet, or until its queue pair is flushed
+(QP_FLUSH).
 
 Command descriptors
 -------------------
@@ -789,7 +790,8 @@ local-done, and it is peer-acked. The CQE transfers on ``cpl_`` with
 ``cpl_tag`` and ``cpl_qpn`` from the command, and the tag is free from the
 cycle after that transfer. The status is ERR_STATUS[14:0] when the command
 failed and 0 otherwise. A command fails when a write result is not OKAY, when
-a fabric reset finds it not local-done, or when a fatal NAK retires it.
+a fabric reset finds it not local-done, when a fatal NAK retires it, or when
+its tag is written to CMD_ABORT before its final burst has been issued.
 
 .. list-table::
    :header-rows: 1
@@ -879,6 +881,19 @@ read 0. Counters wrap modulo 2^32. Reset values apply after a core reset.
      - RO
      - none
      - The selected 32-bit word of the command table entry.
+   * - 0x00A
+     - QP_FLUSH
+     - WO
+     - none
+     - [5:0] queue pair. A write clears the queue pair's reads in the matcher
+       and discards its descriptor waiting in the input register.
+   * - 0x00B
+     - CMD_ABORT
+     - WO
+     - none
+     - [7:0] tag. A write completes the command with an error CQE, unless the
+       tag is free, already queued for its CQE, or its final burst has been
+       issued.
    * - 0x100 + qpn
      - EPSN
      - RW
@@ -893,8 +908,16 @@ read 0. Counters wrap modulo 2^32. Reset values apply after a core reset.
 EPSN and QPCTX have no reset value and are written when the queue pair is set
 up, while it has no read counted and no response in flight. The command table
 is not cleared by reset, and CMD_DATA of a free tag returns its last
-contents. Address 0x00A is reserved for the planned queue-pair flush, which is
-not built.
+contents. QP_FLUSH and CMD_ABORT read 0. Each write takes effect in the core
+domain before its write acknowledge leaves the node.
+
+QP_FLUSH is written only after the transport has stopped the queue pair's
+reads, and no response of the queue pair is sent until it has been set up again
+through EPSN and QPCTX. CMD_ABORT is then written for every command with a read
+on that queue pair whose mirror packet with ``mir_last`` has not been sent.
+Every response delivered on ``rsp_`` ends as a mirror packet or as an ``oos_``
+flag, and the transport waits for that end for each final packet that it has
+sent before it decides.
 
 .. list-table::
    :header-rows: 1
@@ -997,6 +1020,22 @@ Where requests meet
        cycle up to the head read's last packet.
      - Held in the input register with ``rdd_ready`` low. It is installed once
        the head read retires and never overwrites the head slot.
+   * - QP_FLUSH of a queue pair whose fifth descriptor waits with
+       ``rdd_ready`` low.
+     - The descriptor is discarded and ``rdd_ready`` rises within two cycles
+       of the clear. A descriptor of the queue pair in the install queue is
+       written to read tracking but never matched.
+   * - QP_FLUSH applied while a first beat of the same queue pair waits for
+       its lookup.
+     - The lookup waits one cycle and finds the queue pair cleared. The
+       response is dropped and flagged. A response already looked up is
+       evaluated against the state before the clear.
+   * - CMD_ABORT of a command whose final burst enters the AW FIFO in the same
+       cycle, or has entered it before.
+     - The abort has no effect and the command completes normally.
+   * - A write result of an aborted command after its CQE.
+     - Taken. If it is not OKAY, the next command with that tag gets an error
+       CQE.
    * - A command descriptor for a tag still in use.
      - Held with ``cmd_ready`` low until the tag's CQE has transferred.
    * - The final write result and the retire of a command in one cycle.

@@ -913,15 +913,48 @@ The models settled these rules, which the design follows:
 * The transport resumes a read at ``oos_expected`` after a drop, which lies in
   the first read whose last PSN has not yet been passed.
 
-Queue-pair flush (open)
------------------------
+Queue-pair flush
+----------------
 
-A queue pair that fails with reads outstanding keeps its count at four. A
-descriptor for it then holds ``rdd_ready`` low, which blocks read descriptors
-for all 64 queue pairs, and only a core reset recovers. A per-QP flush
-register is planned and is not built. Writing a queue pair's number to it will
-clear that queue pair's count, head and in-read flag and discard its queued
-descriptors, so that ``rdd_ready`` is no longer held for the others. The
-transport will write it only after it has stopped the queue pair's reads. The
-completion of commands whose reads were on the flushed queue pair is part of
-the open item.
+A queue pair whose reads stop for good keeps them counted. With four counted,
+the next descriptor for it waits in the input register with ``rdd_ready`` low,
+which blocks read descriptors for all 64 queue pairs. Two write-only registers
+recover from this without a core reset. QP_FLUSH frees the queue pair in the
+matcher, and CMD_ABORT posts an error CQE for each command that can no longer
+complete.
+
+A write to QP_FLUSH carries the queue pair in [5:0]. The ring node hands it to
+the matcher as a one-cycle request, which the matcher registers and applies in
+the following cycle. The queue pair's count, head and in-read flag are then
+cleared, and a descriptor for it that waits in the input register is
+discarded. Its descriptors still in the install queue are written to read
+tracking as usual but are no longer counted, so no response can match them.
+The expected PSN and the QP context are kept. ``rdd_ready`` rises within two
+cycles of the clear unless the install queue is full, and a response of the
+queue pair that reaches its lookup after the clear is dropped and flagged.
+
+The clear acts on the count, head and in-read flops in the same way as the
+core reset, and no lookup happens in the cycle in which it is applied. A first
+beat that would be looked up then waits one cycle, as it does for a forced
+EPSN read, so that no lookup reads the state before the clear and is evaluated
+after it. The flush adds no logic to the lookup or to the PSN compare.
+
+The transport must stop the queue pair's reads before it writes QP_FLUSH, and
+it sends no response of the queue pair until the queue pair has been set up
+again with its EPSN and context words.
+
+A command with a read on the flushed queue pair gets neither its final write
+result nor its peer ACK, unless the last packet of its last read was accepted
+before the flush. The transport writes the tag of every other such command to
+CMD_ABORT. Every response delivered on ``rsp_`` ends either as a mirror packet
+or as an ``oos_`` flag, so the transport can tell the two cases apart by
+waiting for the end of each final packet it has sent: a command whose mirror
+packet with ``mir_last`` has been sent completes normally. The completion
+poster marks an aborted command as failed, local-done and peer-acked, so its
+CQE posts with ERR_STATUS and the tag is released. An abort of a free tag, of
+a command already queued for its CQE, or of a command whose final burst has
+entered the AW FIFO changes nothing.
+
+Bursts that an aborted command issued before the abort still complete on
+``axi_``. Their write results can arrive after the CQE, and one that is not
+OKAY then marks the tag's next command as failed.
