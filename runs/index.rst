@@ -120,6 +120,16 @@ without macros.
      - not run
      - not run
      - not read
+   * - Queue-pair flush, matcher alone (*Queue-pair flush, matcher timing before and after*)
+     - e82b958
+     - unit synthesis and STA, no placement
+     - +208.0 (unit, +190.8 before)
+     - not run
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
 
 The pictures here are drawn by ``flow/layout_image.py`` (``make -f
 flow/flow.mk pictures``) from the databases of the second pass:

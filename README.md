@@ -62,6 +62,8 @@ Closed:
 - The project's own checks: the depth simulation, the clock-mux shift check, the
   four-state reset simulation and the scan shift simulation through all 16 chains,
   each seen to fail on a planted bad input (`runs/own_checks.rst`).
+- The queue-pair flush and command abort (QP_FLUSH, CMD_ABORT) for second-review
+  case R2-5, with its case in `test=review_b`.
 - Constraints for the three modes, the flow through placement with scan flops,
   clock gates and stitched chains, and the floorplan rule script.
   `signoff run --early` passes every item on the placed database, and
@@ -76,8 +78,8 @@ Open:
   clock tree, and detailed routing have not been run.
 - No detailed route, GDS or full `signoff run` yet, so no `signoff/pending`
   list; every miss of the first full run will be listed there with its figure.
-- The per-queue-pair flush (second-review case R2-5) is stated in the
-  specification as planned work and is not built.
+- Placement has not been run with the queue-pair flush. The matcher alone
+  shows no added stage on its worst paths (`runs/queue_pair_flush.rst`).
 
 Known weaknesses, found while checking the bench and the RTL:
 
