@@ -387,11 +387,7 @@ module wmr_matcher (
     end
   end
 
-  always_comb begin
-    for (int q = 0; q < QPS; q++) begin
-      flush_select[q] = flush_pending && flush_qpn == 6'(q);
-    end
-  end
+  assign flush_select = {QPS{flush_pending}} & (QPS'(1) << flush_qpn);
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QPS; q++) begin
