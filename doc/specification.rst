@@ -912,6 +912,10 @@ The models settled these rules, which the design follows:
   that the serial-number order of ACKs and NAKs is defined.
 * The transport resumes a read at ``oos_expected`` after a drop, which lies in
   the first read whose last PSN has not yet been passed.
+* A queue-pair flush is applied in a cycle without a lookup. Otherwise a
+  lookup reads the state before the clear and its evaluation updates the
+  cleared flops. Descriptors of the flushed queue pair left in the install
+  queue need no removal, because the bypass takes the youngest match.
 
 Queue-pair flush
 ----------------

@@ -3,6 +3,8 @@ const
   SLOT_COUNT: 2;
   PSN_SPACE: 2;
   QUEUE_DEPTH: 4;
+  -- 1 lets a queue-pair flush into any cycle without a lookup (make runs it at queue depth 2)
+  FLUSH_ALLOWED: 0;
 
 type
   qp_t: scalarset(QP_COUNT);
@@ -46,10 +48,12 @@ type
     first: psn_t;
   end;
 
+  -- dead marks a descriptor whose queue pair was flushed while it was queued
   install_entry_t: record
     qpn: qp_t;
     slot: slot_t;
     first: psn_t;
+    dead: boolean;
   end;
 
   lookup_register_t: record
@@ -63,6 +67,7 @@ type
     count: slot_count_t;
     bypass: boolean;
     bypass_first: psn_t;
+    bypass_dead: boolean;
     reference: decision_t;
   end;
 
@@ -208,13 +213,16 @@ end;
 -- one core cycle, with the beat in the input register and the offered descriptor as
 -- arguments. the pipeline never stalls, so back-pressure shows only as idle input.
 -- a first beat is always followed by a cycle without one (its second beat, or the
--- bubble after a one-beat response).
+-- bubble after a one-beat response). a registered flush is applied in a cycle
+-- without a lookup.
 ruleset send: boolean; new_qpn: qp_t; new_psn: psn_t; opcode: opcode_t;
-        offer: boolean; offer_qpn: qp_t; offer_first: psn_t do
+        offer: boolean; offer_qpn: qp_t; offer_first: psn_t; flush: boolean; flush_qpn: qp_t do
   rule "cycle"
     (!send -> (new_psn = 0 & opcode = FIRST))
     & (send -> !input_busy)
     & (!offer -> offer_first = 0)
+    & (flush -> (FLUSH_ALLOWED = 1 & !send & new_qpn = flush_qpn))
+    & (!flush -> flush_qpn = new_qpn)
   ==>
   var accept: boolean; head_first: psn_t; head_stale: boolean; index: psn_t; flagged: psn_t;
       next_flops: array[qp_t] of qp_flops_t; match: boolean;
@@ -231,7 +239,7 @@ ruleset send: boolean; new_qpn: qp_t; new_psn: psn_t; opcode: opcode_t;
       alias r: stage2 do
         if r.bypass then
           head_first := r.bypass_first;
-          head_stale := false;
+          head_stale := r.bypass_dead;
         else
           head_first := tracking_out.first;
           head_stale := tracking_out.stale;
@@ -295,6 +303,7 @@ ruleset send: boolean; new_qpn: qp_t; new_psn: psn_t; opcode: opcode_t;
             if match then
               n.bypass := true;
               n.bypass_first := queue[i].first;
+              n.bypass_dead := queue[i].dead;
             end;
           end;
         end;
@@ -309,8 +318,13 @@ ruleset send: boolean; new_qpn: qp_t; new_psn: psn_t; opcode: opcode_t;
     -- install in a free cycle
     if !send & queue_count > 0 then
       alias e: queue[0] do
-        tracking[e.qpn][e.slot].stale := false;
-        tracking[e.qpn][e.slot].first := e.first;
+        if e.dead then
+          tracking[e.qpn][e.slot].stale := true;
+          tracking[e.qpn][e.slot].first := 0;
+        else
+          tracking[e.qpn][e.slot].stale := false;
+          tracking[e.qpn][e.slot].first := e.first;
+        end;
       end;
       for i: 0..QUEUE_DEPTH-1 do
         if i + 1 < queue_count then queue[i] := queue[i + 1]; end;
@@ -333,8 +347,34 @@ ruleset send: boolean; new_qpn: qp_t; new_psn: psn_t; opcode: opcode_t;
         queue[queue_count].qpn := q;
         queue[queue_count].slot := (flops[q].head + flops[q].count) % SLOT_COUNT;
         queue[queue_count].first := offer_first;
+        queue[queue_count].dead := false;
         queue_count := queue_count + 1;
         next_flops[q].count := next_flops[q].count + 1;
+      end;
+    end;
+
+    -- queue-pair flush, after every other update of the cycle
+    if flush then
+      next_flops[flush_qpn].in_read := false;
+      next_flops[flush_qpn].head := 0;
+      next_flops[flush_qpn].count := 0;
+      alias r: reference[flush_qpn] do
+        r.in_read := false;
+        r.head := 0;
+        r.count := 0;
+        for s: slot_t do
+          undefine r.slots[s];
+          r.slots[s].live := false;
+        end;
+      end;
+      for s: slot_t do
+        tracking[flush_qpn][s].stale := true;
+        tracking[flush_qpn][s].first := 0;
+      end;
+      for i: 0..QUEUE_DEPTH-1 do
+        if i < queue_count then
+          if queue[i].qpn = flush_qpn then queue[i].dead := true; end;
+        end;
       end;
     end;
 
