@@ -121,11 +121,8 @@ module wmr_matcher (
   logic s2_valid;
   logic s2_fresh;
 
-  logic flush_pending;
-  logic [5:0] flush_qpn;
-
   assign flow = ~m_valid | m_ready;
-  assign s1_ready = flow & ~(s1_first & (s2_fresh | epsn_read_forced | flush_pending));
+  assign s1_ready = flow & ~(s1_first & (s2_fresh | epsn_read_forced));
   assign s1_leave = s1_valid & s1_ready;
   assign lookup = s1_leave & s1_first;
 
@@ -159,6 +156,9 @@ module wmr_matcher (
   logic [1:0]  desc_slot;
   logic        desc_clk;
   logic        desc_flushed;
+  logic        flush_pending;
+  logic        flush_repeat;
+  logic [5:0]  flush_qpn;
 
   logic        queue_head_valid;
   logic [7:0]  queue_head_key;
@@ -367,17 +367,20 @@ module wmr_matcher (
   end
 
   // queue-pair flush
-  // The request is registered and applied like a reset of the queue pair, in a
-  // cycle without a lookup, so that no lookup and evaluation straddle the clear.
-  // Descriptors of the queue pair already in the install queue are still
-  // written to read tracking but are no longer counted, so none is matched.
+  // The request is registered and clears the queue pair like a reset in two
+  // successive cycles. The second clear undoes the evaluation of a response
+  // looked up before the first, so the lookup itself is never held off.
+  // Descriptors of the queue pair left in the install queue are no longer
+  // counted and are never matched, because any later one is younger.
   logic [QPS-1:0] flush_select;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flush_pending <= 1'b0;
+      flush_repeat <= 1'b0;
     end else begin
       flush_pending <= qp_flush_valid;
+      flush_repeat <= flush_pending;
     end
   end
 
@@ -387,7 +390,7 @@ module wmr_matcher (
     end
   end
 
-  assign flush_select = {QPS{flush_pending}} & (QPS'(1) << flush_qpn);
+  assign flush_select = {QPS{flush_pending | flush_repeat}} & (QPS'(1) << flush_qpn);
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QPS; q++) begin
@@ -672,10 +675,9 @@ module wmr_matcher (
       assert (!(drop_load && register_load));
       assert (!(lookup && s2_fresh));
       assert (!(lookup && !lookup_select));
-      assert (!(retire && count[s2_qpn] == 3'd0));
+      assert (!(retire && count[s2_qpn] == 3'd0 && !flush_select[s2_qpn]));
       assert (!(desc_load && desc_valid && desc_blocked));
       assert (!(reg_state == REG_CTX_CAPTURE && s2_fresh));
-      assert (!(lookup && flush_pending));
     end
   end
 
