@@ -1025,11 +1025,11 @@ Where requests meet
      - The descriptor is discarded and ``rdd_ready`` rises within two cycles
        of the clear. A descriptor of the queue pair in the install queue is
        written to read tracking but never matched.
-   * - QP_FLUSH applied while a first beat of the same queue pair waits for
-       its lookup.
-     - The lookup waits one cycle and finds the queue pair cleared. The
-       response is dropped and flagged. A response already looked up is
-       evaluated against the state before the clear.
+   * - QP_FLUSH applied while a response of the same queue pair is in the
+       matcher.
+     - A response looked up before the flush is accepted or dropped against
+       the state before it, and leaves the queue pair cleared. One looked up
+       later is dropped and flagged.
    * - CMD_ABORT of a command whose final burst enters the AW FIFO in the same
        cycle, or has entered it before.
      - The abort has no effect and the command completes normally.

@@ -912,10 +912,11 @@ The models settled these rules, which the design follows:
   that the serial-number order of ACKs and NAKs is defined.
 * The transport resumes a read at ``oos_expected`` after a drop, which lies in
   the first read whose last PSN has not yet been passed.
-* A queue-pair flush is applied in a cycle without a lookup. Otherwise a
-  lookup reads the state before the clear and its evaluation updates the
-  cleared flops. Descriptors of the flushed queue pair left in the install
-  queue need no removal, because the bypass takes the youngest match.
+* A queue-pair flush clears the queue pair in two successive cycles. With one
+  clear, a lookup in that cycle reads the state before it, and its evaluation
+  in the next cycle updates the cleared flops. Descriptors of the flushed queue
+  pair left in the install queue need no removal, because the bypass takes the
+  youngest match.
 
 Queue-pair flush
 ----------------
@@ -929,19 +930,19 @@ complete.
 
 A write to QP_FLUSH carries the queue pair in [5:0]. The ring node hands it to
 the matcher as a one-cycle request, which the matcher registers and applies in
-the following cycle. The queue pair's count, head and in-read flag are then
-cleared, and a descriptor for it that waits in the input register is
-discarded. Its descriptors still in the install queue are written to read
+the following two cycles. The queue pair's count, head and in-read flag are
+cleared in both, and a descriptor for it that waits in the input register is
+discarded in the first. Its descriptors still in the install queue are written to read
 tracking as usual but are no longer counted, so no response can match them.
 The expected PSN and the QP context are kept. ``rdd_ready`` rises within two
 cycles of the clear unless the install queue is full, and a response of the
 queue pair that reaches its lookup after the clear is dropped and flagged.
 
 The clear acts on the count, head and in-read flops in the same way as the
-core reset, and no lookup happens in the cycle in which it is applied. A first
-beat that would be looked up then waits one cycle, as it does for a forced
-EPSN read, so that no lookup reads the state before the clear and is evaluated
-after it. The flush adds no logic to the lookup or to the PSN compare.
+core reset, and lookups go on during it. A response looked up just before the
+first clear is evaluated against the state before the flush, and the second
+clear undoes what that evaluation writes into the queue pair's flops. The
+flush adds no logic to the lookup, the stall or the PSN compare.
 
 The transport must stop the queue pair's reads before it writes QP_FLUSH, and
 it sends no response of the queue pair until the queue pair has been set up

@@ -3,7 +3,7 @@ const
   SLOT_COUNT: 2;
   PSN_SPACE: 2;
   QUEUE_DEPTH: 4;
-  -- 1 lets a queue-pair flush into any cycle without a lookup (make runs it at queue depth 2)
+  -- 1 lets a queue-pair flush into any cycle (make runs it at queue depth 2)
   FLUSH_ALLOWED: 0;
 
 type
@@ -79,6 +79,8 @@ var
   queue_count: 0..QUEUE_DEPTH;
   stage2: lookup_register_t;
   input_busy: boolean;
+  flush_repeat: boolean;
+  flush_repeat_qpn: qp_t;
   reference: array[qp_t] of abstract_qp_t;
   forwarded: boolean;
 
@@ -207,28 +209,33 @@ begin
   undefine stage2;
   stage2.valid := false;
   input_busy := false;
+  flush_repeat := false;
+  undefine flush_repeat_qpn;
   forwarded := false;
 end;
 
 -- one core cycle, with the beat in the input register and the offered descriptor as
 -- arguments. the pipeline never stalls, so back-pressure shows only as idle input.
 -- a first beat is always followed by a cycle without one (its second beat, or the
--- bubble after a one-beat response). a registered flush is applied in a cycle
--- without a lookup.
+-- bubble after a one-beat response). a registered flush clears its qp in two
+-- successive cycles, the first of them chosen freely.
 ruleset send: boolean; new_qpn: qp_t; new_psn: psn_t; opcode: opcode_t;
         offer: boolean; offer_qpn: qp_t; offer_first: psn_t; flush: boolean; flush_qpn: qp_t do
   rule "cycle"
     (!send -> (new_psn = 0 & opcode = FIRST))
     & (send -> !input_busy)
     & (!offer -> offer_first = 0)
-    & (flush -> (FLUSH_ALLOWED = 1 & !send & new_qpn = flush_qpn))
+    & (flush -> (FLUSH_ALLOWED = 1 & !flush_repeat))
+    & ((flush & !send) -> new_qpn = flush_qpn)
     & (!flush -> flush_qpn = new_qpn)
   ==>
   var accept: boolean; head_first: psn_t; head_stale: boolean; index: psn_t; flagged: psn_t;
-      next_flops: array[qp_t] of qp_flops_t; match: boolean;
+      next_flops: array[qp_t] of qp_flops_t; match: boolean; flushing: boolean; flushing_qpn: qp_t;
       next_stage2: lookup_register_t; next_out: tracking_word_t;
   begin
     next_flops := flops;
+    flushing := flush | flush_repeat;
+    if flush_repeat then flushing_qpn := flush_repeat_qpn; else flushing_qpn := flush_qpn; end;
     next_out.stale := true;
     next_out.first := 0;
     forwarded := false;
@@ -260,16 +267,19 @@ ruleset send: boolean; new_qpn: qp_t; new_psn: psn_t; opcode: opcode_t;
           index := psn_distance(head_first, r.psn);
           assert !head_stale "lookup read a retired read-tracking word";
           assert r.head = r.reference.slot & index = r.reference.index "offset index differs from the atomic matcher";
+          -- the second clear of a flush overrides the update of the flushed qp
           alias n: next_flops[r.qpn] do
             n.expected := psn_add(r.psn, 1);
-            if ends_read(r.opcode) then
-              n.head := (r.head + 1) % SLOT_COUNT;
-              n.count := n.count - 1;
-              n.in_read := false;
-              tracking[r.qpn][r.head].stale := true;
-              tracking[r.qpn][r.head].first := 0;
-            else
-              n.in_read := true;
+            if !(flushing & flushing_qpn = r.qpn) then
+              if ends_read(r.opcode) then
+                n.head := (r.head + 1) % SLOT_COUNT;
+                n.count := n.count - 1;
+                n.in_read := false;
+                tracking[r.qpn][r.head].stale := true;
+                tracking[r.qpn][r.head].first := 0;
+              else
+                n.in_read := true;
+              end;
             end;
           end;
         end;
@@ -354,11 +364,11 @@ ruleset send: boolean; new_qpn: qp_t; new_psn: psn_t; opcode: opcode_t;
     end;
 
     -- queue-pair flush, after every other update of the cycle
-    if flush then
-      next_flops[flush_qpn].in_read := false;
-      next_flops[flush_qpn].head := 0;
-      next_flops[flush_qpn].count := 0;
-      alias r: reference[flush_qpn] do
+    if flushing then
+      next_flops[flushing_qpn].in_read := false;
+      next_flops[flushing_qpn].head := 0;
+      next_flops[flushing_qpn].count := 0;
+      alias r: reference[flushing_qpn] do
         r.in_read := false;
         r.head := 0;
         r.count := 0;
@@ -368,15 +378,17 @@ ruleset send: boolean; new_qpn: qp_t; new_psn: psn_t; opcode: opcode_t;
         end;
       end;
       for s: slot_t do
-        tracking[flush_qpn][s].stale := true;
-        tracking[flush_qpn][s].first := 0;
+        tracking[flushing_qpn][s].stale := true;
+        tracking[flushing_qpn][s].first := 0;
       end;
       for i: 0..QUEUE_DEPTH-1 do
         if i < queue_count then
-          if queue[i].qpn = flush_qpn then queue[i].dead := true; end;
+          if queue[i].qpn = flushing_qpn then queue[i].dead := true; end;
         end;
       end;
     end;
+    flush_repeat := flush;
+    if flush then flush_repeat_qpn := flush_qpn; else undefine flush_repeat_qpn; end;
 
     flops := next_flops;
     stage2 := next_stage2;
