@@ -121,9 +121,9 @@ without macros.
      - not run
      - not read
    * - Queue-pair flush, matcher alone (*Queue-pair flush, matcher timing before and after*)
-     - e82b958
+     - 78ec1b0
      - unit synthesis and STA, no placement
-     - +208.0 (unit, +190.8 before)
+     - +158.0 (unit, +190.8 before)
      - not run
      - 0
      - not run
