@@ -274,7 +274,7 @@ module lympstone_wmr #(
     .m_tag        (m_tag),
     .m_cmd_last   (m_cmd_last),
     .qp_flush_valid (qp_flush_valid),
-    .qp_flush_qpn (qp_flush_qpn),
+    .qp_flush_qpn   (qp_flush_qpn),
     .mreg_req     (mreg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),

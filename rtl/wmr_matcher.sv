@@ -368,10 +368,9 @@ module wmr_matcher (
 
   // queue-pair flush
   // The request is registered and clears the queue pair like a reset in two
-  // successive cycles. The second clear undoes the evaluation of a response
-  // looked up before the first, so the lookup itself is never held off.
-  // Descriptors of the queue pair left in the install queue are no longer
-  // counted and are never matched, because any later one is younger.
+  // successive cycles, so that the evaluation of a response looked up just
+  // before the first is undone and no lookup is held off. Descriptors of the
+  // queue pair left in the install queue are no longer counted and never match.
   logic [QPS-1:0] flush_select;
 
   always_ff @(posedge clk) begin
