@@ -932,17 +932,18 @@ A write to QP_FLUSH carries the queue pair in [5:0]. The ring node hands it to
 the matcher as a one-cycle request, which the matcher registers and applies in
 the following two cycles. The queue pair's count, head and in-read flag are
 cleared in both, and a descriptor for it that waits in the input register is
-discarded in the first. Its descriptors still in the install queue are written to read
-tracking as usual but are no longer counted, so no response can match them.
+discarded in the first. Its descriptors still in the install queue are written
+to read tracking as usual but are no longer counted, so no response can match
+them.
 The expected PSN and the QP context are kept. ``rdd_ready`` rises within two
 cycles of the clear unless the install queue is full, and a response of the
 queue pair that reaches its lookup after the clear is dropped and flagged.
 
 The clear acts on the count, head and in-read flops in the same way as the
-core reset, and lookups go on during it. A response looked up just before the
-first clear is evaluated against the state before the flush, and the second
-clear undoes what that evaluation writes into the queue pair's flops. The
-flush adds no logic to the lookup, the stall or the PSN compare.
+core reset, and lookups go on during it. A response looked up before the first
+clear takes effect is evaluated against the state before the flush, and the
+second clear undoes what that evaluation writes into the queue pair's flops.
+The flush adds no logic to the lookup, the stall or the PSN compare.
 
 The transport must stop the queue pair's reads before it writes QP_FLUSH, and
 it sends no response of the queue pair until the queue pair has been set up
@@ -952,9 +953,9 @@ A command with a read on the flushed queue pair gets neither its final write
 result nor its peer ACK, unless the last packet of its last read was accepted
 before the flush. The transport writes the tag of every other such command to
 CMD_ABORT. Every response delivered on ``rsp_`` ends either as a mirror packet
-or as an ``oos_`` flag, so the transport can tell the two cases apart by
-waiting for the end of each final packet it has sent: a command whose mirror
-packet with ``mir_last`` has been sent completes normally. The completion
+or as an ``oos_`` flag, so the transport tells the two cases apart by waiting
+for the end of each final packet it has sent. A command whose mirror packet
+with ``mir_last`` has been sent completes normally. The completion
 poster marks an aborted command as failed, local-done and peer-acked, so its
 CQE posts with ERR_STATUS and the tag is released. An abort of a free tag, of
 a command already queued for its CQE, or of a command whose final burst has
