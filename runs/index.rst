@@ -130,6 +130,16 @@ without macros.
      - not run
      - not run
      - not read
+   * - Placement with the queue-pair flush (*Queue-pair flush, matcher timing before and after*)
+     - 78ec1b0
+     - detailed placement
+     - +13.7
+     - +51.2
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
 
 The pictures here are drawn by ``flow/layout_image.py`` (``make -f
 flow/flow.mk pictures``) from the databases of the second pass:

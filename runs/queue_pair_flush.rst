@@ -6,7 +6,7 @@ The flush adds a registered request to the matcher (``flush_pending``,
 and ``in_read`` that shares the reset's gate, and a discard term on
 ``desc_valid``. The matcher's core_a paths had +0.1 ps of placed slack on
 commit cd4c472, whose RTL is that of 95a7c14, so the unit was timed before and
-after the change.
+after the change, and the block was then placed again.
 
 Set-up
 ------
@@ -72,9 +72,36 @@ install queue occupancy. The flush now clears its queue pair in two successive
 cycles instead, which leaves the stall and the lookup as they were, and the
 ``m_ready`` paths are back within 2 ps.
 
+Placed block
+------------
+
+``make -f flow/flow.mk place`` was then run on 78ec1b0 with three cores, with
+the floorplan and flow settings of cd4c472. Synthesis gave 71,384 cells, and
+placement reached 52% utilisation with every floorplan check passed (55 of
+55). Slack is the period less the minimum period in ``3_detailed_place.rpt``,
+at SS with ideal clocks in ``func_200g``:
+
+.. code-block:: text
+
+   worst slack max 13.71
+   core_a period_min = 1052.96 fmax = 949.70
+   fabric period_min = 948.77 fmax = 1053.99
+
+=========  ==================  ==================
+Clock      cd4c472             78ec1b0 (flush)
+=========  ==================  ==================
+core_a     +0.1 ps             +13.7 ps
+fabric     +48.8 ps            +51.2 ps
+=========  ==================  ==================
+
+TNS is 0 on every clock. The worst core_a path is still ``rdd_valid`` to
+``u_matcher.rdd_ready``, whose cone holds no flush logic. Placed slack swings
+by tens of picoseconds between placements (see *Floorplan rework for
+routability*), so the gain is not credited to the flush.
+
 Not run
 -------
 
 ``wmr_ring_node`` and ``wmr_completion``, which gain a decode and a one-hot
-abort, were not timed alone. Whether the placed core_a slack stays at or above
-zero is not shown by these figures and needs the block placed again.
+abort, were not timed alone. The clock tree, hold repair and routing were not
+run on the new placement.

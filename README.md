@@ -31,8 +31,8 @@ cells red, macros dark grey), drawn by `flow/layout_image.py`.
 | line and branch coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass | `make function` | 4144fad |
 | cells at synthesis | about 50,000 planned | 70,165 at depth 5 | `runs/placement_after_fixes.rst` | 4144fad |
 | outline | 1.6 : 1 at 48% | 255.3 x 159.6 um at 48.2% | `runs/first_placement.rst` | dd20d89 |
-| placed core_a WNS (SS, OCV, before repair) | within about 5% (-53 ps) | +0.1 ps | `runs/placement_after_fixes.rst` | cd4c472 |
-| placed fabric WNS (SS, OCV, before repair) | within about 5% (-50 ps) | +48.8 ps | `runs/placement_after_fixes.rst` | cd4c472 |
+| placed core_a WNS (SS, OCV, before repair) | within about 5% (-53 ps) | +13.7 ps | `runs/queue_pair_flush.rst` | 78ec1b0 |
+| placed fabric WNS (SS, OCV, before repair) | within about 5% (-50 ps) | +51.2 ps | `runs/queue_pair_flush.rst` | 78ec1b0 |
 | setup and hold after the clock tree (estimates) | met | core_a +0.7 ps, hold +2.5 ps | `runs/second_pass.rst` | dd20d89 |
 | core clock insertion delay, skew (SS) | 350 ps, 80 ps | 433.6 ps, 98.3 ps | `runs/second_pass.rst` | dd20d89 |
 | fabric insertion delay, skew (SS) | 350 ps, 80 ps | 400.8 ps, 90.9 ps | `runs/second_pass.rst` | dd20d89 |
@@ -78,8 +78,8 @@ Open:
   clock tree, and detailed routing have not been run.
 - No detailed route, GDS or full `signoff run` yet, so no `signoff/pending`
   list; every miss of the first full run will be listed there with its figure.
-- Placement has not been run with the queue-pair flush. The matcher alone
-  shows no added stage on its worst paths (`runs/queue_pair_flush.rst`).
+- The clock tree and routing have not been run on the placement with the
+  queue-pair flush (`runs/queue_pair_flush.rst`).
 
 Known weaknesses, found while checking the bench and the RTL:
 
