@@ -57,8 +57,8 @@ Closed:
 - The testbench of twelve runs, all passing in the sign-off command's bench check,
   with coverage and mutants passing. Two mutants survive: one changes only which
   clock the rate-B select synchroniser sees in test mode, which reaches no port;
-  the other changes the reset value of the matcher's head pointers, which every
-  slot sequence tolerates. Neither has a test that can catch it.
+  the other lets a CMD_DATA read take the command table port in the cycle of a
+  command install, and no run reads CMD_DATA while another tag is installed.
 - The project's own checks: the depth simulation, the clock-mux shift check, the
   four-state reset simulation and the scan shift simulation through all 16 chains,
   each seen to fail on a planted bad input (`runs/own_checks.rst`).
