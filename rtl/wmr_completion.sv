@@ -369,8 +369,18 @@ module wmr_completion (
   end
 
   // invariants
+  // reset_seen starts at zero so that the checks wait for the first reset, not for random start values.
+  // it has no load outside the assertions, so synthesis removes it with them.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst) begin
       assert (!(spare_load && spare_valid && !out_load));
       assert (in_flight != 2'd3);
     end
