@@ -46,6 +46,12 @@ module wmr_placement #(
 
   logic core_clear;
   logic fabric_clear;
+  logic core_side_return;
+  logic fabric_side_return;
+  logic core_waiting_q;
+  logic core_returned_q;
+  logic fabric_waiting_q;
+  logic fabric_returned_q;
 
   logic beat_fire;
   logic in_response_q;
@@ -110,8 +116,45 @@ module wmr_placement #(
   logic [7:0] fabric_result_tag;
 
   // each side of a fifo stays clear while either domain is in reset
-  assign core_clear = rst || core_side_fabric_rst;
-  assign fabric_clear = fabric_rst || fabric_side_core_rst;
+  // after its own reset a side also stays clear until the other side's clear has come back through a second
+  // synchroniser and ended, because after a reset of a few cycles it would otherwise read the other side's pointer
+  // from before the reset and take a stale word, burst or result
+  wmr_sync #(.WIDTH(1)) core_clear_return (
+    .clk(clk),
+    .d(fabric_side_core_rst),
+    .q(core_side_return)
+  );
+
+  wmr_sync #(.WIDTH(1)) fabric_clear_return (
+    .clk(fabric_clk),
+    .d(core_side_fabric_rst),
+    .q(fabric_side_return)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_waiting_q <= 1'b1;
+      core_returned_q <= 1'b0;
+    end else if (core_side_return) begin
+      core_returned_q <= 1'b1;
+    end else if (core_returned_q) begin
+      core_waiting_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_rst) begin
+      fabric_waiting_q <= 1'b1;
+      fabric_returned_q <= 1'b0;
+    end else if (fabric_side_return) begin
+      fabric_returned_q <= 1'b1;
+    end else if (fabric_returned_q) begin
+      fabric_waiting_q <= 1'b0;
+    end
+  end
+
+  assign core_clear = rst || core_side_fabric_rst || core_waiting_q;
+  assign fabric_clear = fabric_rst || fabric_side_core_rst || fabric_waiting_q;
 
   // response framing
   assign beat_fire = m_valid && m_ready;
