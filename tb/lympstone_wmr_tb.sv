@@ -2196,6 +2196,36 @@ module lympstone_wmr_tb;
     drain();
     check_status_registers();
     case_end();
+
+    // The reset reaches the core side about four cycles after the port, and a response's burst enters the AW FIFO
+    // about four cycles after its first beat. Stepping the reset one core cycle at a time across the response start
+    // moves the core-side reset event from after that entry to before it, through the cycles where the final-issued
+    // flag decides whether the command can still complete. Each port reset is low for four fabric cycles, which
+    // ends it before the FIFO clear has crossed to the core side and back.
+    case_begin("R2-4 fabric reset stepped across a final burst's entry into the AW FIFO");
+    for (int lead = -10; lead <= 6; lead++) begin
+      int swept;
+      int after;
+      longint start;
+      swept = create_command(6'd20);
+      void'(add_read(swept, traffic_qpns[lead & 3], 96, allocate(96, 0), 1'b1));
+      wait_accepted(swept);
+      start = core_cycle + 16;
+      packet_queue[packet_queue.size() - 1].not_before = start;
+      while (core_cycle < start + lead) begin
+        @(posedge core_clk);
+      end
+      pulse_fabric_reset(3);
+      after = create_command(6'd21);
+      void'(add_read(after, traffic_qpns[(lead + 1) & 3], 64, allocate(64, 0), 1'b1));
+      drain(3000);
+      if (!commands[swept].completed || !commands[after].completed) begin
+        fail($sformatf("reset %0d cycles from the response start: swept command completed %0d, next command completed %0d",
+                       lead, commands[swept].completed, commands[after].completed));
+      end
+    end
+    check_status_registers();
+    case_end();
   endtask
 
   task automatic run_ring_reset();
