@@ -36,12 +36,15 @@ First review
        leaked their tags.
      - serious
      - Each core-fabric FIFO is cleared as a unit, with each reset
-       synchronised into the other domain. The fabric side finishes a started
+       synchronised into the other domain. A side stays clear until the other
+       side's clear has come back to it, so a short reset cannot leave one side
+       reading the other's old pointer. The fabric side finishes a started
        burst with strobes low and drops results of bursts in flight. Commands
        voided by a fabric reset complete with an error status.
      - Bench runs ``test=core_reset``, ``test=fabric_reset`` and
        ``test=ring_reset``, each in mid-traffic with an access in the first
-       cycle after the reset
+       cycle after the reset. ``test=fabric_reset`` also repeats a
+       four-cycle fabric reset at 17 points around a response start
    * - DR-3
      - The transport counts a read done once it has sent its last response,
        so a fifth descriptor can arrive before the matcher retires the head
@@ -235,7 +238,9 @@ Second review
        enters the AW FIFO. A fabric reset marks unfinished commands failed and
        sets local-done only where that flag is set.
      - Fixed in the plan and the design
-     - ``test=fabric_reset`` (one command of each kind)
+     - ``test=fabric_reset`` (one command of each kind, and a four-cycle
+       reset stepped one core cycle at a time across a final burst's entry
+       into the AW FIFO)
    * - R2-5
      - A queue pair that fails with reads outstanding keeps its count at four.
        ``rdd_ready`` stays low for every queue pair and only a core reset

@@ -55,10 +55,16 @@ Closed:
 - The full RTL under `rtl/`, with `FABRIC_FIFO_DEPTH` set to 5.
 - Two Murphi models (`make model`) and the Python reference model with its tests.
 - The testbench of twelve runs, all passing in the sign-off command's bench check,
-  with coverage and mutants passing. Two mutants survive: one changes only which
-  clock the rate-B select synchroniser sees in test mode, which reaches no port;
-  the other changes the reset value of the matcher's head pointers, which every
-  slot sequence tolerates. Neither has a test that can catch it.
+  with coverage and mutants passing. Three mutants survive. One changes only
+  which clock the rate-B select synchroniser sees in test mode, which reaches no
+  port. One changes the reset value of the matcher's head pointers, which every
+  slot sequence tolerates. Neither has a test that can catch it. The third
+  removes the core side's wait for the fabric side's clear after a core reset,
+  which only a core reset of a few cycles needs, and no run has one yet.
+- Gate-level simulation of the synthesised netlist of commit 95a7c14: all
+  twelve runs pass from three random starts and from all ones
+  (`signoff run --only gatesim`). The final netlist does not exist yet, so the
+  other half of that check fails.
 - The project's own checks: the depth simulation, the clock-mux shift check, the
   four-state reset simulation and the scan shift simulation through all 16 chains,
   each seen to fail on a planted bad input (`runs/own_checks.rst`).
@@ -81,12 +87,22 @@ Open:
 
 Known weaknesses, found while checking the bench and the RTL:
 
-- Of 17 faults planted by hand in copies of the RTL, the bench caught 16. It
-  missed a final burst entering the AW FIFO in the same cycle as the
-  fabric-reset event.
-- The invariant assertions in `wmr_staging` and `wmr_completion` fire in an RTL
-  simulation that starts from random register values, before the reset has
-  reached them. The sign-off bench starts from zeros and is not affected.
+- Of 17 faults planted by hand in copies of the RTL, the bench caught 16. The
+  one it missed drops the final-burst notice that arrives in the same cycle as
+  the fabric-reset event. That cycle never comes, because the AW FIFO takes no
+  entry while the core side sees the fabric reset, so no test can tell this
+  copy from the design. `test=fabric_reset` now steps a four-cycle fabric
+  reset across a final burst's entry into the AW FIFO. It catches a copy whose
+  final-issued flag is set one cycle late, which the bench passed before. It
+  also found that a short fabric reset let the W and AW FIFOs hand out entries
+  from before the reset, which the placement unit now prevents.
+- A fabric reset of three cycles, the shortest that the integration notes
+  allow, still fails that stepped case, so the run holds the reset for four.
+- The invariant assertions in `wmr_ack_tracker`, `wmr_matcher`,
+  `wmr_matcher_install_queue` and `wmr_async_fifo` fire in an RTL simulation
+  that starts from random register values, before the reset has reached them.
+  Those of `wmr_staging` and `wmr_completion` wait for the domain's first
+  reset. The sign-off bench starts from zeros and is not affected.
 - On the placement of record the clock tree step stops in hold repair
   (`runs/second_pass.rst`): the short scan links need delay cells.
 
