@@ -61,10 +61,11 @@ Closed:
   slot sequence tolerates. Neither has a test that can catch it. The third
   removes the core side's wait for the fabric side's clear after a core reset,
   which only a core reset of a few cycles needs, and no run has one yet.
-- Gate-level simulation of the synthesised netlist of commit 95a7c14: all
-  twelve runs pass from three random starts and from all ones
-  (`signoff run --only gatesim`). The final netlist does not exist yet, so the
-  other half of that check fails.
+- Gate-level simulation of the synthesised netlist (`signoff run --only
+  gatesim`): all twelve runs pass from three random starts and from all ones
+  on the netlist of commit 95a7c14, and from six random starts and all ones on
+  that of commit 34be258. The final netlist does not exist yet, so the other
+  half of that check fails.
 - The project's own checks: the depth simulation, the clock-mux shift check, the
   four-state reset simulation and the scan shift simulation through all 16 chains,
   each seen to fail on a planted bad input (`runs/own_checks.rst`).
@@ -97,7 +98,9 @@ Known weaknesses, found while checking the bench and the RTL:
   also found that a short fabric reset let the W and AW FIFOs hand out entries
   from before the reset, which the placement unit now prevents.
 - A fabric reset of three cycles, the shortest that the integration notes
-  allow, still fails that stepped case, so the run holds the reset for four.
+  allow, ends before the synchronised reset has acted. Pass-through words and
+  W beats taken before the reset then leave the block after it, so the stepped
+  case fails with three cycles and holds the reset for four.
 - The invariant assertions in `wmr_ack_tracker`, `wmr_matcher`,
   `wmr_matcher_install_queue` and `wmr_async_fifo` fire in an RTL simulation
   that starts from random register values, before the reset has reached them.
