@@ -98,9 +98,10 @@ Known weaknesses, found while checking the bench and the RTL:
   also found that a short fabric reset let the W and AW FIFOs hand out entries
   from before the reset, which the placement unit now prevents.
 - A fabric reset of three cycles, the shortest that the integration notes
-  allow, ends before the synchronised reset has acted. Pass-through words and
-  W beats taken before the reset then leave the block after it, so the stepped
-  case fails with three cycles and holds the reset for four.
+  allow, ends before the synchronised reset has acted. A pass-through word
+  taken before the reset then leaves the block after it, and the stepped case
+  also sees W beats with wrong data, not yet traced. The case therefore holds
+  the reset for four cycles.
 - The invariant assertions in `wmr_ack_tracker`, `wmr_matcher`,
   `wmr_matcher_install_queue` and `wmr_async_fifo` fire in an RTL simulation
   that starts from random register values, before the reset has reached them.
