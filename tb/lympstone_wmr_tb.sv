@@ -2197,11 +2197,9 @@ module lympstone_wmr_tb;
     check_status_registers();
     case_end();
 
-    // The reset reaches the core side about four cycles after the port, and a response's burst enters the AW FIFO
-    // about four cycles after its first beat. Stepping the reset one core cycle at a time across the response start
-    // moves the core-side reset event from after that entry to before it, through the cycles where the final-issued
-    // flag decides whether the command can still complete. Each port reset is low for four fabric cycles, which
-    // ends it before the FIFO clear has crossed to the core side and back.
+    // the reset is stepped one core cycle at a time across the response start, so that the core-side reset event
+    // moves from after the final burst's entry into the AW FIFO to before it. A four-cycle port reset ends before
+    // the FIFO clear has crossed to the core side and back.
     case_begin("R2-4 fabric reset stepped across a final burst's entry into the AW FIFO");
     for (int lead = -10; lead <= 6; lead++) begin
       int swept;
