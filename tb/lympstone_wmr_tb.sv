@@ -2171,6 +2171,22 @@ module lympstone_wmr_tb;
     drain();
     check_status_registers();
     case_end();
+
+    // four cycles of port reset, the shortest that keeps every port idle until the synchronised reset has acted
+    case_begin("core resets of four cycles in mid-traffic");
+    for (int i = 0; i < 12; i++) begin
+      program_block(3'd4);
+      add_mixed(6, traffic_qpns, 3000);
+      wait_core(60 + 7 * i);
+      pulse_core_reset(3);
+      release_core_reset();
+      wait_core(100);
+    end
+    program_block(3'd4);
+    add_mixed(10, traffic_qpns, 3000);
+    drain();
+    check_status_registers();
+    case_end();
   endtask
 
   task automatic run_fabric_reset();
