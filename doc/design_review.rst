@@ -43,8 +43,9 @@ First review
        voided by a fabric reset complete with an error status.
      - Bench runs ``test=core_reset``, ``test=fabric_reset`` and
        ``test=ring_reset``, each in mid-traffic with an access in the first
-       cycle after the reset. ``test=fabric_reset`` also repeats a
-       four-cycle fabric reset at 17 points around a response start
+       cycle after the reset. ``test=core_reset`` adds twelve four-cycle
+       core resets and ``test=fabric_reset`` a four-cycle fabric reset at 17
+       points around a response start
    * - DR-3
      - The transport counts a read done once it has sent its last response,
        so a fifth descriptor can arrive before the matcher retires the head

@@ -59,8 +59,10 @@ Closed:
   which clock the rate-B select synchroniser sees in test mode, which reaches no
   port. One changes the reset value of the matcher's head pointers, which every
   slot sequence tolerates. Neither has a test that can catch it. The third
-  removes the core side's wait for the fabric side's clear after a core reset,
-  which only a core reset of a few cycles needs, and no run has one yet.
+  removes the core side's wait for the fabric side's clear after a core reset.
+  Even the four-cycle core resets of `test=core_reset` leave enough time for
+  the clear to cross without it, at 937.5 MHz and with the phases the bench
+  gives.
 - Gate-level simulation of the synthesised netlist (`signoff run --only
   gatesim`): all twelve runs pass from three random starts and from all ones
   on the netlist of commit 95a7c14, and from six random starts and all ones on
@@ -97,11 +99,13 @@ Known weaknesses, found while checking the bench and the RTL:
   final-issued flag is set one cycle late, which the bench passed before. It
   also found that a short fabric reset let the W and AW FIFOs hand out entries
   from before the reset, which the placement unit now prevents.
-- A fabric reset of three cycles, the shortest that the integration notes
-  allow, ends before the synchronised reset has acted. A pass-through word
-  taken before the reset then leaves the block after it, and the stepped case
-  also sees W beats with wrong data, not yet traced. The case therefore holds
-  the reset for four cycles.
+- A port reset of three cycles, the shortest that the integration notes
+  allow, ends before the synchronised reset has acted. After a three-cycle
+  fabric reset a pass-through word taken before the reset leaves the block
+  after it, and the stepped case also sees W beats with wrong data, not yet
+  traced. Twelve three-cycle core resets in mid-traffic give mirror beats that
+  the bench does not expect. With four cycles every case passes, so the bench
+  uses four, and the integration notes still say three.
 - The invariant assertions in `wmr_ack_tracker`, `wmr_matcher`,
   `wmr_matcher_install_queue` and `wmr_async_fifo` fire in an RTL simulation
   that starts from random register values, before the reset has reached them.
