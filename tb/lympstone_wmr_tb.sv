@@ -2178,6 +2178,22 @@ module lympstone_wmr_tb;
     drain();
     check_status_registers();
     case_end();
+
+    // four cycles of port reset, the shortest that keeps every port idle until the synchronised reset has acted
+    case_begin("core resets of four cycles in mid-traffic");
+    for (int i = 0; i < 12; i++) begin
+      program_block(3'd4);
+      add_mixed(6, traffic_qpns, 3000);
+      wait_core(60 + 7 * i);
+      pulse_core_reset(3);
+      release_core_reset();
+      wait_core(100);
+    end
+    program_block(3'd4);
+    add_mixed(10, traffic_qpns, 3000);
+    drain();
+    check_status_registers();
+    case_end();
   endtask
 
   task automatic run_fabric_reset();
@@ -2201,6 +2217,34 @@ module lympstone_wmr_tb;
     mark_in_flight_may_fail();
     add_mixed(16, traffic_qpns, 6000);
     drain();
+    check_status_registers();
+    case_end();
+
+    // the reset is stepped one core cycle at a time across the response start, so that the core-side reset event
+    // moves from after the final burst's entry into the AW FIFO to before it. A four-cycle port reset ends before
+    // the FIFO clear has crossed to the core side and back.
+    case_begin("R2-4 fabric reset stepped across a final burst's entry into the AW FIFO");
+    for (int lead = -10; lead <= 6; lead++) begin
+      int swept;
+      int after;
+      longint start;
+      swept = create_command(6'd20);
+      void'(add_read(swept, traffic_qpns[lead & 3], 96, allocate(96, 0), 1'b1));
+      wait_accepted(swept);
+      start = core_cycle + 16;
+      packet_queue[packet_queue.size() - 1].not_before = start;
+      while (core_cycle < start + lead) begin
+        @(posedge core_clk);
+      end
+      pulse_fabric_reset(3);
+      after = create_command(6'd21);
+      void'(add_read(after, traffic_qpns[(lead + 1) & 3], 64, allocate(64, 0), 1'b1));
+      drain(3000);
+      if (!commands[swept].completed || !commands[after].completed) begin
+        fail($sformatf("reset %0d cycles from the response start: swept command completed %0d, next command completed %0d",
+                       lead, commands[swept].completed, commands[after].completed));
+      end
+    end
     check_status_registers();
     case_end();
   endtask

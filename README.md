@@ -55,10 +55,18 @@ Closed:
 - The full RTL under `rtl/`, with `FABRIC_FIFO_DEPTH` set to 5.
 - Two Murphi models (`make model`) and the Python reference model with its tests.
 - The testbench of twelve runs, all passing in the sign-off command's bench check,
-  with coverage and mutants passing. Two mutants survive: one changes only which
-  clock the rate-B select synchroniser sees in test mode, which reaches no port;
-  the other lets a CMD_DATA read take the command table port in the cycle of a
-  command install, and no run reads CMD_DATA while another tag is installed.
+  with coverage and mutants passing on each branch before they were merged.
+  The survivors seen there: the rate-B select synchroniser's clock in test mode
+  (reaches no port), the matcher's head pointer reset value (every slot
+  sequence tolerates it), a CMD_DATA read in the cycle of a command install (no
+  run reads CMD_DATA while another tag is installed), and the core side's wait
+  for the fabric side's clear after a core reset (the four-cycle core resets of
+  `test=core_reset` leave enough time for the clear to cross without it).
+- Gate-level simulation of the synthesised netlist (`signoff run --only
+  gatesim`): all twelve runs pass from three random starts and from all ones
+  on the netlist of commit 95a7c14, and from six random starts and all ones on
+  that of commit 34be258. The final netlist does not exist yet, so the other
+  half of that check fails.
 - The project's own checks: the depth simulation, the clock-mux shift check, the
   four-state reset simulation and the scan shift simulation through all 16 chains,
   each seen to fail on a planted bad input (`runs/own_checks.rst`).
@@ -83,12 +91,27 @@ Open:
 
 Known weaknesses, found while checking the bench and the RTL:
 
-- Of 17 faults planted by hand in copies of the RTL, the bench caught 16. It
-  missed a final burst entering the AW FIFO in the same cycle as the
-  fabric-reset event.
-- The invariant assertions in `wmr_staging` and `wmr_completion` fire in an RTL
-  simulation that starts from random register values, before the reset has
-  reached them. The sign-off bench starts from zeros and is not affected.
+- Of 17 faults planted by hand in copies of the RTL, the bench caught 16. The
+  one it missed drops the final-burst notice that arrives in the same cycle as
+  the fabric-reset event. That cycle never comes, because the AW FIFO takes no
+  entry while the core side sees the fabric reset, so no test can tell this
+  copy from the design. `test=fabric_reset` now steps a four-cycle fabric
+  reset across a final burst's entry into the AW FIFO. It catches a copy whose
+  final-issued flag is set one cycle late, which the bench passed before. It
+  also found that a short fabric reset let the W and AW FIFOs hand out entries
+  from before the reset, which the placement unit now prevents.
+- A port reset of three cycles, the shortest that the integration notes
+  allow, ends before the synchronised reset has acted. After a three-cycle
+  fabric reset a pass-through word taken before the reset leaves the block
+  after it, and the stepped case also sees W beats with wrong data, not yet
+  traced. Twelve three-cycle core resets in mid-traffic give mirror beats that
+  the bench does not expect. With four cycles every case passes, so the bench
+  uses four, and the integration notes still say three.
+- The invariant assertions in `wmr_ack_tracker`, `wmr_matcher`,
+  `wmr_matcher_install_queue` and `wmr_async_fifo` fire in an RTL simulation
+  that starts from random register values, before the reset has reached them.
+  Those of `wmr_staging` and `wmr_completion` wait for the domain's first
+  reset. The sign-off bench starts from zeros and is not affected.
 - On the placement of record the clock tree step stops in hold repair
   (`runs/second_pass.rst`): the short scan links need delay cells.
 
