@@ -77,9 +77,12 @@ Resets
 ------
 
 Each reset is active low, asynchronous at the pin and synchronised inside.
-The domain's clock must run while its reset is asserted, for at least three of
+The domain's clock must run while its reset is asserted, for at least four of
 its cycles, and the core clock mux must have a rate clock selected for the core
-reset to act. Each reset may be asserted alone, with the results given in the
+reset to act. The mux's select flops have no reset, so at power-up both rate
+gates can be open for up to two cycles of each rate clock. ``core_rst_n``
+must therefore stay asserted from power-up until both rate clocks have run
+for four cycles, and then for four more cycles of the selected clock. Each reset may be asserted alone, with the results given in the
 Resets section of *Lympstone-WMR specification*. The interconnect behind
 ``axi_`` and the back-end neighbours of the pass-through must share
 ``fabric_rst_n``.

@@ -406,8 +406,14 @@ ASAP7 scan flop has an asynchronous one. A domain's clock must therefore run
 while its reset is asserted. ``test_mode`` bypasses each synchroniser, and the
 tester drives the resets directly. Each reset is also synchronised into the
 other side of the core-fabric FIFOs, and a FIFO side stays clear while its own
-reset or the other side's synchronised reset is asserted. Each FIFO is
-therefore cleared as one unit.
+reset or the other side's synchronised reset is asserted. After its own
+reset a side also stays clear until the other side's clear has come back
+through a second synchroniser and ended, because after a reset of a few
+cycles it would otherwise read the other side's pointer from before the
+reset. Each FIFO is therefore cleared as one unit. A port reset must last at
+least four cycles of its domain's clock. The testbench shows the core and
+fabric resets correct at four cycles, and at three cycles it sees stale
+pass-through and write beats whose cause has not been traced.
 
 No port accepts a transfer while the logic behind it is in reset. Every ready
 output is low and every valid output is low during its domain's reset.

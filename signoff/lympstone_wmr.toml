@@ -79,6 +79,12 @@ reason = "the core and fabric resets are synchronised into the other side, so ea
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core_reset_to_fabric.stage2_q", "u_fabric_reset_to_core.stage2_q"]
+to = ["u_placement.core_clear_return.stage1_q", "u_placement.fabric_clear_return.stage1_q"]
+reason = "each side's synchronised copy of the other domain's reset returns through a second synchroniser, and a FIFO side stays clear until it has come back (Lympstone-WMR specification, Resets and Crossings)"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["rate_sel"]
 to = ["u_core_clock_mux.u_select_a.stage1_q", "u_core_clock_mux.u_select_b.stage1_q"]
 gated_by = ["u_core_clock_mux.u_select_a.q", "u_core_clock_mux.u_select_b.q"]
