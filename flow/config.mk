@@ -57,8 +57,9 @@ export MAX_ROUTING_LAYER = M7
 
 # clock tree
 # flow/cts.tcl builds the trees itself (flow/clock_tree.tcl) and repairs
-# timing against them.
-export MODE_SDC = $(SDC_FILE)
+# timing against them. From there on the flow SDC adds the scan clock to
+# the 200G clocks, so that hold in shift is repaired too.
+export MODE_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 
 # timing repair, after the tree and at global route
 # 10 ps of hold margin at FF covers the step from placement estimates to

@@ -1,6 +1,11 @@
 utl::set_metrics_stage "cts__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+
+# From the tree on, the flow times the 200G clocks and the scan clock
+# together (constraints/flow.sdc), so the placed database is loaded with
+# that SDC in place of the one placement used.
+file copy -force $::env(MODE_SDC) $::env(RESULTS_DIR)/4_0_mode.sdc
+load_design 3_place.odb 4_0_mode.sdc
 
 # scan enable
 # The mode SDC holds scan_en at 0, so placement left it one net of about

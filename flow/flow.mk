@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS = $(FLOW_WORK)/floorplan/macro_placement.tcl $(FLOW_WORK)/floorplan/pin_placement.tcl
 
-.PHONY: synth floorplan-scripts floorplan place ci-flow cts grt route final clock-report stage-report pictures
+.PHONY: synth floorplan-scripts floorplan place ci-flow cts grt route final eco clock-report stage-report pictures
 
 synth:
 	$(ORFS) synth
@@ -61,6 +61,16 @@ route:
 final:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# Timing ECO on the routed database, written as the eco variant's filled
+# database, which the final report and the GDS then take up.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/lympstone_wmr/eco
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_RESULTS=$(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # insertion delay, skew and SLVT share at SS, one session a rate mode
 REPORT_ODB ?= 4_cts.odb
