@@ -7,15 +7,45 @@ source $::env(SCRIPTS_DIR)/load.tcl
 file copy -force $::env(MODE_SDC) $::env(RESULTS_DIR)/4_0_mode.sdc
 load_design 3_place.odb 4_0_mode.sdc
 
+# port buffers
+# Placement buffered the data ports only. The clock, scan and test ports,
+# which its SDC held constant or took as clocks, get a buffer at the pin
+# here, so that no port meets logic directly.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net isSpecial] } {
+    continue
+  }
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set buffered 0
+    }
+  }
+  if { $buffered } {
+    continue
+  }
+  set name [$bterm getName]
+  set cell [expr {[string match clk_* $name] || $name eq "scan_clk" ? "BUFx12_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_SL"}]
+  lassign [$bterm getFirstPinLocation] found x y
+  set suffix [regsub -all {[^A-Za-z0-9]} $name _]
+  insert_buffer -net [$net getName] -buffer_cell $cell -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name port_buffer_$suffix -net_name port_net_$suffix
+  utl::info FLW 939 "$name buffered"
+}
+
+source $::env(PROJECT_DIR)/flow/clock_prepare.tcl
+
 # scan enable
 # The mode SDC holds scan_en at 0, so placement left it one net of about
-# 17,700 pins. Its buffer tree is built here with the constant lifted.
+# 17,700 pins, and the split clock gates add their SE pins to it. Its buffer
+# tree is built here with the constant lifted.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
 
-source $::env(PROJECT_DIR)/flow/clock_prepare.tcl
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 
 # constraints against the built tree
