@@ -10,14 +10,15 @@ edge through two register stages. It is one flat ASAP7 block, `lympstone_wmr`,
 with eight SRAM macros, timed at 937.5 MHz (SS, 0.63 V, 100 C) in the modes
 `func_200g`, `func_100g` and `scan_shift`.
 
-The design is **not signed off**. No full `signoff run` has been made yet: the
-clock tree misses its insertion and skew limits, and detailed routing has not
-been run (see Status).
+The design is **not signed off**. The first full pass reached GDS and a
+sign-off run on the RTL before the queue-pair flush (`runs/first_full_pass.rst`);
+the pass on the current RTL is the one the tables below will be rewritten
+from, and its misses go to `signoff/pending`.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The picture is the first placement (scan flops blue, other cells grey, clock
-cells red, macros dark grey), drawn by `flow/layout_image.py`.
+The picture is the routed layout of the first full pass, drawn by
+`flow/routed_image.py`.
 
 ## Targets and results
 
