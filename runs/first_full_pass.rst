@@ -83,4 +83,7 @@ Causes and fixes
 The ``eco`` target (``flow/eco.tcl``) was tried on this database: it
 repaired the core_a setup misses with one buffer and four resized cells and
 two hold buffers, rerouted 16 nets, and detailed routing reached 0
-violations in 30 minutes on 4 threads.
+violations in 30 minutes on 4 threads. The final report of the ``eco``
+variant, with its own extraction, gives core_a setup +6.5 ps and hold
++5.2 ps, fabric +10.6 ps and +6.7 ps (38 minutes for the whole target).
+Sign-off was not run on that database.
