@@ -38,11 +38,11 @@ floorplan-check: ci-flow
 
 # sign-off from a clean checkout: the flow to GDS, the command in full, then
 # the project's own checks on the routed database
-FINAL_RESULTS = build/flow/results/asap7/lympstone_wmr/base
+FINAL_RESULTS = build/flow/results/asap7/lympstone_wmr/eco
 
 signoff:
 	$(MAKE) -f flow/flow.mk place FLOW_CORES=$(FLOW_CORES)
-	$(MAKE) -f flow/flow.mk cts grt route final FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) -f flow/flow.mk cts grt route final eco FLOW_CORES=$(FLOW_CORES)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -52,8 +52,8 @@ own-checks:
 	status=0; \
 	python3 tests/reset_xsim.py || status=1; \
 	python3 tests/depth_sim.py || status=1; \
-	$(MAKE) -f flow/flow.mk clock-report REPORT_ODB=6_final.odb REPORT_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef || status=1; \
-	$(MAKE) -f flow/flow.mk stage-report STAGE=6_final STAGE_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef || status=1; \
+	$(MAKE) -f flow/flow.mk clock-report FLOW_VARIANT=eco REPORT_ODB=6_final.odb REPORT_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef || status=1; \
+	$(MAKE) -f flow/flow.mk stage-report FLOW_VARIANT=eco STAGE=6_final STAGE_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef || status=1; \
 	openroad -python -exit scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb --config flow/config.mk || status=1; \
 	python3 tests/scan_shift.py --odb $(FINAL_RESULTS)/6_final.odb || status=1; \
 	exit $$status

@@ -2,15 +2,18 @@ include = "signoff/lympstone_wmr.limits.toml"
 design = "design.json"
 patience = 4
 
-# -D layout=3_place runs the logic checks on the placed database before routing
+# The routed database is the eco variant's, which the ECO stage writes from
+# the base variant's. -D final=...base -D layout=3_place runs the logic checks
+# on the placed database before routing.
 [vars]
 results = "build/flow/results/asap7/lympstone_wmr/base"
+final = "build/flow/results/asap7/lympstone_wmr/eco"
 layout = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/$layout.odb"
-gds = "$results/6_final.gds"
+odb = "$final/$layout.odb"
+gds = "$final/6_final.gds"
 
 # modes
 
