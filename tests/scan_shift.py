@@ -72,6 +72,17 @@ def trace_chains(instances, aliases):
             else:
                 loads[net].append((name, pin))
 
+    def output_port(net):
+        # the scan_out port behind a net, through the port buffer if there is one
+        while True:
+            if aliases.get(net, "").startswith("scan_out["):
+                return aliases[net]
+            buffers = [instances[name][1]["Y"] for name, pin in loads[net]
+                       if is_buffer(instances[name][0]) and pin == "A"]
+            if len(buffers) != 1:
+                return ""
+            net = buffers[0]
+
     def next_stops(net):
         # follow buffers and inverters, which repair may have put on a chain
         stops = []
@@ -84,7 +95,7 @@ def trace_chains(instances, aliases):
                     stops.append((name, inversions))
                 elif is_buffer(cell) and pin == "A":
                     pending.append((pins["Y"], inversions + cell.startswith("INV")))
-                elif cell.startswith("AND2") and aliases.get(pins["Y"], "").startswith("scan_out["):
+                elif cell.startswith("AND2") and output_port(pins["Y"]):
                     stops.append((name, inversions))
         return stops
 
@@ -113,7 +124,7 @@ def trace_chains(instances, aliases):
             inversions += path_inversions
             cell, pins = instances[name]
             if not cell.startswith("SDFH"):
-                port = aliases[pins["Y"]]
+                port = output_port(pins["Y"])
                 if port != f"scan_out[{k}]":
                     sys.exit(f"chain {k} ends on {port}")
                 break
