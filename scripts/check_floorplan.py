@@ -237,13 +237,24 @@ class Check:
                 plain.append(inst.getName())
             elif master.startswith("SDFH"):
                 scan += 1
-                enable = inst.findITerm("SE").getNet()
-                if enable is None or enable.getName() != "scan_en":
+                if not reaches_scan_enable(inst.findITerm("SE").getNet()):
                     unconnected.append(inst.getName())
         self.result("scan flops", scan > 0 and not plain,
                     f"{scan} scan flops, {len(plain)} plain flops {' '.join(plain[:3])}".strip())
         self.result("scan enable", not unconnected,
                     f"{len(unconnected)} scan flops with SE off scan_en {' '.join(unconnected[:3])}".strip())
+
+
+def reaches_scan_enable(net):
+    # back from an SE pin through the buffer tree that repair builds on scan_en
+    while net is not None:
+        if net.getName() == "scan_en" or any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
+            return True
+        driver = net.getFirstOutput()
+        if driver is None or not driver.getInst().getMaster().getName().startswith("BUF"):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+    return False
 
 
 def layer_index(name):
