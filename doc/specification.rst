@@ -410,10 +410,21 @@ reset or the other side's synchronised reset is asserted. After its own
 reset a side also stays clear until the other side's clear has come back
 through a second synchroniser and ended, because after a reset of a few
 cycles it would otherwise read the other side's pointer from before the
-reset. Each FIFO is therefore cleared as one unit. A port reset must last at
-least four cycles of its domain's clock. The testbench shows the core and
-fabric resets correct at four cycles, and at three cycles it sees stale
-pass-through and write beats whose cause has not been traced.
+reset. Each FIFO is therefore cleared as one unit.
+
+A port reset must last at least four cycles of its domain's clock. Each
+valid output is a flop that only the synchronised reset clears, and that
+reset acts on the third clock edge at which the port reset is low. A port
+reset of two edges has ended by then, so in the first cycle after its
+release a neighbour that shares the reset can take a transfer from before
+it (a pass-through word, a mirror beat, or an AW burst whose W beats then
+carry the wrong data), and a two-edge fabric reset can be missed by the
+core_b synchroniser in 100G. The testbench passes with resets of three
+edges and fails with two. Four cycles leave one edge of margin against a
+neighbour with its own two-flop synchroniser. In 100G the core side learns
+of a fabric reset 2 to 4 ns after it ends, so a command accepted in the
+first one or two core_b cycles after the release can complete with an error
+status. This figure is counted from the synchronisers, not simulated.
 
 No port accepts a transfer while the logic behind it is in reset. Every ready
 output is low and every valid output is low during its domain's reset.

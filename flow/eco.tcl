@@ -19,9 +19,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+# The platform's SDF* rule keeps synthesis off the scan flops, and it also
+# kept repair from upsizing a weak SDFHx1 that drives a wide select, which
+# the first ECO round on this design left 19 ps short. Both it and the HB
+# delay cells are freed here. The setup margin covers the change from
+# estimates to the new routes of the touched nets.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -setup_margin 5 -hold_margin 5 -verbose
+unset_dont_use [get_lib_cells SDFH*_ASAP7_75t_*]
+repair_timing -setup_margin 15 -hold_margin 5 -verbose
 
 # only new and resized cells move
 set held {}
