@@ -81,9 +81,8 @@ to = ["u_core_reset_to_fabric.stage1_q", "u_fabric_reset_to_core.stage1_q"]
 reason = "the core and fabric resets are synchronised into the other side, so each core-fabric FIFO is cleared as one unit (Lympstone-WMR specification, Resets and Crossings)"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset_to_fabric.stage2_q", "u_fabric_reset_to_core.stage2_q"]
-to = ["u_placement.core_clear_return.stage1_q", "u_placement.fabric_clear_return.stage1_q"]
+scheme = "reset"
+from = ["u_core_reset_to_fabric.q", "u_fabric_reset_to_core.q"]
 reason = "each side's synchronised copy of the other domain's reset returns through a second synchroniser, and a FIFO side stays clear until it has come back (Lympstone-WMR specification, Resets and Crossings)"
 
 [[crossing]]
@@ -102,7 +101,7 @@ reason = "the cross-coupled rate-clock enables, each synchronised in the other r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_placement.word_fifo.wr_gray_q", "u_placement.word_fifo.rd_gray_q", "u_placement.burst_fifo.wr_gray_q", "u_placement.burst_fifo.rd_gray_q", "u_placement.result_fifo.wr_gray_q", "u_placement.result_fifo.rd_gray_q", "u_placement.word_fifo.wr_index_q[3]", "u_placement.word_fifo.rd_index_q[3]", "u_placement.burst_fifo.wr_index_q[3]", "u_placement.burst_fifo.rd_index_q[3]", "u_placement.result_fifo.wr_index_q[3]", "u_placement.result_fifo.rd_index_q[3]"]
+from = ["u_placement.word_fifo.wr_gray_q", "u_placement.word_fifo.rd_gray_q", "u_placement.burst_fifo.wr_gray_q", "u_placement.burst_fifo.rd_gray_q", "u_placement.result_fifo.wr_gray_q", "u_placement.result_fifo.rd_gray_q", "u_placement.burst_fifo.wr_index_q[3]", "u_placement.burst_fifo.rd_index_q[3]", "u_placement.result_fifo.wr_index_q[3]", "u_placement.result_fifo.rd_index_q[3]"]
 reason = "Gray pointers of the three core-fabric FIFOs, each bit into a two-flop synchroniser (Lympstone-WMR specification, Crossings). Synthesis keeps one register for bit 3 of a pointer and bit 3 of its index, which are equal."
 
 [[crossing]]
