@@ -7,7 +7,7 @@ set_input_delay 0 -clock ring [get_ports ring_rst_n]
 # stage within one fabric period
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rate_sel core_rst_n fabric_rst_n ring_rst_n}]
 # asynchronous inputs: no hold relation to any clock
-set_false_path -hold -from [get_ports {rate_sel core_rst_n fabric_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rate_sel core_rst_n fabric_rst_n ring_rst_n}] -to [get_clocks {core_a core_b fabric ring}]
 
 # crossings
 # core to fabric: FIFO Gray pointers, the words they release and the core

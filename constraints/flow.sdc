@@ -39,12 +39,11 @@ set ring_clock ring
 source constraints/interfaces.tcl
 source constraints/crossings_200g.tcl
 
-# shift: every port against the scan clock as well, but for the
-# asynchronous inputs, which keep their bound to the first synchroniser stage
+# shift: every port against the scan clock as well
 set tester [at_mean_arrival scan]
 set shift_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if { [get_name $port] ni {rate_sel core_rst_n fabric_rst_n ring_rst_n scan_en} } {
+  if { [get_name $port] ne "scan_en" } {
     lappend shift_inputs $port
   }
 }
@@ -52,6 +51,8 @@ set_input_delay {*}$tester -max 4000 -add_delay $shift_inputs
 set_input_delay {*}$tester -min 0 -add_delay $shift_inputs
 set_output_delay {*}$tester -max 4000 -add_delay [all_outputs]
 set_output_delay {*}$tester -min 0 -add_delay [all_outputs]
-# shift: the asynchronous inputs are held by the tester, and their bound to
-# the first synchroniser stage has no meaning toward a scan-timed port
-set_false_path -from [get_ports {rate_sel core_rst_n fabric_rst_n ring_rst_n}] -to [get_clocks scan]
+# shift: the tester drives the resets directly, so their hold against the
+# scan clock is timed, but the bound to the first synchroniser stage has no
+# meaning toward a scan-timed port
+set_false_path -setup -from [get_ports {rate_sel core_rst_n fabric_rst_n ring_rst_n}] -to [get_clocks scan]
+set_false_path -setup -from [get_clocks scan] -through [get_ports {rate_sel core_rst_n fabric_rst_n ring_rst_n}]

@@ -2,7 +2,9 @@
 # Setup and hold are repaired against the extracted parasitics of the final
 # report, and only the nets that the repair touched are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+file copy -force $::env(MODE_SDC) $::env(RESULTS_DIR)/6_eco_mode.sdc
+set ::clock_tree_built 1
+load_design 6_final.odb 6_eco_mode.sdc
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
@@ -19,6 +21,13 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# slew and capacitance, scan_en included
+# HB delay cells from hold repair drive their loads with slow edges.
+unset_case_analysis [get_ports scan_en]
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
+
 # The platform's SDF* rule keeps synthesis off the scan flops, and it also
 # kept repair from upsizing a weak SDFHx1 that drives a wide select, which
 # the first ECO round on this design left 19 ps short. Both it and the HB
