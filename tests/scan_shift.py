@@ -204,7 +204,7 @@ def write_models(instances, work):
             models.append(macros[cell].read_text())
         elif kind:
             models.append(SEQUENTIAL_MODELS[kind].format(name=cell))
-        elif cell.startswith("TAPCELL"):
+        elif cell.startswith(("TAPCELL", "FILLER", "DECAP")):
             models.append(f"module {cell};\nendmodule\n")
         elif cell in library and not library[cell]["sequential"]:
             entry = library[cell]
