@@ -22,6 +22,10 @@ one instance per front-end port. It is timed at SS 0.63 V 100 C with 5% OCV for
 setup and at FF for hold. Ports, transfer rules, registers and the outcome of
 every meeting of two requests are given in *Lympstone-WMR interface*.
 
+The RTL is frozen at commit 87c9de7, whose netlist was taken through the flow
+to GDS and the full sign-off run. A later RTL change needs a reason from a
+report, a review finding or a failing test, and is recorded with it.
+
 Units
 -----
 

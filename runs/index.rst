@@ -150,6 +150,26 @@ without macros.
      - not run
      - not run
      - not read
+   * - First full pass (*First full pass to GDS*)
+     - 95a7c14
+     - GDS, sign-off without the function group
+     - -28.2
+     - +10.6
+     - -130.9
+     - +4.3 (scan_shift -37.3)
+     - 0
+     - 0
+     - 12,280
+   * - Run of record (*Sign-off run of record*)
+     - 87c9de7
+     - GDS after the ECO stage, full sign-off
+     - -19.2
+     - +15.5
+     - -46.8
+     - +6.1 (scan_shift output -24.0)
+     - 0
+     - 0
+     - 12,309
 
 The pictures here are drawn by ``flow/layout_image.py`` (``make -f
 flow/flow.mk pictures``). ``placed.png`` and ``global_route_overflow.png``
@@ -157,4 +177,6 @@ come from the second pass: the first placement (scan flops blue, other cells
 grey, clock gates and clock buffers red, macros dark grey) and the tenth
 iteration of its global route at the platform margin (horizontal overflow
 red, vertical blue). ``clock_tree.png`` is the own tree on the placement of
-record (core blue, fabric orange, ring green).
+commit 95a7c14 (core blue, fabric orange, ring green), ``global_route_m6.png``
+the M6 demand over the staging field, and ``routed.png`` the routed layout of
+record, drawn by ``flow/routed_image.py``.
