@@ -169,7 +169,11 @@ without macros.
      - +6.1 (scan_shift output -24.0)
      - 0
      - 0
-     - 12,309
+     - 12,310
+
+``signoff.csv`` is written by ``signoff run signoff/lympstone_wmr.toml
+--record`` and holds the main figures of the run of record, which later runs
+are compared with.
 
 The pictures here are drawn by ``flow/layout_image.py`` (``make -f
 flow/flow.mk pictures``). ``placed.png`` and ``global_route_overflow.png``

@@ -1,0 +1,33 @@
+name,figure,value
+lympstone_wmr,bench_aligned_2_beat_beats_per_kcycle,1000
+lympstone_wmr,bench_contiguous_8_beat_beats_per_kcycle,947
+lympstone_wmr,bench_local_beats_per_kcycle,1000
+lympstone_wmr,bench_mirror_beats_per_kcycle,1000
+lympstone_wmr,bench_mirror_latency_cycles,9
+lympstone_wmr,bench_unaligned_10_beat_beats_per_kcycle,968
+lympstone_wmr,bench_unaligned_11_beat_beats_per_kcycle,978
+lympstone_wmr,bench_unaligned_12_beat_beats_per_kcycle,983
+lympstone_wmr,bench_unaligned_13_beat_beats_per_kcycle,990
+lympstone_wmr,bench_unaligned_14_beat_beats_per_kcycle,995
+lympstone_wmr,bench_unaligned_15_beat_beats_per_kcycle,1000
+lympstone_wmr,bench_unaligned_2_beat_beats_per_kcycle,711
+lympstone_wmr,bench_unaligned_3_beat_beats_per_kcycle,799
+lympstone_wmr,bench_unaligned_4_beat_beats_per_kcycle,853
+lympstone_wmr,bench_unaligned_5_beat_beats_per_kcycle,889
+lympstone_wmr,bench_unaligned_6_beat_beats_per_kcycle,914
+lympstone_wmr,bench_unaligned_7_beat_beats_per_kcycle,933
+lympstone_wmr,bench_unaligned_8_beat_beats_per_kcycle,948
+lympstone_wmr,bench_unaligned_9_beat_beats_per_kcycle,960
+lympstone_wmr,cell_area_um2,12309.9
+lympstone_wmr,core_area_um2,40740.1
+lympstone_wmr,die_area_um2,42551.1
+lympstone_wmr,excepted_endpoints,4965
+lympstone_wmr,exceptions,43
+lympstone_wmr,hold_slack_ns,-0.024023
+lympstone_wmr,max_delays_ns,4.2
+lympstone_wmr,period_ns,1.06667
+lympstone_wmr,power_mw,80.9231
+lympstone_wmr,setup_slack_ns,-0.01922
+lympstone_wmr,synth_cells,71336
+lympstone_wmr,timed_endpoints,110938
+lympstone_wmr,wire_length_um,723731

@@ -10,111 +10,117 @@ edge through two register stages. It is one flat ASAP7 block, `lympstone_wmr`,
 with eight SRAM macros, timed at 937.5 MHz (SS, 0.63 V, 100 C) in the modes
 `func_200g`, `func_100g` and `scan_shift`.
 
-The design is **not signed off**. The first full pass reached GDS and a
-sign-off run on the RTL before the queue-pair flush (`runs/first_full_pass.rst`);
-the pass on the current RTL is the one the tables below will be rewritten
-from, and its misses go to `signoff/pending`.
+The design is **not signed off**. The full `signoff run` on the routed database of
+the frozen RTL passes 26 checks and fails two, `slack` and `electrical`, on a
+setup miss of 19.2 ps, a scan-shift output hold miss of 24.0 ps and slew on 56
+scan-enable pins (listed below and in `signoff/pending`). Its verdict was
+SIGNOFF FAIL, because the pending list was written from that run.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of the first full pass, drawn by
-`flow/routed_image.py`.
+The picture is the routed layout of record, drawn by `flow/routed_image.py`
+(KLayout, every layer).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| local write rate, 4 KB responses | at least 1000 beats per kcycle | 1000 | sign-off bench, `test=workload` | 4144fad |
-| mirror rate | at least 1000 beats per kcycle | 1000 | sign-off bench, `test=workload` | 4144fad |
-| mirror latency, first beat to first beat | at most 12 core cycles | 9 | sign-off bench, `test=workload` | 4144fad |
-| full rate at FABRIC_FIFO_DEPTH 5 and 7 | 1000 / 1000 | 1000 / 1000 at both | `make depth` | 01a1662 |
-| two-beat unaligned response rate (bound, DR-12) | 711 derived | 711 | sign-off bench, `test=short_unaligned` | 01a1662 |
-| line and branch coverage, mutants | 90%, 26 of 30 and 14 of 20 | pass | `make function` | 4144fad |
-| cells at synthesis | about 50,000 planned | 70,165 at depth 5 | `runs/placement_after_fixes.rst` | 4144fad |
-| outline | 1.6 : 1 at 48% | 255.3 x 159.6 um at 48.2% | `runs/first_placement.rst` | dd20d89 |
-| placed core_a WNS (SS, OCV, before repair) | within about 5% (-53 ps) | +13.7 ps | `runs/queue_pair_flush.rst` | 78ec1b0 |
-| placed fabric WNS (SS, OCV, before repair) | within about 5% (-50 ps) | +51.2 ps | `runs/queue_pair_flush.rst` | 78ec1b0 |
-| setup and hold after the clock tree (estimates) | met | core_a +0.7 ps, hold +2.5 ps | `runs/second_pass.rst` | dd20d89 |
-| core clock insertion delay, skew (SS) | 350 ps, 80 ps | 433.6 ps, 98.3 ps | `runs/second_pass.rst` | dd20d89 |
-| fabric insertion delay, skew (SS) | 350 ps, 80 ps | 400.8 ps, 90.9 ps | `runs/second_pass.rst` | dd20d89 |
-| SLVT share | at most 35% of cells | 9.6% after the clock tree | `runs/second_pass.rst` | dd20d89 |
-| global route overflow | none | 0 on the placement (probe, no clock tree) | `runs/floorplan_rework.rst` | 8449dc7 |
-| setup and hold at sign-off, DRC, LVS, IR drop (3%) | met | not yet run | | |
+Figures are from the sign-off run of record (`runs/signoff_record.rst`) on the
+routed database of the RTL of commit 87c9de7 (sign-off `signoff/lympstone_wmr.toml`,
+run with `--record`), unless the run column names another.
 
-Commit dd20d89 is the RTL of the first placement, before the timing fixes
-and the chain-order fix that followed it. The clock tree figures come from
-that placement. The global-route probe was run on a synthesis made from the
-working tree at commit 8449dc7 with the chain order mended. Its placed slack
-equals that of cd4c472 on every clock to 0.1 ps, but the two netlists were
-not compared.
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| local write rate, 4 KB responses | at least 1000 beats per kcycle | 1000 | sign-off bench, `test=workload` |
+| mirror rate | at least 1000 beats per kcycle | 1000 | sign-off bench, `test=workload` |
+| mirror latency, first beat to first beat | at most 12 core cycles | 9 | sign-off bench, `test=workload` |
+| full rate at FABRIC_FIFO_DEPTH 5 and 7 | 1000 / 1000 | 1000 / 1000, latency 9 at both | `make own-checks` (depth simulation) |
+| two-beat unaligned response rate (bound, DR-12) | 711 derived | 711 | sign-off bench, `test=short_unaligned` |
+| line and branch coverage | at least 90% | 98.9% and 98.4% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | sign-off mutants |
+| cells at synthesis | about 50,000 planned | 65,946 logic cells (71,336 with buffers and ties) | sign-off size |
+| outline, utilisation | 1.6 : 1 | 255.3 x 159.6 um core, 55.1%, 80,625 placed cells | sign-off placement figures |
+| core clock insertion delay, skew (SS, routed) | 350 ps, 80 ps | 344.3 ps, 72.0 ps (200G); 345.0 ps, 72.0 ps (100G) | `scripts/clock_report.tcl` |
+| fabric clock insertion delay, skew (SS, routed) | 350 ps, 80 ps | 318.6 ps, 58.2 ps | `scripts/clock_report.tcl` |
+| SLVT share | at most 35% of cells | 7.4% | `scripts/clock_report.tcl` |
+| setup, `func_200g`, SS | met | **-19.2 ps on 4 endpoints** | sign-off slack |
+| setup, `func_100g`, `scan_shift` | met | met | sign-off slack |
+| hold, every functional mode and corner | met | met | sign-off slack |
+| output hold, `scan_shift`, FF | met | **-24.0 ps on 1 port** | sign-off slack |
+| slew (320 ps) | met | **56 pins over at SS (132 at FF), worst 364 ps** | sign-off electrical |
+| minimum pulse width, SS | met | 0.434 ns slack (200G), 0.442 ns (100G) | sign-off slack |
+| global route overflow, detailed route | none | 0 and 0 violations | `runs/signoff_record.rst` |
+| DRC, LVS | clean | 0 markers beyond stock blocks' (258 rules), LVS 7 of 7 | sign-off decks |
+| static IR drop | at most 3% | 1.33% (9.3 mV, VSS) | sign-off ir |
+| power, `test=workload`, TT | recorded | 80.9 mW | sign-off power |
+
 
 ## Status
 
+The RTL is frozen at commit 87c9de7, and the specification says so. A later
+RTL change needs a reason from a report, a review or a failing test.
+
 Closed:
 
-- The specification, interface, review and integration documents under `doc/`.
-- The full RTL under `rtl/`, with `FABRIC_FIFO_DEPTH` set to 5.
+- The specification, interface, review and integration documents under `doc/`,
+  every review finding (DR-1 to DR-18, R2-1 to R2-5) with its test or run in
+  `doc/design_review.rst`.
+- The full RTL under `rtl/`, with `FABRIC_FIFO_DEPTH` 5, the queue-pair flush
+  and command abort (R2-5), and the FIFO clear handshake for short resets.
 - Two Murphi models (`make model`) and the Python reference model with its tests.
-- The testbench of twelve runs, all passing in the sign-off command's bench check,
-  with coverage and mutants passing on each branch before they were merged.
-  The survivors seen there: the rate-B select synchroniser's clock in test mode
-  (reaches no port), the matcher's head pointer reset value (every slot
-  sequence tolerates it), a CMD_DATA read in the cycle of a command install (no
-  run reads CMD_DATA while another tag is installed), and the core side's wait
-  for the fabric side's clear after a core reset (the four-cycle core resets of
-  `test=core_reset` leave enough time for the clear to cross without it).
-- Gate-level simulation of the synthesised netlist (`signoff run --only
-  gatesim`): all twelve runs pass from three random starts and from all ones
-  on the netlist of commit 95a7c14, and from six random starts and all ones on
-  that of commit 34be258. The final netlist does not exist yet, so the other
-  half of that check fails.
-- The project's own checks: the depth simulation, the clock-mux shift check, the
-  four-state reset simulation and the scan shift simulation through all 16 chains,
-  each seen to fail on a planted bad input (`runs/own_checks.rst`).
-- The queue-pair flush and command abort (QP_FLUSH, CMD_ABORT) for second-review
-  case R2-5, with its case in `test=review_b`.
-- Constraints for the three modes, the flow through placement with scan flops,
-  clock gates and stitched chains, and the floorplan rule script.
-  `signoff run --early` passes every item on the placed database, and
-  placed timing meets on every clock before repair.
+- The testbench of twelve runs, 19 of 19 items in the sign-off bench check, with
+  line and branch coverage over 90% and mutants passing in CI.
+- Gate-level simulation of the synthesised and the final netlist in the sign-off
+  run of record.
+- The clock trees, built by the flow's own script (`runs/clock_tree.rst`):
+  insertion delay and skew within 350 ps and 80 ps in both rate modes, from
+  the routed parasitics.
+- Global and detailed routing with no overflow and no violation, GDS, and a
+  full `signoff run` in all three modes at SS, TT and FF
+  (`runs/signoff_record.rst`). Equivalence, RTL against netlist, crossings,
+  DRC, LVS, IR drop, clock skew at the port registers and every check of the
+  constraints pass.
+- The project's own checks on the routed database (`make own-checks`): the
+  four-state reset simulation, the depth 5 and 7 simulations, the clock report
+  (insertion, skew, SLVT share), the floorplan and scan rule script and the
+  scan shift simulation through all 16 chains.
 
-Open:
+Open, each in `signoff/pending` with its figure:
 
-- Clock trees: insertion delay and skew over their limits in both rate modes.
-  The tree builder puts the clock gates on a tree of their own.
-- Routing: the overflow of the first global route came from the scan chain
-  order, now mended. The global route of record on the current RTL, with its
-  clock tree, and detailed routing have not been run.
-- No detailed route, GDS or full `signoff run` yet, so no `signoff/pending`
-  list; every miss of the first full run will be listed there with its figure.
-- The clock tree and routing have not been run on the placement with the
-  queue-pair flush (`runs/queue_pair_flush.rst`).
+- Setup in `func_200g` at SS, -19.2 ps on four matcher register reads from
+  `reg_state[3]` (an SDFHx1 driving 13 loads). The ECO stage met the path in
+  its estimate with Vt swaps and lost it when it routed the swapped cells'
+  nets again; routing only the nets of moved or new cells, and upsizing the
+  flop, are the next steps.
+- Output hold in `scan_shift`, -24.0 ps at FF and -9.5 ps at TT, from the
+  core clock mux's B select flop to `scan_out[11]`. The flow's own SDC does
+  not show the miss, and the cause of the difference is not found yet.
+- Slew on 56 SE pins at SS (132 at FF), worst 364 ps against 320 ps, on leaf
+  nets of the `scan_en` buffer tree, which is built at the clock tree stage
+  from placement estimates.
 
-Known weaknesses, found while checking the bench and the RTL:
+Known weaknesses:
 
-- Of 17 faults planted by hand in copies of the RTL, the bench caught 16. The
-  one it missed drops the final-burst notice that arrives in the same cycle as
-  the fabric-reset event. That cycle never comes, because the AW FIFO takes no
-  entry while the core side sees the fabric reset, so no test can tell this
-  copy from the design. `test=fabric_reset` now steps a four-cycle fabric
-  reset across a final burst's entry into the AW FIFO. It catches a copy whose
-  final-issued flag is set one cycle late, which the bench passed before. It
-  also found that a short fabric reset let the W and AW FIFOs hand out entries
-  from before the reset, which the placement unit now prevents.
-- A port reset of three cycles, the shortest that the integration notes
-  allow, ends before the synchronised reset has acted. After a three-cycle
-  fabric reset a pass-through word taken before the reset leaves the block
-  after it, and the stepped case also sees W beats with wrong data, not yet
-  traced. Twelve three-cycle core resets in mid-traffic give mirror beats that
-  the bench does not expect. With four cycles every case passes, so the bench
-  uses four, and the integration notes still say three.
+- Three mutants survive: the rate-B select synchroniser's clock in test mode,
+  which reaches no port; a CMD_DATA read in the cycle of a command install,
+  which no run makes; and the core side's wait for the fabric side's clear
+  after a core reset, which the core resets of `test=core_reset` do not need
+  because the clear crosses in time without it.
+- The resets that the bench calls four-cycle hold the port reset low over
+  three clock edges. A reset of two edges lets a transfer from before the
+  reset leave in the first cycle after it (traced in the specification,
+  Resets). The integration notes ask for four cycles. Gating each valid output
+  with its domain reset, as the ready outputs already are, makes two edges
+  safe on a copy of the RTL, but the RTL is frozen and that change was not
+  taken.
+- In 100G a command accepted in the first one or two core_b cycles after a
+  fabric reset can complete with an error status. The window is counted from
+  the synchronisers, not simulated.
 - The invariant assertions in `wmr_ack_tracker`, `wmr_matcher`,
   `wmr_matcher_install_queue` and `wmr_async_fifo` fire in an RTL simulation
   that starts from random register values, before the reset has reached them.
-  Those of `wmr_staging` and `wmr_completion` wait for the domain's first
-  reset. The sign-off bench starts from zeros and is not affected.
-- On the placement of record the clock tree step stops in hold repair
-  (`runs/second_pass.rst`): the short scan links need delay cells.
+  The sign-off bench starts from zeros and is not affected.
+- The locked limits give `cells = 100000`, commented as twice the planned
+  50,000, where the requirements plan about 50,000. The size check passes
+  either way (65,946 logic cells at synthesis).
 
 ## Building and testing
 
@@ -127,9 +133,13 @@ the reference-model tests, the clock-mux shift check, the four-state reset
 simulation, the flow through global placement with its constraint and supply
 checks, `signoff run --early` on the placed database, the floorplan rule script
 and the scan shift simulation on it. It takes about 20 minutes on 8 threads.
-Other targets: `make model` (the Murphi models, outside CI), `make depth`
-(workload at FIFO depths 5 and 7), and `make -f flow/flow.mk synth floorplan
-place cts grt clock-report pictures`.
+
+`make signoff` rebuilds every result from a clean checkout: synthesis,
+placement, the clock trees, global and detailed route, the final report and
+GDS, the ECO stage on the routed database, then the full `signoff run` and
+`make own-checks`. This session ran those steps one by one with the committed scripts (`runs/signoff_record.rst`); `make signoff` as one command from a clean checkout has not been run. Other targets: `make model`, `make depth`,
+and `make -f flow/flow.mk synth floorplan place cts grt route final eco
+clock-report stage-report pictures`.
 
 Tools that the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform,
