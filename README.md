@@ -24,8 +24,9 @@ The picture is the routed layout of record, drawn by `flow/routed_image.py`
 ## Targets and results
 
 Figures are from the sign-off run of record (`runs/signoff_record.rst`) on the
-routed database of the RTL of commit 87c9de7 (sign-off `signoff/lympstone_wmr.toml`,
-run with `--record`), unless the run column names another.
+routed database of the RTL of commit 87c9de7, made with the flow scripts of
+commit 9bdf34b (`signoff/lympstone_wmr.toml`, run with `--record`), unless the
+run column names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,7 +79,8 @@ Closed:
   (`runs/signoff_record.rst`). Equivalence, RTL against netlist, crossings,
   DRC, LVS, IR drop, clock skew at the port registers and every check of the
   constraints pass.
-- The project's own checks on the routed database (`make own-checks`): the
+- The project's own checks on the routed database of record (the commands of
+  `make own-checks`, run one by one): the
   four-state reset simulation, the depth 5 and 7 simulations, the clock report
   (insertion, skew, SLVT share), the floorplan and scan rule script and the
   scan shift simulation through all 16 chains.
@@ -137,8 +139,11 @@ and the scan shift simulation on it. It takes about 20 minutes on 8 threads.
 `make signoff` rebuilds every result from a clean checkout: synthesis,
 placement, the clock trees, global and detailed route, the final report and
 GDS, the ECO stage on the routed database, then the full `signoff run` and
-`make own-checks`. This session ran those steps one by one with the committed scripts (`runs/signoff_record.rst`); `make signoff` as one command from a clean checkout has not been run. Other targets: `make model`, `make depth`,
-and `make -f flow/flow.mk synth floorplan place cts grt route final eco
+`make own-checks`. For the run of record those steps were run one by one in a
+work area of their own, with the scripts of commit 9bdf34b
+(`runs/signoff_record.rst`). `make signoff` as one command from a clean
+checkout has not been run yet. Other targets: `make model`, `make depth`, and
+`make -f flow/flow.mk synth floorplan place cts grt route final eco
 clock-report stage-report pictures`.
 
 Tools that the project needs, as installed on the build machine: the `signoff`
