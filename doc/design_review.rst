@@ -351,3 +351,72 @@ and 98.7% of branches covered.
        tasks check the count.
      - Fixed in the bench
      - ``test=core_reset`` and ``test=fabric_reset``
+
+Reading of release 1.0
+----------------------
+
+These findings come from reading release 1.0 (README at commit abc4cca, run
+of record built from commit 149a85e) as a chip integrator would. Each names
+the test or run that is to cover it in release 1.1; the status column says
+how far that work has gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 25 13 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - RV-1
+     - Responses that continue one another at an unaligned offset run below
+       full rate: each gets bursts of its own, so an 8-beat response at
+       offset 12 needs 9 AXI beats (947 beats per kcycle, sign-off bench,
+       ``contiguous_8_beat``). The mirror side follows through the shared
+       input ready.
+     - serious
+     - Carry the partial last window of a response into the next response
+       of the same read, so that only a break in the data costs a beat.
+     - Open
+     - Locked goals of 990 on ``bench_aligned_2_beat``,
+       ``bench_contiguous_2_beat`` and ``bench_contiguous_8_beat``
+   * - RV-2
+     - The scan clock's skew was never measured. In shift it reaches the
+       core tree through the OR3 (up to 339.6 ps) and the ring tree through
+       its test mux (from about 186 ps), about 150 ps apart against 80 ps.
+     - serious
+     - Balance the scan branches into the fabric and ring trees at the clock
+       tree stage, to the core tree's measured arrival.
+     - Open
+     - Clock report in ``scan_shift`` at SS and FF in the own checks
+   * - RV-3
+     - The Liberty views keep only the latest arcs: output hold reads up to
+       304 ps optimistic at SS, and with the SDC's derates input setup and
+       hold read up to 41 ps optimistic. The hand-off check judges none of
+       these rows.
+     - serious
+     - Early arcs for each mode and corner, the derates carried or stated,
+       and a check of every row with a pass band written before the
+       comparison.
+     - Open
+     - ``make handoff-check``, with a run that fails on a late-only view
+   * - RV-4
+     - The abstract's M7 obstruction covers the supply pins, and the GDS was
+       never compared with the abstract.
+     - minor
+     - Pin shapes clear of obstructions; a KLayout comparison of the GDS's
+       boundary, pin shapes and labels with the LEF.
+     - Open
+     - ``make handoff-check``, with a run that fails on each bad input
+   * - RV-5
+     - The rate switch is simulated only without delays and on a drained
+       block; the final netlist's latency in ``test=rate_switch`` is one
+       cycle shorter than the RTL's, cause not traced; mutant 19 survives in
+       the sign-off bench.
+     - minor
+     - A delay-annotated switch with commands outstanding, the latency
+       difference traced, and a bench test that catches mutant 19.
+     - Open
+     - To be named with the runs

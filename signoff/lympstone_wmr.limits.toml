@@ -99,6 +99,23 @@ min = 1000
 figure = "bench_mirror_latency_cycles"
 max = 12
 
+# full rate for responses of two beats or more: aligned, and at an unaligned
+# offset where each response continues the one before it on the port (the
+# unrelated unaligned case is bounded by the AXI port, as the specification
+# derives)
+
+[[goal]]
+figure = "bench_aligned_2_beat_beats_per_kcycle"
+min = 990
+
+[[goal]]
+figure = "bench_contiguous_2_beat_beats_per_kcycle"
+min = 990
+
+[[goal]]
+figure = "bench_contiguous_8_beat_beats_per_kcycle"
+min = 990
+
 # outline, from the frozen RTL: 48% of the core holds its synthesised cells
 # and macros (about 19,500 um2), and the die is 1.6 times as wide as tall
 

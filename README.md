@@ -10,10 +10,13 @@ edge through two register stages. It is one flat ASAP7 block, `lympstone_wmr`,
 of 262.224 um by 163.89 um with eight SRAM macros, timed at 937.5 MHz (SS,
 0.63 V, 100 C) in the modes `func_200g`, `func_100g` and `scan_shift`.
 
-The design is **signed off**: one `make signoff` from a clean checkout gave
-SIGNOFF PASS (28 checks passed, none open) and the project's own checks
-passed on the same routed database (`runs/closure.rst`, run of record).
-Release 1.0 is described below.
+Release 1.0 was signed off against the limits of its day: one `make signoff`
+from a clean checkout gave SIGNOFF PASS (28 checks passed) and the project's
+own checks passed on the same routed database (`runs/closure.rst`, run of
+record). It is **not** signed off against the current limits, and five
+findings on it are open for release 1.1 (RV-1 to RV-5 in
+`doc/design_review.rst`; "Open for release 1.1" below lists each with its
+figure).
 
 ![routed layout](runs/routed.png)
 
@@ -91,7 +94,7 @@ sign-off equivalence check compares the RTL of record with its netlists.
 
 Closed:
 
-- Sign-off: SIGNOFF PASS from one `make signoff` from a clean checkout,
+- Sign-off of release 1.0: SIGNOFF PASS from one `make signoff` from a clean checkout,
   with nothing in `signoff/pending`, and every own check passing on the same
   database (`runs/closure.rst`).
 - The specification, interface, review and integration documents under
@@ -114,8 +117,27 @@ Closed:
   checked by `make handoff-check` (`runs/handoff.rst`), the exit-criteria
   records (`runs/exit_criteria.rst`) and the integration notes.
 
-Open: nothing that sign-off or the own checks judge. The weaknesses below
-stand.
+Open for release 1.1 (each a finding on release 1.0, with its figure):
+
+- RV-1, full rate for contiguous short responses: each response gets
+  bursts of its own, so a read returned as 8-beat responses at offset 12
+  runs at 947 beats per kcycle (sign-off bench, `contiguous_8_beat`, run of
+  record) against the locked goal of 990. The 2-beat contiguous figure is not
+  printed by the release 1.0 bench. Both goals are in `signoff/pending`.
+- RV-2, scan clock skew: never measured. In shift the scan clock reaches the
+  core tree through the OR3 (core insertion up to 339.6 ps at SS) and the
+  ring tree through its test mux (from about 186 ps), about 150 ps apart
+  against the 80 ps that the specification allows every clock.
+- RV-3, hold in the Liberty views: the views keep only the latest arcs, so
+  output hold reads up to 304 ps optimistic at SS, and with the SDC's derates
+  input setup and hold read up to 41 ps optimistic. The hand-off check judges
+  none of these rows.
+- RV-4, abstract and GDS: the LEF's M7 obstruction covers the M7 supply pins,
+  and the GDS was never compared with the LEF.
+- RV-5, rate switch: simulated only without delays and on a drained block;
+  the final netlist's latency in `test=rate_switch` is one cycle shorter than
+  the RTL's (10 against 11 core cycles), cause not traced; mutant 19 survives
+  in the sign-off bench.
 
 Known weaknesses:
 
