@@ -10,6 +10,9 @@ module wmr_axi_master (
   input  logic [31:0] word_wrap_strobe,
   input  logic word_last,
   input  logic word_extra,
+  input  logic word_hold,
+  input  logic word_merge,
+  input  logic word_flush,
   input  logic burst_valid,
   output logic burst_ready,
   input  logic [25:0] burst_block,
@@ -36,7 +39,7 @@ module wmr_axi_master (
 );
 
   localparam int INFLIGHT_DEPTH = 16;
-  localparam int WORD_WIDTH = 256 + 32 + 32 + 2;
+  localparam int WORD_WIDTH = 256 + 32 + 32 + 5;
 
   logic aw_stage_ready;
   logic burst_take;
@@ -65,6 +68,14 @@ module wmr_axi_master (
   logic [31:0] source_wrap_strobe;
   logic source_last;
   logic source_extra;
+  logic source_hold;
+  logic source_merge;
+  logic source_flush;
+  logic hold_pending_q;
+  logic hold_next;
+  logic use_source;
+  logic send_merge;
+  logic take_word;
 
   logic head_valid;
   logic [7:0] head_len;
@@ -193,30 +204,36 @@ module wmr_axi_master (
   assign head_live = queue_live_q[queue_rd_q];
 
   // beat selection from registered state only
+  // A held extra beat (hold_pending_q) waits for the next word: a word that
+  // continues the response completes it (send_merge) and is consumed, a
+  // flush word or any other word lets it go alone, and only the flush word
+  // is consumed with it.
   assign source_valid = held_valid_q || word_valid;
-  assign send_extra = head_valid && extra_pending_q;
+  assign send_merge = head_valid && extra_pending_q && hold_pending_q && source_valid && source_merge && !source_flush;
+  assign send_extra = head_valid && extra_pending_q && (!hold_pending_q || (source_valid && (!source_merge || source_flush)));
   assign send_fill = head_valid && !head_live && !extra_pending_q;
   assign send_word = head_valid && head_live && !extra_pending_q && source_valid;
-  assign beat_ready = send_extra || send_fill || send_word;
+  assign beat_ready = send_extra || send_fill || send_word || send_merge;
   assign burst_done = beat_ready && beat_q == head_len;
+  assign take_word = send_word || send_merge || (send_extra && hold_pending_q && source_flush);
 
   // axi_wready arrives late, so every state change below is worked out for
   // a free w register and axi_wready only picks it as the last select
   assign w_free = !wvalid_q || axi_wready;
   assign emit = w_free && beat_ready;
-  assign consume = w_free && send_word;
+  assign consume = w_free && (send_word || send_merge);
 
   // word source: a word that arrives while the w register is busy waits in
   // the held register, so the fifo is read as soon as a word is visible and
   // the extra beat of an unaligned response does not delay the pointer
-  assign word_ready = w_free ? !held_valid_q || send_word : !held_valid_q;
-  assign held_load = word_valid && (w_free ? held_valid_q == send_word : !held_valid_q);
+  assign word_ready = w_free ? !held_valid_q || take_word : !held_valid_q;
+  assign held_load = word_valid && (w_free ? held_valid_q == take_word : !held_valid_q);
 
   always_ff @(posedge clk) begin
     if (rst || core_rst) begin
       held_valid_q <= 1'b0;
     end else if (w_free) begin
-      held_valid_q <= held_valid_q ? !send_word || word_valid : word_valid && !send_word;
+      held_valid_q <= held_valid_q ? !take_word || word_valid : word_valid && !take_word;
     end else begin
       held_valid_q <= held_valid_q || word_valid;
     end
@@ -230,27 +247,49 @@ module wmr_axi_master (
   );
 
   always_ff @(posedge held_clk) begin
-    held_word_q <= {word_data, word_strobe, word_wrap_strobe, word_last, word_extra};
+    held_word_q <= {word_data, word_strobe, word_wrap_strobe, word_last, word_extra, word_hold, word_merge, word_flush};
   end
 
-  assign {source_data, source_strobe, source_wrap_strobe, source_last, source_extra} =
-    held_valid_q ? held_word_q : {word_data, word_strobe, word_wrap_strobe, word_last, word_extra};
+  assign {source_data, source_strobe, source_wrap_strobe, source_last, source_extra, source_hold, source_merge, source_flush} =
+    held_valid_q ? held_word_q
+                 : {word_data, word_strobe, word_wrap_strobe, word_last, word_extra, word_hold, word_merge, word_flush};
+
+  // merge and flush words only ever meet a held window
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst && !core_rst && source_valid && source_merge && !source_flush) begin
+      assert (extra_pending_q && hold_pending_q);
+    end
+    if (reset_seen && !rst && !core_rst && source_valid && source_flush) begin
+      assert (extra_pending_q && hold_pending_q);
+    end
+  end
 
   // beat count and extra beat
   always_comb begin
     beat_next = beat_q;
     extra_next = extra_pending_q;
+    hold_next = hold_pending_q;
     remainder_strobe_next = remainder_strobe_q;
     if (burst_done) begin
       beat_next = 8'd0;
     end else if (beat_ready) begin
       beat_next = beat_q + 8'd1;
     end
-    if (send_word) begin
+    if (send_word || send_merge) begin
       extra_next = source_last && source_extra;
+      hold_next = source_hold;
       remainder_strobe_next = source_wrap_strobe;
     end else if (send_extra) begin
       extra_next = 1'b0;
+      hold_next = 1'b0;
       remainder_strobe_next = '0;
     end
   end
@@ -266,12 +305,16 @@ module wmr_axi_master (
   always_ff @(posedge clk) begin
     if (rst || core_rst) begin
       extra_pending_q <= 1'b0;
+      hold_pending_q <= 1'b0;
       remainder_strobe_q <= '0;
     end else if (w_free) begin
       extra_pending_q <= extra_next;
+      hold_pending_q <= hold_next;
       remainder_strobe_q <= remainder_strobe_next;
     end
   end
+
+  assign use_source = !extra_pending_q || (hold_pending_q && source_merge && !source_flush);
 
   // lanes still owed by the previous word come from the remainder, so the
   // lane select is a register and the extra beat is the remainder alone
@@ -279,7 +322,7 @@ module wmr_axi_master (
     for (int i = 0; i < 32; i++) begin
       wdata_next[8*i +: 8] = remainder_strobe_q[i] ? remainder_data_q[8*i +: 8] : source_data[8*i +: 8];
     end
-    wstrb_next = remainder_strobe_q | (extra_pending_q ? 32'd0 : source_strobe);
+    wstrb_next = remainder_strobe_q | (use_source ? source_strobe : 32'd0);
     if (!head_live) begin
       wstrb_next = '0;
     end

@@ -40,7 +40,9 @@ module wmr_placement #(
   input  logic [1:0] axi_bresp
 );
 
-  localparam int WORD_WIDTH = 256 + 32 + 32 + 2;
+  localparam int WORD_WIDTH = 256 + 32 + 32 + 5;
+  // a held window is given up after this many core cycles without a beat
+  localparam int HOLD_LIMIT = 16;
   localparam int BURST_WIDTH = 26 + 8 + 8 + 1;
   localparam int RESULT_WIDTH = 8 + 1 + 1;
 
@@ -68,6 +70,19 @@ module wmr_placement #(
   logic [4:0] last_lane;
   logic [5:0] last_lane_end;
   logic extra_beat;
+  logic [25:0] start_block;
+  logic [7:0] placed_beats;
+  logic split;
+
+  logic hold_q;
+  logic [30:0] hold_end_q;
+  logic [7:0] hold_tag_q;
+  logic [4:0] hold_idle_q;
+  logic carry_in;
+  logic hold_out;
+  logic beat_push;
+  logic flush_push;
+  logic flush_fire;
   logic [255:0] rotated_data;
   logic [31:0] rotated_keep;
   logic [31:0] upper_lanes;
@@ -177,25 +192,71 @@ module wmr_placement #(
   // a new response needs a free aw entry and no second burst waiting
   assign place_ready = !rst && (discarding || (word_ready && (in_response_q || (burst_ready && !second_pending_q))));
 
+  // carried windows
+  // A response whose last word spills into a partly filled window holds that
+  // window on the fabric side, unless it ends its command. The next response
+  // continues it when it has the same tag, starts at the held response's end
+  // and reaches past the held window: its first word then completes the held
+  // window, which stays the last beat of the held response's burst, and its
+  // own bursts start at the window after it. Any other first beat, or
+  // HOLD_LIMIT cycles without a beat, gives the window up as a beat of its
+  // own (a flush word). The fabric side keeps the held window's lanes in its
+  // remainder register.
+  assign carry_in = hold_q && m_first && m_tag == hold_tag_q && m_offset == hold_end_q && total_beats != 8'd1;
+  assign hold_out = m_last && extra_beat && !m_cmd_last;
+  assign beat_push = beat_fire && !discarding;
+  assign flush_push = hold_q && hold_idle_q == 5'(HOLD_LIMIT) && !beat_fire;
+  assign flush_fire = flush_push && word_ready;
+
+  always_ff @(posedge clk) begin
+    if (core_clear) begin
+      hold_q <= 1'b0;
+      hold_idle_q <= '0;
+    end else begin
+      if (beat_push) begin
+        hold_q <= hold_out;
+      end else if (flush_fire) begin
+        hold_q <= 1'b0;
+      end
+      if (!hold_q || beat_fire) begin
+        hold_idle_q <= '0;
+      end else if (hold_idle_q != 5'(HOLD_LIMIT)) begin
+        hold_idle_q <= hold_idle_q + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_fire && m_first) begin
+      hold_end_q <= m_offset + 31'(m_len);
+      hold_tag_q <= m_tag;
+    end
+  end
+
   // burst split at the 4 KB boundary
   assign lane_offset = m_offset[4:0];
   assign page_end = {1'b0, m_offset[11:0]} + m_len;
   assign crosses_page = page_end[12] && page_end[11:0] != 12'd0;
   assign total_beats = 8'((13'(lane_offset) + m_len + 13'd31) >> 5);
-  assign first_beats = crosses_page ? 8'd128 - {1'b0, m_offset[11:5]} : total_beats;
-  assign second_beats = total_beats - first_beats;
+  // a continuing response starts one window later; when the held window is
+  // the last of its page, the rest of the response lies in the next page
+  assign start_block = m_offset[30:5] + 26'(carry_in);
+  assign placed_beats = total_beats - 8'(carry_in);
+  assign split = crosses_page && !(carry_in && &m_offset[11:5]);
+  assign first_beats = split ? 8'd128 - {1'b0, start_block[6:0]} : placed_beats;
+  assign second_beats = placed_beats - first_beats;
   assign last_lane = m_len[4:0] - 5'd1;
   assign last_lane_end = {1'b0, lane_offset} + {1'b0, last_lane};
   assign extra_beat = last_lane_end >= 6'd32;
 
-  assign first_burst = {m_offset[30:5], first_beats - 8'd1, m_tag, m_cmd_last && !crosses_page};
+  assign first_burst = {start_block, first_beats - 8'd1, m_tag, m_cmd_last && !split};
   assign second_burst = {m_offset[30:12] + 19'd1, 7'd0, second_beats - 8'd1, m_tag, m_cmd_last};
 
   always_ff @(posedge clk) begin
     if (core_clear) begin
       second_pending_q <= 1'b0;
     end else if (beat_fire && m_first) begin
-      second_pending_q <= crosses_page;
+      second_pending_q <= split;
     end else if (burst_fire) begin
       second_pending_q <= 1'b0;
     end
@@ -231,7 +292,7 @@ module wmr_placement #(
   assign wrap_strobe = rotated_keep & ~upper_lanes;
 
   // fifo writes
-  assign word_push = beat_fire && !discarding;
+  assign word_push = beat_push || flush_push;
   assign burst_push = second_pending_q || (beat_fire && m_first);
   assign burst_data = second_pending_q ? second_burst_q : first_burst;
   assign burst_fire = burst_push && burst_ready;
@@ -241,7 +302,7 @@ module wmr_placement #(
     .wr_rst(core_clear),
     .wr_valid(word_push),
     .wr_ready(word_ready),
-    .wr_data({rotated_data, beat_strobe, wrap_strobe, m_last, extra_beat}),
+    .wr_data({rotated_data, beat_strobe, wrap_strobe, m_last, extra_beat, hold_out, carry_in, !beat_fire}),
     .rd_clk(fabric_clk),
     .rd_rst(fabric_clear),
     .rd_valid(fabric_word_valid),
@@ -287,10 +348,13 @@ module wmr_placement #(
     .word_valid(fabric_word_valid),
     .word_ready(fabric_word_ready),
     .word_data(fabric_word[WORD_WIDTH-1 -: 256]),
-    .word_strobe(fabric_word[65:34]),
-    .word_wrap_strobe(fabric_word[33:2]),
-    .word_last(fabric_word[1]),
-    .word_extra(fabric_word[0]),
+    .word_strobe(fabric_word[68:37]),
+    .word_wrap_strobe(fabric_word[36:5]),
+    .word_last(fabric_word[4]),
+    .word_extra(fabric_word[3]),
+    .word_hold(fabric_word[2]),
+    .word_merge(fabric_word[1]),
+    .word_flush(fabric_word[0]),
     .burst_valid(fabric_burst_valid),
     .burst_ready(fabric_burst_ready),
     .burst_block(fabric_burst[42:17]),

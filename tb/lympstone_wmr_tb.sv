@@ -126,8 +126,12 @@ module lympstone_wmr_tb;
     longint start;
     longint stop;
     bit response_first;
+    bit response_last;
     bit final_burst;
     longint response_cycle;
+    int serial;
+    bit carry_ok;
+    longint merge_stop;
   } burst_t;
 
   typedef struct {
@@ -508,6 +512,17 @@ module lympstone_wmr_tb;
   bit axi_resync = 1'b0;
   int response_serial = 0;
 
+  // the response before, for carried windows
+  bit carry_prev_valid = 1'b0;
+  int carry_prev_command;
+  int carry_prev_serial;
+  longint carry_prev_stop;
+  bit carry_prev_holds;
+  // 1 where a response's first window was carried in the response before it, 0 where it was not
+  bit carry_state[int];
+  int carried_count = 0;
+  int uncarried_count = 0;
+
   // measurement
 
   longint core_cycle = 0;
@@ -640,17 +655,51 @@ module lympstone_wmr_tb;
           commands[c].final_accepted = 1'b1;
         end
       end
-      expect_bursts(c, offset, len, cmd_last);
+      expect_bursts(c, offset, len, cmd_last, monitor_serial);
     end
   endtask
 
-  task automatic expect_bursts(input int c, input bit [30:0] offset, input int len, input bit cmd_last);
+  // A response whose last word spills into a partly filled window may hold
+  // that window for the next response, which then starts its bursts one
+  // window later. Whether it does depends on timing the bench does not
+  // model, so both forms are accepted and the AW and W checks must agree.
+  task automatic expect_bursts(input int c, input bit [30:0] offset, input int len, input bit cmd_last, input int serial);
     longint start;
     longint stop;
     bit first;
+    bit carry_ok;
+    longint merge_stop;
     start = longint'(offset);
     stop = start + longint'(len);
     first = 1'b1;
+    carry_ok = carry_prev_valid && c >= 0 && carry_prev_command == c && carry_prev_holds && carry_prev_stop == start
+               && (start & 31) + longint'(len) > 32;
+    merge_stop = (start & ~longint'(31)) + 32;
+    if (carry_ok) begin
+      bit found;
+      found = 1'b0;
+      foreach (burst_queue[i]) begin
+        if (burst_queue[i].serial == carry_prev_serial && burst_queue[i].response_last) begin
+          burst_queue[i].merge_stop = merge_stop;
+          found = 1'b1;
+        end
+      end
+      foreach (aw_list[i]) begin
+        if (aw_list[i].burst.serial == carry_prev_serial && aw_list[i].burst.response_last) begin
+          aw_list[i].burst.merge_stop = merge_stop;
+          found = 1'b1;
+        end
+      end
+      // the held window already went out alone
+      if (!found) begin
+        record_carry(serial, 1'b0, "the model");
+      end
+    end
+    carry_prev_valid = 1'b1;
+    carry_prev_command = c;
+    carry_prev_serial = serial;
+    carry_prev_stop = stop;
+    carry_prev_holds = !cmd_last && (start & 31) + ((longint'(len) - 1) & 31) >= 32;
     while (start < stop) begin
       longint boundary;
       longint segment_end;
@@ -665,8 +714,12 @@ module lympstone_wmr_tb;
       burst.start = start;
       burst.stop = segment_end;
       burst.response_first = first;
+      burst.response_last = segment_end == stop;
       burst.final_burst = cmd_last && segment_end == stop;
       burst.response_cycle = core_cycle;
+      burst.serial = serial;
+      burst.carry_ok = carry_ok && first;
+      burst.merge_stop = 0;
       burst_queue.push_back(burst);
       if (c >= 0) begin
         commands[c].bursts_expected++;
@@ -1362,6 +1415,30 @@ module lympstone_wmr_tb;
       return;
     end
     entry.burst = burst_queue.pop_front();
+    if (entry.burst.carry_ok) begin
+      bit carried;
+      carried = 1'b0;
+      if (entry.burst.awaddr == axi_awaddr && entry.burst.beats == beats) begin
+        carried = 1'b0;
+      end else if (entry.burst.beats > 1 && entry.burst.awaddr + 31'd32 == axi_awaddr && entry.burst.beats - 1 == beats) begin
+        carried = 1'b1;
+        entry.burst.awaddr += 31'd32;
+        entry.burst.start = longint'(entry.burst.awaddr);
+        entry.burst.beats--;
+      end else if (entry.burst.beats == 1 && burst_queue.size() > 0 && burst_queue[0].serial == entry.burst.serial
+                   && burst_queue[0].awaddr == axi_awaddr && burst_queue[0].beats == beats) begin
+        // the carried window was the last of its page, so the response's
+        // first burst starts in the next page
+        carried = 1'b1;
+        if (entry.burst.command >= 0) begin
+          commands[entry.burst.command].bursts_expected--;
+        end
+        entry.burst = burst_queue.pop_front();
+      end else begin
+        carried = 1'b0;
+      end
+      record_carry(entry.burst.serial, carried, "AW");
+    end
     if (entry.burst.awaddr != axi_awaddr || entry.burst.beats != beats) begin
       fail($sformatf("AW at %h, %0d beats, expected %h, %0d beats", axi_awaddr, beats, entry.burst.awaddr, entry.burst.beats));
     end
@@ -1369,17 +1446,45 @@ module lympstone_wmr_tb;
     match_write_beats();
   endtask
 
+  // the AW of a response and the last W beat of the response before it
+  // must tell the same about its carried window, whichever comes first
+  task automatic record_carry(int serial, bit carried, string seen_by);
+    if (carry_state.exists(serial)) begin
+      if (carry_state[serial] != carried) begin
+        fail($sformatf("response %0d: %s shows its first window %0s, the other channel showed the opposite", serial, seen_by,
+                       carried ? "carried" : "not carried"));
+      end
+      return;
+    end
+    carry_state[serial] = carried;
+    if (carried) begin
+      carried_count++;
+    end else begin
+      uncarried_count++;
+    end
+  endtask
+
   task automatic match_write_beats();
     while (w_pending.size() > 0 && aw_list.size() > 0) begin
       wbeat_t beat;
       write_t entry;
       bit [31:0] expected_strobe;
+      bit [31:0] merge_strobe;
       longint base;
       beat = w_pending.pop_front();
       entry = aw_list[0];
       base = longint'(entry.burst.awaddr) + 32 * entry.beats_seen;
       for (int b = 0; b < 32; b++) begin
         expected_strobe[b] = base + b >= entry.burst.start && base + b < entry.burst.stop;
+        merge_strobe[b] = base + b >= entry.burst.stop && base + b < entry.burst.merge_stop;
+      end
+      if (merge_strobe != 32'd0 && !entry.lenient) begin
+        bit carried;
+        carried = beat.strobe == (expected_strobe | merge_strobe);
+        record_carry(entry.burst.serial + 1, carried, "W");
+        if (carried) begin
+          expected_strobe |= merge_strobe;
+        end
       end
       if (entry.lenient && beat.strobe == 32'd0 && expected_strobe != 32'd0) begin
         blank_beats++;
@@ -1875,6 +1980,7 @@ module lympstone_wmr_tb;
     pending_acks.delete();
     ack_queue.delete();
     response_last_cycle.delete();
+    carry_prev_valid = 1'b0;
     foreach (burst_queue[i]) begin
       stale_bursts.push_back(burst_queue[i]);
     end
@@ -1933,6 +2039,7 @@ module lympstone_wmr_tb;
     b_queue.delete();
     pt_queue.delete();
     axi_resync = 1'b1;
+    carry_prev_valid = 1'b0;
 
     // a command not yet local-done must fail, and one whose final result is still crossing may
     foreach (commands[c]) begin
@@ -2051,6 +2158,7 @@ module lympstone_wmr_tb;
     if (latency_count > 0) begin
       note($sformatf("mirror latency %0d to %0d core cycles over %0d responses", latency_min, latency_max, latency_count));
     end
+    note($sformatf("responses that could continue a held window: %0d carried it, %0d did not", carried_count, uncarried_count));
     if (pt_queue.size() > 0) begin
       fail($sformatf("%0d pass-through transfers never came out", pt_queue.size()));
     end
@@ -2584,7 +2692,7 @@ module lympstone_wmr_tb;
       end
     end
     drain();
-    rate_phase("contiguous_8_beat", 16, 2048, 2112, 12, unaligned_bound(8));
+    rate_phase("contiguous_8_beat", 16, 2048, 2112, 12, 990);
     case_end();
     check_status_registers();
   endtask
