@@ -522,6 +522,12 @@ module lympstone_wmr_tb;
   bit carry_state[int];
   int carried_count = 0;
   int uncarried_count = 0;
+  // per response: its first 32-byte window, the address of its first AW, the core cycle of its last beat on rsp_
+  // and of the W beat that completed its last burst
+  longint response_window[int];
+  longint response_first_aw[int];
+  longint response_end_cycle[int];
+  longint response_written_cycle[int];
 
   // measurement
 
@@ -700,6 +706,7 @@ module lympstone_wmr_tb;
     carry_prev_serial = serial;
     carry_prev_stop = stop;
     carry_prev_holds = !cmd_last && (start & 31) + ((longint'(len) - 1) & 31) >= 32;
+    response_window[serial] = start & ~longint'(31);
     while (start < stop) begin
       longint boundary;
       longint segment_end;
@@ -866,6 +873,7 @@ module lympstone_wmr_tb;
       end
       if (monitor_accept) begin
         response_last_cycle[monitor_serial] = core_cycle;
+        response_end_cycle[monitor_serial] = core_cycle;
       end
       monitor_beat = 0;
     end else begin
@@ -1439,6 +1447,9 @@ module lympstone_wmr_tb;
       end
       record_carry(entry.burst.serial, carried, "AW");
     end
+    if (!response_first_aw.exists(entry.burst.serial)) begin
+      response_first_aw[entry.burst.serial] = longint'(axi_awaddr);
+    end
     if (entry.burst.awaddr != axi_awaddr || entry.burst.beats != beats) begin
       fail($sformatf("AW at %h, %0d beats, expected %h, %0d beats", axi_awaddr, beats, entry.burst.awaddr, entry.burst.beats));
     end
@@ -1461,6 +1472,24 @@ module lympstone_wmr_tb;
       carried_count++;
     end else begin
       uncarried_count++;
+    end
+  endtask
+
+  // a response carried the window before it when its first burst starts one window after its own first window
+  task automatic expect_carry(string what, int serial, bit carried);
+    bit seen;
+    if (!response_first_aw.exists(serial) || !response_window.exists(serial)) begin
+      fail($sformatf("%s: response %0d was never addressed on AW", what, serial));
+      return;
+    end
+    seen = response_first_aw[serial] == response_window[serial] + 32;
+    if (carry_state.exists(serial) && carry_state[serial] != seen) begin
+      fail($sformatf("%s: response %0d has its first AW at %h, which the carry record contradicts", what, serial,
+                     response_first_aw[serial]));
+    end
+    if (seen != carried) begin
+      fail($sformatf("%s: response %0d %0s the held window, expected it %0s", what, serial, seen ? "carried" : "did not carry",
+                     carried ? "carried" : "not carried"));
     end
   endtask
 
@@ -1507,6 +1536,9 @@ module lympstone_wmr_tb;
       aw_list[0] = entry;
       if (entry.beats_seen == entry.burst.beats) begin
         bit [1:0] resp;
+        if (entry.burst.response_last && !entry.lenient) begin
+          response_written_cycle[entry.burst.serial] = core_cycle;
+        end
         resp = 2'b00;
         if (entry.burst.command >= 0 && commands[entry.burst.command].slave_error) begin
           resp = 2'b10;
@@ -2617,7 +2649,8 @@ module lympstone_wmr_tb;
     check_status_registers();
   endtask
 
-  // reads of read_bytes each, spaced apart so that no response continues another
+  // reads of read_bytes each, eight to a command and spacing bytes apart, so that no response continues another
+  // unless spacing equals read_bytes
   task automatic rate_phase(string name, int reads, int read_bytes, int spacing, int misalign, int bound);
     int rate;
     longint window;
@@ -2694,7 +2727,327 @@ module lympstone_wmr_tb;
     drain();
     rate_phase("contiguous_8_beat", 16, 2048, 2112, 12, 990);
     case_end();
+
+    // A read is cut into responses of its QP's PMTU (256 bytes at least), so only the 8-beat case above comes
+    // from the responses of one read. The other lengths are single-packet reads, eight to a command, each one
+    // starting where the read before it ended.
+    case_begin("RV-1 contiguous short responses");
+    for (int i = 0; i < 4; i++) begin
+      program_qp(traffic_qpns[i], 3'd4, transport_psn[traffic_qpns[i]]);
+    end
+    for (int n = 2; n <= 14; n++) begin
+      if (n != 8) begin
+        rate_phase($sformatf("contiguous_%0d_beat", n), reads_for(n, 1000), 32 * n, 32 * n, 12, 990);
+      end
+    end
+    case_end();
+
+    carried_window_cases();
     check_status_registers();
+  endtask
+
+  // release every queued packet at once, so that the responses follow one another without idle cycles
+  task automatic release_packets(int after);
+    foreach (packet_queue[i]) begin
+      packet_queue[i].not_before = core_cycle + longint'(after);
+    end
+  endtask
+
+  // idle cycles on rsp_ between a response and the one before it
+  function automatic int idle_before(int serial, int len);
+    return int'(response_end_cycle[serial] - response_end_cycle[serial - 1]) - beats_of(len);
+  endfunction
+
+  task automatic carried_window_cases();
+    bit [5:0] qpn;
+    int first;
+    qpn = traffic_qpns[0];
+    foreach (traffic_qpns[i]) begin
+      program_qp(traffic_qpns[i], 3'd0, transport_psn[traffic_qpns[i]]);
+    end
+
+    case_begin("RV-1 carried window within a read and across a read's end");
+    begin
+      int c;
+      longint base;
+      drain();
+      first = response_serial;
+      base = allocate(640, 12);
+      c = create_command(6'd40);
+      void'(add_read(c, qpn, 316, base, 1'b0));
+      void'(add_read(c, qpn, 216, base + 316, 1'b0));
+      void'(add_read(c, qpn, 100, base + 532, 1'b1));
+      release_packets(30);
+      drain();
+      expect_carry("second packet of a read", first + 1, 1'b1);
+      expect_carry("next read after a read that ends off a window boundary", first + 2, 1'b1);
+      expect_carry("next read after a read that ends on a window boundary", first + 3, 1'b0);
+    end
+    case_end();
+
+    // A window held into an idle gap is written once the 16-cycle hold limit has run out, about 15 core cycles
+    // later than one that is not held. The last response of a command never holds.
+    case_begin("RV-1 a command's last response does not hold its window");
+    begin
+      int c;
+      int last_latency;
+      int held_latency;
+      drain();
+      first = response_serial;
+      c = create_command(6'd41);
+      void'(add_read(c, qpn, 306, allocate(320, 20), 1'b1));
+      drain();
+      c = create_command(6'd42);
+      void'(add_read(c, qpn, 256, allocate(256, 20), 1'b0, 0, 40));
+      void'(add_read(c, qpn, 64, allocate(64, 0), 1'b1));
+      drain();
+      expect_carry("last packet of a command", first + 1, 1'b1);
+      last_latency = int'(response_written_cycle[first + 1] - response_end_cycle[first + 1]);
+      held_latency = int'(response_written_cycle[first + 2] - response_end_cycle[first + 2]);
+      note($sformatf("last window written %0d core cycles after the last beat on rsp_ at a command's end, %0d when held into an idle gap",
+                     last_latency, held_latency));
+      if (held_latency - last_latency < 12) begin
+        fail($sformatf("a command's last response waited %0d core cycles for its last window, a held one %0d", last_latency,
+                       held_latency));
+      end
+    end
+    case_end();
+
+    case_begin("RV-1 another response between two contiguous ones");
+    begin
+      int a;
+      int b;
+      longint base;
+      drain();
+      first = response_serial;
+      base = allocate(2048, 12);
+      a = create_command(6'd43);
+      b = create_command(6'd44);
+      wait_accepted(b);
+
+      // another command starting exactly where the held response ended, then another read of the same command
+      void'(add_read(a, qpn, 128, base, 1'b0));
+      void'(add_read(b, traffic_qpns[1], 128, base + 128, 1'b1));
+      void'(add_read(a, qpn, 128, base + 512, 1'b0));
+      void'(add_read(a, qpn, 96, base + 1044, 1'b0));
+      void'(add_read(a, qpn, 128, base + 640, 1'b1));
+      release_packets(30);
+      drain();
+      if (idle_before(first + 1, 128) > 4 || idle_before(first + 4, 128) > 4) begin
+        fail($sformatf("timing not reached: %0d and %0d idle cycles before the responses that follow a held one",
+                       idle_before(first + 1, 128), idle_before(first + 4, 128)));
+      end
+      expect_carry("another command at the held end", first + 1, 1'b0);
+      expect_carry("same command after another read", first + 4, 1'b0);
+    end
+    case_end();
+
+    case_begin("RV-1 dropped responses between two contiguous ones");
+    begin
+      int c;
+      packet_t stray;
+      drain();
+      first = response_serial;
+      c = create_command(6'd45);
+      void'(add_read(c, qpn, 768, allocate(768, 12), 1'b1));
+
+      // a 3-beat and a 20-beat response with wrong PSNs, against a hold limit of 16 cycles
+      stray = packet_queue[1];
+      stray.psn += 24'd5;
+      stray.len = 96;
+      packet_queue.insert(1, stray);
+      stray = packet_queue[3];
+      stray.psn += 24'd7;
+      stray.len = 640;
+      packet_queue.insert(3, stray);
+      release_packets(30);
+      drain();
+      if (model_drops[qpn] != 2) begin
+        fail($sformatf("expected two drops on qp %0d, the model counted %0d", qpn, model_drops[qpn]));
+      end
+      reg_expect(REG_QPCTX + {1'b0, qpn, 3'd1}, 32'(model_drops[qpn]), 32'hffff_ffff, "QP drop counter");
+      expect_carry("after a 3-beat drop", first + 1, 1'b1);
+      expect_carry("after a 20-beat drop", first + 2, 1'b0);
+    end
+    case_end();
+
+    case_begin("RV-1 idle gap at the hold limit");
+    begin
+      int gaps[2] = '{16, 17};
+      drain();
+      first = response_serial;
+      foreach (gaps[k]) begin
+        int c;
+        c = create_command(6'd46);
+        void'(add_read(c, qpn, 512, allocate(512, 12), 1'b1));
+        packet_queue[0].gap_after = gaps[k];
+        drain();
+        if (idle_before(first + 2 * k + 1, 256) != gaps[k]) begin
+          fail($sformatf("timing not reached: %0d idle cycles on rsp_, meant %0d", idle_before(first + 2 * k + 1, 256), gaps[k]));
+        end
+      end
+      expect_carry("16 idle cycles", first + 1, 1'b1);
+      expect_carry("17 idle cycles", first + 3, 1'b0);
+    end
+    case_end();
+
+    // The flush is seen at rdd_: a read on another QP waits behind the fifth descriptor of the flushed one and is
+    // taken within two cycles of the clear. The first step finds that delay, and the others move the held
+    // response's last beat across it.
+    case_begin("RV-1 queue-pair flush while a window is held");
+    begin
+      bit [5:0] flushed;
+      string distances;
+      int delay;
+      int landed;
+      flushed = 6'd21;
+      delay = -1;
+      landed = 0;
+      distances = "";
+      for (int step = 0; step < 7; step++) begin
+        int c;
+        int other;
+        int carried;
+        longint start;
+        longint cleared;
+        program_qp(flushed, 3'd0, 24'h00_4000 + 24'(64 * step));
+        drain();
+        first = response_serial;
+        carried = carried_count;
+        c = create_command(6'd47);
+        wait_accepted(c);
+
+        // the first packet of the first read arrives and holds its last window, nothing else of the QP does
+        void'(add_read(c, flushed, 512, allocate(512, 12), 1'b0));
+        void'(packet_queue.pop_back());
+        for (int r = 1; r < 5; r++) begin
+          void'(add_read(c, flushed, 64, allocate(64, 0), r == 4));
+          void'(packet_queue.pop_back());
+        end
+        rdd_queue[$].force_send = 1'b1;
+        packet_queue[0].not_before = 1 << 30;
+        while (rdd_queue.size() != 0) begin
+          @(posedge core_clk);
+        end
+        other = add_simple(traffic_qpns[2], 64, 0);
+        wait_core(40);
+
+        // starting at a ring edge keeps the delay to the clear within a core cycle or two
+        @(posedge ring_clk);
+        start = core_cycle;
+        fork
+          reg_write(REG_QP_FLUSH, {26'd0, flushed});
+        join_none
+        packet_queue[0].not_before = delay < 0 ? start - 100 : start + delay - 3 * step - 9;
+        while (!commands[other].completed) begin
+          @(posedge core_clk);
+        end
+        cleared = descriptor_cycle;
+        if (delay < 0) begin
+          delay = int'(cleared - start);
+        end
+        if (response_end_cycle.exists(first)) begin
+          distances = {distances, $sformatf(" %0d", cleared - response_end_cycle[first])};
+          if (cleared >= response_end_cycle[first] + 8 && cleared <= response_end_cycle[first] + 18) begin
+            landed++;
+          end
+        end
+        commands[c].aborted = 1'b1;
+        commands[c].must_fail = 1'b1;
+        reg_write(REG_CMD_ABORT, {24'd0, commands[c].tag});
+        drain();
+        if (!response_written_cycle.exists(first) || carried_count != carried) begin
+          fail($sformatf("step %0d: the held response was %0s and %0d responses carried a window", step,
+                         response_written_cycle.exists(first) ? "written" : "never written", carried_count - carried));
+        end
+      end
+      note($sformatf("flush seen on rdd_ %0d core cycles after the ring write began and%0s cycles after the held response, inside the hold in %0d steps",
+                     delay, distances, landed));
+      if (landed == 0) begin
+        fail("timing not reached: no flush landed while the window was held");
+      end
+      program_qp(flushed, 3'd0, 24'h00_8000);
+    end
+    case_end();
+
+    // The fabric reset reaches the core side a few cycles after the port, and the continuing response comes
+    // 12 idle cycles after the held one, so every step from the second on lands inside the hold.
+    case_begin("RV-1 fabric reset while a window is held");
+    begin
+      int landed;
+      landed = 0;
+      for (int lead = 0; lead < 10; lead++) begin
+        int c;
+        longint reset_cycle;
+        drain();
+        first = response_serial;
+        c = create_command(6'd48);
+        wait_accepted(c);
+        void'(add_read(c, qpn, 512, allocate(512, 12), 1'b1));
+        packet_queue[0].gap_after = 12;
+        release_packets(16);
+        while (!response_end_cycle.exists(first)) begin
+          @(posedge core_clk);
+        end
+        wait_core(lead);
+        pulse_fabric_reset(4);
+        reset_cycle = fabric_release_core_cycle - 4;
+        drain(3000);
+        if (reset_cycle >= response_end_cycle[first] + 2 && reset_cycle <= response_end_cycle[first + 1] - 8 - 3) begin
+          landed++;
+          expect_carry($sformatf("reset %0d cycles after the held response", lead), first + 1, 1'b0);
+        end
+        if (!commands[c].completed || !commands[c].cqe_error) begin
+          fail($sformatf("reset %0d cycles after the held response: completed %0d, error %0d", lead, commands[c].completed,
+                         commands[c].cqe_error));
+        end
+      end
+      note($sformatf("fabric reset inside the hold in %0d of 10 steps", landed));
+      if (landed < 5) begin
+        fail("timing not reached: too few fabric resets landed while the window was held");
+      end
+    end
+    case_end();
+
+    case_begin("RV-1 carried windows at 4 KB boundaries");
+    begin
+      int lead[3] = '{276, 356, 120};
+      drain();
+      first = response_serial;
+
+      // the first packet ends in the last window of its page, or 100 bytes before the page end, or crosses it
+      foreach (lead[i]) begin
+        int c;
+        longint page;
+        page = ((next_offset + 4095) & ~longint'(4095)) + 4096;
+        next_offset = page + 8192;
+        c = create_command(6'(49 + i));
+        void'(add_read(c, qpn, 512, page - longint'(lead[i]), 1'b1));
+      end
+      drain();
+      expect_carry("held window last of its page", first + 1, 1'b1);
+      expect_carry("page boundary inside the continuing response", first + 3, 1'b1);
+      expect_carry("held response split at the page", first + 5, 1'b1);
+    end
+    case_end();
+
+    case_begin("RV-1 continuing response within the held window");
+    begin
+      int c;
+      drain();
+      first = response_serial;
+      c = create_command(6'd52);
+      void'(add_read(c, qpn, 266, allocate(320, 20), 1'b0));
+      void'(add_read(c, qpn, 268, allocate(320, 20), 1'b1));
+      drain();
+      expect_carry("10 bytes in a window held from lane 20", first + 1, 1'b0);
+      expect_carry("12 bytes that fill the held window", first + 3, 1'b0);
+    end
+    case_end();
+
+    foreach (traffic_qpns[i]) begin
+      program_qp(traffic_qpns[i], 3'd4, transport_psn[traffic_qpns[i]]);
+    end
   endtask
 
   task automatic run_passthrough();
