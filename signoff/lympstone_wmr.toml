@@ -130,3 +130,41 @@ reason = "a burst address is rounded down to the 32-byte beat, so its five low b
 what = "unread_input"
 names = ["rsp_tkeep"]
 reason = "responses are framed by rsp_len and rsp_tlast, and the block does not use the byte enables (Lympstone-WMR interface, Read responses)"
+
+# faults in the carried window
+
+[[fault]]
+patch = "tests/faults/carry_merge_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/carry_start_not_advanced.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/carry_flush_never_pushed.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/carry_hold_at_command_end.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/carry_tag_unchecked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/carry_page_end_split.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/carry_within_window.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/carry_kept_over_fabric_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/carry_hold_limit_late.patch"
+fails = "bench"
