@@ -378,10 +378,21 @@ how far that work has gone.
        input ready.
      - serious
      - Carry the partial last window of a response into the next response
-       of the same read, so that only a break in the data costs a beat.
-     - Open
+       of the same command, so that only a break in the data, another
+       command or the hold limit costs a beat (RTL of commit a00907d).
+     - Closed. Sign-off bench on commit 8b8dabb: contiguous 2 to 14 beats
+       at 999 to 1001, ``aligned_2_beat`` at 1000, unrelated responses at
+       their derived bound.
      - Locked goals of 990 on ``bench_aligned_2_beat``,
-       ``bench_contiguous_2_beat`` and ``bench_contiguous_8_beat``
+       ``bench_contiguous_2_beat`` and ``bench_contiguous_8_beat``; bench
+       run ``test=short_unaligned``: figures ``contiguous_2_beat`` to
+       ``contiguous_14_beat`` checked at 990, and the ``RV-1`` cases of the
+       carried window (read and command ends, other responses and drops
+       between, idle gaps of 16 and 17 cycles, a queue-pair flush and a
+       fabric reset during a hold, 4 KB boundaries, a response within the
+       held window); nine faults in ``tests/faults/carry_*.patch``, each
+       caught by the bench in the sign-off faults check. A core reset during
+       a hold has no directed case.
    * - RV-2
      - The scan clock's skew was never measured. In shift it reaches the
        core tree through the OR3 (up to 339.6 ps) and the ring tree through

@@ -727,12 +727,34 @@ Local writes
 
 Each accepted response is written at its destination offset. Its bytes go out
 in one burst, or in two when they cross a 4 KB boundary, split at that
-boundary. A burst never holds bytes of two responses. ``axi_awaddr`` is the
-address of the burst's first byte rounded down to 32 bytes, and ``axi_awlen``
-is the number of beats minus one (at most 127). Byte a of the buffer goes in
-lane a mod 32. A strobe is set exactly for the lanes that carry the response's
-bytes. The order of an AW and the first W beat of its burst is free, as AXI4
-allows.
+boundary. ``axi_awaddr`` is the address of the burst's first byte rounded down
+to 32 bytes, and ``axi_awlen`` is the number of beats minus one (at most 127).
+Byte a of the buffer goes in lane a mod 32. A strobe is set exactly for the
+lanes that carry the burst's bytes. The order of an AW and the first W beat of
+its burst is free, as AXI4 allows.
+
+A burst holds bytes of one response, except for a carried window. A response
+at offset o of len bytes that is not its command's last response, and that
+needs one AXI beat more than it has beats ((o mod 32) + ((len - 1) mod 32) >=
+32), shares its last window with the next accepted response when that
+response:
+
+- has the same command tag,
+- starts at the first response's end,
+- reaches past the window ((o mod 32) + len > 32 for its own o and len),
+- follows it on ``rsp_`` with no more than 16 core cycles between them in
+  which no beat is accepted (the beats of a dropped response count among
+  them).
+
+The shared window is then the last beat of the first response's last burst,
+with the strobes of both responses, and the second response's bursts start
+at the next window, one beat shorter. When the shared window is the last of
+its 4 KB page, the second response's first burst starts at the next page and
+is not split there. In every other case the window is written by the first
+response's burst alone. A core or fabric reset between the two responses
+voids the window with the other writes in flight, and the second response
+then starts its own burst at its first window (*Lympstone-WMR
+specification*, carried windows).
 
 Write results return in order. The result of the final burst of a command's
 last response makes the command local-done. A result other than OKAY on

@@ -24,7 +24,9 @@ every meeting of two requests are given in *Lympstone-WMR interface*.
 
 The RTL is frozen at commit 87c9de7, whose netlist was taken through the flow
 to GDS and the full sign-off run. A later RTL change needs a reason from a
-report, a review finding or a failing test, and is recorded with it.
+report, a review finding or a failing test, and is recorded with it. Commit
+a00907d changed placement and the AXI master for review finding RV-1 (carried
+windows).
 
 Units
 -----
@@ -92,9 +94,10 @@ masks: the lanes that belong to this AXI beat and the lanes that wrap into the
 next one. The extra beat of an unaligned response is made on the fabric side,
 which has the headroom of the faster clock. There each W lane is taken from the
 current FIFO word or from the previous one, so a beat never waits for the core
-side. A burst never
-holds beats of two responses. Write responses come back in order because the
-master uses one ID.
+side. A burst holds beats of one response, except that a partly filled last
+window can be completed by the next response of the same command (carried
+windows, below). Write responses come back in order because the master uses
+one ID.
 
 The mirror transmitter sends one RDMA WRITE per accepted response. Only the
 final mirror packet of a command pushes an entry ({tag, PSN}) into the
@@ -110,6 +113,87 @@ when the merged next state has valid, local-done and peer-acked set and queued
 clear. Two events for one tag in one cycle therefore queue it once. The CQE
 is built from the command table and leaves on ``cpl_`` with the tag, which is
 then free.
+
+Carried windows
+~~~~~~~~~~~~~~~
+
+A response at offset o of len bytes has an extra beat when its last word
+spills into a window that it fills only in part, that is when (o mod 32) +
+((len - 1) mod 32) >= 32. Unless it is its command's last response
+(``m_cmd_last``), placement holds that window instead of writing it. The
+window stays the last beat of the response's final burst, its lanes wait in
+the fabric side's remainder register, and the core side keeps the response's
+end offset and tag. The next response through placement continues the window
+when all of these hold:
+
+- it has the same tag,
+- it starts at the held response's end offset,
+- it reaches past the held window, that is (o mod 32) + len > 32.
+
+Its first word then completes the held window, which goes out as the last
+beat of the held response's burst with the strobes of both responses. The
+continuing response's own bursts start one window later and have one beat
+fewer. When the held window is the last of its 4 KB page, the continuing
+response's first burst starts at the next page and is not split. A
+continuing response can hold its own last window in turn, so the responses of
+a read, and the reads of a command that follow one another in the buffer and
+on ``rsp_``, are written with no extra beat between them. The last response of
+a command never holds, so a command's final burst is never kept waiting.
+
+Any other case gives the held window up, and it is written as a beat of its
+own, which costs one AXI beat. The window is also given up after
+``HOLD_LIMIT`` = 16 core cycles with no accepted beat at placement. The core
+side then pushes a flush word into the W FIFO, which releases the window on
+the fabric side. A response whose first beat follows the held one after 16
+idle cycles still continues it, and one that follows after 17 does not. The
+matcher adds no idle cycle between responses of two beats or more, so the
+same count holds at ``rsp_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 44 24
+
+   * - Next event at placement
+     - Held window
+     - Cost
+   * - Response of another command, or of the same command at another offset
+     - Written alone when that response's first word reaches the fabric side.
+     - One AXI beat.
+   * - Response at the held end that ends inside the held window
+       ((o mod 32) + len <= 32)
+     - Written alone, and the response gets a one-beat burst of its own on
+       the same window.
+     - One AXI beat.
+   * - 16 core cycles with no accepted beat
+     - Written alone after the flush word.
+     - One AXI beat, taken in the idle time. The window's write and the
+       burst's write result come about 15 core cycles later than without a
+       hold.
+   * - Dropped response (out of sequence)
+     - Kept. A dropped response sends no beat to placement and counts as idle
+       cycles, one per beat.
+     - None, unless the drop and the idle cycles around it reach the hold
+       limit.
+   * - Core reset
+     - Cleared on both sides. The fabric side finishes the held response's
+       burst from its own beat count with strobes low, as for every burst
+       that it has issued.
+     - The window's bytes are lost with the commands in flight.
+   * - Fabric reset
+     - Cleared on both sides and void with every burst in flight. A response
+       of the same command after the reset starts its own burst at its own
+       first window.
+     - The window's bytes are lost, and the command fails.
+   * - Queue-pair flush (QP_FLUSH)
+     - Not affected. The flush acts in the matcher only, and the window is
+       given up by the next response or by the hold limit.
+     - As for those events.
+
+Reads whose responses interleave on ``rsp_``, on one queue pair or on
+several, give the held window up at every switch. Each unaligned response
+then costs its extra beat, and the stream runs at the rate of unrelated
+responses (throughput section). The mirror path sends one packet per
+response and does not depend on the carry.
 
 Pipeline and latency
 --------------------
@@ -808,29 +892,144 @@ one-corner session. On a trial database the ECO met hold by 5.3 ps at a
 with 15% of margin, because the far pins of a wide net see more slew once
 extracted than the estimates showed.
 
-Throughput of short unaligned responses
----------------------------------------
+Throughput
+----------
 
 The AXI port carries one beat per fabric cycle, which at 1.0 GHz is 16/15 =
-1.0667 beats per core cycle in 200G mode. A response of n beats that starts
-off a 32-byte boundary and carries 32n bytes needs n+1 AXI beats, since its
-bytes span n+1 aligned words. This holds whether or not it continues the
-previous response of its read, because every response has bursts of its own.
-In general a response of ``len`` bytes at offset ``o`` needs
-ceil(((o mod 32) + len) / 32) AXI beats. A 4 KB split adds no beat because
-the boundary is aligned.
+1.0667 beats per core cycle in 200G mode. The input takes one beat per core
+cycle, so the local path runs at full rate when a stream needs at most 16/15
+AXI beats for each response beat. Bytes at offset o of length L span
+ceil(((o mod 32) + L) / 32) aligned windows, one AXI beat each. A 4 KB split
+adds no beat, because the boundary is aligned. In 100G mode the AXI port
+carries 2.133 beats per core cycle, and every stream of responses of two
+beats or more runs at full rate.
 
-A stream of such responses therefore runs at min(1, (16/15) n / (n+1)) of full
-rate. Full rate holds at any offset from n = 15, and for aligned responses
-from n = 2. No design meets full rate below 15 beats with a 256-bit AXI port at
-1.0 GHz. In 100G mode the AXI port carries 2.133 beats per core cycle and
-every response of two beats or more runs at full rate.
+Aligned responses of n beats need n AXI beats and run at full rate from n =
+2. A one-beat response is followed by the matcher's one-cycle bubble, so a
+stream of them runs at half rate. Full rate is not required there.
 
-The measured column comes from the bench run ``test=short_unaligned``, which
-streams responses of each length at unrelated unaligned offsets over a window
-of 768 core cycles (sign-off bench run on commit 01a1662). The window is
-short, so a figure may lie up to two beats per 1,000 cycles off the derived
-rate.
+Contiguous responses are those of one command that follow one another in the
+buffer and on ``rsp_``, such as the responses of one read. Each carries its
+partly filled last window into the next (carried windows), so a chain of k
+responses of n beats from an unaligned offset needs kn + 1 AXI beats and runs
+at min(1, (16/15) kn / (kn + 1)) of full rate. The chain is full rate when it
+carries 15 beats or more between two breaks. A chain breaks at the command's
+last response, at a response of another command, at a gap in the data, and at
+the hold limit.
+
+Unrelated unaligned responses each start a chain of their own, so a response
+of n beats needs n + 1 AXI beats and a stream of them runs at min(1, (16/15)
+n / (n + 1)) of full rate. Full rate holds from n = 15. No design meets full
+rate below 15 beats with a 256-bit AXI port at 1.0 GHz. Interleaved reads at
+unaligned offsets run at this rate, since every switch is a break.
+
+The measured figures come from the bench run ``test=short_unaligned`` in the
+sign-off bench (``signoff run signoff/lympstone_wmr.toml --only
+lock,design,bench``) on commit 8b8dabb, whose RTL is that of commit a00907d.
+Each figure is the payload at the W channel in beats per 1,000 core cycles,
+over a window of 768 core cycles that starts 128 cycles after the first beat
+of its stream. The window is short, so a figure may lie up to two beats per
+1,000 cycles off the derived rate, and it can exceed 1000. The bench fails an
+aligned or contiguous figure below 990 and an unrelated one more than 10
+below its derived rate.
+
+Each contiguous chain has eight responses and starts at byte 12 of a window.
+A read is cut into responses of its queue pair's PMTU, 256 bytes at least,
+so only the 8-beat chains are the responses of one read (PMTU 256, reads 64
+bytes apart in the buffer). The other chains are eight single-packet reads of
+one command, each starting where the one before ended. The unrelated
+responses are single-packet reads at byte 8 of a window, 96 bytes apart. The
+aligned stream (``aligned_2_beat``) is made of single-packet reads of 64
+bytes at aligned offsets, and measured 1000 against a derived 1000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 14 14 18 20
+
+   * - Beats n
+     - Chain
+     - Beats kn
+     - AXI beats
+     - Derived beats per 1,000 core cycles
+     - Measured (``contiguous_n_beat``)
+   * - 2
+     - eight reads
+     - 16
+     - 17
+     - 1000
+     - 1000
+   * - 3
+     - eight reads
+     - 24
+     - 25
+     - 1000
+     - 1000
+   * - 4
+     - eight reads
+     - 32
+     - 33
+     - 1000
+     - 999
+   * - 5
+     - eight reads
+     - 40
+     - 41
+     - 1000
+     - 1000
+   * - 6
+     - eight reads
+     - 48
+     - 49
+     - 1000
+     - 1000
+   * - 7
+     - eight reads
+     - 56
+     - 57
+     - 1000
+     - 999
+   * - 8
+     - one read, PMTU 256
+     - 64
+     - 65
+     - 1000
+     - 1000
+   * - 9
+     - eight reads
+     - 72
+     - 73
+     - 1000
+     - 1001
+   * - 10
+     - eight reads
+     - 80
+     - 81
+     - 1000
+     - 1000
+   * - 11
+     - eight reads
+     - 88
+     - 89
+     - 1000
+     - 1000
+   * - 12
+     - eight reads
+     - 96
+     - 97
+     - 1000
+     - 1000
+   * - 13
+     - eight reads
+     - 104
+     - 105
+     - 1000
+     - 1000
+   * - 14
+     - eight reads
+     - 112
+     - 113
+     - 1000
+     - 1001
 
 .. list-table::
    :header-rows: 1
@@ -840,7 +1039,7 @@ rate.
      - AXI beats
      - Derived rate
      - Derived beats per 1,000 core cycles
-     - Measured beats per 1,000 core cycles
+     - Measured (``unaligned_n_beat``)
    * - 2
      - 3
      - 71.1%
@@ -906,9 +1105,6 @@ rate.
      - 99.6%
      - 996
      - 995
-
-A one-beat response is followed by the one-cycle bubble of the matcher, and
-a stream of them runs at half rate. Full rate is not required there.
 
 Floorplan
 ---------

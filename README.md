@@ -123,7 +123,10 @@ Open for release 1.1 (each a finding on release 1.0, with its figure):
   bursts of its own, so a read returned as 8-beat responses at offset 12
   runs at 947 beats per kcycle (sign-off bench, `contiguous_8_beat`, run of
   record) against the locked goal of 990. The 2-beat contiguous figure is not
-  printed by the release 1.0 bench. Both goals are in `signoff/pending`.
+  printed by the release 1.0 bench. With the carried window of commit
+  a00907d both goals are met on the sign-off bench (1000 and 1000, commit
+  8b8dabb), so they are no longer pending. The full sign-off of that RTL is
+  still to be run.
 - RV-2, scan clock skew: never measured. In shift the scan clock reaches the
   core tree through the OR3 (core insertion up to 339.6 ps at SS) and the
   ring tree through its test mux (from about 186 ps), about 150 ps apart
