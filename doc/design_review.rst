@@ -389,8 +389,9 @@ how far that work has gone.
        ``contiguous_14_beat`` checked at 990, and the ``RV-1`` cases of the
        carried window (read and command ends, other responses and drops
        between, idle gaps of 16 and 17 cycles, a queue-pair flush and a
-       fabric reset during a hold, 4 KB boundaries, a response within the
-       held window); nine faults in ``tests/faults/carry_*.patch``, each
+       fabric reset during a hold, 4 KB boundaries, a continuing first beat
+       held off by AW back-pressure past the hold limit, a response within
+       the held window); ten faults in ``tests/faults/carry_*.patch``, each
        caught by the bench in the sign-off faults check. A core reset during
        a hold has no directed case.
    * - RV-2

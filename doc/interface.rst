@@ -742,9 +742,10 @@ response:
 - has the same command tag,
 - starts at the first response's end,
 - reaches past the window ((o mod 32) + len > 32 for its own o and len),
-- follows it on ``rsp_`` with no more than 16 core cycles between them in
-  which no beat is accepted (the beats of a dropped response count among
-  them).
+- is taken by the write path with no more than 16 core cycles after the
+  first response's last beat in which the write path takes no beat. Idle
+  cycles on ``rsp_``, the beats of a dropped response, and cycles in which
+  back-pressure from ``axi_`` or ``mir_`` holds the response back all count.
 
 The shared window is then the last beat of the first response's last burst,
 with the strobes of both responses, and the second response's bursts start

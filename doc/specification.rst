@@ -147,7 +147,10 @@ side then pushes a flush word into the W FIFO, which releases the window on
 the fabric side. A response whose first beat follows the held one after 16
 idle cycles still continues it, and one that follows after 17 does not. The
 matcher adds no idle cycle between responses of two beats or more, so the
-same count holds at ``rsp_``.
+same count holds at ``rsp_``. A cycle in which the next first beat waits at
+placement, for example behind a full AW FIFO, also counts. The flush word then
+carries that beat's merge flag, and the fabric side must still release the
+window alone, because the beat is placed as a new response once it is taken.
 
 .. list-table::
    :header-rows: 1
@@ -921,7 +924,8 @@ Unrelated unaligned responses each start a chain of their own, so a response
 of n beats needs n + 1 AXI beats and a stream of them runs at min(1, (16/15)
 n / (n + 1)) of full rate. Full rate holds from n = 15. No design meets full
 rate below 15 beats with a 256-bit AXI port at 1.0 GHz. Interleaved reads at
-unaligned offsets run at this rate, since every switch is a break.
+unaligned offsets run at this rate, since every switch is a break. That rate
+is derived and not measured.
 
 The measured figures come from the bench run ``test=short_unaligned`` in the
 sign-off bench (``signoff run signoff/lympstone_wmr.toml --only

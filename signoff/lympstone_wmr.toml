@@ -168,3 +168,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/carry_hold_limit_late.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/carry_flush_with_merge_bit.patch"
+fails = "bench"

@@ -3031,6 +3031,50 @@ module lympstone_wmr_tb;
     end
     case_end();
 
+    // With AW held off, the AW FIFO fills and a response's first beat waits at placement while the W FIFO still
+    // has room. A first beat that would continue a held window and waits there past the hold limit goes into the
+    // flush word, which must still give the window up. The number of one-beat responses ahead moves the wait
+    // from one response to the next, so that one step stops on the continuing response.
+    case_begin("RV-1 continuing response held off past the hold limit");
+    begin
+      int given_up;
+      string outcomes;
+      given_up = 0;
+      outcomes = "";
+      for (int ahead = 3; ahead < 8; ahead++) begin
+        int filler;
+        int c;
+        longint base;
+        drain();
+        first = response_serial;
+        filler = create_command(6'd53);
+        c = create_command(6'd54);
+        wait_accepted(c);
+        for (int r = 0; r < ahead; r++) begin
+          void'(add_read(filler, traffic_qpns[1 + 2 * (r % 2)], 32, allocate(32, 0), r == ahead - 1));
+        end
+        base = allocate(160, 12);
+        void'(add_read(c, qpn, 64, base, 1'b0));
+        void'(add_read(c, qpn, 96, base + 64, 1'b1));
+        aw_ready_percent = 0;
+        release_packets(8);
+        wait_core(120);
+        aw_ready_percent = 100;
+        drain(3000);
+        if (!carry_state.exists(first + ahead + 1)) begin
+          fail($sformatf("%0d responses ahead: the continuing response has no carry record", ahead));
+        end else begin
+          outcomes = {outcomes, carry_state[first + ahead + 1] ? " carried" : " given up"};
+          given_up += int'(!carry_state[first + ahead + 1]);
+        end
+      end
+      note($sformatf("continuing response after 3 to 7 one-beat responses with AW held off:%0s", outcomes));
+      if (given_up != 1) begin
+        fail($sformatf("the wait fell on the continuing response in %0d steps, expected one", given_up));
+      end
+    end
+    case_end();
+
     case_begin("RV-1 continuing response within the held window");
     begin
       int c;
