@@ -2845,9 +2845,11 @@ module lympstone_wmr_tb;
     case_begin("RV-1 dropped responses between two contiguous ones");
     begin
       int c;
+      int drops;
       packet_t stray;
       drain();
       first = response_serial;
+      drops = model_drops[qpn];
       c = create_command(6'd45);
       void'(add_read(c, qpn, 768, allocate(768, 12), 1'b1));
 
@@ -2862,8 +2864,8 @@ module lympstone_wmr_tb;
       packet_queue.insert(3, stray);
       release_packets(30);
       drain();
-      if (model_drops[qpn] != 2) begin
-        fail($sformatf("expected two drops on qp %0d, the model counted %0d", qpn, model_drops[qpn]));
+      if (model_drops[qpn] != drops + 2) begin
+        fail($sformatf("expected two drops on qp %0d, the model counted %0d", qpn, model_drops[qpn] - drops));
       end
       reg_expect(REG_QPCTX + {1'b0, qpn, 3'd1}, 32'(model_drops[qpn]), 32'hffff_ffff, "QP drop counter");
       expect_carry("after a 3-beat drop", first + 1, 1'b1);
