@@ -82,14 +82,15 @@ eco:
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
-# insertion delay, skew and SLVT share at SS or FF, one session a rate mode
+# insertion delay, skew and SLVT share at SS or FF, one session a mode
 REPORT_ODB ?= 4_cts.odb
 REPORT_SPEF ?=
 REPORT_CORNER ?= SS
+REPORT_MODES ?= func_200g func_100g scan_shift
 
 clock-report:
 	status=0; \
-	for mode in func_200g func_100g; do \
+	for mode in $(REPORT_MODES); do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$${mode}_$(REPORT_CORNER) \
 	    REPORT_MODE=$$mode REPORT_CORNER=$(REPORT_CORNER) REPORT_ODB=$(REPORT_ODB) REPORT_SPEF=$(REPORT_SPEF) || status=1; \
 	done; \

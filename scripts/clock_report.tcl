@@ -30,6 +30,28 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+
+# shift: gates held open
+# OpenSTA passes no edge through a clock gate whose enable is held at 1,
+# which in shift would leave the core tree and every gated register without
+# the scan clock. test_mode and scan_en are therefore freed here, and the test
+# muxes keep their shift select on their own pins. The functional clock ports
+# stay at 0, so only scan_clk reaches the trees.
+if { $mode eq "scan_shift" } {
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set test_muxes 0
+  foreach mux [get_cells -hierarchical -filter "ref_name =~ AO22*"] {
+    set name [get_full_name $mux]
+    if { [regexp {^u_(core|fabric|ring)_clock_mux\.} $name] } {
+      set_case_analysis 0 [get_pins $name/A2]
+      set_case_analysis 1 [get_pins $name/B2]
+      incr test_muxes
+    }
+  }
+  if { $test_muxes != 4 } {
+    utl::error FLW 943 "$test_muxes clock test muxes found, 4 expected"
+  }
+}
 # without extracted parasitics the clock wires are estimated on M5, as in
 # the tree builder
 if { [info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne "" } {
@@ -43,26 +65,64 @@ if { [info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne "" } {
 # latest arrival of the rising edge at each register clock pin, in ps
 # The clock mux's own synchroniser flops are clocked at the rate clock pin,
 # ahead of the tree, and feed only the mux gates, so they are listed apart
-# and left out of the tree's insertion and skew.
+# and left out of the tree's insertion and skew. A pin that the clock search
+# lists but no edge reaches has no finite arrival, and is counted apart.
 proc arrivals { clock } {
   set registers {}
-  set mux {}
-  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-    if { [regexp {^u_(core|fabric|ring)_clock_mux\.} [get_full_name $pin]] } {
-      lappend mux [get_property $pin arrival_max_rise]
-    } else {
-      lappend registers [get_property $pin arrival_max_rise]
-    }
-  }
   set macros {}
+  set mux {}
+  set unreached 0
+  set sram_pins {}
   foreach pin [get_pins -quiet -hierarchical */clk] {
     foreach pin_clock [get_property $pin clocks] {
       if { [get_name $pin_clock] eq $clock } {
-        lappend macros [get_property $pin arrival_max_rise]
+        lappend sram_pins $pin
       }
     }
   }
-  return [list $registers $macros $mux]
+  foreach kind {register macro} pins [list [all_registers -clock $clock -clock_pins -edge_triggered] $sram_pins] {
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+        incr unreached
+      } elseif { [regexp {^u_(core|fabric|ring)_clock_mux\.} [get_full_name $pin]] } {
+        lappend mux $arrival
+      } elseif { $kind eq "macro" } {
+        lappend macros [list $pin $arrival]
+      } else {
+        lappend registers [list $pin $arrival]
+      }
+    }
+  }
+  return [list $registers $macros $mux $unreached]
+}
+
+# tree of a clock pin, from the name of the tree buffer that drives it or
+# the clock gate above it
+proc tree_of { pin } {
+  for { set depth 0 } { $depth < 3 } { incr depth } {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if { [llength $driver] != 1 } {
+      return other
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if { [regexp {^ctree_([a-z]+)_} $cell -> tree] } {
+      return $tree
+    }
+    set pin [get_pins -quiet $cell/CLK]
+    if { $pin eq "" } {
+      return other
+    }
+  }
+  return other
+}
+
+proc spread { items } {
+  set values {}
+  foreach item $items {
+    lappend values [lindex $item end]
+  }
+  return [list [tcl::mathfunc::max {*}$values] [tcl::mathfunc::min {*}$values]]
 }
 
 # insertion and skew
@@ -76,18 +136,19 @@ foreach clock [all_clocks] {
   lappend clocks [get_name $clock]
 }
 foreach clock [lsort $clocks] {
-  lassign [arrivals $clock] registers macros mux
+  lassign [arrivals $clock] registers macros mux unreached
+  if { $unreached } {
+    puts [format "%-10s %-8s %9d clock pins listed for the clock without an arrival  MISS" $mode $clock $unreached]
+    incr misses
+  }
   if { ![llength $registers] } {
     puts [format "%-10s %-8s %9d   no register is clocked" $mode $clock 0]
     continue
   }
-  set latest [tcl::mathfunc::max {*}$registers]
-  set earliest [tcl::mathfunc::min {*}$registers]
+  lassign [spread [concat $registers $macros]] latest earliest
   set memory "-"
   if { [llength $macros] } {
-    set latest [tcl::mathfunc::max $latest {*}$macros]
-    set earliest [tcl::mathfunc::min $earliest {*}$macros]
-    set memory [format "%.1f to %.1f" [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+    set memory [format "%.1f to %.1f" {*}[lreverse [spread $macros]]]
   }
   set skew [expr {$latest - $earliest}]
   set verdict ok
@@ -98,6 +159,32 @@ foreach clock [lsort $clocks] {
   puts [format "%-10s %-8s %9d %12.1f %12.1f %9.1f %16s  %s" $mode $clock [llength $registers] $latest $earliest $skew $memory $verdict]
   if { [llength $mux] } {
     puts [format "%-10s %-8s %9d mux synchroniser flops at %.1f to %.1f, ahead of the tree" $mode $clock [llength $mux] [tcl::mathfunc::min {*}$mux] [tcl::mathfunc::max {*}$mux]]
+  }
+
+  # scan clock by tree
+  # In shift the scan clock reaches every tree, each through its own mux
+  # cell, and is judged over all of them as one clock. Each tree's share is
+  # listed to show where the spread comes from.
+  if { $mode ne "scan_shift" } {
+    continue
+  }
+  set trees {}
+  foreach item [concat $registers $macros] {
+    dict lappend trees [tree_of [lindex $item 0]] $item
+  }
+  foreach tree [lsort [dict keys $trees]] {
+    set items [dict get $trees $tree]
+    lassign [spread $items] tree_latest tree_earliest
+    puts [format "%-10s %-8s %9d %12.1f %12.1f %9.1f   %s tree" $mode $clock [llength $items] $tree_latest $tree_earliest \
+      [expr {$tree_latest - $tree_earliest}] $tree]
+  }
+
+  # every register and SRAM clock pin takes the scan clock in shift
+  set clocked [expr {[llength $registers] + [llength $macros] + [llength $mux] + $unreached}]
+  set sinks [expr {[llength [all_registers -clock_pins -edge_triggered]] + [llength [get_pins -quiet -hierarchical */clk]]}]
+  if { $clocked != $sinks } {
+    puts [format "%-10s %-8s %9d of %d register and SRAM clock pins reached  MISS" $mode $clock $clocked $sinks]
+    incr misses
   }
 }
 
