@@ -45,6 +45,7 @@ estimate_parasitics -placement
 repair_design_helper
 
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
+source $::env(PROJECT_DIR)/flow/scan_clock_balance.tcl
 
 # constraints against the built tree
 # The port budgets count from the mean register clock arrival, which exists

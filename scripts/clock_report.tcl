@@ -10,15 +10,14 @@ set corner SS
 if { [info exists ::env(REPORT_CORNER)] && $::env(REPORT_CORNER) ne "" } {
   set corner $::env(REPORT_CORNER)
 }
-switch $corner {
-  SS { set libraries $::env(SLOW_LIB_FILES) }
-  FF { set libraries $::env(FAST_LIB_FILES) }
-  default { utl::error FLW 942 "clock report corner $corner is neither SS nor FF" }
+if { $corner ni {SS FF} } {
+  utl::error FLW 942 "clock report corner $corner is neither SS nor FF"
 }
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach file $libraries {
-  read_liberty $file
-}
+# The clock gates' Liberty is read as the hand-off reads it, because in
+# scan_shift OpenSTA passes no edge through a gate whose enable is held at 1.
+source $::env(PROJECT_DIR)/flow/handoff/liberty.tcl
+read_corner_liberty $corner $::env(OBJECTS_DIR)/liberty
 
 # a database outside this work area is named by its full path
 set database $::env(REPORT_ODB)
@@ -31,27 +30,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# shift: gates held open
-# OpenSTA passes no edge through a clock gate whose enable is held at 1,
-# which in shift would leave the core tree and every gated register without
-# the scan clock. test_mode and scan_en are therefore freed here, and the test
-# muxes keep their shift select on their own pins. The functional clock ports
-# stay at 0, so only scan_clk reaches the trees.
-if { $mode eq "scan_shift" } {
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  set test_muxes 0
-  foreach mux [get_cells -hierarchical -filter "ref_name =~ AO22*"] {
-    set name [get_full_name $mux]
-    if { [regexp {^u_(core|fabric|ring)_clock_mux\.} $name] } {
-      set_case_analysis 0 [get_pins $name/A2]
-      set_case_analysis 1 [get_pins $name/B2]
-      incr test_muxes
-    }
-  }
-  if { $test_muxes != 4 } {
-    utl::error FLW 943 "$test_muxes clock test muxes found, 4 expected"
-  }
-}
 # without extracted parasitics the clock wires are estimated on M5, as in
 # the tree builder
 if { [info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne "" } {
