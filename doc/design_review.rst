@@ -389,8 +389,13 @@ how far that work has gone.
      - serious
      - Balance the scan branches into the fabric and ring trees at the clock
        tree stage, to the core tree's measured arrival.
-     - Open
+     - Balanced at the clock tree stage. On a release 1.0 placement the scan
+       skew fell from 162.9 to 81.4 ps at SS and from 131.4 to 79.2 ps at
+       FF, with placement estimates. At SS the rest is the core tree's own
+       spread, which misses on that placement in the rate modes too. Not yet
+       routed.
      - Clock report in ``scan_shift`` at SS and FF in the own checks
+       (*Scan clock balance*)
    * - RV-3
      - The Liberty views keep only the latest arcs: output hold reads up to
        304 ps optimistic at SS, and with the SDC's derates input setup and

@@ -200,6 +200,16 @@ without macros.
      - 0
      - 0
      - 12,548
+   * - Scan clock balance on a release 1.0 placement (*Scan clock balance*)
+     - 87c9de7 logic, release 1.0
+     - clock tree stage, placement estimates
+     - +35.8
+     - +28.3
+     - 0
+     - -6.1
+     - not run
+     - not run
+     - 12,564
 
 *Hand-off views of the routed database of record* (``handoff.rst``) records
 ``make handoff`` and its check on the database of record, and their first
@@ -224,6 +234,11 @@ earlier run of record to its cause and gives the trial and the clean
 rebuilds. ``worst_paths.rpt``, written by ``scripts/worst_paths.py``, holds
 the worst setup and hold path of each clock in the sign-off run of
 record.
+
+*Scan clock balance* (``scan_clock_balance.rst``) measures the scan clock
+in ``scan_shift`` before and after its branches into the fabric and ring
+trees are balanced, on the placed database of a release 1.0 build, and
+records the clock report's failure on the unbalanced database.
 
 *Exit criteria on the routed database of record* gives, for the database of
 the run of record, minimum pulse width in both rate modes at SS, TT and FF,
