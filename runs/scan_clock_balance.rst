@@ -50,8 +50,8 @@ corners (FF shown)::
     scan_shift scan           144        150.9        132.4      18.5   ring tree
     [ERROR FLW-0941] 1 clock figures over their limits in scan_shift at FF
 
-The same two rate modes passed at FF in that session set, so the failure is
-the scan clock's alone. The unbalanced database gave the same figures and the
+The rate modes passed at FF on the same database, so the failure is the
+scan clock's alone. The unbalanced database gave the same figures and the
 same failure at SS (162.9 ps) and FF (131.4 ps)::
 
     BALANCED_ODB=build/flow/results/asap7/lympstone_wmr/base/4_cts.odb \
@@ -59,6 +59,14 @@ same failure at SS (162.9 ps) and FF (131.4 ps)::
       openroad -exit tests/cases/scan_clock_unbalanced.tcl
     make -f flow/flow.mk clock-report REPORT_MODES=scan_shift REPORT_CORNER=FF \
       REPORT_ODB=$PWD/build/unbalanced_4_cts.odb
+
+The report reads the clock gates' Liberty from the hand-off's run-time copy,
+without the condition on the gate's clock arc, because OpenSTA passes no edge
+through a gate whose enable is held at 1. A copy of the script that read the
+kit's Liberty as installed gave, on the balanced database at SS::
+
+    scan_shift scan         16174 clock pins listed for the clock without an arrival  MISS
+    scan_shift scan           584        350.2        290.9      59.2                -  MISS
 
 Cause
 -----
@@ -128,13 +136,21 @@ The core tree misses both limits at SS on this placement, in both rate modes
 and therefore in shift, and the balance cannot help with that. The latest
 sink is the clock pin of staging macro 1 at 369.2 ps. Its path runs from the
 OR3 at the north centre 90 um south to the root buffer in the middle of the
-core (22 ps of wire), east to a level 3 BUFx24 that drives seven loads across
-about 200 um (48 ps of wire to the far load), and back west through three
+core (22 ps of wire), east to a level 3 BUFx24 that drives seven loads over 86 um by
+104 um (48 ps of wire to the far load), and back west through three
 more levels to the macro's leaf. Earlier placements gave 343.5 ps and
 356.3 ps at this stage (*Closure of the sign-off misses*), and the run of
 record 339.6 ps once routed. This build has the RTL and flow scripts of the
 run of record, so the tree's margin depends on a placement that is not
 repeated exactly from build to build.
+
+One change to the tree was tried on this placement, on a copy of
+``flow/clock_tree.tcl`` run up to the tree alone: at most four loads under
+each driver of the levels wider than 100 um. The core tree then came to
+359.8 ps and 51.8 ps, with the same number of levels. The fabric tree gained
+a level and came to 363.8 ps, so the change would have to be held to the
+core tree, and it can add a level where the core has more than 16 units at
+the 100 um level. It is not adopted here.
 
 Not checked
 -----------
@@ -145,4 +161,6 @@ taken from the late SS arrivals that the flow session times, and FF was only
 measured afterwards. The four synchroniser flops of the core clock mux,
 clocked about 47 ps after the edge at SS, stay outside the scan clock's
 figures, as they do for the rate clocks. Shift hold was repaired by the flow
-but not checked by sign-off on this database.
+but not checked by sign-off on this database. The scan shift simulation
+(``tests/scan_shift.py``) passed on the balanced database, through all 16
+chains, and so did the floorplan rules (55 of 55).

@@ -107,6 +107,7 @@ proc spread { items } {
 # Insertion is the latest arrival and skew the spread of arrivals, both with
 # the late derate of the SDC on the clock path.
 set misses 0
+set judged 0
 puts "corner $corner"
 puts [format "%-10s %-8s %9s %12s %12s %9s %16s" mode clock registers "insert (ps)" "least (ps)" "skew (ps)" "SRAM pins (ps)"]
 set clocks {}
@@ -119,6 +120,16 @@ foreach clock [lsort $clocks] {
     puts [format "%-10s %-8s %9d clock pins listed for the clock without an arrival  MISS" $mode $clock $unreached]
     incr misses
   }
+
+  # every register and SRAM clock pin takes the scan clock in shift
+  if { $mode eq "scan_shift" } {
+    set clocked [expr {[llength $registers] + [llength $macros] + [llength $mux] + $unreached}]
+    set sinks [expr {[llength [all_registers -clock_pins -edge_triggered]] + [llength [get_pins -quiet -hierarchical */clk]]}]
+    if { $clocked != $sinks } {
+      puts [format "%-10s %-8s %9d of %d register and SRAM clock pins reached  MISS" $mode $clock $clocked $sinks]
+      incr misses
+    }
+  }
   if { ![llength $registers] } {
     puts [format "%-10s %-8s %9d   no register is clocked" $mode $clock 0]
     continue
@@ -129,6 +140,7 @@ foreach clock [lsort $clocks] {
     set memory [format "%.1f to %.1f" {*}[lreverse [spread $macros]]]
   }
   set skew [expr {$latest - $earliest}]
+  incr judged
   set verdict ok
   if { $latest > $insertion_limit || $skew > $skew_limit } {
     set verdict MISS
@@ -156,14 +168,10 @@ foreach clock [lsort $clocks] {
     puts [format "%-10s %-8s %9d %12.1f %12.1f %9.1f   %s tree" $mode $clock [llength $items] $tree_latest $tree_earliest \
       [expr {$tree_latest - $tree_earliest}] $tree]
   }
-
-  # every register and SRAM clock pin takes the scan clock in shift
-  set clocked [expr {[llength $registers] + [llength $macros] + [llength $mux] + $unreached}]
-  set sinks [expr {[llength [all_registers -clock_pins -edge_triggered]] + [llength [get_pins -quiet -hierarchical */clk]]}]
-  if { $clocked != $sinks } {
-    puts [format "%-10s %-8s %9d of %d register and SRAM clock pins reached  MISS" $mode $clock $clocked $sinks]
-    incr misses
-  }
+}
+if { !$judged } {
+  puts "no clock of $mode clocks a register  MISS"
+  incr misses
 }
 
 # threshold voltage mix
