@@ -51,12 +51,14 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+CLOCK_MODES = func_200g func_100g scan_shift
+
 own-checks:
 	status=0; \
 	python3 tests/reset_xsim.py || status=1; \
 	python3 tests/depth_sim.py || status=1; \
-	$(MAKE) -f flow/flow.mk clock-report FLOW_VARIANT=eco REPORT_ODB=6_final.odb REPORT_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef || status=1; \
-	$(MAKE) -f flow/flow.mk clock-report FLOW_VARIANT=eco REPORT_ODB=6_final.odb REPORT_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef REPORT_CORNER=FF || status=1; \
+	$(MAKE) -f flow/flow.mk clock-report FLOW_VARIANT=eco REPORT_ODB=6_final.odb REPORT_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef REPORT_MODES="$(CLOCK_MODES)" || status=1; \
+	$(MAKE) -f flow/flow.mk clock-report FLOW_VARIANT=eco REPORT_ODB=6_final.odb REPORT_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef REPORT_MODES="$(CLOCK_MODES)" REPORT_CORNER=FF || status=1; \
 	$(MAKE) -f flow/flow.mk pulse-width || status=1; \
 	$(MAKE) -f flow/flow.mk stage-report FLOW_VARIANT=eco STAGE=6_final STAGE_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef || status=1; \
 	openroad -python -exit scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb --config flow/config.mk || status=1; \
