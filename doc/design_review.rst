@@ -389,11 +389,11 @@ how far that work has gone.
      - serious
      - Balance the scan branches into the fabric and ring trees at the clock
        tree stage, to the core tree's measured arrival.
-     - Balanced at the clock tree stage. On a release 1.0 placement the scan
-       skew fell from 162.9 to 81.4 ps at SS and from 131.4 to 79.2 ps at
-       FF, with placement estimates. At SS the rest is the core tree's own
-       spread, which misses on that placement in the rate modes too. Not yet
-       routed.
+     - Balanced at the clock tree stage. Release 1.0 routed has 155.1 ps at
+       SS and 124.1 ps at FF. On its placement, with estimates at the clock
+       tree stage, the balance took the skew from 162.9 to 81.4 ps at SS (the
+       core tree's own spread there) and from 131.4 to 79.2 ps at FF. No
+       balanced database is routed yet.
      - Clock report in ``scan_shift`` at SS and FF in the own checks
        (*Scan clock balance*)
    * - RV-3

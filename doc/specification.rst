@@ -1083,27 +1083,27 @@ of the core tree (six within 40 um for the fabric tree), the span doubling
 at each level.
 
 In ``scan_shift`` the scan clock drives all three trees and is held to the
-same limits over all of their sinks. It reaches the core tree through the
-scan gate and the OR3, and the fabric and ring trees through the B input of
-their test muxes, one cell and one tree level shorter, and the ring tree's
-nets are also smaller. The skew of one clock
-spread over several trees is the latest arrival of any tree less the earliest
-of any tree. A tree shifted so that the centre of its arrivals, half way
-between its latest and its earliest, falls on the centre of the core tree's
-adds nothing to the spread of the widest tree, and no other shift does
-better. The target of the fabric and ring trees is therefore the core tree's
-centre, measured at the clock tree stage once the trees are built, with
-placement estimates and the late SS arrivals of the flow session. Delay is
-added as BUFx2 SLVT stages on the scan input of each test mux, between the
-scan clock's port buffer and the mux, so no rate clock passes it. A stage
-is kept when it brings the tree's centre nearer the target and does not
-take the tree's latest arrival past the core tree's, so the scan insertion
-delay stays the core tree's. A stage adds about 16 ps at SS, so a tree's
-centre lands within about 8 ps of the target.
+same limits over all of their sinks. It reaches the core tree through the scan
+gate and the OR3, and the fabric and ring trees through the B input of their
+test muxes, one cell and one tree level shorter, and the ring tree's nets are
+also smaller. The skew of one clock spread over several trees is the latest
+arrival of any tree less the earliest of any tree. A tree shifted so that the
+centre of its arrivals, half way between its latest and its earliest, falls on
+the centre of the core tree's adds nothing to the spread of the widest tree,
+and no other shift does better. The target of the fabric and ring trees is
+therefore the core tree's centre, measured at the clock tree stage once the
+trees are built, with placement estimates and the late SS arrivals of the flow
+session. Delay is added as BUFx2 SLVT stages on the scan input of each test
+mux, between the scan clock's port buffer and the mux, so no rate clock passes
+it. A stage is kept when it brings the tree's centre nearer the target and
+does not take the tree's latest arrival past the core tree's, so the scan
+insertion delay stays the core tree's. A stage adds about 16 ps at SS, so a
+tree's centre lands within about 8 ps of the target.
 
-On the placement of a release 1.0 build, at the clock tree stage with
-placement estimates (*Scan clock balance*), the ring tree needed seven stages
-and the fabric tree one:
+Release 1.0, routed and extracted, has 155.1 ps of scan skew at SS and
+124.1 ps at FF. The balance was run at the clock tree stage on the same
+placement (*Scan clock balance*). The ring tree needed seven stages and the
+fabric tree one, and with placement estimates the figures were:
 
 .. list-table::
    :header-rows: 1
@@ -1125,10 +1125,13 @@ and the fabric tree one:
      - 263.9
      - 79.2
 
-The balanced skew at SS is the core tree's own spread on that placement,
-where the core tree also misses both limits in the rate modes (369.2 ps and
-81.4 ps for ``core_a`` at SS). The rate-mode figures of every clock were the
-same with and without the balance.
+At the clock tree stage the balanced skew at SS is the core tree's own
+spread, and the core tree misses both limits there in the rate modes too
+(369.2 ps and 81.4 ps for ``core_a``). The estimates overstate its long upper
+nets. Routed, the same tree gives 339.5 ps and 63.5 ps, and the shifts made
+by the balance would then leave about 68 ps of scan skew at SS and 69 ps at
+FF, an estimate until a balanced database is routed. The rate-mode figures of
+every clock are the same with and without the balance.
 
 Test
 ----

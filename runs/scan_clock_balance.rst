@@ -11,22 +11,27 @@ that the specification allows every clock.
 Runs
 ----
 
-All runs use the placed database of a release 1.0 build (``3_place.odb``,
-commit abc4cca, ``FLOW_CORES=8``), copied into this branch's work area. The
-clock tree stage was run again on it with ``make -f flow/flow.mk cts
-FLOW_CORES=4``, and both trees were measured with ``make -f flow/flow.mk
-clock-report`` at SS and at ``REPORT_CORNER=FF``, in ``func_200g``,
-``func_100g`` and ``scan_shift``. The wires are placement estimates with the
-clock nets on M5, and no database was routed.
+All runs use one build of release 1.0 (commit abc4cca, ``FLOW_CORES=8``),
+taken to a routed and extracted database. Its placed database
+(``3_place.odb``) was copied into this branch's work area, and the clock tree
+stage was run again on it with ``make -f flow/flow.mk cts FLOW_CORES=4``. No
+database with the balance was routed. The trees were measured with ``make -f
+flow/flow.mk clock-report`` at SS and at ``REPORT_CORNER=FF``, in
+``func_200g``, ``func_100g`` and ``scan_shift``, with ``REPORT_SPEF`` for the
+routed database.
 
-=========================  ======================================================
-Database                   Source
-=========================  ======================================================
-release 1.0                ``4_cts.odb`` of the release 1.0 build
-balanced                   ``4_cts.odb`` of ``flow/cts.tcl`` on this branch
-unbalanced                 the balanced database with its balance chains taken out
-                           by ``tests/cases/scan_clock_unbalanced.tcl``
-=========================  ======================================================
+=====================  ========================================================
+Database               Source
+=====================  ========================================================
+release 1.0, routed    ``6_final.odb`` and ``6_final.spef`` of the release 1.0
+                       build
+release 1.0, tree      ``4_cts.odb`` of the release 1.0 build, placement
+                       estimates with the clock nets on M5
+balanced, tree         ``4_cts.odb`` of ``flow/cts.tcl`` on this branch, the same
+                       estimates
+unbalanced, tree       the balanced database with its balance chains taken out
+                       by ``tests/cases/scan_clock_unbalanced.tcl``
+=====================  ========================================================
 
 Check
 -----
@@ -39,20 +44,19 @@ has no arrival, or a register or SRAM clock pin that the scan clock does not
 reach, is a miss. The four synchroniser flops of the core clock mux are
 listed apart, as in the rate modes.
 
-The report failed on the release 1.0 database in ``scan_shift`` at both
-corners (FF shown)::
+The report failed on the routed release 1.0 database in ``scan_shift`` at
+both corners, and passed both rate modes there (SS shown)::
 
-    corner FF
-    scan_shift scan         16750        263.8        132.4     131.4   219.4 to 262.7  MISS
-    scan_shift scan             4 mux synchroniser flops at 28.5 to 28.7, ahead of the tree
-    scan_shift scan         12957        263.8        192.8      71.0   core tree
-    scan_shift scan          3657        229.7        174.0      55.7   fabric tree
-    scan_shift scan           144        150.9        132.4      18.5   ring tree
-    [ERROR FLW-0941] 1 clock figures over their limits in scan_shift at FF
+    corner SS
+    scan_shift scan         16750        341.7        186.6     155.1   302.0 to 340.7  MISS
+    scan_shift scan             4 mux synchroniser flops at 46.2 to 46.4, ahead of the tree
+    scan_shift scan         12957        341.7        278.2      63.5   core tree
+    scan_shift scan          3657        317.6        255.8      61.7   fabric tree
+    scan_shift scan           144        214.2        186.6      27.6   ring tree
+    [ERROR FLW-0941] 1 clock figures over their limits in scan_shift at SS
 
-The rate modes passed at FF on the same database, so the failure is the
-scan clock's alone. The unbalanced database gave the same figures and the
-same failure at SS (162.9 ps) and FF (131.4 ps)::
+It failed the same way on the unbalanced database (162.9 ps at SS and
+131.4 ps at FF, the figures of the release 1.0 tree)::
 
     BALANCED_ODB=build/flow/results/asap7/lympstone_wmr/base/4_cts.odb \
     UNBALANCED_ODB=build/unbalanced_4_cts.odb \
@@ -73,9 +77,9 @@ Cause
 
 The core path in shift is the scan port buffer, the ICGx2 scan gate, the OR3
 and six levels of the core tree. The ring and fabric paths have one AO22 in
-place of the gate and the OR3, and the ring tree has smaller nets than the
-core tree. At SS the ring tree was clocked 208.0 to 235.2 ps after the edge
-and the core tree 289.4 to 370.8 ps.
+place of the gate and the OR3, and one tree level less, and the ring tree's
+nets are smaller than the core tree's. Routed, at SS, the ring tree was
+clocked 186.6 to 214.2 ps after the edge and the core tree 278.2 to 341.7 ps.
 
 Fix
 ---
@@ -102,55 +106,55 @@ Results
 -------
 
 Insertion and skew of the scan clock in ``scan_shift``, and the span of each
-tree in ps:
+tree, in ps:
 
-==============  ===========  ======  ===============  ===============  ===============
-Database        Insertion    Skew    Core tree        Fabric tree      Ring tree
-==============  ===========  ======  ===============  ===============  ===============
-SS, release     370.8        162.9   289.4 to 370.8   273.4 to 337.8   208.0 to 235.2
-SS, balanced    371.0        81.4    289.6 to 371.0   290.9 to 355.3   321.8 to 349.0
-FF, release     263.8        131.4   192.8 to 263.8   174.0 to 229.7   132.4 to 150.9
-FF, balanced    263.9        79.2    192.9 to 263.9   184.7 to 240.4   200.9 to 219.4
-==============  ===========  ======  ===============  ===============  ===============
+=====================  ==========  =====  ===============  ===============  ===============
+Database and corner    Insertion   Skew   Core tree        Fabric tree      Ring tree
+=====================  ==========  =====  ===============  ===============  ===============
+release, routed, SS    341.7       155.1  278.2 to 341.7   255.8 to 317.6   186.6 to 214.2
+release, routed, FF    244.0       124.1  186.2 to 244.0   163.9 to 217.8   119.9 to 138.8
+release, tree, SS      370.8       162.9  289.4 to 370.8   273.4 to 337.8   208.0 to 235.2
+balanced, tree, SS     371.0       81.4   289.6 to 371.0   290.9 to 355.3   321.8 to 349.0
+release, tree, FF      263.8       131.4  192.8 to 263.8   174.0 to 229.7   132.4 to 150.9
+balanced, tree, FF     263.9       79.2   192.9 to 263.9   184.7 to 240.4   200.9 to 219.4
+=====================  ==========  =====  ===============  ===============  ===============
 
-The rate modes were the same on both databases, since no rate clock passes a
-balance stage:
+The rate modes at the tree stage were the same on both databases, since no
+rate clock passes a balance stage:
 
-==========  ======  =============  =============  =============  =============
-Clock       Mode    SS insertion   SS skew        FF insertion   FF skew
-==========  ======  =============  =============  =============  =============
-core_a      200G    369.2 (MISS)   81.4 (MISS)    262.5          71.0
-core_b      100G    369.3 (MISS)   81.4 (MISS)    262.7          71.0
-fabric      both    337.7          64.4           230.0          55.7
-ring        both    235.1          27.2           151.3          18.5
-==========  ======  =============  =============  =============  =============
+==========  ======  ============  ========  ============  ========  ====================
+Clock       Mode    SS insertion  SS skew   FF insertion  FF skew   routed release, SS
+==========  ======  ============  ========  ============  ========  ====================
+core_a      200G    369.2         81.4      262.5         71.0      339.5 and 63.5
+core_b      100G    369.3         81.4      262.7         71.0      340.1 and 63.5
+fabric      both    337.7         64.4      230.0         55.7      317.1 and 61.7
+ring        both    235.1         27.2      151.3         18.5      213.9 and 27.6
+==========  ======  ============  ========  ============  ========  ====================
 
-After the balance the scan clock's skew is the core tree's own spread at SS
-and 0.8 ps inside the limit at FF, where the fabric tree's earliest register
-lies below the core tree's. The scan insertion delay is the core tree's.
+After the balance the scan clock's skew at the tree stage is the core tree's
+own spread at SS, and 0.8 ps inside the limit at FF, where the fabric tree's
+earliest register lies below the core tree's. The scan insertion delay is the
+core tree's.
 
-Core tree on this placement
----------------------------
+Placement estimates against routing
+-----------------------------------
 
-The core tree misses both limits at SS on this placement, in both rate modes
-and therefore in shift, and the balance cannot help with that. The latest
-sink is the clock pin of staging macro 1 at 369.2 ps. Its path runs from the
-OR3 at the north centre 90 um south to the root buffer in the middle of the
-core (22 ps of wire), east to a level 3 BUFx24 that drives seven loads over 86 um by
-104 um (48 ps of wire to the far load), and back west through three
-more levels to the macro's leaf. Earlier placements gave 343.5 ps and
-356.3 ps at this stage (*Closure of the sign-off misses*), and the run of
-record 339.6 ps once routed. This build has the RTL and flow scripts of the
-run of record, so the tree's margin depends on a placement that is not
-repeated exactly from build to build.
+With the clock nets estimated on M5, the core tree misses both limits at the
+tree stage in both rate modes (369.2 ps and 81.4 ps), and the scan clock with
+it. The same tree routed and extracted gives 339.5 ps and 63.5 ps, close to
+the run of record's 339.6 ps and 63.1 ps. The estimate overstates the long
+upper nets of the core tree most. The latest sink at the tree stage, the
+clock pin of staging macro 1, is reached through a level 3 BUFx24 whose seven
+loads lie over 86 um by 104 um, with 48 ps of estimated wire delay to the far
+load. Routed, the core tree's latest arrival falls by 29 ps and its earliest
+by 11 ps, and the fabric and ring trees fall by 18 to 21 ps at both ends.
 
-One change to the tree was tried on this placement, on a copy of
-``flow/clock_tree.tcl`` run up to the tree alone: at most four loads under
-each driver of the levels wider than 100 um. The core tree then came to
-359.8 ps and 51.8 ps, with the same number of levels. The fabric tree gained
-a level and came to 363.8 ps, so the change would have to be held to the
-core tree, and it can add a level where the core has more than 16 units at
-the 100 um level. It is not adopted here.
+The balance stages are cells with a few um of wire, so their delay hardly
+changes when routed. Added to the routed release 1.0 trees, the shifts that
+the balance made at the tree stage (fabric 17.5 ps and ring 113.8 ps at SS,
+10.7 ps and 68.5 ps at FF) would give a scan skew of about 68 ps at SS and
+69 ps at FF, and an insertion delay of 341.7 ps and 244.0 ps. This is an
+estimate from two runs, not a measurement.
 
 Not checked
 -----------
