@@ -1160,8 +1160,9 @@ most 24 SE pins within 25 um on a BUFx4 leaf and at most 8 drivers on each
 level above, the span doubling from level to level.
 
 In ``scan_shift`` the core tree is clocked through the scan gate of the mux
-and the fabric and ring clocks through their test muxes. The mux's own gates
-ignore ``scan_en`` as described under Core clock mux. The scan shift
+and the fabric and ring clocks through their test muxes, whose scan inputs are
+delayed to meet the core tree as described under Clock tree. The mux's own
+gates ignore ``scan_en`` as described under Core clock mux. The scan shift
 simulation shifts a pattern through every chain with the functional clocks
 toggling, which shows that no rate clock reaches the core tree in shift.
 
