@@ -401,8 +401,13 @@ how far that work has gone.
      - serious
      - Balance the scan branches into the fabric and ring trees at the clock
        tree stage, to the core tree's measured arrival.
-     - Open
+     - Balanced at the clock tree stage. Release 1.0 routed has 155.1 ps at
+       SS and 124.1 ps at FF. On its placement, with estimates at the clock
+       tree stage, the balance took the skew from 162.9 to 81.4 ps at SS (the
+       core tree's own spread there) and from 131.4 to 79.2 ps at FF. No
+       balanced database is routed yet.
      - Clock report in ``scan_shift`` at SS and FF in the own checks
+       (*Scan clock balance*)
    * - RV-3
      - The Liberty views keep only the latest arcs: output hold reads up to
        304 ps optimistic at SS, and with the SDC's derates input setup and
