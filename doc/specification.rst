@@ -719,10 +719,12 @@ estimate of about 50,000. The first synthesis of the full RTL gave 70,804
 standard cells at a fabric FIFO depth of 6. The depth was then set to 5, the
 value of the accepted range that comes nearest the first estimate, since each
 W FIFO entry costs 321 flops with their muxes, and the queue-pair flush was
-added after it. The synthesis of the run of record (RTL of commit 87c9de7,
-flow scripts of commit 9bdf34b, ``FABRIC_FIFO_DEPTH`` 5) gives 71,336 cells,
-of which 65,946 are logic cells and 16,746 are flops. The other 5,390 are the
-buffers and tie cells that synthesis adds. No function was cut to come nearer
+added after it. The synthesis of release 1.1 (RTL of commit a00907d, which adds the carried
+window to the placement unit, ``FABRIC_FIFO_DEPTH`` 5) gives 71,648 cells,
+of which 66,245 are logic cells and 16,802 are flops. The other 5,403 are the
+buffers and tie cells that synthesis adds. The carried window added 324
+cells and 57 flops to the placement unit against release 1.0 (RTL of commit
+87c9de7, 71,336 cells). No function was cut to come nearer
 the first estimate. The hold buffers on the SRAM inputs and the clock trees
 come on top of this figure, at placement and after, and the routed database of
 record holds 80,625 standard cells.
@@ -737,7 +739,7 @@ flow splits them into clones. The last column comes from a second synthesis
 of the same RTL by the flow's own script, with the eight units kept as
 modules (``make unit-synth``). Its Between units row is the top level, with
 the clock muxes and reset synchronisers. Logic is not optimised across a kept
-boundary there, so that netlist is 674 cells larger.
+boundary there, so that netlist is 599 cells larger.
 
 .. list-table::
    :header-rows: 1
@@ -752,60 +754,60 @@ boundary there, so that netlist is 674 cells larger.
      - Share
      - Cells, kept as module
    * - Response matcher
-     - 21,030
-     - 19,410
+     - 20,960
+     - 19,282
      - 4,517
      - 12
      - 2
-     - 29.5%
-     - 21,195
+     - 29.3%
+     - 21,010
    * - Placement with AXI master
-     - 12,208
-     - 11,348
-     - 3,209
+     - 12,532
+     - 11,674
+     - 3,266
      - 8
      - 0
-     - 17.1%
-     - 12,398
+     - 17.5%
+     - 12,842
    * - Staging buffer
-     - 10,554
-     - 9,795
+     - 10,455
+     - 9,741
      - 2,746
      - 20
      - 4
-     - 14.8%
-     - 10,923
+     - 14.6%
+     - 10,891
    * - Mirror transmitter
-     - 3,709
-     - 3,163
+     - 3,716
+     - 3,166
      - 868
      - 2
      - 0
      - 5.2%
      - 3,299
    * - Ack tracker
-     - 1,093
-     - 1,034
+     - 1,087
+     - 1,028
      - 192
      - 0
      - 1
      - 1.5%
-     - 1,117
+     - 1,127
    * - Completion poster
-     - 13,732
-     - 12,716
+     - 13,894
+     - 12,900
      - 2,424
      - 3
      - 1
-     - 19.2%
+     - 19.4%
      - 13,885
    * - Register ring node
-     - 2,026
-     - 1,829
+     - 2,042
+     - 1,830
      - 409
      - 0
      - 0
-     - 2.8%
+     - 2.9%
      - 2,295
    * - Pass-through
      - 6,819
@@ -813,7 +815,7 @@ boundary there, so that netlist is 674 cells larger.
      - 2,366
      - 40
      - 0
-     - 9.6%
+     - 9.5%
      - 6,822
    * - Clock muxes and reset synchronisers
      - 41
@@ -824,21 +826,21 @@ boundary there, so that netlist is 674 cells larger.
      - 0.1%
      - -
    * - Between units
-     - 124
-     - 53
-     - 1
+     - 102
+     - 26
      - 0
      - 0
-     - 0.2%
+     - 0
+     - 0.1%
      - 76
    * - Total
-     - 71,336
-     - 65,946
-     - 16,746
+     - 71,648
+     - 66,245
+     - 16,802
      - 88
      - 8
      - 100.0%
-     - 72,010
+     - 72,247
 
 The matcher's share comes mostly from state kept for each of the 64 queue
 pairs in flops: the expected PSNs alone are 1,536 flops, and the compare,
