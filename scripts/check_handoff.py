@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Run as: make handoff-check [HANDOFF_RESULTS=...] [CHECK_LEF=...]
+# Run as: make handoff-check [HANDOFF_RESULTS=...] [CHECK_LEF=...] [CHECK_ARGS=...]
 
 import argparse
 import concurrent.futures
@@ -9,26 +9,45 @@ import re
 import subprocess
 import sys
 
-# The model keeps one worst arc a port and clock, so it may read a few ps
-# either way. Its clock-to-output tables come out about 25 ps slow at the
-# SDC's 10 fF load, which errs on the safe side and is allowed for.
-OPTIMISM_PS = 15.0
-PESSIMISM_PS = 30.0
+import klayout.db as db
+
+# Pass band of the timing views, model slack less flat slack per port, in ps.
+# The views are set to flat timing at the SDC's port drivers and loads, so
+# what is left is interpolation error: the load tables are linear between
+# their points, and the wrapper's driver sees each pin's capacitance lumped
+# where flat timing drives the routed net. 2 ps bounds both, and a port
+# that reads more optimistic than that fails.
+OPTIMISM_PS = 2.0
+# Pessimism costs the chip budget, not silicon. More than 10 ps of it means
+# that the view no longer follows the block.
+PESSIMISM_PS = 10.0
+# Without derates a port may also read pessimistic by as much as the
+# derates change its own flat slack, because the check arcs carry them.
+
 LAYERS = [f"M{index}" for index in range(1, 8)]
 TOP = "lympstone_wmr"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--views", required=True)
-parser.add_argument("--results", required=True)
+parser.add_argument("--results")
 parser.add_argument("--lef")
+parser.add_argument("--def", dest="def_file")
+parser.add_argument("--gds")
+parser.add_argument("--tech", default=os.environ.get("TECH_LEF"))
+parser.add_argument("--layer-map", default=os.path.join(os.environ.get("PLATFORM_DIR", ""), "KLayout", "asap7.lyt"))
 parser.add_argument("--modes", nargs="+", default=["func_200g", "func_100g", "scan_shift"])
 parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
 parser.add_argument("--jobs", type=int, default=2)
+# the release 1.0 views: write_timing_model's own output, late arcs only
+parser.add_argument("--late-only", action="store_true")
+parser.add_argument("--abstract-only", action="store_true")
 args = parser.parse_args()
 
 views = pathlib.Path(args.views).resolve()
-results = pathlib.Path(args.results).resolve()
+results = pathlib.Path(args.results).resolve() if args.results else None
 lef_path = pathlib.Path(args.lef).resolve() if args.lef else views / f"{TOP}.lef"
+def_path = pathlib.Path(args.def_file).resolve() if args.def_file else results / "6_final.def"
+gds_path = pathlib.Path(args.gds).resolve() if args.gds else views / f"{TOP}.gds"
 work = views / "work" / "check"
 work.mkdir(parents=True, exist_ok=True)
 helper = pathlib.Path(__file__).resolve().with_name("check_handoff.tcl")
@@ -42,7 +61,7 @@ def fail(message):
 
 # LEF against DEF
 
-def lef_pins(text, scale):
+def lef_shapes(text, scale):
     size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
     pins = {}
     for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
@@ -96,11 +115,30 @@ def def_pins(path):
     return scale, (int(die.group(3)) - int(die.group(1)), int(die.group(4)) - int(die.group(2))), pins
 
 
+def widest_spacing(tech, scale):
+    spacing = {}
+    for name, body in re.findall(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1", tech.read_text(), re.M | re.S):
+        values = [float(value) for value in re.findall(r"^\s*SPACING\s+(\S+)\s*;", body, re.M)]
+        table = re.search(r"SPACINGTABLE(.*?);", body, re.S)
+        if table:
+            values += [float(value) for value in re.findall(r"WIDTH\s+\S+\s+([\d.]+)", table.group(1))]
+        if values:
+            spacing[name] = round(max(values) * scale)
+    return spacing
+
+
+def region(boxes):
+    result = db.Region()
+    for box in boxes:
+        result.insert(db.Box(*box))
+    return result
+
+
 def check_abstract():
-    scale, def_die, pins = def_pins(results / "6_final.def")
-    lef_die, lef, obstructions = lef_pins(lef_path.read_text(), scale)
+    scale, def_die, pins = def_pins(def_path)
+    lef_die, lef, obstructions = lef_shapes(lef_path.read_text(), scale)
     print(f"LEF {lef_path}: {len(lef)} pins, {sum(len(shapes) for shapes in lef.values())} rectangles")
-    print(f"DEF {results / '6_final.def'}: {len(pins)} pins, {sum(len(shapes) for shapes in pins.values())} rectangles")
+    print(f"DEF {def_path}: {len(pins)} pins, {sum(len(shapes) for shapes in pins.values())} rectangles")
     if lef_die != def_die:
         fail(f"LEF size {lef_die} against DEF die {def_die}")
     for name in sorted(set(lef) | set(pins)):
@@ -113,12 +151,115 @@ def check_abstract():
     for name in ("VDD", "VSS"):
         if {shape[0] for shape in lef.get(name, ())} != {"M7"}:
             fail(f"supply pin {name} is not on M7 alone")
+
+    # Every pin shape lies outside every obstruction on its layer, and the
+    # obstructions leave open only the clearance around the pins, which is
+    # the widest spacing of the layer.
+    spacing = widest_spacing(pathlib.Path(args.tech), scale)
+    die = region([(0, 0, *lef_die)])
     for layer in LAYERS:
-        if (0, 0, *def_die) not in obstructions.get(layer, []):
-            fail(f"no obstruction over the whole die on {layer}")
+        pin_boxes = [shape[1:] for shapes in lef.values() for shape in shapes if shape[0] == layer]
+        blocked = region(obstructions.get(layer, []))
+        covered = 0
+        for name, shapes in sorted(lef.items()):
+            for shape in sorted(shapes):
+                if shape[0] == layer and not (blocked & region([shape[1:]])).is_empty():
+                    covered += 1
+                    if covered <= 5:
+                        fail(f"pin {name} shape {shape} lies under an obstruction on {layer}")
+        if covered > 5:
+            fail(f"{covered - 5} more pin shapes lie under obstructions on {layer}")
+        halo = db.Region()
+        for box in pin_boxes:
+            halo.insert(db.Box(*box).enlarged(spacing[layer], spacing[layer]))
+        opening = (die - blocked) - halo
+        if not opening.is_empty():
+            fail(f"{layer} is open beyond the pins' clearance of {spacing[layer] / scale} um, "
+                 f"{opening.area() / scale ** 2:.3f} um2 first at {opening.bbox()}")
+        print(f"obstructions {layer}: {len(obstructions.get(layer, []))} rectangles, {len(pin_boxes)} pin shapes, "
+              f"{covered} covered")
+    return lef, lef_die, scale
 
 
-# Liberty model against flat timing
+# GDS against LEF
+
+def gds_layers():
+    text = pathlib.Path(args.layer_map).read_text()
+    lefdef = re.search(r"<lefdef>(.*?)</lefdef>", text, re.S).group(1)
+    entries = dict(re.findall(r"'([\w.]+)\s*:\s*(\d+/\d+)'", re.search(r"<layer-map>(.*?)</layer-map>", lefdef).group(1)))
+    outline = re.search(r"<cell-outline-layer>(.*?)</cell-outline-layer>", lefdef).group(1)
+    return entries, outline
+
+
+def check_gds(lef, lef_die, scale):
+    entries, outline = gds_layers()
+    layout = db.Layout()
+    layout.read(str(gds_path))
+    top = layout.cell(TOP)
+    if top is None:
+        fail(f"{gds_path} has no cell {TOP}")
+        return
+    units = 1 / layout.dbu
+
+    def to_gds(value):
+        return round(value / scale * units)
+
+    def layer_index(name):
+        number, datatype = (int(value) for value in entries[name].split("/"))
+        return layout.find_layer(number, datatype)
+
+    die = db.Box(0, 0, to_gds(lef_die[0]), to_gds(lef_die[1]))
+    index = layer_index(outline)
+    boundary = [shape.bbox() for shape in top.shapes(index).each()] if index is not None else []
+    print(f"GDS {gds_path}: boundary {boundary} on {outline} {entries[outline]}, extent {top.bbox()}")
+    if boundary != [die]:
+        fail(f"GDS boundary {boundary} against the LEF's {die}")
+    if not die.contains(top.bbox().p1) or not die.contains(top.bbox().p2):
+        fail(f"GDS extent {top.bbox()} reaches beyond the boundary {die}")
+
+    labelled = set()
+    for layer in LAYERS:
+        expected = {}
+        for name, shapes in lef.items():
+            for shape in shapes:
+                if shape[0] == layer:
+                    expected[db.Box(*(to_gds(value) for value in shape[1:]))] = name
+        found = set()
+        index = layer_index(f"{layer}.PIN")
+        for shape in top.shapes(index).each() if index is not None else []:
+            if not (shape.is_box() or (shape.is_polygon() and shape.polygon.is_box())):
+                fail(f"GDS pin shape on {layer} is not a rectangle: {shape}")
+                continue
+            found.add(shape.bbox())
+        missing = sorted(set(expected) - found, key=str)
+        extra = sorted(found - set(expected), key=str)
+        for box in missing[:5]:
+            fail(f"pin {expected[box]} shape {box} on {layer} is not in the GDS")
+        for box in extra[:5]:
+            fail(f"GDS pin shape {box} on {layer} is not in the LEF")
+        if len(missing) + len(extra) > 10:
+            fail(f"{len(missing)} LEF shapes missing and {len(extra)} extra shapes on {layer}")
+
+        texts = 0
+        index = layer_index(f"{layer}.LABEL")
+        for shape in top.shapes(index).each() if index is not None else []:
+            if not shape.is_text():
+                continue
+            texts += 1
+            name, point = shape.text_string, db.Point(shape.text_trans.disp.x, shape.text_trans.disp.y)
+            owners = {expected[box] for box in expected if box.contains(point)}
+            if name not in lef:
+                fail(f"GDS label {name} on {layer} names no LEF pin")
+            elif name not in owners:
+                fail(f"GDS label {name} on {layer} at {point} lies on {sorted(owners) or 'no pin'}")
+            else:
+                labelled.add(name)
+        print(f"GDS {layer}: {len(found)} pin shapes against {len(expected)} in the LEF, {texts} labels")
+    for name in sorted(set(lef) - labelled)[:5]:
+        fail(f"pin {name} has no label on its shapes in the GDS")
+
+
+# Liberty views against flat timing
 
 def run(command, environment, log):
     with open(log, "w") as stream:
@@ -202,27 +343,36 @@ def compare(mode, corner):
          "CHECK_SDC": str(handoff_sdc), "CHECK_REFERENCES": " ".join("{" + name + "}" for name in names),
          "CHECK_OUT": str(flat)},
         work / f"flat_{stem}.log")
+    if args.late_only:
+        models = {"CHECK_MODEL": str(views / "work" / f"{stem}.raw.lib")}
+    else:
+        models = {"CHECK_MODEL": str(views / f"{TOP}_{stem}.lib"), "CHECK_EARLY": str(views / f"{TOP}_{stem}_early.lib")}
 
     # Delays that the hand-off SDC refers to a register inside the block are
     # referred to the clock port instead, by that register's clock arrival
     # in the flat timing.
+    flat_states = {state: read_slacks(flat, state) for state in ("underated", "derated")}
     tables = {}
-    for state in ("underated", "derated"):
-        references, flat_ports, _ = read_slacks(flat, state)
+    for state, (references, flat_ports, _) in flat_states.items():
         sdc = work / f"wrapper_{stem}_{state}.sdc"
         sdc.write_text(wrapper_sdc(handoff_sdc, references, state == "derated"))
         model = work / f"model_{stem}_{state}.txt"
         run(["sta", "-no_init", "-no_splash", "-exit", str(helper)],
-            {"CHECK_SIDE": "model", "CHECK_CORNER": corner, "CHECK_STATE": state,
-             "CHECK_MODEL": str(views / f"{TOP}_{stem}.lib"), "CHECK_WRAPPER": str(work / "wrapper.v"),
-             "CHECK_SDC": str(sdc), "CHECK_OUT": str(model)},
+            {"CHECK_SIDE": "model", "CHECK_CORNER": corner, "CHECK_STATE": state, **models,
+             "CHECK_WRAPPER": str(work / "wrapper.v"), "CHECK_SDC": str(sdc), "CHECK_OUT": str(model)},
             work / f"model_{stem}_{state}.log")
         _, model_ports, through = read_slacks(model, state)
-        tables[state] = differences(flat_ports, model_ports, left_out(handoff_sdc), through)
+        derate_effect = None
+        if state == "underated":
+            derated_ports = flat_states["derated"][1]
+            derate_effect = {name: [u - d if u is not None and d is not None else 0.0
+                                    for u, d in zip(flat_ports[name][1:], derated_ports[name][1:])]
+                             for name in flat_ports}
+        tables[state] = differences(flat_ports, model_ports, left_out(handoff_sdc), through, derate_effect)
     return tables
 
 
-def differences(flat_ports, model_ports, left, through):
+def differences(flat_ports, model_ports, left, through, derate_effect):
     rows = {}
     for name, (direction, *flat_slacks) in flat_ports.items():
         if name in left:
@@ -230,16 +380,19 @@ def differences(flat_ports, model_ports, left, through):
         if name in through:
             direction = "through"
         model_slacks = model_ports.get(name, (direction, None, None))[1:]
-        for check, flat_slack, model_slack in zip(("setup", "hold"), flat_slacks, model_slacks):
+        for index, (check, flat_slack, model_slack) in enumerate(zip(("setup", "hold"), flat_slacks, model_slacks)):
             if flat_slack is None and model_slack is None:
                 continue
             row = rows.setdefault(f"{direction} {check}", {"ports": 0, "sum": 0.0, "low": (1e30, ""), "high": (-1e30, ""),
-                                                           "flat": None, "model": None, "missing": []})
+                                                           "flat": None, "model": None, "missing": [], "outside": []})
             if flat_slack is None or model_slack is None:
                 row["missing"].append(name)
                 continue
             row["ports"] += 1
             difference = model_slack - flat_slack
+            allowed = PESSIMISM_PS + (max(derate_effect[name][index], 0.0) if derate_effect else 0.0)
+            if difference > OPTIMISM_PS or difference < -allowed:
+                row["outside"].append((difference, name))
             row["sum"] += difference
             row["low"] = min(row["low"], (difference, name))
             row["high"] = max(row["high"], (difference, name))
@@ -248,37 +401,45 @@ def differences(flat_ports, model_ports, left, through):
     return rows
 
 
-check_abstract()
+lef, lef_die, scale = check_abstract()
+check_gds(lef, lef_die, scale)
 
-(work / "wrapper.v").write_text(wrapper_verilog())
-with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-    jobs = {(mode, corner): pool.submit(compare, mode, corner) for mode in args.modes for corner in args.corners}
-# The model gives each output one delay from a clock or an input, the
-# latest, so hold at the outputs and through the block reads optimistic by
-# the spread between the shortest and longest paths. Those rows are shown,
-# not judged.
-print(f"{'mode':<11} {'corner':<6} {'derates':<9} {'paths':<13} {'ports':>5} {'flat_ps':>8} {'model_ps':>8} "
-      f"{'diff_ps: low':>12} {'mean':>6} {'high':>6}  ports at low and high")
-for (mode, corner), job in jobs.items():
-    try:
-        tables = job.result()
-    except RuntimeError as error:
-        fail(f"{mode} {corner}: {error}")
-        continue
-    for state, rows in tables.items():
-        if not sum(row["ports"] for row in rows.values()):
-            fail(f"{mode} {corner} {state}: no port was timed on both sides")
-        for kind, row in sorted(rows.items()):
-            flat = f"{row['flat']:.1f}" if row["flat"] is not None else "-"
-            model = f"{row['model']:.1f}" if row["model"] is not None else "-"
-            mean = row["sum"] / row["ports"] if row["ports"] else 0.0
-            (low, low_port), (high, high_port) = row["low"], row["high"]
-            print(f"{mode:<11} {corner:<6} {state:<9} {kind:<13} {row['ports']:>5} {flat:>8} {model:>8} "
-                  f"{low:>12.1f} {mean:>6.1f} {high:>6.1f}  {low_port} {high_port}")
-            if row["missing"]:
-                fail(f"{mode} {corner} {kind}: {len(row['missing'])} ports timed on one side only, first {row['missing'][0]}")
-            if state == "underated" and kind not in ("output hold", "through hold") and (low < -PESSIMISM_PS or high > OPTIMISM_PS):
-                fail(f"{mode} {corner} {kind}: the model reads {low:.1f} to {high:.1f} ps from flat timing")
+if args.abstract_only:
+    print("timing views not compared (--abstract-only)")
+else:
+    (work / "wrapper.v").write_text(wrapper_verilog())
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        jobs = {(mode, corner): pool.submit(compare, mode, corner) for mode in args.modes for corner in args.corners}
+    print(f"views: {'late only, as written by write_timing_model' if args.late_only else 'late (-max) and early (-min)'}; "
+          f"band +{OPTIMISM_PS} ps optimistic, -{PESSIMISM_PS} ps pessimistic (less the derate effect without derates)")
+    print(f"{'mode':<11} {'corner':<6} {'derates':<9} {'paths':<13} {'ports':>5} {'flat_ps':>8} {'model_ps':>8} "
+          f"{'diff_ps: low':>12} {'mean':>6} {'high':>6} {'out':>4}  ports at low and high")
+    for (mode, corner), job in jobs.items():
+        try:
+            tables = job.result()
+        except RuntimeError as error:
+            fail(f"{mode} {corner}: {error}")
+            continue
+        for state, rows in tables.items():
+            if not sum(row["ports"] for row in rows.values()):
+                fail(f"{mode} {corner} {state}: no port was timed on both sides")
+            for kind in ("input setup", "input hold", "output setup", "output hold", "through setup", "through hold"):
+                if kind not in rows:
+                    continue
+                row = rows[kind]
+                flat = f"{row['flat']:.1f}" if row["flat"] is not None else "-"
+                model = f"{row['model']:.1f}" if row["model"] is not None else "-"
+                mean = row["sum"] / row["ports"] if row["ports"] else 0.0
+                (low, low_port), (high, high_port) = row["low"], row["high"]
+                print(f"{mode:<11} {corner:<6} {state:<9} {kind:<13} {row['ports']:>5} {flat:>8} {model:>8} "
+                      f"{low:>12.1f} {mean:>6.1f} {high:>6.1f} {len(row['outside']):>4}  {low_port} {high_port}")
+                if row["missing"]:
+                    fail(f"{mode} {corner} {state} {kind}: {len(row['missing'])} ports timed on one side only, "
+                         f"first {row['missing'][0]}")
+                if row["outside"]:
+                    difference, name = max(row["outside"], key=lambda item: abs(item[0]))
+                    fail(f"{mode} {corner} {state} {kind}: {len(row['outside'])} ports outside the band, "
+                         f"worst {name} at {difference:+.1f} ps")
 
 print("HANDOFF CHECK", "FAIL" if failures else "PASS", f"({len(failures)} failures)")
 sys.exit(1 if failures else 0)

@@ -14,7 +14,12 @@ if { $::env(CHECK_SIDE) eq "flat" } {
   # the SDC's loads are timed only once the parasitics are read again
   read_spef $::env(CHECK_SPEF)
 } else {
-  read_liberty $::env(CHECK_MODEL)
+  if { [info exists ::env(CHECK_EARLY)] } {
+    read_liberty -max $::env(CHECK_MODEL)
+    read_liberty -min $::env(CHECK_EARLY)
+  } else {
+    read_liberty $::env(CHECK_MODEL)
+  }
   read_verilog $::env(CHECK_WRAPPER)
   link_design lympstone_wmr_wrapper
   read_sdc $::env(CHECK_SDC)
@@ -60,8 +65,7 @@ proc record { out state } {
 set out [open $::env(CHECK_OUT) w]
 record $out $::env(CHECK_STATE)
 
-# The model is written without derates, so the flat block is also timed
-# without them, to measure the model apart from on-chip variation.
+# flat timing without derates too, for the views' rows without them
 if { $::env(CHECK_SIDE) eq "flat" } {
   unset_timing_derate
   record $out underated
