@@ -18,7 +18,7 @@ VIEWS_BY_CORNER = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%)
 SDCS = $(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/lympstone_wmr_%.sdc)
 READBACKS = $(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/work/%.readback)
 SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lympstone_wmr_%.spef)
-LIBS = $(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/lympstone_wmr_%.lib)
+LIBS = $(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/lympstone_wmr_%.lib) $(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/lympstone_wmr_%_early.lib)
 
 .PHONY: all
 all: $(HANDOFF_DIR)/lympstone_wmr.gds $(VIEWS) $(HANDOFF_DIR)/lympstone_wmr_pins.txt $(SPEFS) $(SDCS) $(READBACKS) $(LIBS)
@@ -50,7 +50,7 @@ $(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2).sdc: | $(HANDOFF_DIR)/work
 	$$(HANDOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$(1)_$(2) \
 	  HANDOFF_MODE=$(1) HANDOFF_CORNERS=$(2)
 
-$(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2).lib: $(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2).sdc
+$(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2).lib $(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2)_early.lib &: $(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2).sdc
 	$$(HANDOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/timing_model.tcl RUN_LOG_NAME_STEM=lib_$(1)_$(2) \
 	  HANDOFF_MODE=$(1) HANDOFF_CORNERS=$(2)
 
@@ -61,7 +61,8 @@ $(HANDOFF_DIR)/work/$(1)_$(2).readback: $(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2).s
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call by_corner,$(mode),$(corner)))))
 
-# check of the views: abstract against DEF, Liberty against flat timing
+# check of the views: abstract against DEF and GDS, Liberty against flat
+# timing
 orfs_value = $(shell $(HANDOFF_ORFS) print-$(1) | sed -n 's/^$(1): //p')
 CHECK_LEF ?=
 CHECK_ARGS ?=
@@ -70,6 +71,7 @@ CHECK_ARGS ?=
 check: export SLOW_LIB_FILES = $(call orfs_value,SLOW_LIB_FILES)
 check: export FAST_LIB_FILES = $(call orfs_value,FAST_LIB_FILES)
 check: export PLATFORM_DIR = $(call orfs_value,PLATFORM_DIR)
+check: export TECH_LEF = $(call orfs_value,TECH_LEF)
 check:
-	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --results $(HANDOFF_RESULTS) \
+	$(call orfs_value,PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF_DIR) --results $(HANDOFF_RESULTS) \
 	  $(if $(CHECK_LEF),--lef $(CHECK_LEF)) $(CHECK_ARGS)

@@ -4,8 +4,11 @@ set out $::env(HANDOFF_DIR)
 
 # abstract
 # Every routing layer that the block uses is blocked over the whole die, so
-# the chip router reaches the block only at its pins.
-write_abstract_lef -bloat_occupied_layers $out/lympstone_wmr.lef
+# the chip router reaches the block only at its pins. write_abstract_lef
+# lays that obstruction over the pins too, so it is cut back around them.
+write_abstract_lef -bloat_occupied_layers $out/work/lympstone_wmr.raw.lef
+exec $::env(PYTHON_EXE) $::env(HANDOFF_SCRIPTS)/abstract_lef.py --raw $out/work/lympstone_wmr.raw.lef \
+  --tech $::env(TECH_LEF) --out $out/lympstone_wmr.lef >@ stdout 2>@ stderr
 
 # netlists
 # Fill, decap and tap cells have no signal pin. They are left out of the
