@@ -5,10 +5,9 @@ set stem ${mode}_$corner
 
 # split the hand-off SDC
 # write_timing_model counts a port's driving cell into every arc, the clock
-# ports' too, and the chip counts its own driver again. An output load that
-# is read with the parasitics stays in their reduction while the model is
-# written, and the chip adds its own load on top. The model is therefore
-# written without either, and they are read back only for the measurements.
+# ports' too, and the chip counts its own driver and load again. The model is
+# therefore written without the SDC's drivers and loads, and they are read
+# back only for the measurements below.
 set source [open $::env(HANDOFF_DIR)/lympstone_wmr_$stem.sdc]
 set model [open $work/$stem.model.sdc w]
 set ports [open $work/$stem.ports.sdc w]
