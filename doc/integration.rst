@@ -53,11 +53,16 @@ which ``make signoff`` writes) and the sign-off run's parasitics of it in
    * - ``lympstone_wmr.lef``
      - Abstract: the die outline, signal pins on their edges (M4 east and
        west, M5 north and south), the supply pins on the M7 straps, and an
-       obstruction over the whole die on M1 to M7.
+       obstruction on M1 to M7 over the whole die except a clearance of
+       0.072 um around each pin shape on its own layer.
    * - ``lympstone_wmr_MODE_CORNER.lib``
-     - Timing view of each mode (``func_200g``, ``func_100g``,
-       ``scan_shift``) at SS and FF, each written in a session with only that
-       corner's Liberty and parasitics loaded.
+     - Late timing view of each mode (``func_200g``, ``func_100g``,
+       ``scan_shift``) at SS and FF: the latest clock-to-output and
+       input-to-output arcs. Read with ``read_liberty -max``.
+   * - ``lympstone_wmr_MODE_CORNER_early.lib``
+     - Early timing view of the same mode and corner: the same cell and
+       checks with the earliest arcs. Read with ``read_liberty -min`` beside
+       the late view.
    * - ``lympstone_wmr.v``
      - Final netlist, scan-stitched, without fill, decap and tap cells.
    * - ``lympstone_wmr_physical.v``
@@ -75,6 +80,19 @@ The scripts that place the pins and macros by query (``flow/floorplan.py``)
 and that write the pin order (``flow/handoff/pin_order.py``) are part of the
 repository.
 
+Abstract
+~~~~~~~~
+
+Every routing layer that the block uses is obstructed, so the chip router
+reaches the block only at its pins. The obstruction is cut back from each
+pin shape by the widest spacing of the layer's spacing table (0.072 um on M4,
+M5 and M7), which is what a router keeps between a wire and a die-wide
+obstruction. No wire fits into that clearance, so it hides nothing of the
+block. The M7 supply straps are therefore open to the chip's vias from M8.
+
+Constraints
+~~~~~~~~~~~
+
 The mode SDCs in ``constraints/`` set the port delays against the mean clock
 arrival at the port registers, which a sign-off helper measures. The hand-off
 SDCs are written back out of a session on the routed database, so each port
@@ -83,7 +101,7 @@ delay is referred to the clock pin of the register that the helper chose
 not the same at SS and FF, and sign-off times one corner at a time, so each
 corner has its own file, and each names the registers that sign-off used at
 that corner. The files name cells inside the block and therefore apply to the
-netlist, not to the Liberty view. Each is read back into a fresh OpenSTA
+netlist, not to the Liberty views. Each is read back into a fresh OpenSTA
 session on the netlist, and any warning fails the build.
 
 The kit's clock gates condition their clock arc on ``(ENA) + (!ENA * SE)``,
@@ -92,28 +110,64 @@ and OpenSTA then passes no edge through a gate whose ``SE`` is held at 1. In
 read a run-time copy of the kit's Liberty without that condition, as sign-off
 does, and an integrator timing shift with the kit's files must do the same.
 
-The timing views are written from the hand-off SDC without its
-``set_driving_cell`` commands, so the chip's own clock and data drivers are
-not counted twice. Four limits of the views follow from how OpenSTA writes
-them (``write_timing_model``), and the chip must allow for them. The figures
-are from the run in *Hand-off views of the routed database of record*.
+Timing views
+~~~~~~~~~~~~
 
-- The arcs carry no on-chip variation derate. The chip's derate reaches the
-  clock-to-output arcs but not the setup and hold arcs, which read up to
-  42 ps optimistic at SS against flat timing with the SDC's 5% derates.
-- Each output has one delay from a clock or an input, the latest. Hold at
-  the chip's registers that the block drives reads up to 218 ps optimistic
-  and must be timed flat, with the netlist and SPEF.
-- The clock-to-output tables read 18 to 25 ps slow at SS (10 to 13 ps at FF)
-  at a 10 fF load, which errs on the safe side.
+Each mode and corner is written in a session of its own, with only that
+corner's Liberty and parasitics loaded. ``write_timing_model`` gives one arc
+for each clock edge and output, the latest, and check arcs without the SDC's
+derates. The late and early views are made from its output
+(``flow/handoff/timing_views.py``) with figures measured in the same session
+on the flat block. Both views have the same check arcs.
+
+The views are exact for the port conditions of the hand-off SDC: a
+``BUFx4_ASAP7_75t_R`` driver at every input, the clock pins included, and
+10 fF on every output. The chip must apply the block's derates to the
+block's cell as it does to any other cell:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+
+These set no derate on check arcs. The delay arcs are the block's own
+derated arrivals divided by these factors, so that the chip's derate gives
+them back. The check arcs carry the block's derates themselves, the 10% on
+the SRAM arcs included. A chip that times without derates reads the block
+pessimistic by the derates' effect on each port.
+
+Four limits of the views remain, and the chip must allow for them.
+
+- Each pin's capacitance is the block's port net lumped. A driver other
+  than ``BUFx4_ASAP7_75t_R`` is timed into that lumped capacitance, which
+  counts the port net's wire at the driver, where the routed block shields
+  part of it.
+- A load other than 10 fF follows the output driver's load table, without the
+  output wire's shielding.
 - The asynchronous inputs (``rate_sel`` and the three resets) are bounded in
   the block by ``set_max_delay -ignore_clock_latency``, which a Liberty arc
-  cannot carry.
+  cannot carry. Their check arcs are left as ``write_timing_model`` wrote
+  them.
+- The clock-tree arcs (``min_clock_tree_path``, ``max_clock_tree_path``) are
+  left as ``write_timing_model`` wrote them, without derates.
 
 ``make handoff-check`` compares the views with their sources: the abstract's
-pins against the routed DEF, and the timing views in a wrapper netlist
-against flat timing of the routed block. The figures of the run of record
-are in *Hand-off views of the routed database of record*.
+pins against the routed DEF, its obstructions against its pins, the GDS's
+boundary, pin shapes and labels against the abstract, and both timing views
+in a wrapper netlist against flat timing of the routed block, with and
+without derates. A port fails when its view reads more than 2 ps optimistic
+or more than 10 ps pessimistic, beyond the derates' own effect when timed
+without them.
+
+On the trial database of release 1.0 (*Hand-off views*, Runs on the trial
+database), every port of every mode and corner read within -0.007 and
++0.003 ps of flat timing with derates. Without derates the outputs agreed
+within 0.001 ps and the inputs read up to 37.7 ps pessimistic at SS and
+22.3 ps at FF. On the same database, the late view alone read output hold up
+to 313.6 ps optimistic and, with derates, input setup up to 41.5 ps
+optimistic. The check arcs of the asynchronous inputs read up to 300 ps
+optimistic at SS against the block's ``set_max_delay`` bound, which the chip
+must apply itself.
 
 Clocks
 ------

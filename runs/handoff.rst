@@ -1,8 +1,258 @@
-Hand-off views of the routed database of record
-===============================================
+Hand-off views
+==============
+
+Release 1.1 views
+-----------------
+
+Cause
+~~~~~
+
+``write_timing_model`` gives each output one arc from each clock edge or
+input, built from the latest arrival, and it sets the SDC's derates aside
+while it writes the check arcs. Release 1.0 handed off that one view, so a
+chip timing hold at the registers behind the block saw the latest arrival.
+Its check left output hold, through hold and every row with derates
+unjudged.
+
+The abstract was written by ``write_abstract_lef -bloat_occupied_layers``,
+which lays one obstruction over the whole die on each used layer, the pins
+included. The GDS was copied and never compared with the abstract.
+
+Fix
+~~~
+
+Each mode and corner is written in a session of its own
+(``flow/handoff/timing_model.tcl``). ``write_timing_model`` writes its view
+from the hand-off SDC without the port drivers and loads. The same session
+then measures the flat block: each input's slack and arrival with and
+without the SDC's drivers, loads and derates, each output's latest and
+earliest arrival from each clock, and each path from an input to an output.
+``flow/handoff/timing_views.py`` turns the one view into two.
+
+- The late view keeps the latest arrivals and the early view
+  (``_early.lib``, loaded with ``read_liberty -min``) the earliest. Each
+  delay table is moved so that, at the SDC's load and with the SDC's driver
+  on the clock pin, it gives the block's derated arrival divided by the
+  chip's derate (late 1.05, early 0.95).
+- The check arcs of both views carry the block's derates, the SRAMs' 10%
+  included. They are moved by the change of the port's slack less the change
+  of its own arrival, and the SDC driver's delay into the pin's lumped
+  capacitance is taken out again.
+
+``flow/handoff/abstract_lef.py`` cuts each routing layer's obstruction back
+from every pin shape on that layer by the layer's widest spacing (0.072 um).
+``scripts/check_handoff.py`` now judges every row, both views, with and
+without derates, against flat timing with the same SDC and parasitics. Its
+pass band (2 ps optimistic, 10 ps pessimistic, and without derates also the
+derates' own effect on the port's flat slack) was committed in 797206b,
+before any comparison of the new views. It also checks that no pin shape
+lies under an obstruction on its layer, that the obstructions leave open
+only that clearance, and that the GDS (KLayout) has the abstract's boundary,
+every pin shape on its pin layer and a label of each pin on its own shapes,
+with the layer numbers read from the flow's ``asap7.lyt``.
+
+First comparison, on a placed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scripts were first run on the trial flow's ``3_4_place_resized.odb``
+with parasitics from ``estimate_parasitics -placement`` and a GDS streamed
+from its DEF by KLayout, before the trial was routed. The check failed on
+input hold with derates::
+
+   FAIL func_200g SS derated input hold: 87 ports outside the band, worst cmd_qpn[0] at +8.5 ps
+   FAIL scan_shift SS derated input hold: 98 ports outside the band, worst scan_in[12] at +31.9 ps
+
+The check arcs had been corrected at the port's first load, where flat
+timing sees the driver's delay into the routed net. The wrapper, like a
+chip, drives the view's pin capacitance lumped (27.2 fF on ``cmd_qpn[0]``),
+and OpenSTA adds the driving cell's delay into that load less its delay into
+none (6.67 ps into the 3.24 fF of ``clk_core_a`` at SS). The views now take
+out that lumped delay, computed from the driving cell's table in the same
+way, and the next comparison on the same database passed, with every row
+with derates within 0.05 ps.
+
+Runs on the trial database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The database is the trial flow's base variant of release 1.0 (commit
+abc4cca, no ECO stage, die 262.224 x 163.89 um, routed 19:31 UTC). Its
+sign-off parasitics were extracted from this repository's root, and the
+views were written and checked with the scripts of commit e6fad41::
+
+   signoff run signoff/lympstone_wmr.toml -D final=<trial>/results/asap7/lympstone_wmr/base \
+     --only parasitics --out build/signoff/trial -j 4
+   make handoff HANDOFF_RESULTS=<trial>/results/asap7/lympstone_wmr/base \
+     HANDOFF_PARASITICS=build/signoff/trial/parasitics
+   make handoff-check HANDOFF_RESULTS=<trial>/results/asap7/lympstone_wmr/base \
+     HANDOFF_PARASITICS=build/signoff/trial/parasitics
+
+The parasitics check passed (3 of 3 items, 7.4 min). ``make handoff`` took
+7.4 min on four single-thread sessions and the check 5.9 min. Every view was
+written and every SDC read back without a warning::
+
+   PASS  parasitics   3 of 3 items passed, 442 s
+   pin_order: 2808 signal pins, 48 supply straps
+   abstract_lef: obstructions cut back from the pins on 3 layers (M4 0.072 um, M5 0.072 um, M7 0.072 um)
+   [INFO FLW-0961] 16 scan inputs drive a chain
+   [INFO FLW-0965] 0 loaded drivers without parasitics
+   timing_views: 4732 check values derated, 10 kept on asynchronous inputs, 3090 delay tables set to the measured arrivals, derates late 1.05 early 0.95
+   timing_views: 4812 check values derated, 0 kept on asynchronous inputs, 3134 delay tables set to the measured arrivals, derates late 1.05 early 0.95
+   HANDOFF CHECK PASS (0 failures)
+
+The sessions also report the flat worst slacks of the base variant, among
+them a hold slack of -1.4 ps at FF, which the ECO stage that this trial
+left out is there to repair.
+
+View slack less flat slack per port in ps, a positive figure being
+optimistic, with the SDC's derates (derated) and without them (plain). The
+ports held by case analysis, and in the functional modes the four
+asynchronous inputs, are left out.
+
+==========  ======  =============  =====  =========  =========  =========  =========
+Mode        Corner  Paths          Ports  Derated    Derated    Plain      Plain
+                                          lowest     highest    lowest     highest
+==========  ======  =============  =====  =========  =========  =========  =========
+func_200g   SS      input setup    1,183        0.0        0.0      -37.5      -15.6
+func_200g   SS      input hold     1,183        0.0        0.0      -29.8      -14.0
+func_200g   SS      output setup   1,545        0.0        0.0        0.0        0.0
+func_200g   SS      output hold    1,545        0.0        0.0        0.0        0.0
+func_200g   FF      input setup    1,183        0.0        0.0      -22.2       -9.4
+func_200g   FF      input hold     1,183        0.0        0.0      -18.6       -8.6
+func_200g   FF      output setup   1,545        0.0        0.0        0.0        0.0
+func_200g   FF      output hold    1,545        0.0        0.0        0.0        0.0
+func_100g   SS      input setup    1,183        0.0        0.0      -37.6      -15.6
+func_100g   SS      input hold     1,183        0.0        0.0      -29.8      -14.0
+func_100g   SS      output setup   1,545        0.0        0.0        0.0        0.0
+func_100g   SS      output hold    1,545        0.0        0.0        0.0        0.0
+func_100g   FF      input setup    1,183        0.0        0.0      -22.2       -9.4
+func_100g   FF      input hold     1,183        0.0        0.0      -18.6       -8.6
+func_100g   FF      output setup   1,545        0.0        0.0        0.0        0.0
+func_100g   FF      output hold    1,545        0.0        0.0        0.0        0.0
+scan_shift  SS      input setup    1,201        0.0        0.0      -37.7       -5.1
+scan_shift  SS      input hold     1,201        0.0        0.0      -29.9       -4.7
+scan_shift  SS      output setup   1,561        0.0        0.0        0.0        0.0
+scan_shift  SS      output hold    1,561        0.0        0.0        0.0        0.0
+scan_shift  SS      through setup      2        0.0        0.0        0.0        0.0
+scan_shift  SS      through hold       2        0.0        0.0      -22.5      -21.9
+scan_shift  FF      input setup    1,201        0.0        0.0      -22.3       -2.8
+scan_shift  FF      input hold     1,201        0.0        0.0      -18.7       -2.6
+scan_shift  FF      output setup   1,561        0.0        0.0        0.0        0.0
+scan_shift  FF      output hold    1,561        0.0        0.0        0.0        0.0
+scan_shift  FF      through setup      2        0.0        0.0        0.0        0.0
+scan_shift  FF      through hold       2        0.0        0.0      -15.1      -13.5
+==========  ======  =============  =====  =========  =========  =========  =========
+
+With derates every port lies within -0.007 and +0.003 ps. Without derates
+the outputs agree within 0.001 ps, and the inputs and the two reset paths
+read pessimistic by up to 37.7 ps at SS and 22.3 ps at FF, which is the
+derates' effect that their check arcs carry.
+
+Release 1.0 style views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``--late-only`` makes the check time the view as ``write_timing_model``
+wrote it in the same session (late arcs only, check arcs without derates),
+which is how release 1.0 was handed off, except that its SDC load is no
+longer read with the parasitics. On the same database it fails, as it
+must::
+
+   make handoff-check HANDOFF_RESULTS=<trial>/results/asap7/lympstone_wmr/base \
+     HANDOFF_PARASITICS=build/signoff/trial/parasitics CHECK_ARGS=--late-only
+
+.. code-block:: text
+
+   FAIL func_200g SS underated output hold: 1545 ports outside the band, worst rsp_tready at +313.6 ps
+   FAIL func_200g SS derated input setup: 1183 ports outside the band, worst rdd_qpn[2] at +41.3 ps
+   FAIL func_200g SS derated output hold: 1545 ports outside the band, worst rsp_tready at +298.0 ps
+   HANDOFF CHECK FAIL (51 failures)
+
+Highest optimism over every mode and corner, in ps:
+
+=============  ==============  ==============  ==============  ==============
+Paths          Late only,      Late only,      Release 1.1,    Release 1.1,
+               plain           derated         plain           derated
+=============  ==============  ==============  ==============  ==============
+input setup    +8.6            +41.5           -2.8            0.0
+input hold     +10.0           +31.5           -2.6            0.0
+output setup   +11.5           +12.1           0.0             0.0
+output hold    +313.6          +298.0          0.0             0.0
+through setup  +5.5            +5.8            0.0             0.0
+through hold   -0.2            +22.1           -13.5           0.0
+=============  ==============  ==============  ==============  ==============
+
+The late-only view reads output setup 2 to 12 ps optimistic too. Its tables
+add the SDC's 10 fF at the driver, lumped, where the routed block puts it
+behind the output wire. Release 1.0's view, written with the load read
+before the parasitics, read the same rows 18 to 25 ps pessimistic instead.
+
+Abstract and GDS on the trial database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   LEF .../build/handoff/lympstone_wmr.lef: 2810 pins, 2856 rectangles
+   DEF .../base/6_final.def: 2810 pins, 2856 rectangles
+   obstructions M4: 1248 rectangles, 1147 pin shapes, 0 covered
+   obstructions M5: 1663 rectangles, 1661 pin shapes, 0 covered
+   obstructions M7: 51 rectangles, 48 pin shapes, 0 covered
+   GDS .../build/handoff/lympstone_wmr.gds: boundary [(0,0;1048896,655560)] on DIEAREA 235/0, extent (0,0;1048896,655560)
+   GDS M4: 1147 pin shapes against 1147 in the LEF, 1147 labels
+   GDS M5: 1661 pin shapes against 1661 in the LEF, 1661 labels
+   GDS M7: 48 pin shapes against 48 in the LEF, 2 labels
+
+M1 to M3 and M6 keep one obstruction over the whole die. The GDS carries one
+label for each supply net, on one of its 24 straps, so the check asks for a
+label of each pin on one of its own shapes, not on every shape.
+
+Check inputs
+~~~~~~~~~~~~
+
+Each new check of the abstract and the GDS was run once on a bad input, a
+small block kept in ``tests/cases/`` (``handoff_block.def``, and the GDS
+files written by ``handoff_gds.py``). The good abstract was made from the
+bad one by ``abstract_lef.py``::
+
+   $PYTHON_EXE flow/handoff/abstract_lef.py --raw tests/cases/handoff_obstructed_supply.lef \
+     --tech $TECH_LEF --out build/cases/handoff_block.lef
+   $PYTHON_EXE scripts/check_handoff.py --views build/cases --abstract-only --lef LEF \
+     --def tests/cases/handoff_block.def --gds tests/cases/GDS
+
+with ``TECH_LEF`` and ``PLATFORM_DIR`` set as the flow sets them.
+
+=====================================  ================================  ======  ========================================================
+LEF                                    GDS                               Result  First failure
+=====================================  ================================  ======  ========================================================
+``handoff_block.lef`` (cut back)       ``handoff_block.gds.txt``         PASS
+``handoff_obstructed_supply.lef``      ``handoff_block.gds.txt``         FAIL    pin VDD shape ('M7', 4000, 1000, 4544, 15000) lies under an obstruction on M7
+``handoff_block.lef``                  ``handoff_boundary.gds.txt``      FAIL    GDS boundary [(0,0;82000,64000)] against the LEF's (0,0;80000,64000)
+``handoff_block.lef``                  ``handoff_pin_shape.gds.txt``     FAIL    pin a shape (0,32000;800,32096) on M4 is not in the GDS
+``handoff_block.lef``                  ``handoff_label.gds.txt``         FAIL    GDS label VDD on M7 at 57088,32000 lies on ['VSS']
+=====================================  ================================  ======  ========================================================
+
+Not checked
+~~~~~~~~~~~
+
+The views were checked on the trial's base variant, not on an ECO variant
+or a database that passed sign-off. The check and the views use the same
+flat timing of the block, so their agreement shows that the views reproduce
+it, not that it is right, which is sign-off's part. The wrapper drives every
+pin with the SDC's ``BUFx4_ASAP7_75t_R`` and loads every output with 10 fF,
+so other drivers and loads were not timed. The asynchronous inputs are left
+out of the comparison, and their check arcs, kept as written, read up to
+300 ps optimistic at SS against the block's ``set_max_delay`` bound, which
+the chip must apply itself. The clock-tree arcs of the views were not
+compared. The abstract was not read by a chip router, the GDS was compared
+on its top cell only, and the TT parasitics are still not handed off.
+
+Release 1.0 views
+-----------------
+
+The views of release 1.0 had late arcs only and a check that left output
+hold, through hold and every row with derates unjudged. Their record
+follows as it was written.
 
 Database of record
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` and ``make handoff-check`` ran on the routed database of
 record (the ``make signoff`` from a clean checkout that gave SIGNOFF PASS,
@@ -46,7 +296,7 @@ limits.
 
 
 First run
----------
+~~~~~~~~~
 
 ``make handoff`` and ``make handoff-check`` were first run on the routed
 database of the earlier run of record, the ECO variant of the frozen RTL
@@ -63,7 +313,7 @@ a time and took 6 min 40 s, with the machine loaded by other flow runs (load
 average about 16). The check took 4 min 23 s.
 
 Views
------
+~~~~~
 
 Every view was written. The netlist without physical cells is the same size
 as the flow's ``6_final.v`` (10,540,902 bytes). The physical netlist keeps
@@ -104,7 +354,7 @@ hand-off sessions now read a run-time copy of the kit's sequential Liberty
 without that condition (10 arcs a file), as sign-off does.
 
 Liberty against flat timing
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each timing view (mode and corner) is instantiated as one cell in a wrapper
 netlist and timed with its hand-off SDC. The delays that the SDC refers to a
@@ -232,7 +482,7 @@ notes pass on:
 - The four asynchronous inputs keep their bound in the SDC only.
 
 LEF against DEF
----------------
+~~~~~~~~~~~~~~~
 
 The abstract has the die size of the DEF and the same 2,810 pins with the
 same 2,856 rectangles: signal pins on M4 (west and east) and M5 (north and
@@ -252,7 +502,7 @@ With one pin moved by 0.24 um in a copy of the abstract, the check fails::
    HANDOFF CHECK FAIL (1 failures)
 
 Not checked
------------
+~~~~~~~~~~~
 
 The GDS is a copy and was not compared with the abstract or streamed again.
 The physical netlist was not run through LVS, and the timing netlist was not

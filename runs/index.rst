@@ -201,9 +201,10 @@ without macros.
      - 0
      - 12,548
 
-*Hand-off views of the routed database of record* (``handoff.rst``) records
-``make handoff`` and its check on the database of record, and their first
-run on the earlier one.
+*Hand-off views* (``handoff.rst``) records the early and late views of
+release 1.1 and their check on the trial database, and, for release 1.0,
+``make handoff`` and its check on the database of record and their first run
+on the earlier one.
 
 ``signoff.csv`` is written by ``signoff run signoff/lympstone_wmr.toml
 --record`` and holds the main figures of the run of record, which later runs

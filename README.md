@@ -209,12 +209,12 @@ memory in detailed route.
 
 `make handoff` writes the views for chip integration into `build/handoff/`
 from the routed database in `HANDOFF_RESULTS` (by default the ECO variant's
-results) and the sign-off run's parasitics: the GDS, the abstract LEF, Liberty
-views of each mode at SS and FF, the netlist with and without physical cells,
-SPEF, an SDC for each mode and corner, and the pin order. It took 7 minutes
-on four threads. `make handoff-check` compares the abstract with the routed DEF and
-the Liberty views with flat timing (`runs/handoff.rst`, on the database of
-record; `doc/integration.rst` gives the views' limits).
+results) and the sign-off run's parasitics: the GDS, the abstract LEF, late
+and early Liberty views of each mode at SS and FF, the netlist with and
+without physical cells, SPEF, an SDC for each mode and corner, and the pin
+order. It took 7 minutes on four threads. `make handoff-check` compares the
+abstract with the routed DEF and the GDS, and both Liberty views with flat
+timing (`runs/handoff.rst`; `doc/integration.rst` gives the views' limits).
 
 Other targets: `make model`, `make depth`, `make random-start`,
 `make unit-size`, and `make -f flow/flow.mk synth floorplan place cts grt
