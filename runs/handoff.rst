@@ -210,7 +210,9 @@ Check inputs
 Each new check of the abstract and the GDS was run once on a bad input, a
 small block kept in ``tests/cases/`` (``handoff_block.def``, and the GDS
 files written by ``handoff_gds.py``). The good abstract was made from the
-bad one by ``abstract_lef.py``::
+release 1.0 style one by ``abstract_lef.py``, and
+``handoff_open_obstruction.lef`` is a copy of it whose M7 obstruction stands
+0.5 um off the straps::
 
    $PYTHON_EXE flow/handoff/abstract_lef.py --raw tests/cases/handoff_obstructed_supply.lef \
      --tech $TECH_LEF --out build/cases/handoff_block.lef
@@ -227,6 +229,7 @@ LEF                                    GDS                               Result 
 ``handoff_block.lef``                  ``handoff_boundary.gds.txt``      FAIL    GDS boundary [(0,0;82000,64000)] against the LEF's (0,0;80000,64000)
 ``handoff_block.lef``                  ``handoff_pin_shape.gds.txt``     FAIL    pin a shape (0,32000;800,32096) on M4 is not in the GDS
 ``handoff_block.lef``                  ``handoff_label.gds.txt``         FAIL    GDS label VDD on M7 at 57088,32000 lies on ['VSS']
+``handoff_open_obstruction.lef``       ``handoff_block.gds.txt``         FAIL    M7 is open beyond the pins' clearance of 0.072 um, 26.858 um2 first at (3500,500;15044,15500)
 =====================================  ================================  ======  ========================================================
 
 Not checked

@@ -52,6 +52,9 @@ work = views / "work" / "check"
 work.mkdir(parents=True, exist_ok=True)
 helper = pathlib.Path(__file__).resolve().with_name("check_handoff.tcl")
 failures = []
+for name, path in (("--tech (or TECH_LEF)", args.tech), ("--layer-map (or PLATFORM_DIR)", args.layer_map)):
+    if not path or not os.path.isfile(path):
+        sys.exit(f"HANDOFF CHECK FAIL: no file for {name}: {path}")
 
 
 def fail(message):
