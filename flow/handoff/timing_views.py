@@ -122,6 +122,7 @@ def driver_delay(port, rf, derate_value):
 
     return (at(capacitances[port]) - at(0.0)) * derate_value
 
+
 def check_margin(pin, rf, role, raw):
     # Margins are moved from the state in which the model was written (no
     # port drivers, no loads, no derates) to flat timing, by the change of
@@ -179,9 +180,7 @@ for line in open(args.raw):
 
 
 late_lines, early_lines = [], []
-pin = related = timing_type = table = None
-capacitance = 0.0
-axis = None
+pin = related = timing_type = table = axis = None
 counts = {"checks": 0, "kept": 0, "delays": 0}
 checks_by_pin = {}
 for line in open(args.raw).read().splitlines():
@@ -197,9 +196,7 @@ for line in open(args.raw).read().splitlines():
         late_lines.append(header.format("the latest"))
         early_lines.append(header.format("the earliest"))
     elif match := re.match(r'pin\("(.*)"\)', stripped):
-        pin, capacitance = match.group(1), 0.0
-    elif match := re.match(r"capacitance : (\S+);", stripped):
-        capacitance = float(match.group(1))
+        pin = match.group(1)
     elif stripped == "timing() {":
         related = timing_type = None
     elif match := re.match(r'related_pin : "(.*)";', stripped):
@@ -230,7 +227,7 @@ for line in open(args.raw).read().splitlines():
             if axis is None:
                 shift_late, shift_early = late - values[0], early - values[0]
             else:
-                at_load = interpolate(axis, values, capacitance + loads.get(pin, 0.0))
+                at_load = interpolate(axis, values, capacitances.get(pin, 0.0) + loads.get(pin, 0.0))
                 shift_late, shift_early = late - at_load, early - at_load
             late_line = f'{indent}values("{",".join(f"{value + shift_late:.5f}" for value in values)}");'
             early_line = f'{indent}values("{",".join(f"{value + shift_early:.5f}" for value in values)}");'
