@@ -120,9 +120,9 @@ derates. The late and early views are made from its output
 (``flow/handoff/timing_views.py``) with figures measured in the same session
 on the flat block. Both views have the same check arcs.
 
-The views are exact for the port conditions of the hand-off SDC: a
-``BUFx4_ASAP7_75t_R`` driver at every input, the clock pins included, and
-10 fF on every output. The chip must apply the block's derates to the
+The views are matched to flat timing at the port conditions of the hand-off
+SDC: a ``BUFx4_ASAP7_75t_R`` driver at every input, the clock pins included,
+and 10 fF on every output. The chip must apply the block's derates to the
 block's cell as it does to any other cell:
 
 .. code-block:: tcl

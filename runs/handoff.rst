@@ -87,7 +87,10 @@ views were written and checked with the scripts of commit e6fad41::
      HANDOFF_PARASITICS=build/signoff/trial/parasitics
 
 The parasitics check passed (3 of 3 items, 7.4 min). ``make handoff`` took
-7.4 min on four single-thread sessions and the check 5.9 min. Every view was
+7.4 min on four single-thread sessions and the check 5.9 min. Both were run
+again from an empty ``build/handoff`` with the scripts of commit 8eef053,
+which wrote the same Liberty and LEF files byte for byte and gave the same
+check figures, in 12 min for the two. Every view was
 written and every SDC read back without a warning::
 
    PASS  parasitics   3 of 3 items passed, 442 s
