@@ -23,6 +23,14 @@ OPTIMISM_PS = 2.0
 PESSIMISM_PS = 10.0
 # Without derates a port may also read pessimistic by as much as the
 # derates change its own flat slack, because the check arcs carry them.
+# The asynchronous inputs are judged in the same band. Their model slack is
+# the chip's own bound (the table's budget, set_max_delay
+# -ignore_clock_latency to the block's pin) less the SDC driver's delay into
+# the lumped pin, and their flat slack is the block's bound less the same
+# driver into the routed net and the path to the first synchroniser stage.
+# The difference is the driver's interpolation error and the table's 0.1 ps
+# rounding, which is pessimistic. Without derates the table keeps the
+# derated internal delay, so it reads pessimistic by the derates' effect.
 
 LAYERS = [f"M{index}" for index in range(1, 8)]
 TOP = "lympstone_wmr"
@@ -40,6 +48,8 @@ parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
 parser.add_argument("--jobs", type=int, default=2)
 # the release 1.0 views: write_timing_model's own output, late arcs only
 parser.add_argument("--late-only", action="store_true")
+# one budget table for every mode and corner, in place of the hand-off's own
+parser.add_argument("--async-table")
 parser.add_argument("--abstract-only", action="store_true")
 args = parser.parse_args()
 
@@ -290,9 +300,11 @@ def logical_lines(text):
     return re.sub(r"\\\n", " ", text).splitlines()
 
 
-def wrapper_sdc(handoff_sdc, references, derated):
+def wrapper_sdc(handoff_sdc, references, derated, budgets):
     lines = []
     for line in logical_lines(handoff_sdc.read_text()):
+        if port_bound(line):
+            continue
         reference = re.search(r"\s-reference_pin\s+\[get_pins\s+\{([^}]*)\}\]", line)
         if reference:
             command, delay = line.split()[:2]
@@ -306,19 +318,60 @@ def wrapper_sdc(handoff_sdc, references, derated):
         elif line.startswith("set_timing_derate") and not derated:
             continue
         lines.append(line)
+
+    # the chip's bound on each asynchronous input, as the integration notes
+    # give it
+    for name, budget in sorted(budgets.items()):
+        lines.append(f"set_max_delay -ignore_clock_latency {budget:.1f} -to [get_pins {{u_block/{name}}}]")
+        lines.append(f"set_false_path -hold -to [get_pins {{u_block/{name}}}]")
     return "\n".join(lines) + "\n"
 
 
+def port_bound(line):
+    # the ports of a set_max_delay -ignore_clock_latency -from ports, with
+    # its bound
+    if not (line.startswith("set_max_delay") and "-ignore_clock_latency" in line and "-from" in line):
+        return {}
+    source = line.split("-from", 1)[1].split("-to", 1)[0]
+    names = [name for group in re.findall(r"get_ports\s+\{([^}]*)\}", source) for name in group.split()]
+    return {name: float(line.split()[-1]) for name in names}
+
+
+def asynchronous_bounds(handoff_sdc):
+    bounds = {}
+    for line in logical_lines(handoff_sdc.read_text()):
+        bounds.update(port_bound(line))
+    return bounds
+
+
+def read_budgets(path, bounds):
+    if not path.is_file():
+        raise RuntimeError(f"no budget table {path}")
+    budgets = {}
+    for line in path.read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 4:
+            raise RuntimeError(f"unread line in {path}: {line}")
+        name, bound, internal, budget = words[0], *(float(value) for value in words[1:])
+        if name not in bounds:
+            raise RuntimeError(f"{path} gives a budget for {name}, which the SDC does not bound")
+        if abs(bound - bounds[name]) > 0.05 or abs(bound - internal - budget) > 0.15:
+            raise RuntimeError(f"{path}: {name} bound {bound} internal {internal} budget {budget} "
+                               f"against the SDC's bound {bounds[name]}")
+        budgets[name] = budget
+    for name in sorted(set(bounds) - set(budgets)):
+        raise RuntimeError(f"{path} has no budget for {name}")
+    return budgets
+
+
 def left_out(handoff_sdc):
-    # ports held constant, and asynchronous inputs bounded without clock
-    # latency, which no Liberty arc can carry
+    # ports held constant
     ports = set()
     for line in logical_lines(handoff_sdc.read_text()):
         if line.startswith("set_case_analysis"):
             ports.update(re.findall(r"get_ports\s+\{([^}]*)\}", line))
-        if line.startswith("set_max_delay") and "-ignore_clock_latency" in line:
-            source = line.split("-from", 1)[1].split("-to", 1)[0] if "-from" in line else ""
-            ports.update(re.findall(r"get_ports\s+\{([^}]*)\}", source))
     return ports
 
 
@@ -355,10 +408,13 @@ def compare(mode, corner):
     # referred to the clock port instead, by that register's clock arrival
     # in the flat timing.
     flat_states = {state: read_slacks(flat, state) for state in ("underated", "derated")}
-    tables = {}
+    bounds = asynchronous_bounds(handoff_sdc)
+    table = pathlib.Path(args.async_table).resolve() if args.async_table else views / f"{TOP}_{stem}_async.txt"
+    budgets = read_budgets(table, bounds) if bounds else {}
+    tables, watched = {}, {}
     for state, (references, flat_ports, _) in flat_states.items():
         sdc = work / f"wrapper_{stem}_{state}.sdc"
-        sdc.write_text(wrapper_sdc(handoff_sdc, references, state == "derated"))
+        sdc.write_text(wrapper_sdc(handoff_sdc, references, state == "derated", budgets))
         model = work / f"model_{stem}_{state}.txt"
         run(["sta", "-no_init", "-no_splash", "-exit", str(helper)],
             {"CHECK_SIDE": "model", "CHECK_CORNER": corner, "CHECK_STATE": state, **models,
@@ -371,20 +427,25 @@ def compare(mode, corner):
             derate_effect = {name: [u - d if u is not None and d is not None else 0.0
                                     for u, d in zip(flat_ports[name][1:], derated_ports[name][1:])]
                              for name in flat_ports}
-        tables[state] = differences(flat_ports, model_ports, left_out(handoff_sdc), through, derate_effect)
-    return tables
+        tables[state] = differences(flat_ports, model_ports, left_out(handoff_sdc), through, derate_effect, bounds)
+        watched[state] = {name: (flat_ports[name][1:], model_ports.get(name, (None, None, None))[1:])
+                          for name in watched_ports if name in flat_ports}
+    return tables, watched, budgets
 
 
-def differences(flat_ports, model_ports, left, through, derate_effect):
+def differences(flat_ports, model_ports, left, through, derate_effect, bounds):
     rows = {}
     for name, (direction, *flat_slacks) in flat_ports.items():
         if name in left:
             continue
         if name in through:
             direction = "through"
+        if name in bounds:
+            direction = "asynchronous"
         model_slacks = model_ports.get(name, (direction, None, None))[1:]
         for index, (check, flat_slack, model_slack) in enumerate(zip(("setup", "hold"), flat_slacks, model_slacks)):
-            if flat_slack is None and model_slack is None:
+            # an asynchronous input that is not measured on both sides fails
+            if flat_slack is None and model_slack is None and not (name in bounds and check == "setup"):
                 continue
             row = rows.setdefault(f"{direction} {check}", {"ports": 0, "sum": 0.0, "low": (1e30, ""), "high": (-1e30, ""),
                                                            "flat": None, "model": None, "missing": [], "outside": []})
@@ -411,22 +472,33 @@ if args.abstract_only:
     print("timing views not compared (--abstract-only)")
 else:
     (work / "wrapper.v").write_text(wrapper_verilog())
+    watched_ports = set()
+    for mode in args.modes:
+        for corner in args.corners:
+            path = views / f"{TOP}_{mode}_{corner}.sdc"
+            if path.is_file():
+                watched_ports.update(asynchronous_bounds(path))
+    if not watched_ports:
+        fail("no asynchronous input is bounded in any mode SDC")
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         jobs = {(mode, corner): pool.submit(compare, mode, corner) for mode in args.modes for corner in args.corners}
     print(f"views: {'late only, as written by write_timing_model' if args.late_only else 'late (-max) and early (-min)'}; "
           f"band +{OPTIMISM_PS} ps optimistic, -{PESSIMISM_PS} ps pessimistic (less the derate effect without derates)")
     print(f"{'mode':<11} {'corner':<6} {'derates':<9} {'paths':<13} {'ports':>5} {'flat_ps':>8} {'model_ps':>8} "
           f"{'diff_ps: low':>12} {'mean':>6} {'high':>6} {'out':>4}  ports at low and high")
+    results_by_corner = {}
     for (mode, corner), job in jobs.items():
         try:
-            tables = job.result()
+            tables, watched, budgets = job.result()
         except RuntimeError as error:
             fail(f"{mode} {corner}: {error}")
             continue
+        results_by_corner[(mode, corner)] = (watched, budgets)
         for state, rows in tables.items():
             if not sum(row["ports"] for row in rows.values()):
                 fail(f"{mode} {corner} {state}: no port was timed on both sides")
-            for kind in ("input setup", "input hold", "output setup", "output hold", "through setup", "through hold"):
+            for kind in ("input setup", "input hold", "output setup", "output hold", "through setup", "through hold",
+                         "asynchronous setup", "asynchronous hold"):
                 if kind not in rows:
                     continue
                 row = rows[kind]
@@ -443,6 +515,25 @@ else:
                     difference, name = max(row["outside"], key=lambda item: abs(item[0]))
                     fail(f"{mode} {corner} {state} {kind}: {len(row['outside'])} ports outside the band, "
                          f"worst {name} at {difference:+.1f} ps")
+
+    # the asynchronous inputs port by port, in every mode, bounded or clocked
+    print(f"asynchronous inputs{' (budgets from ' + args.async_table + ')' if args.async_table else ''}")
+    print(f"{'mode':<11} {'corner':<6} {'derates':<9} {'port':<13} {'budget_ps':>9} {'setup: flat_ps':>14} "
+          f"{'model_ps':>8} {'diff_ps':>7} {'hold: flat_ps':>13} {'model_ps':>8} {'diff_ps':>7}")
+    for (mode, corner), (watched, budgets) in results_by_corner.items():
+        for state, ports in watched.items():
+            for name in sorted(watched_ports):
+                if name not in ports:
+                    fail(f"{mode} {corner} {state}: {name} was not timed on the flat block")
+                    continue
+                values = []
+                for flat_slack, model_slack in zip(*ports[name]):
+                    values += [f"{flat_slack:.1f}" if flat_slack is not None else "-",
+                               f"{model_slack:.1f}" if model_slack is not None else "-",
+                               f"{model_slack - flat_slack:+.1f}" if None not in (flat_slack, model_slack) else "-"]
+                budget = f"{budgets[name]:.1f}" if name in budgets else "clocked"
+                print(f"{mode:<11} {corner:<6} {state:<9} {name:<13} {budget:>9} {values[0]:>14} {values[1]:>8} "
+                      f"{values[2]:>7} {values[3]:>13} {values[4]:>8} {values[5]:>7}")
 
 print("HANDOFF CHECK", "FAIL" if failures else "PASS", f"({len(failures)} failures)")
 sys.exit(1 if failures else 0)

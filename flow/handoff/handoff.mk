@@ -18,7 +18,8 @@ VIEWS_BY_CORNER = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%)
 SDCS = $(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/lympstone_wmr_%.sdc)
 READBACKS = $(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/work/%.readback)
 SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/lympstone_wmr_%.spef)
-LIBS = $(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/lympstone_wmr_%.lib) $(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/lympstone_wmr_%_early.lib)
+LIBS = $(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/lympstone_wmr_%.lib) $(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/lympstone_wmr_%_early.lib) \
+	$(VIEWS_BY_CORNER:%=$(HANDOFF_DIR)/lympstone_wmr_%_async.txt)
 
 .PHONY: all
 all: $(HANDOFF_DIR)/lympstone_wmr.gds $(VIEWS) $(HANDOFF_DIR)/lympstone_wmr_pins.txt $(SPEFS) $(SDCS) $(READBACKS) $(LIBS)
@@ -43,14 +44,15 @@ $(HANDOFF_DIR)/lympstone_wmr_pins.txt: | $(HANDOFF_DIR)/work
 $(HANDOFF_DIR)/lympstone_wmr_%.spef: | $(HANDOFF_DIR)/work
 	cp $(HANDOFF_PARASITICS)/$*.spef $@
 
-# constraints, timing views and the constraints read back, one session a
-# mode and corner
+# constraints, timing views, budgets of the asynchronous inputs and the
+# constraints read back, one session a mode and corner
 define by_corner
 $(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2).sdc: | $(HANDOFF_DIR)/work
 	$$(HANDOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/mode_sdc.tcl RUN_LOG_NAME_STEM=sdc_$(1)_$(2) \
 	  HANDOFF_MODE=$(1) HANDOFF_CORNERS=$(2)
 
-$(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2).lib $(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2)_early.lib &: $(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2).sdc
+$(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2).lib $(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2)_early.lib \
+$(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2)_async.txt &: $(HANDOFF_DIR)/lympstone_wmr_$(1)_$(2).sdc
 	$$(HANDOFF_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/timing_model.tcl RUN_LOG_NAME_STEM=lib_$(1)_$(2) \
 	  HANDOFF_MODE=$(1) HANDOFF_CORNERS=$(2)
 

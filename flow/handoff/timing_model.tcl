@@ -173,4 +173,4 @@ set libraries $::env([dict get {SS SLOW_LIB_FILES FF FAST_LIB_FILES} $corner])
 exec $::env(PYTHON_EXE) $::env(HANDOFF_SCRIPTS)/timing_views.py --raw $work/$stem.raw.lib \
   --measured $work/$stem.measured --sdc $::env(HANDOFF_DIR)/lympstone_wmr_$stem.sdc --liberty {*}$libraries \
   --late $::env(HANDOFF_DIR)/lympstone_wmr_$stem.lib --early $::env(HANDOFF_DIR)/lympstone_wmr_${stem}_early.lib \
-  >@ stdout 2>@ stderr
+  --asynchronous $::env(HANDOFF_DIR)/lympstone_wmr_${stem}_async.txt >@ stdout 2>@ stderr
