@@ -361,8 +361,9 @@ def read_budgets(path, bounds):
             raise RuntimeError(f"{path}: {name} bound {bound} internal {internal} budget {budget} "
                                f"against the SDC's bound {bounds[name]}")
         budgets[name] = budget
-    for name in sorted(set(bounds) - set(budgets)):
-        raise RuntimeError(f"{path} has no budget for {name}")
+    missing = sorted(set(bounds) - set(budgets))
+    if missing:
+        raise RuntimeError(f"{path} has no budget for {' '.join(missing)}")
     return budgets
 
 
