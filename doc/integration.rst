@@ -63,6 +63,10 @@ which ``make signoff`` writes) and the sign-off run's parasitics of it in
      - Early timing view of the same mode and corner: the same cell and
        checks with the earliest arcs. Read with ``read_liberty -min`` beside
        the late view.
+   * - ``lympstone_wmr_MODE_CORNER_async.txt``
+     - Budget of each asynchronous input for the chip's own bound, in the
+       functional modes (see Asynchronous inputs below). The ``scan_shift``
+       files list none.
    * - ``lympstone_wmr.v``
      - Final netlist, scan-stitched, without fill, decap and tap cells.
    * - ``lympstone_wmr_physical.v``
@@ -136,7 +140,7 @@ them back. The check arcs carry the block's derates themselves, the 10% on
 the SRAM arcs included. A chip that times without derates reads the block
 pessimistic by the derates' effect on each port.
 
-Four limits of the views remain, and the chip must allow for them.
+Three limits of the views remain, and the chip must allow for them.
 
 - Each pin's capacitance is the block's port net lumped. A driver other
   than ``BUFx4_ASAP7_75t_R`` is timed into that lumped capacitance, which
@@ -144,10 +148,6 @@ Four limits of the views remain, and the chip must allow for them.
   part of it.
 - A load other than 10 fF follows the output driver's load table, without the
   output wire's shielding.
-- The asynchronous inputs (``rate_sel`` and the three resets) are bounded in
-  the block by ``set_max_delay -ignore_clock_latency``, which a Liberty arc
-  cannot carry. Their check arcs are left as ``write_timing_model`` wrote
-  them.
 - The clock-tree arcs (``min_clock_tree_path``, ``max_clock_tree_path``) are
   left as ``write_timing_model`` wrote them, without derates.
 
@@ -155,9 +155,11 @@ Four limits of the views remain, and the chip must allow for them.
 pins against the routed DEF, its obstructions against its pins, the GDS's
 boundary, pin shapes and labels against the abstract, and both timing views
 in a wrapper netlist against flat timing of the routed block, with and
-without derates. A port fails when its view reads more than 2 ps optimistic
+without derates. Each bounded asynchronous pin is timed in the wrapper with
+the chip's bound at its table's budget (Asynchronous inputs below), against
+the block's flat slack to its own bound. A port fails when its view reads more than 2 ps optimistic
 or more than 10 ps pessimistic, beyond the derates' own effect when timed
-without them.
+without them, and a port that is timed on one side only fails.
 
 On the trial database of release 1.0 (*Hand-off views*, Runs on the trial
 database), every port of every mode and corner read within -0.007 and
@@ -165,9 +167,60 @@ database), every port of every mode and corner read within -0.007 and
 within 0.001 ps and the inputs read up to 37.7 ps pessimistic at SS and
 22.3 ps at FF. On the same database, the late view alone read output hold up
 to 313.6 ps optimistic and, with derates, input setup up to 41.5 ps
-optimistic. The check arcs of the asynchronous inputs read up to 300 ps
-optimistic at SS against the block's ``set_max_delay`` bound, which the chip
-must apply itself.
+optimistic. With the budgets of the same database (*Hand-off views*,
+Asynchronous inputs), the chip's bound on each asynchronous pin read within
+-0.2 and 0.0 ps of the block's flat slack with derates, and up to 11.3 ps
+pessimistic without them. The block's own 1000 ps handed to the chip
+unchanged read up to 263.1 ps optimistic at SS.
+
+Asynchronous inputs
+~~~~~~~~~~~~~~~~~~~
+
+``rate_sel`` and the three resets each land on a two-stage synchroniser. In
+``func_200g`` and ``func_100g`` the block bounds the path from each of these
+pins to its first stage with ``set_max_delay -ignore_clock_latency 1000`` and
+cuts its hold. The bound counts from the pin without the latency of either
+clock, so no setup or hold arc against a clock pin can express it. The
+timing views of these modes therefore have no arc on the four pins, and
+``make handoff`` writes their budgets to a table for each mode and corner.
+A chip integrator expects a synchronised input to carry no check against a
+clock that it never meets, and a path-delay budget at the pin is checked by
+the chip's own timer with its own derates, drivers and wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Meaning
+   * - ``port``
+     - Pin of the block.
+   * - ``bound_ps``
+     - The block's bound from the mode SDC.
+   * - ``internal_ps``
+     - Delay from the pin to the first synchroniser stage, setup of that
+       flop included, on the flat block with the sign-off parasitics and the
+       block's late derate (1.05). The delay of the SDC's
+       ``BUFx4_ASAP7_75t_R`` into the pin's capacitance is taken out,
+       because the chip counts its own driver. Rounded up to 0.1 ps.
+   * - ``budget_ps``
+     - ``bound_ps`` less ``internal_ps``, rounded down to 0.1 ps.
+
+For each instance and each of the four pins, the chip must apply the budget
+of the mode and corner being timed, with the instance's own name:
+
+.. code-block:: tcl
+
+   set_max_delay -ignore_clock_latency BUDGET -to [get_pins u_wmr0/rate_sel]
+   set_false_path -hold -to [get_pins u_wmr0/rate_sel]
+
+With ``-ignore_clock_latency`` a path from a chip register counts from that
+register's clock pin, clock-to-output included, and a path from a chip input
+counts from its input delay. The budget then covers the chip's whole path to
+the block's pin, driver and wire included, and the block's own part makes up
+the rest of its bound. The internal delay already carries the block's derate,
+so nothing of the block is derated twice. In ``scan_shift`` the four pins
+are ordinary inputs on the scan clock, timed by the views' arcs.
 
 Clocks
 ------

@@ -235,6 +235,146 @@ LEF                                    GDS                               Result 
 ``handoff_open_obstruction.lef``       ``handoff_block.gds.txt``         FAIL    M7 is open beyond the pins' clearance of 0.072 um, 26.858 um2 first at (3500,500;15044,15500)
 =====================================  ================================  ======  ========================================================
 
+Asynchronous inputs
+~~~~~~~~~~~~~~~~~~~
+
+``rate_sel``, ``core_rst_n``, ``fabric_rst_n`` and ``ring_rst_n`` land on
+two-stage synchronisers. In the functional mode SDCs each is bounded from its
+pin with ``set_max_delay -ignore_clock_latency 1000`` and its hold is cut.
+``write_timing_model`` turned the input delay that names a clock into setup
+arcs against the clock pins (five arcs, ``rate_sel`` having one against each
+rate clock), which relate the input to a clock that it never meets. The
+views kept those arcs, the check left the four pins out, and the
+integration notes left the bound to the chip without saying what the block
+uses of it.
+
+The functional views now have no arc on these pins.
+``flow/handoff/timing_views.py`` removes the check arcs (and fails on any
+other kind of arc there) and writes ``lympstone_wmr_MODE_CORNER_async.txt``
+with the bound, the internal delay and the budget of each pin. The internal
+delay is the bound less the flat slack with derates, less the SDC driver's
+delay into the lumped pin capacitance, rounded up to 0.1 ps. The check drops
+the block's own bound from the wrapper SDC and puts the chip's in its place,
+``set_max_delay -ignore_clock_latency`` at the table's budget and
+``set_false_path -hold``, both ``-to`` the block's pin. The band and its
+reason were written in the script before the comparison. A pin without a
+budget or without a slack on either side fails.
+
+The views and tables were written on the trial database and its sign-off
+parasitics (copied to ``build/trial_parasitics`` with their times kept).
+First the twelve Liberty files of a ``make handoff`` with the scripts of
+9b5e390 were written again with those of commit 4e48ec6 (4.1 min). They
+differ only in their header and the five removed arcs of each functional
+view. Then both steps were run from an empty ``build/handoff`` with the
+scripts of 4e48ec6, in 10.9 min for the two, and gave the same budgets and
+differences. The check alone, run again with the scripts of 08f2b53 and
+``CHECK_ARGS=--jobs 4``, took 2.7 min and gave the same figures::
+
+   make handoff HANDOFF_RESULTS=<trial>/results/asap7/lympstone_wmr/base \
+     HANDOFF_PARASITICS=build/trial_parasitics
+   make handoff-check HANDOFF_RESULTS=<trial>/results/asap7/lympstone_wmr/base \
+     HANDOFF_PARASITICS=build/trial_parasitics
+
+.. code-block:: text
+
+   timing_views: 4732 check values derated, 5 arcs of asynchronous inputs removed, 4 budgets written, 3090 delay tables set to the measured arrivals, derates late 1.05 early 0.95
+   func_200g   SS     derated   asynchronous setup     4    735.0    734.8         -0.2   -0.2   -0.1    0  ring_rst_n rate_sel
+   func_200g   SS     underated asynchronous setup     4    746.2    734.9        -11.3   -6.6   -2.1    0  core_rst_n ring_rst_n
+   HANDOFF CHECK PASS (0 failures)
+
+Budgets and the chip's slack less the block's flat slack, in ps, a positive
+difference being optimistic. ``func_100g`` gives the same figures as
+``func_200g``, since the bound ignores clock latency and the selected rate
+clock therefore has no part in it.
+
+============  ======  ========  ========  ======  ==========  ==========
+Port          Corner  Internal  Budget    Flat    Derated     Plain
+                                          slack   difference  difference
+============  ======  ========  ========  ======  ==========  ==========
+core_rst_n    SS         263.3     736.7   735.0        -0.2       -11.3
+fabric_rst_n  SS         227.5     772.5   770.7        -0.1        -9.8
+rate_sel      SS          91.7     908.3   906.9        -0.1        -3.3
+ring_rst_n    SS          66.5     933.5   931.9        -0.2        -2.1
+core_rst_n    FF         124.0     876.0   875.1         0.0        -5.3
+fabric_rst_n  FF         107.0     893.0   892.1        -0.1        -4.6
+rate_sel      FF          47.2     952.8   952.1        -0.1        -1.7
+ring_rst_n    FF          33.7     966.3   965.5         0.0        -1.0
+============  ======  ========  ========  ======  ==========  ==========
+
+With derates every pin reads up to 0.2 ps pessimistic, the rounding of the
+table. The internal delay of ``core_rst_n`` is large for its length because
+of two hold buffers. In an OpenROAD session on the same database, SPEF and
+SDC (``report_checks -from [get_ports core_rst_n]``, ``func_200g`` at SS)
+its path reads::
+
+     1.89    1.89 v core_rst_n (in)
+    25.32   27.21 v input234/Y (BUFx2_ASAP7_75t_L)
+   107.40  134.60 v hold12595/Y (HB4xp67_ASAP7_75t_R)
+    20.10  154.70 ^ _114196_/Y (INVx1_ASAP7_75t_R)
+    80.43  235.13 ^ hold12596/Y (HB4xp67_ASAP7_75t_R)
+     0.04  235.17 ^ u_core_reset.u_sync.stage1_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   -29.87  970.13   library setup time
+           734.96   slack (MET)
+
+The functional SDCs cut hold on this pin, and ``scan_shift`` times it on the
+scan clock with a minimum input delay of 0. Without derates the chip's bound reads pessimistic by the derates'
+effect on the block's path, which the table keeps. In ``scan_shift`` the
+four pins are clocked by the scan clock and are judged with the other
+inputs (``core_rst_n`` and ``fabric_rst_n`` also as through paths), and
+they agree to 0.1 ps with derates.
+
+Bad budget tables
+~~~~~~~~~~~~~~~~~
+
+``tests/cases/handoff_async_bound_only.txt`` hands the block's own bound to
+the chip as the budget, with no internal delay, which is what the earlier
+notes left an integrator to do. ``--async-table`` puts a table in place of
+the hand-off's own for every mode and corner. The check (scripts of 4e48ec6)
+fails every bounded row::
+
+   make handoff-check HANDOFF_RESULTS=<trial>/results/asap7/lympstone_wmr/base \
+     HANDOFF_PARASITICS=build/trial_parasitics \
+     CHECK_ARGS="--jobs 4 --async-table tests/cases/handoff_async_bound_only.txt"
+
+.. code-block:: text
+
+   FAIL func_200g SS derated asynchronous setup: 4 ports outside the band, worst core_rst_n at +263.1 ps
+   FAIL func_200g FF derated asynchronous setup: 4 ports outside the band, worst core_rst_n at +124.0 ps
+   FAIL func_100g SS underated asynchronous setup: 4 ports outside the band, worst core_rst_n at +252.0 ps
+   HANDOFF CHECK FAIL (8 failures)
+
+Chip's slack less flat slack with derates, in ps, before and after:
+
+============  ======  ===============  ==============
+Port          Corner  Block's bound    Hand-off
+                      as the budget    budget
+============  ======  ===============  ==============
+core_rst_n    SS      +263.1           -0.2
+fabric_rst_n  SS      +227.4           -0.1
+rate_sel      SS      +91.6            -0.1
+ring_rst_n    SS      +66.3            -0.2
+core_rst_n    FF      +124.0           0.0
+fabric_rst_n  FF      +106.9           -0.1
+rate_sel      FF      +47.1            -0.1
+ring_rst_n    FF      +33.7            0.0
+============  ======  ===============  ==============
+
+``tests/cases/handoff_async_no_ring.txt`` leaves ``ring_rst_n`` out, and
+each functional mode and corner fails before it is timed (scripts of
+08f2b53, which name every missing pin in one line)::
+
+   FAIL func_200g SS: .../tests/cases/handoff_async_no_ring.txt has no budget for ring_rst_n
+   HANDOFF CHECK FAIL (4 failures)
+
+The views as written before this change were not timed with the chip's
+bound, because their setup arcs and a ``-to`` bound on the same pin would
+mix. The budgets were checked on the trial's base variant only, with the
+SDC's driver on every pin, and the table and the check use the same flat
+slack, so their agreement shows that the chip's bound reproduces the block's,
+not that the 1000 ps bound suits the synchronisers. A table without one pin
+fails its whole mode and corner, so the other three pins are not reported
+there.
+
 Not checked
 ~~~~~~~~~~~
 
@@ -243,11 +383,10 @@ or a database that passed sign-off. The check and the views use the same
 flat timing of the block, so their agreement shows that the views reproduce
 it, not that it is right, which is sign-off's part. The wrapper drives every
 pin with the SDC's ``BUFx4_ASAP7_75t_R`` and loads every output with 10 fF,
-so other drivers and loads were not timed. The asynchronous inputs are left
-out of the comparison, and their check arcs, kept as written, read up to
-300 ps optimistic at SS against the block's ``set_max_delay`` bound, which
-the chip must apply itself. The clock-tree arcs of the views were not
-compared. The abstract was not read by a chip router, the GDS was compared
+so other drivers and loads were not timed. In these runs the asynchronous
+inputs were left out of the comparison, and their check arcs were kept as
+written. They are judged since, as recorded in Asynchronous inputs above. The
+clock-tree arcs of the views were not compared. The abstract was not read by a chip router, the GDS was compared
 on its top cell only, and the TT parasitics are still not handed off.
 
 Release 1.0 views

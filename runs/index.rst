@@ -212,7 +212,8 @@ without macros.
      - 12,564
 
 *Hand-off views* (``handoff.rst``) records the early and late views of
-release 1.1 and their check on the trial database, and, for release 1.0,
+release 1.1, the budgets of the asynchronous inputs, and their check on the
+trial database, and, for release 1.0,
 ``make handoff`` and its check on the database of record and their first run
 on the earlier one.
 

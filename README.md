@@ -74,7 +74,7 @@ Deliverables, built from a clean checkout:
 | routed database, GDS, final netlist | `make signoff` | `build/flow/results/asap7/lympstone_wmr/eco/` |
 | sign-off report and figures | `make signoff` (`signoff run --record`) | `build/signoff/full/`, `runs/signoff.csv` |
 | own checks | `make signoff` (`make own-checks`) | `build/flow/logs/`, `build/own_checks/` |
-| hand-off views: GDS, LEF abstract, Liberty per mode at SS and FF, netlist with and without physical cells, SPEF per corner, SDC per mode and corner, pin order | `make handoff` after `make signoff` | `build/handoff/` |
+| hand-off views: GDS, LEF abstract, Liberty per mode at SS and FF, budgets of the asynchronous inputs per mode and corner, netlist with and without physical cells, SPEF per corner, SDC per mode and corner, pin order | `make handoff` after `make signoff` | `build/handoff/` |
 | check of the views against the block | `make handoff-check` | `build/handoff/` |
 | specification, interface, integration notes, review table | committed | `doc/` |
 
