@@ -463,6 +463,7 @@ module lympstone_wmr_tb;
   int ack_delay = 32;
   int ack_delay_max = -1;
   int rdd_burst = 1;
+  bit traffic_paused = 1'b0;
 
   // scoreboard state
 
@@ -1021,6 +1022,9 @@ module lympstone_wmr_tb;
       cmd_valid = 1'b0;
       void'(cmd_queue.pop_front());
     end
+    if (traffic_paused) begin
+      return;
+    end
     if (!cmd_valid && cmd_queue.size() > 0) begin
       int c;
       c = cmd_queue[0];
@@ -1065,7 +1069,7 @@ module lympstone_wmr_tb;
         rdd_burst_left--;
       end
     end
-    if (rdd_valid || rdd_queue.size() == 0) begin
+    if (rdd_valid || rdd_queue.size() == 0 || traffic_paused) begin
       return;
     end
     for (int q = 0; q < 64; q++) begin
@@ -1114,6 +1118,9 @@ module lympstone_wmr_tb;
     end
     rsp_tvalid = 1'b0;
     if (!rsp_busy) begin
+      if (traffic_paused) begin
+        return;
+      end
       if (rsp_idle_left > 0) begin
         rsp_idle_left--;
         return;
@@ -1150,7 +1157,7 @@ module lympstone_wmr_tb;
       ack_fire = 1'b0;
       ack_valid = 1'b0;
     end
-    if (ack_valid || ack_queue.size() == 0 || ack_queue[0].due > core_cycle) begin
+    if (ack_valid || ack_queue.size() == 0 || ack_queue[0].due > core_cycle || traffic_paused) begin
       return;
     end
     begin
@@ -2148,6 +2155,8 @@ module lympstone_wmr_tb;
     add_mixed(24, traffic_qpns, 3000);
     drain();
     check_status_registers();
+    switch_with_work_outstanding(1'b1);
+    switch_with_work_outstanding(1'b0);
 
     case_begin("capture clocking in test mode");
     note("paused in 200G, entering test mode with scan_en low");
@@ -2162,6 +2171,7 @@ module lympstone_wmr_tb;
     drain(2000);
     check_status_registers();
     case_end();
+    leave_test_mode_during_switch();
   endtask
 
   task automatic run_core_reset();
@@ -3322,6 +3332,143 @@ module lympstone_wmr_tb;
     end
     case_end();
     check_status_registers();
+  endtask
+
+  // rate switch with work outstanding
+
+  // The pause follows the Rate switch section of the integration notes, with work left inside: reads accepted
+  // but not answered, mirror packets behind a low mir_tready, ACKs held back and a CQE behind a low cpl_tready.
+  // Traffic resumes 16 clk_core_b cycles after rate_sel changes, the earliest that the notes allow.
+  task automatic switch_with_work_outstanding(bit rate);
+    longint beats_before;
+    int reads_open;
+    int acks_held;
+    int saved_latency[3];
+    case_begin($sformatf("switch to %s with work outstanding", rate ? "100G" : "200G"));
+    saved_latency = '{latency_min, latency_max, latency_count};
+    ack_delay = 120;
+    add_mixed(32, traffic_qpns, 3000);
+    beats_before = mirror_beats_total;
+    while (mirror_beats_total < beats_before + 400) begin
+      @(posedge core_clk);
+    end
+
+    // hold the outputs first so that the staging buffer fills, then stop the inputs between packets
+    mirror_ready_percent = 0;
+    cpl_ready_percent = 0;
+    wait_core(64);
+    traffic_paused = 1'b1;
+    while (rsp_tvalid || rdd_valid || cmd_valid || ack_valid || rsp_busy) begin
+      @(posedge core_clk);
+    end
+    wait_core(32);
+
+    reads_open = 0;
+    foreach (packet_queue[i]) begin
+      if (packet_queue[i].descriptor < descriptors_accepted) begin
+        reads_open++;
+      end
+    end
+    acks_held = ack_queue.size();
+    note($sformatf("paused with %0d responses of accepted reads to come, %0d mirror packets held, %0d ACKs held, CQE waiting %0b",
+                   reads_open, mirror_queue.size(), acks_held, cpl_tvalid));
+    if (reads_open == 0 || !mir_tvalid || mirror_queue.size() == 0 || acks_held == 0 || !cpl_tvalid) begin
+      fail("timing not reached: some kind of outstanding work was missing at the switch");
+    end
+
+    rate_sel = rate;
+    if (rate) begin
+      @(negedge clk_core_b);
+    end else begin
+      @(negedge clk_core_a);
+    end
+    bench_rate_b = rate;
+    repeat (16) @(posedge clk_core_b);
+    mirror_ready_percent = 100;
+    cpl_ready_percent = 100;
+    traffic_paused = 1'b0;
+    drain();
+    check_status_registers();
+    ack_delay = 32;
+
+    // packets held behind mir_tready are left out of the latency figures
+    {latency_min, latency_max, latency_count} = {saved_latency[0], saved_latency[1], saved_latency[2]};
+    case_end();
+  endtask
+
+  // leaving test mode part way through a switch
+
+  // A tester can park scan_clk just after moving rate_sel, so that test mode ends with the core clock mux part
+  // way through a switch. In test mode the select synchronisers take scan_clk alone, so the bench knows how far
+  // the switch has gone and how many clk_core_b edges it still needs.
+  task automatic leave_test_mode_during_switch();
+    int edges;
+    int ready_edge;
+    case_begin("test mode left part way through a switch to 100G");
+    pt_valid_percent = 0;
+    while (pt_queue.size() > 0 || pt_in_valid) begin
+      @(posedge fabric_clk);
+    end
+    wait_core(8);
+    @(posedge core_clk);
+    #0.3;
+    power_on_reset = 1'b1;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    abandon_core_state();
+    wait_ring(4);
+
+    // two scan edges after the strap moves: en_a falls, and en_b's first stage has sampled en_a still high
+    scan_running = 1'b0;
+    @(negedge scan_clk);
+    #20;
+    rate_sel = 1'b1;
+    #20;
+    scan_running = 1'b1;
+    repeat (2) @(posedge scan_clk);
+    scan_running = 1'b0;
+    @(negedge scan_clk);
+    #40;
+
+    @(negedge clk_core_b);
+    #0.2;
+    test_mode = 1'b0;
+    bench_scan = 1'b0;
+    bench_rate_b = 1'b1;
+    core_rst_n = 1'b1;
+    fabric_release_pending = 1'b1;
+    ring_release_pending = 1'b1;
+    pt_first_access = 1'b1;
+
+    // en_b rises after clk_core_b edge 2 and its gate passes edge 3. The core reset synchroniser then takes
+    // two core edges and the ports are ready after the third, so edge 5. A switch takes at most three
+    // cycles of each rate clock, so edge 6 is the latest.
+    edges = 0;
+    ready_edge = -1;
+    while (ready_edge < 0 && edges < 16) begin
+      @(posedge clk_core_b);
+      edges++;
+      @(negedge clk_core_b);
+      if (rsp_tready && cmd_ready && rdd_ready && ack_ready) begin
+        ready_edge = edges;
+      end
+    end
+    note($sformatf("core ports ready after clk_core_b edge %0d from the end of test mode", ready_edge));
+    if (ready_edge < 5) begin
+      fail($sformatf("core ports ready after clk_core_b edge %0d: the core clock ran before en_b had passed its synchroniser",
+                     ready_edge));
+    end else if (ready_edge > 6) begin
+      fail($sformatf("core ports ready only after clk_core_b edge %0d", ready_edge));
+    end
+
+    power_on_reset = 1'b0;
+    wait_core(16);
+    program_block(3'd1);
+    add_mixed(12, traffic_qpns, 3000);
+    drain();
+    check_status_registers();
+    case_end();
   endtask
 
   // main
