@@ -2140,6 +2140,11 @@ module lympstone_wmr_tb;
     drain();
     note("paused in 200G, switching to 100G");
     wait_core(16);
+
+    // The strap moves after the edge like every other input. Moved at the edge itself, it reached the first
+    // synchroniser stage at that edge in the RTL and at the next in the final netlist, a race of zero-delay
+    // simulation that gave the netlist one more core_a cycle before the switch.
+    #(DRIVE_DELAY);
     rate_sel = 1'b1;
     @(negedge clk_core_b);
     bench_rate_b = 1'b1;
@@ -2148,6 +2153,7 @@ module lympstone_wmr_tb;
     drain();
     note("paused in 100G, switching to 200G");
     wait_core(16);
+    #(DRIVE_DELAY);
     rate_sel = 1'b0;
     @(negedge clk_core_a);
     bench_rate_b = 1'b0;
@@ -3376,6 +3382,7 @@ module lympstone_wmr_tb;
       fail("timing not reached: some kind of outstanding work was missing at the switch");
     end
 
+    #(DRIVE_DELAY);
     rate_sel = rate;
     if (rate) begin
       @(negedge clk_core_b);
