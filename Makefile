@@ -2,7 +2,7 @@ SIGNOFF_CONFIG := signoff/lympstone_wmr.toml
 FLOW_CORES ?= 8
 PLACED_ODB = build/flow/results/asap7/lympstone_wmr/base/3_3_place_gp.odb
 
-.PHONY: ci bench function reference clock-mux reset-xsim random-start scan-shift model depth early floorplan-check signoff own-checks unit-synth unit-size handoff handoff-check
+.PHONY: ci bench function reference clock-mux reset-xsim random-start scan-shift model depth early floorplan-check signoff own-checks unit-synth unit-size handoff handoff-check rate-switch-sdf
 
 ci: function reference clock-mux reset-xsim random-start ci-flow early floorplan-check scan-shift
 
@@ -74,6 +74,14 @@ unit-synth:
 
 unit-size:
 	python3 scripts/unit_size.py $(SYNTH_NETLIST) --kept $(UNIT_NETLIST) --rst
+
+# the rate switch on the routed database with SDF delays at SS and FF:
+# make rate-switch-sdf SWITCH_RESULTS=<results folder> [SWITCH_SPEF=...]
+rate-switch-sdf:
+	$(MAKE) -f flow/flow.mk switch-sdf
+	status=0; \
+	for corner in SS FF; do python3 tests/rate_switch_sdf.py --corner $$corner || status=1; done; \
+	exit $$status
 
 # views for chip integration, from a routed database and the sign-off run's
 # parasitics of it: make handoff HANDOFF_RESULTS=... HANDOFF_PARASITICS=...

@@ -20,7 +20,7 @@ ORFS = $(ORFS_WITH)'$(FLOW_DONT_USE)'
 
 FLOORPLAN_SCRIPTS = $(FLOW_WORK)/floorplan/macro_placement.tcl $(FLOW_WORK)/floorplan/pin_placement.tcl
 
-.PHONY: synth floorplan-scripts floorplan place ci-flow cts grt route final eco clock-report stage-report grt-step pictures pulse-width
+.PHONY: synth floorplan-scripts floorplan place ci-flow cts grt route final eco clock-report stage-report grt-step pictures pulse-width switch-sdf
 
 synth:
 	$(ORFS_WITH)'$(SYNTH_DONT_USE)' synth
@@ -142,5 +142,23 @@ pulse-width:
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/pulse_width.tcl RUN_LOG_NAME_STEM=pulse_width_$${mode}_$${corner} \
 	      PULSE_MODE=$$mode PULSE_CORNER=$$corner PULSE_ODB=$(abspath $(PULSE_ODB)) PULSE_SPEF=$$spef || status=1; \
 	  done; \
+	done; \
+	exit $$status
+
+# SDF, timing netlist and sampled register clock pins of the routed database
+# for the delay-annotated rate switch, one session a corner
+SWITCH_RESULTS ?= $(ECO_RESULTS)
+SWITCH_ODB ?= $(SWITCH_RESULTS)/6_final.odb
+SWITCH_SPEF ?= $(SWITCH_RESULTS)/6_final.spef
+SWITCH_DIR ?= $(CURDIR)/build/switch_sdf
+SWITCH_CORNERS ?= SS FF
+
+switch-sdf:
+	mkdir -p $(SWITCH_DIR)
+	status=0; \
+	for corner in $(SWITCH_CORNERS); do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/switch_sdf.tcl RUN_LOG_NAME_STEM=switch_sdf_$$corner \
+	    SWITCH_CORNER=$$corner SWITCH_ODB=$(abspath $(SWITCH_ODB)) SWITCH_SPEF=$(abspath $(SWITCH_SPEF)) \
+	    SWITCH_DIR=$(SWITCH_DIR) || status=1; \
 	done; \
 	exit $$status
