@@ -419,4 +419,7 @@ how far that work has gone.
      - A delay-annotated switch with commands outstanding, the latency
        difference traced, and a bench test that catches mutant 19.
      - Open
-     - To be named with the runs
+     - Bench run ``test=rate_switch`` (switches with work outstanding, and
+       test mode left part way through a switch, which catches mutant 19);
+       ``make rate-switch-sdf`` at SS and FF; *Rate switch with work
+       outstanding and with delays*

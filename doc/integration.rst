@@ -306,12 +306,18 @@ three steps.
 3. Resume. Traffic may start again 16 cycles of ``clk_core_b`` after the
    change.
 
-The block keeps its state across the switch. The testbench run
-``test=rate_switch`` drains all traffic, waits 16 core cycles, changes
-``rate_sel`` and resumes 64 cycles of the new core clock later, from 200G to
-100G and back. Its results are in *Exit criteria on the routed database of
-record*. A switch made while mirror or completion data waits behind a low
-ready has not been simulated.
+The block keeps its state across the switch, including work in progress.
+The testbench run ``test=rate_switch`` switches from 200G to 100G and back
+twice: once drained, resuming 64 cycles of the new core clock after the
+change, and once with reads awaiting responses, mirror packets behind a low
+``mir_tready``, ACKs held back and a CQE behind a low ``cpl_tready``,
+resuming 16 cycles of ``clk_core_b`` after the change. No beat is lost or
+duplicated. The drained case on the database of record is in *Exit
+criteria on the routed database of record*. The second case was also
+simulated on a rebuild of that database with SDF delays at SS and FF, where
+the narrowest pulses at the core clock mux output and at the sampled
+register clock pins across each switch were those of steady state (*Rate
+switch with work outstanding and with delays*).
 
 Port budgets and pass-through
 -----------------------------

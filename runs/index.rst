@@ -229,3 +229,9 @@ record.
 the run of record, minimum pulse width in both rate modes at SS, TT and FF,
 the rate switch-over in simulation on the RTL and both netlists, and the
 clock trees at FF.
+
+*Rate switch with work outstanding and with delays* (``rate_switch.rst``)
+traces the final netlist's shorter latency in ``test=rate_switch`` to the
+bench, records the bench case that catches mutant 19, and gives the switch
+with work outstanding on a routed database with SDF delays at SS and FF
+(``make rate-switch-sdf``).

@@ -163,7 +163,7 @@ def main():
             sys.exit("the SDF is not in ps")
 
         # Wire delays are dropped, since Icarus looks up both pins of every INTERCONNECT by name in the flat
-        # netlist and had not finished after hours. The largest are reported.
+        # netlist and had not finished them after 20 minutes. The largest are reported.
         wires = [(max(float(value) for value in re.findall(r"-?[0-9.]+", delays)), load)
                  for load, delays in re.findall(r"\(INTERCONNECT \S+ (\S+) ((?:\([^()]*\)\s*)+)\)", text)]
         if not wires:
