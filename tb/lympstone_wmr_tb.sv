@@ -3867,8 +3867,12 @@ module lympstone_wmr_tb;
     end
 
     // hold the outputs first so that the staging buffer fills, then stop the inputs between packets
-    mirror_ready_percent = 0;
+    // cpl_ is held first and the mirror only once a CQE waits, because with the mirror held no command completes
     cpl_ready_percent = 0;
+    for (int i = 0; i < 4000 && !cpl_tvalid; i++) begin
+      @(posedge core_clk);
+    end
+    mirror_ready_percent = 0;
     wait_core(64);
     traffic_paused = 1'b1;
     while (rsp_tvalid || rdd_valid || cmd_valid || ack_valid || rsp_busy) begin
