@@ -117,30 +117,47 @@ Closed:
   checked by `make handoff-check` (`runs/handoff.rst`), the exit-criteria
   records (`runs/exit_criteria.rst`) and the integration notes.
 
-Open for release 1.1 (each a finding on release 1.0, with its figure):
+Open for release 1.1 (each a finding on release 1.0, with its figure, and
+the work on it so far). The one rebuild of release 1.1 (`make signoff` in a
+clean clone of commit 0ce2a8a, moved to commit 30845d5 before its sign-off
+step, which changes only the bench, documents and hand-off scripts) was still
+running when this README was written, so none of the items below is signed
+off yet.
 
-- RV-1, full rate for contiguous short responses: each response gets
-  bursts of its own, so a read returned as 8-beat responses at offset 12
-  runs at 947 beats per kcycle (sign-off bench, `contiguous_8_beat`, run of
-  record) against the locked goal of 990. The 2-beat contiguous figure is not
-  printed by the release 1.0 bench. With the carried window of commit
-  a00907d both goals are met on the sign-off bench (1000 and 1000, commit
-  8b8dabb), so they are no longer pending. The full sign-off of that RTL is
-  still to be run.
-- RV-2, scan clock skew: never measured. In shift the scan clock reaches the
-  core tree through the OR3 (core insertion up to 339.6 ps at SS) and the
-  ring tree through its test mux (from about 186 ps), about 150 ps apart
-  against the 80 ps that the specification allows every clock.
-- RV-3, hold in the Liberty views: the views keep only the latest arcs, so
-  output hold reads up to 304 ps optimistic at SS, and with the SDC's derates
-  input setup and hold read up to 41 ps optimistic. The hand-off check judges
-  none of these rows.
-- RV-4, abstract and GDS: the LEF's M7 obstruction covers the M7 supply pins,
-  and the GDS was never compared with the LEF.
-- RV-5, rate switch: simulated only without delays and on a drained block;
-  the final netlist's latency in `test=rate_switch` is one cycle shorter than
-  the RTL's (10 against 11 core cycles), cause not traced; mutant 19 survives
-  in the sign-off bench.
+- RV-1, full rate for contiguous short responses: in release 1.0 each
+  response got bursts of its own, so a read returned as 8-beat responses at
+  offset 12 ran at 947 beats per kcycle against the locked goal of 990. The
+  placement unit now carries a response's partly filled last window into the
+  next response of its command (commit a00907d, "Carried windows" in the
+  specification). On the sign-off bench (commit 30845d5) `contiguous_N_beat`
+  reads 999 to 1001 for N = 2 to 14, and the bench, its directed cases, the
+  ten faults of the new logic and the mutants check (30 of 30, 20 of 20)
+  pass.
+- RV-2, scan clock skew: about 150 ps in release 1.0 (155.1 ps at SS and
+  124.1 ps at FF, routed, `runs/scan_clock_balance.rst`). The clock tree
+  stage now delays the scan branches into the fabric and ring trees to the
+  core tree's measured centre, and the clock report judges `scan_shift` at SS
+  and FF in the own checks. On the release 1.1 tree stage the scan clock
+  spans 294.6 to 369.8 ps (75.2 ps, placement estimates); the routed figure
+  comes from the rebuild.
+- RV-3, hold in the Liberty views: the views now come as an early and a late
+  view per mode and corner, the check arcs carry the block's derates, the
+  asynchronous inputs get a budget table, and `make handoff-check` judges
+  every row with a pass band written before the comparison. On a rebuild of
+  release 1.0 every row lies within -0.2 and +0.003 ps of flat timing with
+  derates, and a late-only view fails with output hold 313.6 ps optimistic
+  (`runs/handoff.rst`). The views of the release 1.1 database are still to be
+  built.
+- RV-4, abstract and GDS: the obstructions are cut back from the pins by each
+  layer's widest spacing, and the check compares pin shapes with
+  obstructions and the GDS's boundary, pin shapes and labels with the LEF,
+  each seen to fail on a bad input (`runs/handoff.rst`).
+- RV-5, rate switch: `test=rate_switch` now switches with work outstanding
+  in both directions and catches mutant 19; the one-cycle latency difference
+  came from the bench moving `rate_sel` in the time step of a `clk_core_a`
+  edge, a zero-delay race; `make rate-switch-sdf` simulates the switch with
+  SDF delays at SS and FF, so far on a rebuild of release 1.0
+  (`runs/rate_switch.rst`).
 
 Known weaknesses:
 
