@@ -1,6 +1,18 @@
 name,figure,value
 lympstone_wmr,bench_aligned_2_beat_beats_per_kcycle,1000
-lympstone_wmr,bench_contiguous_8_beat_beats_per_kcycle,947
+lympstone_wmr,bench_contiguous_10_beat_beats_per_kcycle,1000
+lympstone_wmr,bench_contiguous_11_beat_beats_per_kcycle,1000
+lympstone_wmr,bench_contiguous_12_beat_beats_per_kcycle,1000
+lympstone_wmr,bench_contiguous_13_beat_beats_per_kcycle,1000
+lympstone_wmr,bench_contiguous_14_beat_beats_per_kcycle,1001
+lympstone_wmr,bench_contiguous_2_beat_beats_per_kcycle,1000
+lympstone_wmr,bench_contiguous_3_beat_beats_per_kcycle,1000
+lympstone_wmr,bench_contiguous_4_beat_beats_per_kcycle,999
+lympstone_wmr,bench_contiguous_5_beat_beats_per_kcycle,1000
+lympstone_wmr,bench_contiguous_6_beat_beats_per_kcycle,1000
+lympstone_wmr,bench_contiguous_7_beat_beats_per_kcycle,999
+lympstone_wmr,bench_contiguous_8_beat_beats_per_kcycle,1000
+lympstone_wmr,bench_contiguous_9_beat_beats_per_kcycle,1001
 lympstone_wmr,bench_local_beats_per_kcycle,1000
 lympstone_wmr,bench_mirror_beats_per_kcycle,1000
 lympstone_wmr,bench_mirror_latency_cycles,9
@@ -18,17 +30,17 @@ lympstone_wmr,bench_unaligned_6_beat_beats_per_kcycle,914
 lympstone_wmr,bench_unaligned_7_beat_beats_per_kcycle,933
 lympstone_wmr,bench_unaligned_8_beat_beats_per_kcycle,948
 lympstone_wmr,bench_unaligned_9_beat_beats_per_kcycle,960
-lympstone_wmr,cell_area_um2,12548.1
+lympstone_wmr,cell_area_um2,12534.1
 lympstone_wmr,core_area_um2,40740.1
 lympstone_wmr,die_area_um2,42975.9
 lympstone_wmr,die_aspect,1.6
-lympstone_wmr,excepted_endpoints,4965
+lympstone_wmr,excepted_endpoints,5185
 lympstone_wmr,exceptions,43
-lympstone_wmr,hold_slack_ns,0.009911
+lympstone_wmr,hold_slack_ns,0.00964
 lympstone_wmr,max_delays_ns,4.2
 lympstone_wmr,period_ns,1.06667
-lympstone_wmr,power_mw,81.6917
-lympstone_wmr,setup_slack_ns,0.016366
-lympstone_wmr,synth_cells,71449
-lympstone_wmr,timed_endpoints,111289
-lympstone_wmr,wire_length_um,748783
+lympstone_wmr,power_mw,81.5209
+lympstone_wmr,setup_slack_ns,0.016285
+lympstone_wmr,synth_cells,71648
+lympstone_wmr,timed_endpoints,111646
+lympstone_wmr,wire_length_um,751338
