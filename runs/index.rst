@@ -229,7 +229,7 @@ iteration of its global route at the platform margin (horizontal overflow
 red, vertical blue). ``clock_tree.png`` is the own tree on the placement of
 commit 95a7c14 (core blue, fabric orange, ring green), ``global_route_m6.png``
 the M6 demand over the staging field, and ``routed.png`` the routed layout of
-the run of record, drawn by ``flow/routed_image.py``.
+the release 1.1 run of record, drawn by ``flow/routed_image.py``.
 
 *Closure of the sign-off misses* (``closure.rst``) traces each miss of the
 earlier run of record to its cause and gives the trial and the clean
@@ -252,3 +252,7 @@ traces the final netlist's shorter latency in ``test=rate_switch`` to the
 bench, records the bench case that catches mutant 19, and gives the switch
 with work outstanding on a routed database with SDF delays at SS and FF
 (``make rate-switch-sdf``).
+
+*Release 1.1 run of record* (``release_1_1.rst``) gives the one rebuild of
+release 1.1 from a clean checkout, its stages, its sign-off figures beside
+release 1.0's, and the hand-off check on its database.

@@ -10,25 +10,25 @@ edge through two register stages. It is one flat ASAP7 block, `lympstone_wmr`,
 of 262.224 um by 163.89 um with eight SRAM macros, timed at 937.5 MHz (SS,
 0.63 V, 100 C) in the modes `func_200g`, `func_100g` and `scan_shift`.
 
-Release 1.0 was signed off against the limits of its day: one `make signoff`
-from a clean checkout gave SIGNOFF PASS (28 checks passed) and the project's
-own checks passed on the same routed database (`runs/closure.rst`, run of
-record). It is **not** signed off against the current limits, and five
-findings on it are open for release 1.1 (RV-1 to RV-5 in
-`doc/design_review.rst`; "Open for release 1.1" below lists each with its
-figure).
+Release 1.1 is **signed off**: one `make signoff` from a clean checkout gave
+SIGNOFF PASS (29 checks passed, nothing in `signoff/pending`) on the current
+limits, which add full-rate goals for contiguous short responses
+(`runs/closure.rst`, run of record of release 1.1). It answers the five
+findings on release 1.0 (RV-1 to RV-5 in `doc/design_review.rst`). The own
+checks of that database, the release run and the delay-annotated rate switch
+were still running when this README was written; "Status" says which.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of record, drawn by `flow/routed_image.py`
+The picture is the routed layout of the release 1.1 run of record, drawn by `flow/routed_image.py`
 (KLayout, every layer).
 
 ## Targets and results
 
-Figures are from the run of record: `make signoff` in a clean clone of
-commit 149a85e, moved to the sign-off configuration of commit 7befa09 (its
-only change) before the sign-off step (`runs/closure.rst`), its
-`signoff run --record` (`runs/signoff.csv`) and its own checks.
+Figures are from the release 1.1 run of record: `make signoff` in a clean
+clone of commit 0ce2a8a, moved to commit 30845d5 before its sign-off step
+(`runs/release_1_1.rst`), its `signoff run --record` (`runs/signoff.csv`)
+and its own checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,36 +36,54 @@ only change) before the sign-off step (`runs/closure.rst`), its
 | mirror rate | at least 1000 beats per kcycle | 1000 | sign-off bench, `test=workload` |
 | mirror latency, first beat to first beat | at most 12 core cycles | 9 | sign-off bench, `test=workload` |
 | full rate at FABRIC_FIFO_DEPTH 5 and 7 | 1000 / 1000 | 1000 / 1000, latency 9 at both | own checks (depth simulation) |
-| two-beat unaligned response rate (bound, DR-12) | 711 derived | 711 | sign-off bench, `test=short_unaligned` |
+| aligned 2-beat responses | at least 990 | 1000 | sign-off bench, `test=short_unaligned` |
+| contiguous responses of 2 to 14 beats at offset 12 | at least 990 | 999 to 1001 (2 and 8 beats: 1000) | sign-off bench, `test=short_unaligned` |
+| unrelated unaligned responses (bound, DR-12) | 711 derived for 2 beats | 711 | sign-off bench, `test=short_unaligned` |
 | line and branch coverage | at least 90% | 99.3% and 98.7% | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | sign-off mutants |
-| cells at synthesis | about 71,000 planned (by unit in the specification) | 66,041 logic cells (71,449 with buffers and ties) | sign-off size |
+| mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off mutants |
+| faults of the carried window | each caught | 10 of 10 | sign-off faults |
+| cells at synthesis | about 71,000 planned (by unit in the specification) | 66,245 logic cells (71,648 with buffers and ties) | sign-off size |
 | die area and aspect | 41,800 to 43,200 um2, 1.592 to 1.608 | 42,976 um2, 1.600 (262.224 x 163.89 um) | sign-off goals |
-| utilisation | 48% at synthesis | 55.7% placed, 83,328 placed cells | sign-off placement figures |
-| core clock insertion delay, skew (SS, routed) | 350 ps, 80 ps | 339.6 ps, 63.1 ps (200G); 340.2 ps, 63.1 ps (100G) | own checks (`scripts/clock_report.tcl`) |
-| fabric clock insertion delay, skew (SS, routed) | 350 ps, 80 ps | 317.3 ps, 61.9 ps | own checks |
-| core and fabric clocks at FF (routed) | recorded | 241.3 / 57.7 ps and 218.0 / 54.1 ps | own checks |
-| SLVT share | at most 35% of cells | 9.7% | own checks |
-| setup, every mode, SS and TT | met | +16.4 ps (`func_200g`, SS), matcher register read | sign-off slack |
-| hold, every mode, FF, SS and TT | met | +9.9 ps (FF), scan link in the matcher | sign-off slack |
-| output hold, `scan_shift` | met | +16.1 ps (FF) | sign-off slack |
-| slew (320 ps), capacitance | met | 0 pins over; worst slew 272.9 ps (SS) | sign-off electrical |
-| minimum pulse width, SS, TT and FF | met | 417.0 ps (200G) and 431.8 ps (100G) at SS, 451.2 ps at TT, 457.9 ps at FF | own checks (`make -f flow/flow.mk pulse-width`, `runs/exit_criteria.rst`) |
+| utilisation | 48% at synthesis | 55.7% placed, 83,032 placed cells | sign-off placement figures |
+| setup, every mode, SS and TT | met | +16.3 ps (`func_200g`, SS), completion tag to table address | sign-off slack |
+| hold, every mode, FF, SS and TT | met | +9.6 ps (FF), `scan_out[11]` in `scan_shift` | sign-off slack |
+| slew (320 ps), capacitance | met | 0 pins over; worst slew 271.1 ps (SS) | sign-off electrical |
 | crossings | every crossing listed | 13 of 13 | sign-off crossings |
 | global route overflow, detailed route | none | 0 and 0 violations | flow logs |
-| DRC, LVS | clean | 0 markers beyond stock blocks' (258 rules), LVS 7 of 7 | sign-off decks |
-| static IR drop | at most 3% | 0.93% (6.5 mV) | sign-off ir |
-| power, `test=workload`, TT | recorded | 81.7 mW | sign-off power |
-| scan | 16 chains | 16,746 scan flops on 16 chains, shift simulation passes | own checks |
+| DRC, LVS | clean | 0 markers beyond stock blocks', LVS 7 of 7 | sign-off decks |
+| static IR drop | at most 3% | 0.76% (5.3 mV) | sign-off ir |
+| power, `test=workload`, TT | recorded | 81.5 mW | sign-off power |
+| hand-off views against flat timing | no row optimistic beyond 2 ps | every row within 0.2 ps with derates | `make handoff-check` (`runs/handoff.rst`) |
+| scan | 16 chains | 16 chains, shift simulation | own checks |
 
-## Release 1.0
+The clock trees (insertion and skew of every clock at SS and FF, the scan
+clock in `scan_shift` included), SLVT share and minimum pulse width of this
+database come from its own checks, which were still running when this table
+was written. Release 1.0's routed figures were core 339.6 / 63.1 ps and
+fabric 317.3 / 61.9 ps at SS, SLVT 9.7%.
 
-Release 1.0 is the commit that carries this README. Its design, constraints,
-flow and sign-off configuration are those of commit 7befa09. The database of
-record was built by `make signoff` from commit 149a85e, which differs from
-7befa09 only in two crossing entries of the sign-off configuration, and
-signed off with the configuration of 7befa09. Later commits change only
-documents and run records.
+## Release 1.1
+
+Release 1.1 answers the findings on release 1.0 (RV-1 to RV-5):
+
+- Contiguous short responses run at full rate. A response whose last word
+  spills into a partly filled window holds that window, and the next
+  response of its command that starts at its end completes it, so a chain of
+  responses costs one AXI beat at its end rather than one a response
+  ("Carried windows" in the specification). RTL change in the placement
+  unit only, commit a00907d, 324 cells.
+- The scan clock is balanced at the clock tree stage: the fabric and ring
+  branches are delayed to the core tree's measured centre, and the clock
+  report judges `scan_shift` at SS and FF in the own checks.
+- The hand-off gives an early and a late Liberty view per mode and corner,
+  with the block's derates in the check arcs and the asynchronous inputs as a
+  budget table. `make handoff-check` judges every row, with and without
+  derates, against a pass band written before the comparison, checks that no
+  pin shape lies under an obstruction, and compares the GDS with the LEF.
+- The rate switch is simulated with work outstanding, and with SDF delays at
+  SS and FF (`make rate-switch-sdf`). The one-cycle latency difference of
+  release 1.0 was a zero-delay race in the bench. `test=rate_switch` catches
+  mutant 19.
 
 Deliverables, built from a clean checkout:
 
@@ -74,133 +92,90 @@ Deliverables, built from a clean checkout:
 | routed database, GDS, final netlist | `make signoff` | `build/flow/results/asap7/lympstone_wmr/eco/` |
 | sign-off report and figures | `make signoff` (`signoff run --record`) | `build/signoff/full/`, `runs/signoff.csv` |
 | own checks | `make signoff` (`make own-checks`) | `build/flow/logs/`, `build/own_checks/` |
-| hand-off views: GDS, LEF abstract, Liberty per mode at SS and FF, budgets of the asynchronous inputs per mode and corner, netlist with and without physical cells, SPEF per corner, SDC per mode and corner, pin order | `make handoff` after `make signoff` | `build/handoff/` |
+| hand-off views: GDS, LEF abstract, early and late Liberty per mode at SS and FF, budgets of the asynchronous inputs per mode and corner, netlist with and without physical cells, SPEF per corner, SDC per mode and corner, pin order | `make handoff` after `make signoff` | `build/handoff/` |
 | check of the views against the block | `make handoff-check` | `build/handoff/` |
+| rate switch with SDF delays at SS and FF | `make rate-switch-sdf` after `make signoff` | `build/switch_sdf/` |
 | specification, interface, integration notes, review table | committed | `doc/` |
 
 To rebuild, run `make signoff` and then `make handoff` in a clean checkout
 with `build/` on a disk with about 40 GB free.
 
-`signoff run signoff/lympstone_wmr.toml --release` on the database of record,
-with the records of commit d9e0330, gave SIGNOFF PASS with the release bars
-(29 checks passed, the record figures included).
+Release 1.0 (README at commit abc4cca) stays as it was signed off then: its
+database of record was built from commit 149a85e and its release run passed
+with the limits of its day. Its figures are in `runs/closure.rst`.
 
 ## Status
 
-The RTL is frozen at commit 87c9de7 for its logic. Later commits changed
-only assertions, which synthesis removes, although the changed sources gave
-a slightly different mapping (66,041 logic cells against 65,946); the
-sign-off equivalence check compares the RTL of record with its netlists.
+The RTL is frozen at commit a00907d. Against release 1.0 (commit 87c9de7
+for its logic) only the placement unit changed.
 
 Closed:
 
-- Sign-off of release 1.0: SIGNOFF PASS from one `make signoff` from a clean checkout,
-  with nothing in `signoff/pending`, and every own check passing on the same
-  database (`runs/closure.rst`).
+- Sign-off of release 1.1: SIGNOFF PASS from one `make signoff` from a clean
+  checkout, 29 checks passed, nothing in `signoff/pending`
+  (`runs/release_1_1.rst`).
+- RV-1: contiguous 2 to 14 beats at 999 to 1001 beats per kcycle, aligned
+  2-beat at 1000, directed cases for each break of a carried window, ten
+  faults of the new logic caught.
+- RV-3 and RV-4: `make handoff` and `make handoff-check` on the database of
+  record pass with every row within 0.2 ps of flat timing with derates; a
+  late-only view fails with output hold 313.6 ps optimistic, and each
+  abstract and GDS check fails once on its bad input (`runs/handoff.rst`,
+  the failing runs on a rebuild of release 1.0).
+- RV-5 in the bench: mutant 19 caught by `test=rate_switch`, the latency
+  difference traced to the bench.
 - The specification, interface, review and integration documents under
-  `doc/`, every review finding (DR-1 to DR-18, R2-1 to R2-5) and every
-  finding of the verification of the frozen RTL (V-1 to V-7) with its test or
-  run in `doc/design_review.rst`.
-- The full RTL under `rtl/`, the two Murphi models and the Python reference
-  model, the testbench of twelve runs, coverage and mutants.
-- The three misses of the earlier run of record, each fixed at its cause
-  (`runs/closure.rst`): setup in `func_200g` (a 35 ps repair margin from the
-  measured step between global route and extraction, scan flops sizable from
-  the floorplan, Vt swaps that keep their wires), the scan-shift output hold
-  (the flow SDC no longer holds `scan_en` at 0, which had hidden the
-  `scan_out` paths from the flow), and slew on the `scan_en` tree (a tree of
-  its own with a fanout and span target, and slew repair with a margin
-  after routing).
-- The die at 1.6 to 1 within the locked outline goals, with the core
-  unchanged.
-- The hand-off views, built by `make handoff` from the database of record and
-  checked by `make handoff-check` (`runs/handoff.rst`), the exit-criteria
-  records (`runs/exit_criteria.rst`) and the integration notes.
+  `doc/`, every review finding (DR-1 to DR-18, R2-1 to R2-5, V-1 to V-7,
+  RV-1 to RV-5) with its test or run in `doc/design_review.rst`.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME on commit
+  1e757a1 in 35 minutes, on a loaded machine.
 
-Open for release 1.1 (each a finding on release 1.0, with its figure, and
-the work on it so far). The one rebuild of release 1.1 (`make signoff` in a
-clean clone of commit 0ce2a8a, moved to commit 30845d5 before its sign-off
-step, which changes only the bench, documents and hand-off scripts) was still
-running when this README was written, so none of the items below is signed
-off yet.
+Still running when this README was written (on the database of record):
 
-- RV-1, full rate for contiguous short responses: in release 1.0 each
-  response got bursts of its own, so a read returned as 8-beat responses at
-  offset 12 ran at 947 beats per kcycle against the locked goal of 990. The
-  placement unit now carries a response's partly filled last window into the
-  next response of its command (commit a00907d, "Carried windows" in the
-  specification). On the sign-off bench (commit 30845d5) `contiguous_N_beat`
-  reads 999 to 1001 for N = 2 to 14, and the bench, its directed cases, the
-  ten faults of the new logic and the mutants check (30 of 30, 20 of 20)
-  pass.
-- RV-2, scan clock skew: about 150 ps in release 1.0 (155.1 ps at SS and
-  124.1 ps at FF, routed, `runs/scan_clock_balance.rst`). The clock tree
-  stage now delays the scan branches into the fabric and ring trees to the
-  core tree's measured centre, and the clock report judges `scan_shift` at SS
-  and FF in the own checks. On the release 1.1 tree stage the scan clock
-  spans 294.6 to 369.8 ps (75.2 ps, placement estimates); the routed figure
-  comes from the rebuild.
-- RV-3, hold in the Liberty views: the views now come as an early and a late
-  view per mode and corner, the check arcs carry the block's derates, the
-  asynchronous inputs get a budget table, and `make handoff-check` judges
-  every row with a pass band written before the comparison. On a rebuild of
-  release 1.0 every row lies within -0.2 and +0.003 ps of flat timing with
-  derates, and a late-only view fails with output hold 313.6 ps optimistic
-  (`runs/handoff.rst`). The views of the release 1.1 database are still to be
-  built.
-- RV-4, abstract and GDS: the obstructions are cut back from the pins by each
-  layer's widest spacing, and the check compares pin shapes with
-  obstructions and the GDS's boundary, pin shapes and labels with the LEF,
-  each seen to fail on a bad input (`runs/handoff.rst`).
-- RV-5, rate switch: `test=rate_switch` now switches with work outstanding
-  in both directions and catches mutant 19; the one-cycle latency difference
-  came from the bench moving `rate_sel` in the time step of a `clk_core_a`
-  edge, a zero-delay race; `make rate-switch-sdf` simulates the switch with
-  SDF delays at SS and FF, so far on a rebuild of release 1.0
-  (`runs/rate_switch.rst`).
+- The own checks: clock report in all three modes at SS and FF (RV-2's
+  routed scan skew), pulse width, depth and reset simulations, floorplan
+  rules and scan shift.
+- `signoff run --release` with the records of commit 561e174.
+- `make rate-switch-sdf` at SS and FF (RV-5's delay-annotated switch). On a
+  rebuild of release 1.0 it passed at both corners (`runs/rate_switch.rst`).
 
 Known weaknesses:
 
-- Mutant 19 of the sign-off mutants check survives. It clocks the rate-B
-  select synchroniser with `clk_core_b` as well as `scan_clk` in test mode.
-  In RTL the select flops reach no port in test mode, since `scan_out` is
-  tied low until the flow stitches the chains, and after test mode the core
-  reset outlasts the few cycles that the fault changes. The clock-mux shift
-  check (`tests/clock_mux_scan.py`) catches it, the sign-off bench cannot.
+- Contiguous rates other than 8 beats are measured with single-packet reads
+  of one command, each starting where the one before ended, since the
+  smallest PMTU is 256 bytes. A core reset during a held window has no
+  directed case, and the rate of interleaved reads is derived only.
+- The bench infers from port timing whether a QP flush or a fabric reset
+  landed inside a held window, and the check that a command's last response
+  is never held rests on a latency margin of 12 cycles.
+- The scan clock figures leave out the four synchroniser flops of the core
+  clock mux, as the rate-clock figures do. Counted in, the scan skew would be
+  about 300 ps. The balance target is set at SS only.
+- The hand-off views and their check use the same flat timing, so their
+  agreement shows that the Liberty reproduces it, not that it is right. Only
+  a BUFx4 driver and a 10 fF load were timed, the clock-tree arcs were not
+  compared, the LEF was not read by a chip router, and no TT SPEF is handed
+  off. `core_rst_n` has 263 ps of internal delay at SS, mostly two hold
+  buffers whose cause was not traced.
+- The delay-annotated switch drops wire delays (up to 8.5 ps at a register
+  clock pin), rounds delays to the kit models' 10 ps, checks no setup or
+  hold, and samples 53 register clock pins. The mutant 19 case counts the
+  edges of two synchronisers, so a change to either needs the bench changed.
 - At the stated clocks the fabric side's clear comes back before a core reset
   of four edges ends, so the core side's wait for it is exercised only by
   running the fabric clock at 250 MHz (`test=core_reset`).
 - The final-burst notice that would land in the cycle of the fabric-reset
   event cannot occur, so a fault that drops it cannot be caught.
-- Port resets below the minimum of four cycles are not safe. With a fabric
-  reset of three edges in 100G, a command accepted at the first core_b edge
-  after the release can complete with an error status (the fabric reset
-  window case of `test=mode_100g`, run on a copy of the bench).
-- The rate switch-over is simulated only on a drained block, and the bench
-  waits 64 cycles before it resumes, where the integration notes ask for 16.
-  Gate-level simulation has no delays, so the switch instant itself is not
-  timed; the glitch-free claim rests on the clock gate structure and the
-  pulse-width checks.
-- On the final netlist the latest mirror latency of `test=rate_switch` is
-  one cycle shorter than on the RTL (10 against 11 core cycles). The cause
-  was not traced.
-- The ECO's detailed route stops with DRT-1231 (a pin without an access
-  point) in most rounds on this design and routes on a second or third
-  attempt, after the named cells' nets lose their wires. A round that still
-  stops after three attempts fails the flow.
-- The flow and sign-off pick the register that a port is timed against (the
-  one nearest the mean clock arrival) differently, since the flow loads both
-  corners in one session. Port hold is therefore repaired with 10 ps of
-  margin, and a port path can still come out a few ps tighter at sign-off
-  than in the flow.
-- The hand-off check's pass band for the Liberty views (-30 to +15 ps against
-  flat timing) was chosen after the offsets were seen, and its fail-once run
-  covered one mode and corner. The LEF's M7 obstruction also covers the M7
-  supply pins. The GDS was not compared with the abstract, the physical
-  netlist was not run through LVS, and no TT SPEF is handed off.
+- Port resets below the minimum of four cycles are not safe (the fabric
+  reset window case of `test=mode_100g`, run on a copy of the bench).
+- The ECO's detailed route stops with DRT-1231 in most rounds and routes on
+  a later attempt, after the named cells' nets lose their wires (third
+  attempt in the first round of the run of record). A round that still stops
+  after four attempts fails the flow.
+- The flow and sign-off pick the register that a port is timed against
+  differently, so port hold is repaired with 10 ps of margin.
 - The unit table of the specification attributes generated cells by a
-  connectivity heuristic, within 4% of a kept-module synthesis for most
-  units and 12% for the mirror transmitter and ring node.
+  connectivity heuristic.
 - Synthesis keeps one register for bit 3 of each FIFO Gray pointer and its
   index, under a name that changed between netlists, so the sign-off
   configuration names either register.
@@ -216,7 +191,7 @@ the reference-model tests, the clock-mux shift check, the four-state reset
 simulation, the bench from random register values, the flow through global placement with its constraint and supply
 checks, `signoff run --early` on the placed database, the floorplan rule script
 and the scan shift simulation on it. It takes about 20 minutes on 8 threads
-(28 minutes for the last run, on a loaded machine).
+(35 minutes for the last run, on a loaded machine).
 
 `make signoff` rebuilds every result from a clean checkout: synthesis,
 placement, the clock trees, global and detailed route, the final report and
