@@ -161,17 +161,15 @@ the block's flat slack to its own bound. A port fails when its view reads more t
 or more than 10 ps pessimistic, beyond the derates' own effect when timed
 without them, and a port that is timed on one side only fails.
 
-On the trial database of release 1.0 (*Hand-off views*, Runs on the trial
-database), every port of every mode and corner read within -0.007 and
-+0.003 ps of flat timing with derates. Without derates the outputs agreed
-within 0.001 ps and the inputs read up to 37.7 ps pessimistic at SS and
-22.3 ps at FF. On the same database, the late view alone read output hold up
-to 313.6 ps optimistic and, with derates, input setup up to 41.5 ps
-optimistic. With the budgets of the same database (*Hand-off views*,
-Asynchronous inputs), the chip's bound on each asynchronous pin read within
--0.2 and 0.0 ps of the block's flat slack with derates, and up to 11.3 ps
-pessimistic without them. The block's own 1000 ps handed to the chip
-unchanged read up to 263.1 ps optimistic at SS.
+On the release 1.1 database of record (*Hand-off views*, Run on the
+database of record) every port of every mode and corner read within -0.2 and
+0.0 ps of flat timing with derates, the asynchronous pins included. Without
+derates the outputs agreed within 0.05 ps and the inputs read up to 41.6 ps
+pessimistic at SS and 24.6 ps at FF. On the trial database of release 1.0
+(*Hand-off views*, Runs on the trial database), the late view alone read
+output hold up to 313.6 ps optimistic and, with derates, input setup up to
+41.5 ps optimistic, and the block's own 1000 ps handed to the chip unchanged
+read up to 263.1 ps optimistic at SS on an asynchronous pin.
 
 Asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~

@@ -150,6 +150,41 @@ the outputs agree within 0.001 ps, and the inputs and the two reset paths
 read pessimistic by up to 37.7 ps at SS and 22.3 ps at FF, which is the
 derates' effect that their check arcs carry.
 
+Run on the database of record
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` and ``make handoff-check`` ran on the release 1.1 database
+of record (the ECO variant of the run in *Release 1.1 run of record*) with
+its sign-off parasitics, at commit 30845d5, and ended
+``HANDOFF CHECK PASS (0 failures)``. The table gives view slack less flat
+slack in ps over the three modes, lowest and highest, a positive figure being
+optimistic. Without derates a row may read pessimistic by as much as the
+derates change its own flat slack, since its check arcs carry them.
+
+======================  ======  ==============  ==============
+Paths                   Corner  Derated         Not derated
+======================  ======  ==============  ==============
+input setup             SS      -0.0 to 0.0     -41.6 to -5.0
+input setup             FF      -0.0 to 0.0     -24.6 to -2.8
+input hold              SS      -0.0 to 0.0     -31.1 to -4.6
+input hold              FF      -0.0 to 0.0     -19.1 to -2.5
+output setup            SS      -0.0 to 0.0     -0.0 to 0.0
+output setup            FF      -0.0 to 0.0     -0.0 to 0.0
+output hold             SS      -0.0 to 0.0     -0.0 to 0.0
+output hold             FF      -0.0 to 0.0     -0.0 to 0.0
+through setup           SS      0.0             0.0
+through setup           FF      0.0             0.0
+through hold            SS      -0.0            -24.8 to -20.1
+through hold            FF      -0.0            -15.6 to -12.6
+asynchronous inputs     SS      -0.2 to -0.1    -11.0 to -3.2
+asynchronous inputs     FF      -0.1            -5.2 to -1.6
+======================  ======  ==============  ==============
+
+Every pin shape lies outside the obstructions of its layer (1,147 on M4,
+1,661 on M5 and 48 on M7, 0 covered). The GDS's boundary matches the LEF's
+size, and its 1,147, 1,661 and 48 pin shapes on M4, M5 and M7 match the LEF's,
+with each pin's label on one of its own shapes.
+
 Release 1.0 style views
 ~~~~~~~~~~~~~~~~~~~~~~~
 
