@@ -252,6 +252,37 @@ pulse report, and the script exited with status 1::
     SWITCH FAIL 882450 ps write data at 00100000: 66, expected 4f
     20000000 ps: mirror packets 2 of 162
 
+On the database of record
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same run was repeated on the release 1.1 database of record (the ECO
+variant of *Release 1.1 run of record*), with SDF written from the sign-off
+run's SS and FF parasitics, one corner a session
+(``make -f flow/flow.mk switch-sdf SWITCH_CORNERS=SS SWITCH_SPEF=...`` and
+``python3 tests/rate_switch_sdf.py --corner SS``, the same for FF). Both
+corners ended ``RATE SWITCH SDF PASS``: 162 of 162 mirror packets, 2,196 of
+2,196 mirror beats, 69,510 of 69,510 local bytes, no byte written twice, and
+48 of 48 CQEs. Each switch paused with 3 or 4 reads awaiting responses, 5 to
+11 mirror packets not yet sent, 5 ACKs held and both ``mir_tvalid`` and
+``cpl_tvalid`` high.
+
+Narrowest pulses in ps (high / low) against the largest required width of
+the sampled cells:
+
+======  ==============  ==============  ==============  ==============  ===========
+Corner  Mux output      Mux output      Clock pins      Clock pins      Required
+        200G to 100G    100G to 200G    200G to 100G    100G to 200G
+======  ==============  ==============  ==============  ==============  ===========
+SS      553 / 513       553 / 513       573 / 473       573 / 473       48.9 / 50.9
+FF      553 / 513       553 / 513       563 / 483       563 / 483       25.6 / 26.5
+======  ==============  ==============  ==============  ==============  ===========
+
+In each switch window the narrowest pulse equals the steady-rate one. The
+core clock stayed low for 6,250 ps and 3,002 ps between the last old and the
+first new edge at SS (200G to 100G and back), and 6,222 ps and 3,062 ps at
+FF. The SDF dropped 210,542 wire delays, the largest 89.4 ps and 8.5 ps at a
+register clock pin.
+
 Limits of this simulation
 -------------------------
 
