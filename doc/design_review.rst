@@ -401,11 +401,9 @@ how far that work has gone.
      - serious
      - Balance the scan branches into the fabric and ring trees at the clock
        tree stage, to the core tree's measured arrival.
-     - Balanced at the clock tree stage. Release 1.0 routed has 155.1 ps at
-       SS and 124.1 ps at FF. On its placement, with estimates at the clock
-       tree stage, the balance took the skew from 162.9 to 81.4 ps at SS (the
-       core tree's own spread there) and from 131.4 to 79.2 ps at FF. No
-       balanced database is routed yet.
+     - Closed. Release 1.0 routed has 155.1 ps at SS and 124.1 ps at FF. The
+       release 1.1 run of record has 56.2 ps at SS and 51.9 ps at FF over
+       16,806 clock pins, insertion 345.3 and 247.4 ps.
      - Clock report in ``scan_shift`` at SS and FF in the own checks
        (*Scan clock balance*)
    * - RV-3
@@ -417,7 +415,8 @@ how far that work has gone.
      - Early arcs for each mode and corner, the derates carried or stated,
        and a check of every row with a pass band written before the
        comparison.
-     - Open
+     - Closed. On the release 1.1 database of record every row of every mode
+       and corner lies within 0.2 ps of flat timing with derates.
      - ``make handoff-check``, with a run that fails on a late-only view
    * - RV-4
      - The abstract's M7 obstruction covers the supply pins, and the GDS was
@@ -425,7 +424,8 @@ how far that work has gone.
      - minor
      - Pin shapes clear of obstructions; a KLayout comparison of the GDS's
        boundary, pin shapes and labels with the LEF.
-     - Open
+     - Closed. On the release 1.1 database of record no pin shape lies under
+       an obstruction and the GDS matches the LEF.
      - ``make handoff-check``, with a run that fails on each bad input
    * - RV-5
      - The rate switch is simulated only without delays and on a drained
@@ -435,7 +435,9 @@ how far that work has gone.
      - minor
      - A delay-annotated switch with commands outstanding, the latency
        difference traced, and a bench test that catches mutant 19.
-     - Open
+     - Closed. The latency difference was a zero-delay race in the bench.
+       The switch with SDF delays passes at SS and FF on the release 1.1
+       database of record.
      - Bench run ``test=rate_switch`` (switches with work outstanding, and
        test mode left part way through a switch, which catches mutant 19);
        ``make rate-switch-sdf`` at SS and FF; *Rate switch with work

@@ -271,36 +271,49 @@ the mode SDC (``scripts/clock_report.tcl``).
      - Run
    * - ``core_a``
      - ``func_200g``
-     - 12,949
-     - 339.6
-     - 63.1
-     - 241.3
-     - 57.7
-     - Run of record, own checks
+     - 13,001
+     - 343.0
+     - 56.2
+     - 245.7
+     - 47.5
+     - Release 1.1 run of record, own checks
    * - ``core_b``
      - ``func_100g``
-     - 12,949
-     - 340.2
-     - 63.1
-     - 242.0
-     - 57.7
+     - 13,001
+     - 343.3
+     - 56.2
+     - 245.9
+     - 47.5
      - as above
    * - ``fabric``
      - both
-     - 3,657
-     - 317.3
-     - 61.9
-     - 218.0
-     - 54.1
+     - 3,661
+     - 323.0
+     - 45.5
+     - 222.7
+     - 35.5
      - as above
    * - ``ring``
      - both
      - 144
-     - 214.2
-     - 27.8
-     - 139.3
-     - 19.1
+     - 170.1
+     - 12.1
+     - 108.1
+     - 8.2
      - as above
+   * - ``scan``
+     - ``scan_shift``
+     - 16,806
+     - 345.3
+     - 56.2
+     - 247.4
+     - 51.9
+     - as above
+
+The scan clock is judged over every register and SRAM clock pin of the
+three trees that it reaches in ``scan_shift``. The four synchroniser flops
+of the core clock mux are listed apart in the report, as they are for the
+rate clocks.
 
 Every port budget is counted from the mean arrival of the clock at the
 block's registers (``at_mean_arrival`` in the mode SDCs). The sign-off run
@@ -318,34 +331,34 @@ reports that mean at each corner.
      - Run
    * - ``core_a``
      - ``func_200g``
-     - 289.9
-     - 230.1
-     - 199.0
-     - Run of record
+     - 298.0
+     - 239.4
+     - 209.0
+     - Release 1.1 run of record
    * - ``core_b``
      - ``func_100g``
-     - 290.7
-     - 230.8
-     - 199.7
-     - Run of record
+     - 298.5
+     - 239.8
+     - 209.4
+     - as above
    * - ``fabric``
      - both
-     - 282.2
-     - 222.1
-     - 191.4
-     - Run of record
+     - 284.2
+     - 224.6
+     - 194.1
+     - as above
    * - ``ring``
      - both
-     - 195.4
-     - 150.8
-     - 127.1
-     - Run of record
+     - 156.4
+     - 119.4
+     - 99.5
+     - as above
    * - ``scan``
      - ``scan_shift``
-     - 289.1
-     - 229.1
-     - 198.1
-     - Run of record
+     - 300.3
+     - 240.2
+     - 209.1
+     - as above
 
 The chip's clock tree must treat each clock pin of the block as a sink whose
 registers lie one mean arrival below it. For every clock it must balance the

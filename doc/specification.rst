@@ -727,7 +727,7 @@ cells and 57 flops to the placement unit against release 1.0 (RTL of commit
 87c9de7, 71,336 cells). No function was cut to come nearer
 the first estimate. The hold buffers on the SRAM inputs and the clock trees
 come on top of this figure, at placement and after, and the routed database of
-record holds 80,625 standard cells.
+the release 1.1 run of record holds 83,032 standard cells.
 
 Full rate at depth 5 rests on the fabric side popping in the first cycle that
 it can, which the depth simulation and the workload run confirm. The outline

@@ -106,3 +106,30 @@ sign-off run's parasitics and passed (0 failures). With derates every port
 row of every mode and corner lies within 0.2 ps of flat timing, and every pin
 shape lies outside the obstructions of its layer (1,147 on M4, 1,661 on M5,
 48 on M7). The GDS's boundary and its 2,856 pin shapes match the LEF.
+
+Own checks
+----------
+
+``make own-checks`` ran on the same database after the sign-off run and
+passed every check, so ``make signoff`` returned 0. Clock report from the
+routed SPEF with the late derate of each mode SDC:
+
+==========  =======  =========  ==============  ==============
+Mode        Clock    Pins       SS (ps)         FF (ps)
+==========  =======  =========  ==============  ==============
+func_200g   core_a   13,001     343.0 / 56.2    245.7 / 47.5
+func_200g   fabric   3,661      323.0 / 45.5    222.7 / 35.5
+func_200g   ring     144        170.1 / 12.1    108.1 / 8.2
+func_100g   core_b   13,001     343.3 / 56.2    245.9 / 47.5
+scan_shift  scan     16,806     345.3 / 56.2    247.4 / 51.9
+==========  =======  =========  ==============  ==============
+
+Each figure is insertion / skew. SLVT cells are 5,194 of 83,032 (6.3%). The
+worst minimum pulse width slack is 418.1 ps (``func_200g``) and 431.5 ps
+(``func_100g``) at SS, 450.6 ps at TT and 460.2 ps at FF over 16,803 pins.
+The depth simulations at 5 and 7 run at full rate with a latency of 9
+cycles, the four-state reset simulation and the scan shift through all 16
+chains pass, and the floorplan rules pass 55 of 55.
+
+The rate switch with SDF delays (``runs/rate_switch.rst``, On the database
+of record) passed at SS and FF on this database.

@@ -12,11 +12,10 @@ of 262.224 um by 163.89 um with eight SRAM macros, timed at 937.5 MHz (SS,
 
 Release 1.1 is **signed off**: one `make signoff` from a clean checkout gave
 SIGNOFF PASS (29 checks passed, nothing in `signoff/pending`) on the current
-limits, which add full-rate goals for contiguous short responses
-(`runs/closure.rst`, run of record of release 1.1). It answers the five
-findings on release 1.0 (RV-1 to RV-5 in `doc/design_review.rst`). The own
-checks of that database, the release run and the delay-annotated rate switch
-were still running when this README was written; "Status" says which.
+limits, which add full-rate goals for contiguous short responses, and every
+own check passed on the same routed database, the scan clock's skew
+included (`runs/release_1_1.rst`, run of record of release 1.1). It answers
+the five findings on release 1.0 (RV-1 to RV-5 in `doc/design_review.rst`).
 
 ![routed layout](runs/routed.png)
 
@@ -56,11 +55,13 @@ and its own checks.
 | hand-off views against flat timing | no row optimistic beyond 2 ps | every row within 0.2 ps with derates | `make handoff-check` (`runs/handoff.rst`) |
 | scan | 16 chains | 16 chains, shift simulation | own checks |
 
-The clock trees (insertion and skew of every clock at SS and FF, the scan
-clock in `scan_shift` included), SLVT share and minimum pulse width of this
-database come from its own checks, which were still running when this table
-was written. Release 1.0's routed figures were core 339.6 / 63.1 ps and
-fabric 317.3 / 61.9 ps at SS, SLVT 9.7%.
+| core clock insertion delay, skew (SS, routed) | 350 ps, 80 ps | 343.0 ps, 56.2 ps (200G); 343.3 ps, 56.2 ps (100G) | own checks (`scripts/clock_report.tcl`) |
+| fabric and ring clocks (SS, routed) | 350 ps, 80 ps | fabric 323.0 / 45.5 ps, ring 170.1 / 12.1 ps | own checks |
+| scan clock in `scan_shift` (SS, routed) | 350 ps, 80 ps | 345.3 ps, 56.2 ps over 16,806 register and SRAM clock pins | own checks |
+| clocks at FF (routed) | 350 ps, 80 ps | core 245.7 / 47.5, fabric 222.7 / 35.5, ring 108.1 / 8.2, scan 247.4 / 51.9 ps | own checks |
+| SLVT share | at most 35% of cells | 6.3% | own checks |
+| minimum pulse width, SS, TT and FF | met | worst slack 418.1 ps (200G) and 431.5 ps (100G) at SS, 450.6 ps at TT, 460.2 ps at FF | own checks (`make -f flow/flow.mk pulse-width`) |
+| rate switch with work outstanding, SDF delays | no beat lost or duplicated, no pulse below the cells' minimum | 162 of 162 packets, 0 bytes duplicated; narrowest pulse 473 ps at a register clock pin (SS) against 50.9 ps | `make rate-switch-sdf` at SS and FF (`runs/rate_switch.rst`) |
 
 ## Release 1.1
 
@@ -112,8 +113,13 @@ for its logic) only the placement unit changed.
 Closed:
 
 - Sign-off of release 1.1: SIGNOFF PASS from one `make signoff` from a clean
-  checkout, 29 checks passed, nothing in `signoff/pending`
-  (`runs/release_1_1.rst`).
+  checkout, 29 checks passed, nothing in `signoff/pending`, and every own
+  check passing on the same database (`runs/release_1_1.rst`).
+- RV-2: the scan clock in `scan_shift` reaches its 16,806 register and SRAM
+  clock pins at 289.0 to 345.3 ps at SS (56.2 ps of skew) and 195.6 to
+  247.4 ps at FF (51.9 ps), against 155.1 and 124.1 ps of skew in release
+  1.0; the clock report judges it in the own checks and fails on an
+  unbalanced database (`runs/scan_clock_balance.rst`).
 - RV-1: contiguous 2 to 14 beats at 999 to 1001 beats per kcycle, aligned
   2-beat at 1000, directed cases for each break of a carried window, ten
   faults of the new logic caught.
@@ -122,22 +128,16 @@ Closed:
   late-only view fails with output hold 313.6 ps optimistic, and each
   abstract and GDS check fails once on its bad input (`runs/handoff.rst`,
   the failing runs on a rebuild of release 1.0).
-- RV-5 in the bench: mutant 19 caught by `test=rate_switch`, the latency
-  difference traced to the bench.
+- RV-5: mutant 19 caught by `test=rate_switch`, the latency difference
+  traced to the bench, and the switch with work outstanding simulated with
+  SDF delays at SS and FF on the database of record with no beat lost or
+  duplicated and no pulse narrower than at steady rate
+  (`runs/rate_switch.rst`).
 - The specification, interface, review and integration documents under
   `doc/`, every review finding (DR-1 to DR-18, R2-1 to R2-5, V-1 to V-7,
   RV-1 to RV-5) with its test or run in `doc/design_review.rst`.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME on commit
   1e757a1 in 35 minutes, on a loaded machine.
-
-Still running when this README was written (on the database of record):
-
-- The own checks: clock report in all three modes at SS and FF (RV-2's
-  routed scan skew), pulse width, depth and reset simulations, floorplan
-  rules and scan shift.
-- `signoff run --release` with the records of commit 561e174.
-- `make rate-switch-sdf` at SS and FF (RV-5's delay-annotated switch). On a
-  rebuild of release 1.0 it passed at both corners (`runs/rate_switch.rst`).
 
 Known weaknesses:
 
