@@ -19,8 +19,8 @@ the five findings on release 1.0 (RV-1 to RV-5 in `doc/design_review.rst`).
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of the release 1.1 run of record, drawn by `flow/routed_image.py`
-(KLayout, every layer).
+The picture is the routed layout of the release 1.1 run of record, drawn by
+`flow/routed_image.py` (KLayout, every layer).
 
 ## Targets and results
 
@@ -53,15 +53,14 @@ and its own checks.
 | static IR drop | at most 3% | 0.76% (5.3 mV) | sign-off ir |
 | power, `test=workload`, TT | recorded | 81.5 mW | sign-off power |
 | hand-off views against flat timing | no row optimistic beyond 2 ps | every row within 0.2 ps with derates | `make handoff-check` (`runs/handoff.rst`) |
-| scan | 16 chains | 16 chains, shift simulation | own checks |
-
+| scan | 16 chains | 16 chains, shift simulation passes | own checks |
 | core clock insertion delay, skew (SS, routed) | 350 ps, 80 ps | 343.0 ps, 56.2 ps (200G); 343.3 ps, 56.2 ps (100G) | own checks (`scripts/clock_report.tcl`) |
 | fabric and ring clocks (SS, routed) | 350 ps, 80 ps | fabric 323.0 / 45.5 ps, ring 170.1 / 12.1 ps | own checks |
 | scan clock in `scan_shift` (SS, routed) | 350 ps, 80 ps | 345.3 ps, 56.2 ps over 16,806 register and SRAM clock pins | own checks |
 | clocks at FF (routed) | 350 ps, 80 ps | core 245.7 / 47.5, fabric 222.7 / 35.5, ring 108.1 / 8.2, scan 247.4 / 51.9 ps | own checks |
 | SLVT share | at most 35% of cells | 6.3% | own checks |
 | minimum pulse width, SS, TT and FF | met | worst slack 418.1 ps (200G) and 431.5 ps (100G) at SS, 450.6 ps at TT, 460.2 ps at FF | own checks (`make -f flow/flow.mk pulse-width`) |
-| rate switch with work outstanding, SDF delays | no beat lost or duplicated, no pulse below the cells' minimum | 162 of 162 packets, 0 bytes duplicated; narrowest pulse 473 ps at a register clock pin (SS) against 50.9 ps | `make rate-switch-sdf` at SS and FF (`runs/rate_switch.rst`) |
+| rate switch with work outstanding, SDF delays | no beat lost or duplicated, no pulse below the cells' minimum | 162 of 162 packets, 0 bytes duplicated; narrowest pulse 473 ps at a register clock pin (SS) against 50.9 ps | switch simulation with SDF from the sign-off parasitics at SS and FF (`runs/rate_switch.rst`) |
 
 ## Release 1.1
 
@@ -115,14 +114,14 @@ Closed:
 - Sign-off of release 1.1: SIGNOFF PASS from one `make signoff` from a clean
   checkout, 29 checks passed, nothing in `signoff/pending`, and every own
   check passing on the same database (`runs/release_1_1.rst`).
+- RV-1: contiguous 2 to 14 beats at 999 to 1001 beats per kcycle, aligned
+  2-beat at 1000, directed cases for each break of a carried window, ten
+  faults of the new logic caught.
 - RV-2: the scan clock in `scan_shift` reaches its 16,806 register and SRAM
   clock pins at 289.0 to 345.3 ps at SS (56.2 ps of skew) and 195.6 to
   247.4 ps at FF (51.9 ps), against 155.1 and 124.1 ps of skew in release
   1.0; the clock report judges it in the own checks and fails on an
   unbalanced database (`runs/scan_clock_balance.rst`).
-- RV-1: contiguous 2 to 14 beats at 999 to 1001 beats per kcycle, aligned
-  2-beat at 1000, directed cases for each break of a carried window, ten
-  faults of the new logic caught.
 - RV-3 and RV-4: `make handoff` and `make handoff-check` on the database of
   record pass with every row within 0.2 ps of flat timing with derates; a
   late-only view fails with output hold 313.6 ps optimistic, and each
@@ -197,10 +196,11 @@ and the scan shift simulation on it. It takes about 20 minutes on 8 threads
 placement, the clock trees, global and detailed route, the final report and
 GDS, the ECO stage (two rounds) on the routed database, then the full
 `signoff run --record` and `make own-checks` (four-state reset simulation,
-depth simulations, clock report at SS and FF, minimum pulse width at SS, FF
-and TT, the slack table, the floorplan and scan rules and the scan shift
-simulation). It takes about 3 hours on 8 threads and needs about 17 GB of
-memory in detailed route.
+depth simulations, clock report in all three modes at SS and FF, minimum
+pulse width at SS, FF and TT, the slack table, the floorplan and scan rules and the scan shift
+simulation). It took 4 hours 33 minutes on 8 threads for the release 1.1
+run of record, on a machine shared with other runs, and needs about 18 GB
+of memory in detailed route.
 
 `make handoff` writes the views for chip integration into `build/handoff/`
 from the routed database in `HANDOFF_RESULTS` (by default the ECO variant's
@@ -212,8 +212,9 @@ abstract with the routed DEF and the GDS, and both Liberty views with flat
 timing (`runs/handoff.rst`; `doc/integration.rst` gives the views' limits).
 
 Other targets: `make model`, `make depth`, `make random-start`,
-`make unit-size`, and `make -f flow/flow.mk synth floorplan place cts grt
-route final eco clock-report pulse-width stage-report grt-step pictures`.
+`make rate-switch-sdf`, `make unit-size`, and `make -f flow/flow.mk synth
+floorplan place cts grt route final eco clock-report pulse-width
+stage-report grt-step pictures switch-sdf`.
 
 Tools that the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform,
