@@ -133,3 +133,11 @@ chains pass, and the floorplan rules pass 55 of 55.
 
 The rate switch with SDF delays (``runs/rate_switch.rst``, On the database
 of record) passed at SS and FF on this database.
+
+Release run
+-----------
+
+``signoff run signoff/lympstone_wmr.toml --release`` on the same database, in
+the clone moved to commit 561e174 (which adds this run's ``runs/signoff.csv``),
+gave SIGNOFF PASS with 30 checks passed, ``record`` among them (47 of 47
+figures within 2% of the record).

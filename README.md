@@ -100,6 +100,10 @@ Deliverables, built from a clean checkout:
 To rebuild, run `make signoff` and then `make handoff` in a clean checkout
 with `build/` on a disk with about 40 GB free.
 
+`signoff run signoff/lympstone_wmr.toml --release` on the database of record,
+with the records of commit 561e174, gave SIGNOFF PASS with the release bars
+(30 checks passed, the record figures included).
+
 Release 1.0 (README at commit abc4cca) stays as it was signed off then: its
 database of record was built from commit 149a85e and its release run passed
 with the limits of its day. Its figures are in `runs/closure.rst`.
