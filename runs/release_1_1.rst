@@ -24,9 +24,9 @@ Flow
    * - Synthesis
      - 132
      - 71,648 cells, 66,245 logic cells, 16,802 flops
-   * - Global placement
-     - 729
-     - 
+   * - Placement
+     - 1,260
+     - floorplan and grid rules passed on the placed database
    * - Clock trees
      - not in the stage table
      - scan clock at the three trees 294.6 to 369.8 ps (75.2 ps), placement
@@ -42,12 +42,12 @@ Flow
      - setup +10.1 ps (core_a), hold +2.9 ps (fabric), two corners in one
        session
    * - ECO, first round
-     - 
+     - not in the stage table
      - 99 slew repairs, 2 setup and 454 hold endpoints; detailed route
        stopped twice on DRT-1231 and routed at the third attempt; setup
        -5.8 ps on 4 endpoints after it
    * - ECO, second round
-     - 
+     - not in the stage table
      - 112 nets changed and 1,299 neighbours rerouted, routed at the first
        attempt
 
