@@ -140,7 +140,8 @@ Closed:
   `doc/`, every review finding (DR-1 to DR-18, R2-1 to R2-5, V-1 to V-7,
   RV-1 to RV-5) with its test or run in `doc/design_review.rst`.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME on commit
-  1e757a1 in 35 minutes, on a loaded machine.
+  f3774e0 in 36 minutes, on a loaded machine. Later commits change only
+  this README and the run record.
 
 Known weaknesses:
 
@@ -194,7 +195,7 @@ the reference-model tests, the clock-mux shift check, the four-state reset
 simulation, the bench from random register values, the flow through global placement with its constraint and supply
 checks, `signoff run --early` on the placed database, the floorplan rule script
 and the scan shift simulation on it. It takes about 20 minutes on 8 threads
-(35 minutes for the last run, on a loaded machine).
+(36 minutes for the last run, on a loaded machine).
 
 `make signoff` rebuilds every result from a clean checkout: synthesis,
 placement, the clock trees, global and detailed route, the final report and
