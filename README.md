@@ -113,6 +113,21 @@ with the limits of its day. Its figures are in `runs/closure.rst`.
 The RTL is frozen at commit a00907d. Against release 1.0 (commit 87c9de7
 for its logic) only the placement unit changed.
 
+Release 1.1 stays the release of record until release 1.2 is signed off.
+Release 1.2 prepares the base for changes in metal layers only, with no
+functional change. Its items are open:
+
+- RW-1: spare cell groups, fixed on a grid before global placement, kept by
+  every later stage, and an own check of the routed database.
+- RW-2: the 16 scan chains balanced to at most 5% over an even split,
+  with the hold at each step between clock trees met at FF.
+- RW-3: the ECO's detailed route stopping on DRT-1231, prevented at
+  placement so that every round routes at its first attempt.
+- RW-4: the hold requirement that gives `core_rst_n` its 263 ps of
+  internal delay at SS, traced and fixed or explained.
+- The release 1.2 rebuild (`make signoff`), hand-off views, the delay
+  annotated rate switch and the release run.
+
 Closed:
 
 - Sign-off of release 1.1: SIGNOFF PASS from one `make signoff` from a clean
