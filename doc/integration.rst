@@ -592,6 +592,35 @@ Every figure that rests on them is an estimate: the timing of paths to and
 from the SRAMs at SS and FF, the IR drop and the power above, and the timing
 arcs through the SRAMs in the block's own Liberty views.
 
+Metal-only changes
+------------------
+
+The block holds spare cell groups on a grid, each with every type of the mix
+and a tie cell, within 60 um of every point of the rows (*Spare cells* in
+the specification). A late change is made in V1 to V6 and M2 to M7 alone, and
+leaves the cells, V0 and M1 as they are. It is an ECO script on the routed
+database, written as a new flow variant, and it runs the following steps:
+
+1. Find the group nearest the change that has the types it needs, and take
+   the lowest-numbered spares of each type that are still tied.
+2. Clear dont_touch on those spares and on the group's tie net, disconnect
+   the pins that the change uses from the tie net, and connect them to the
+   functional nets. Inputs that the change does not use stay tied.
+3. For a spare flop, connect CLK to the nearest leaf clock net of its domain,
+   and D, SE and SI as the change needs. The flop then joins that domain's
+   clock report and stays outside the scan chains.
+4. Run ``global_route -start_incremental``, destroy the wires of every net
+   whose pins changed with ``odb::dbWire_destroy``, then run
+   ``global_route -end_incremental`` and ``detailed_route``. No cell is
+   placed, moved or resized, and the filler cells stay.
+5. Set dont_touch again on the spares that were used, write the database as
+   ``6_1_fill.odb`` with its SDC, and run the final report, the GDS and the
+   full sign-off on it.
+
+The change is accepted when every cell keeps its master, place and
+orientation against the base database, and the GDS differs from the base's
+only on V1 to V6 and M2 to M7.
+
 What the chip must guarantee
 ----------------------------
 

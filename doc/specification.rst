@@ -1261,6 +1261,195 @@ registers, mirror sideband) is therefore placed and routed through the north
 and south bands on M2 to M6. The global-route congestion map decides the
 split, and its run record keeps the map.
 
+Spare cells
+~~~~~~~~~~~
+
+The base holds groups of spare cells, so that a late functional change can be
+made in the metal layers alone. Every group holds every type of the mix below
+and one TIELOx1, which drives the group's tie net. Every input of the group's
+spares is on that net, the clock pins of the spare flops included, and every
+output is open. The spares are LVT, like the flops of the logic.
+
+The mix follows the changes that this block would take late: a term added to a
+valid, ready or enable, a select changed, a polarity inverted, or a register
+bit with its enable. Only cells that the flow allows are used, so the x1p and
+xp sizes, SDFL, ICG and DFFHQx4 are not in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Type (LVT)
+     - Per group
+     - Change it serves
+   * - NAND2x1
+     - 2
+     - A term added to a valid, ready or enable (with an INVx1 for AND), or
+       an OR of active-low terms.
+   * - NOR2x1
+     - 2
+     - A term added to an OR of conditions, or an AND of active-low terms.
+   * - AOI21x1
+     - 1
+     - A term added to an existing AND-OR in one stage, such as
+       valid and ready, or flush.
+   * - OAI21x1
+     - 1
+     - The dual of AOI21x1, for active-low terms.
+   * - AO22x1
+     - 1
+     - A select changed. With an INVx1 on the select it is a 2:1 mux, which
+       the library does not offer in an allowed size.
+   * - XOR2x1
+     - 1
+     - A polarity that depends on a strap or register bit, or a one-bit
+       compare.
+   * - INVx1
+     - 2
+     - A polarity inverted, the select of the AO22x1 mux, or the feedback of
+       a spare flop.
+   * - BUFx2
+     - 1
+     - A repeater for a connection longer than the spare distance, or hold
+       delay.
+   * - SDFHx1
+     - 2
+     - A register bit with its enable. SE is the enable, SI the new value,
+       and D takes QN back through an INVx1 to hold. With SE left low it is
+       a plain register bit on D. Its only output is QN.
+
+The flow places no clock gate as a spare, since ICG cells are barred. A
+register bit with an enable uses the scan mux of SDFHx1 in its place.
+
+A spare flop's CLK is tied low like its other inputs. The change that uses it
+connects CLK to the nearest leaf clock net of the wanted domain, the output of
+a leaf buffer or clock gate clone. Leaves group registers within 25 um, so one
+lies near every group. Until then a spare flop is no clock sink. Spare flops
+stand outside the clock report and the scan chains, and a spare flop taken
+into use stays outside the chains.
+
+The grid has a pitch of 21.6 um, which gives 12 columns and 8 rows over the
+core (steps of 21.276 um by 19.946 um). A group is placed at the free sites
+nearest its grid point, the flops first, with one free site kept either side
+of each spare so that every pin keeps its access. A grid point with no free
+site within three quarters of a step lies over a macro, and it has no group.
+Groups are kept clear of the following:
+
+- the macros and their halos (``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y``)
+  and the channel mouths
+- the pass-through bands, which span the ``pt_`` pins in x and reach 21.6 um
+  into the core from the north and south edges, the depth of the stage 1
+  registers at the release 1.1 placement
+- the pin access strips, 4.32 um deep along each edge over the span of its
+  pins, where the port buffers are placed
+
+Each spare and tie cell is FIRM and dont_touch in the database, and so is the
+tie net, so that no later stage removes, resizes or moves it. The first
+placement with spares (run record *Spare cells*) has 88 groups of 13 spares
+and a tie cell, 1,144 spares in all. The release 1.1 routed database holds
+82,981 logic cells (fill, tap, decap and tie cells left out), so the spares
+come to 1.38% of the logic. Eight grid points fall over macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Object
+     - Name
+   * - Group
+     - ``g<column>_<row>``, from 0, columns west to east and rows south to
+       north
+   * - Spare
+     - ``spare_<type>_g<column>_<row>_<n>``, with ``n`` from 0 for each type
+       in the group
+   * - Tie cell
+     - ``spare_TIELOx1_g<column>_<row>_0``
+   * - Tie net
+     - ``spare_tie_lo_g<column>_<row>``
+
+The type is the master name up to ``_ASAP7``. The flow configuration gives the
+mix (``SPARE_MIX``, a list of ``<type>:<count>`` for each group, the tie cell
+not counted), the distance in um (``SPARE_DISTANCE``) and the grid pitch
+(``SPARE_PITCH``).
+
+Spare distance
+^^^^^^^^^^^^^^
+
+Every point of the rows lies within D = 60 um, measured in x plus y from the
+point to the centre of the spare, of a spare of every type. A spare is
+reached by one wire from the existing logic and leaves by another, each at
+most D long. D is set by what an x1 spare can drive at SS in one stage.
+The spare's stage, from its input pin to the far load pin, may take 10% of
+the 1,066.7 ps period (106.7 ps), and the slew at the load must stay 15%
+under the 320 ps limit (272 ps), the margin with which the ECO repairs slew.
+
+Each type of the mix was timed in OpenROAD's timer with the platform's SS
+LVT NLDM libraries. Its output drove a line of L um in 20 RC segments at the
+flow's signal wire estimate (32.3 ohm/um and 0.173 fF/um, the platform's
+``setRC.tcl``) into the A pin of a NAND2x1 (0.96 fF), with 80 ps of slew at
+its input. NAND2x1 is the slowest type. The flop's figure runs from its clock
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - L (um)
+     - NAND2x1 stage (ps)
+     - NAND2x1 slew (ps)
+     - SDFHx1 clock to load (ps)
+     - SDFHx1 slew (ps)
+   * - 1
+     - 32.5
+     - 39.4
+     - 54.9
+     - 28.0
+   * - 50
+     - 87.6
+     - 137.3
+     - 109.5
+     - 132.4
+   * - 60
+     - 98.4
+     - 159.9
+     - 120.6
+     - 154.9
+   * - 66
+     - 105.0
+     - 173.9
+     - 127.3
+     - 169.0
+   * - 75
+     - 115.1
+     - 195.8
+     - 137.4
+     - 190.8
+   * - 100
+     - 143.9
+     - 259.9
+     - 166.2
+     - 255.4
+
+The delay binds long before the slew. A NAND2x1 reaches 106.7 ps at about
+68 um, and D = 60 um leaves 10% of the length for routing detours. The wire
+into a spare is driven by an existing cell, which is x1 or larger since the
+weaker sizes are barred, so the same length holds for it. A change that must
+reach further uses the BUFx2 of a group as a repeater. At the grid above,
+every sampled point of the rows (every fourth row, every 2 um) lies within
+33.9 um of a spare of every type, which the placement script checks against
+D.
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A metal-only change keeps the base: every front-end and middle-of-line layer,
+V0 and M1, which carry the cells, their pins and the M1 rails. It may alter
+the signal shapes of V1 and M2 to M7 with the vias between them (V1 to V6).
+Signals are routed on M2 to M7 only, so M1 carries no signal wire. The power
+grid lies partly on those layers (M2 rails, M5 and M6 straps, M7 straps with
+the block's supply pins, and their vias) and must stay as it is, so a change
+adds and removes signal shapes only. Nothing of the block lies above M7.
+
 Clock tree
 ~~~~~~~~~~
 

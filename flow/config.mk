@@ -49,6 +49,14 @@ export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 # placement
+# Spare cell groups are fixed on a grid before global placement, for
+# metal-only changes ("Spare cells" in the specification derives the mix,
+# the pitch and the distance). The tie cell of each group is not in the mix.
+export SPARE_MIX = SDFHx1:2 XOR2x1:1 AO22x1:1 AOI21x1:1 OAI21x1:1 NAND2x1:2 NOR2x1:2 BUFx2:1 INVx1:2
+export SPARE_DISTANCE = 60
+export SPARE_PITCH = 21.6
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/spare_cells.tcl
+
 # chains are stitched by location once the flops have places
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/detail_place_post.tcl
