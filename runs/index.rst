@@ -210,6 +210,16 @@ without macros.
      - not run
      - not run
      - 12,564
+   * - Spare cells, placement trial (*Spare cells*)
+     - a00907d
+     - detailed placement
+     - -34.8 (placement report)
+     - not read
+     - -35
+     - not read
+     - not run
+     - not run
+     - 11,446
 
 *Hand-off views* (``handoff.rst``) records the early and late views of
 release 1.1, the budgets of the asynchronous inputs, and their check on the
@@ -256,3 +266,8 @@ with work outstanding on a routed database with SDF delays at SS and FF
 *Release 1.1 run of record* (``release_1_1.rst``) gives the one rebuild of
 release 1.1 from a clean checkout, its stages, its sign-off figures beside
 release 1.0's, and the hand-off check on its database.
+
+*Spare cells* (``spare_cells.rst``) gives the placement trial of the spare
+cell groups from the release 1.1 synthesis, their cost against release 1.1
+at detailed placement, and the three scripts that still take the spare flops
+for scan flops.
