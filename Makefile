@@ -62,6 +62,7 @@ own-checks:
 	$(MAKE) -f flow/flow.mk pulse-width || status=1; \
 	$(MAKE) -f flow/flow.mk stage-report FLOW_VARIANT=eco STAGE=6_final STAGE_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef || status=1; \
 	openroad -python -exit scripts/check_floorplan.py --odb $(FINAL_RESULTS)/6_final.odb --config flow/config.mk || status=1; \
+	openroad -python -exit scripts/check_spares.py --odb $(FINAL_RESULTS)/6_final.odb --config flow/config.mk || status=1; \
 	python3 tests/scan_shift.py --odb $(FINAL_RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

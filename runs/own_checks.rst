@@ -115,6 +115,83 @@ and 144 in fabric and ring). With ``--broken`` the SI of flop 651 of chain 0
 (``u_mirror_tx.out_beat[7]``) is tied to 0, and chain 0 fails with 165 of 322
 bits wrong while the other 15 pass.
 
+Spare cells
+-----------
+
+``scripts/check_spares.py`` finds the spare cells of a database by name
+(``spare_<type>_g<column>_<row>_<n>``, with one ``spare_TIELOx1_g<column>_<row>_0``
+a group) and judges five rules. The mix (``SPARE_MIX``) and the distance
+(``SPARE_DISTANCE``) come from ``flow/config.mk``. A missing or unparsed
+variable, a missing database or a block without rows fails the check
+before any rule is judged. ``make own-checks`` runs it on the routed
+database of the eco variant.
+
+===================  =========================================================
+Rule                 Passes when
+===================  =========================================================
+spare groups         at least one group exists, every group holds exactly the
+                     mix on masters of the named type and one TIELOx1, and no
+                     other ``spare_`` cell exists
+spare placement      every spare and tie cell is FIRM or LOCKED and dont_touch
+spare inputs tied    every signal input of a spare (CLK included) is on its
+                     group's ``spare_tie_lo_`` net, driven by tie cells alone
+spare outputs open   every signal output of a spare is on no net, or on a net
+                     with no other pin
+spare distance       every sampled point of the rows lies within
+                     ``SPARE_DISTANCE`` (Manhattan) of the centre of a spare of
+                     each type
+===================  =========================================================
+
+The rows' union is sampled on the lower and upper edge of every row, every
+1 um along each edge and at both ends, which is 99,335 points on this core.
+Any point of a row lies within 0.5 um in x and 0.135 um in y of a sample, so
+the true worst distance is at most 0.64 um above the reported one. On the
+database below, a 0.1 um grid with four lines a row raised the worst by
+0.04 um (AO22x1, 33.14 to 33.18 um).
+
+No routed database with spares exists yet. The check was run on the
+release 1.1 floorplan database (``2_floorplan.odb`` of the database of
+record), into which ``flow/spare_cells.tcl`` had placed the spares. The script was
+a version that had not landed (blob 98534a7), run with its settings
+(``SPARE_MIX = SDFHx1:2 XOR2x1:1 AO22x1:1 AOI21x1:1 OAI21x1:1 NAND2x1:2
+NOR2x1:2 BUFx2:1 INVx1:2``, ``SPARE_DISTANCE = 60``, ``SPARE_PITCH =
+21.6``). It placed 88 groups and left out 8 grid points over the macros.
+``tests/cases/spare_faults.py`` then wrote three bad copies of that database:
+
+.. code-block:: text
+
+   openroad -python -exit tests/cases/spare_faults.py --odb SPARES.odb \
+       --config flow/config.mk --out build/own_checks/spare_faults
+
+It destroys one of the two INVx1 of group g0_0 (``spare_removed``), connects
+the output of ``spare_AO22x1_g0_0_0`` to the D input of the nearest flop
+through a new net (``spare_output_loaded``), and destroys the 15 groups within
+60 um of the row point nearest the core's centre, (115.992, 81.810)
+(``spare_gap``). Every fault fails its own rule and no other.
+
+=====================  =======  ================================================================
+Database               Result   Failing rule and figure
+=====================  =======  ================================================================
+floorplan with spares  pass     none, worst point (152.456, 2.160) 33.14 um from an AO22x1
+spare_removed          fail     spare groups: g0_0 has 1 INVx1 for 2
+spare_output_loaded    fail     spare outputs open: ``spare_AO22x1_g0_0_0/Y`` on
+                                ``spare_fault_load`` with 1 other pin
+spare_gap              fail     spare distance: (114.656, 79.920) 62.73 um from the nearest
+                                OAI21x1, against 60 um
+release 1.1 routed     fail     all five rules, no spare cells found
+=====================  =======  ================================================================
+
+The last row is the routed database of record of release 1.1
+(``eco/6_final.odb``) with the same settings. With the ``flow/config.mk``
+of release 1.1, which sets no ``SPARE_MIX``, the check stops with
+``FAIL  input: SPARE_MIX is not set in the configuration``. A run takes
+about 2 s.
+
+The fault runs must be repeated on the routed database of the eco variant
+once the flow with spares has built it. The check does not judge whether
+the spares stand on legal sites or whether the tie nets are dont_touch. Legal
+sites are left to the placement and DRC checks of the sign-off run.
+
 Not checked
 -----------
 

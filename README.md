@@ -217,7 +217,7 @@ placement, the clock trees, global and detailed route, the final report and
 GDS, the ECO stage (two rounds) on the routed database, then the full
 `signoff run --record` and `make own-checks` (four-state reset simulation,
 depth simulations, clock report in all three modes at SS and FF, minimum
-pulse width at SS, FF and TT, the slack table, the floorplan and scan rules and the scan shift
+pulse width at SS, FF and TT, the slack table, the floorplan and scan rules, the spare cell rules and the scan shift
 simulation). It took 4 hours 32 minutes on 8 threads for the release 1.1
 run of record, on a machine shared with other runs, and needs about 18 GB
 of memory in detailed route.
