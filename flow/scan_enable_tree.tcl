@@ -41,6 +41,7 @@ proc centre_of { items } {
 }
 
 # every buffer that placement put on the net goes, so the tree starts from the pins
+# Spare cells have every input tied low and are never taken into the tree.
 set pins {}
 set old_buffers {}
 set pending [list $enable_root]
@@ -52,6 +53,9 @@ while { [llength $pending] } {
       continue
     }
     set inst [$iterm getInst]
+    if { [string match spare_* [$inst getName]] } {
+      continue
+    }
     if { [string match BUF* [[$inst getMaster] getName]] } {
       lappend old_buffers $inst
       lappend pending [[$inst findITerm Y] getNet]

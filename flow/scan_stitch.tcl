@@ -23,40 +23,12 @@ proc clock_root { iterm } {
 }
 
 # scan flops by clock domain
+# Spare cells are tied off and stay out of every chain.
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     dict lappend domains [clock_root [$inst findITerm CLK]] $inst
   }
-}
-
-# Chains per domain in proportion to its flops, at least one each, so that
-# no chain mixes clocks in capture.
-set total 0
-dict for {root flops} $domains {
-  incr total [llength $flops]
-}
-set spare [expr {$chain_count - [dict size $domains]}]
-if { $spare < 0 } {
-  utl::error FLW 911 "[dict size $domains] clock domains need more than $chain_count chains"
-}
-set chains_of [dict create]
-set given 0
-dict for {root flops} $domains {
-  set share [expr {int(floor($spare * [llength $flops] / double($total)))}]
-  dict set chains_of $root [expr {1 + $share}]
-  incr given [expr {1 + $share}]
-}
-set by_size {}
-dict for {root flops} $domains {
-  lappend by_size [list [llength $flops] $root]
-}
-foreach item [lsort -integer -decreasing -index 0 $by_size] {
-  if { $given >= $chain_count } {
-    break
-  }
-  dict incr chains_of [lindex $item 1]
-  incr given
 }
 
 # serpentine order in bands of rows
@@ -153,60 +125,107 @@ proc port_net { name } {
   return $term
 }
 
-# stitch
-set chain 0
-set report {}
-foreach root [lsort [dict keys $domains]] {
-  set ordered [order_flops [dict get $domains $root] $band_height]
-  set count [dict get $chains_of $root]
-  set size [llength $ordered]
-  set start 0
-  for { set part 1 } { $part <= $count } { incr part } {
-    set end [expr {$part * $size / $count - 1}]
-    if { [string first stage1_q [[lindex $ordered $end] getName]] >= 0 } {
-      incr end
+# domain order
+# In shift every flop runs on scan_clk, so chains are cut from one list to
+# equal lengths. Each domain is kept together in that list and ordered by
+# location, so a chain steps between domains at most where a domain ends.
+# Domains go from the smallest up. The clock mux synchronisers come last,
+# because their clocks have no tree and arrive long before the core leaves:
+# stepping into them from the core is safe for hold, and the last chain then
+# ends on a second stage.
+set sizes {}
+set last_domains {}
+dict for {root flops} $domains {
+  set ordered [order_flops $flops $band_height]
+  dict set domains $root $ordered
+  set first_stages 0
+  foreach inst $ordered {
+    if { [string first stage1_q [$inst getName]] >= 0 } {
+      incr first_stages
     }
-    set flops [lrange $ordered $start $end]
-    set start [expr {$end + 1}]
-
-    set scan_in [port_net "scan_in\[$chain\]"]
-    set in_net [$scan_in getNet]
-    if { $in_net == "NULL" } {
-      set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $scan_in connect $in_net
-    }
-    foreach inst $flops {
-      set si [$inst findITerm SI]
-      $si disconnect
-      $si connect $in_net
-      set in_net [output_net $inst]
-    }
-
-    # The last flop reaches scan_out through an AND with scan_en, so the port
-    # is constant in functional mode and needs no clock there.
-    set scan_out [port_net "scan_out\[$chain\]"]
-    set old_net [$scan_out getNet]
-    $scan_out disconnect
-    if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1 } {
-      odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
-      odb::dbNet_destroy $old_net
-    }
-    set out_net [odb::dbNet_create $block "scan_out_gated\[$chain\]"]
-    $scan_out connect $out_net
-    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-    [$gate findITerm A] connect $in_net
-    [$gate findITerm B] connect $scan_enable
-    [$gate findITerm Y] connect $out_net
-    $gate setLocation {*}[[lindex $flops end] getLocation]
-    $gate setPlacementStatus PLACED
-    lappend report "chain $chain: [llength $flops] flops on $root"
-    incr chain
+  }
+  if { 2 * $first_stages == [llength $ordered] } {
+    lappend last_domains $root
+  } else {
+    lappend sizes [list [llength $ordered] $root]
+  }
+}
+set all_flops {}
+set domain_of [dict create]
+foreach root [concat [lmap item [lsort -integer -index 0 $sizes] {lindex $item 1}] [lsort $last_domains]] {
+  foreach inst [dict get $domains $root] {
+    lappend all_flops $inst
+    dict set domain_of [$inst getName] $root
   }
 }
 
-if { $chain != $chain_count } {
-  utl::error FLW 913 "stitched $chain chains, not $chain_count"
+# stitch
+set size [llength $all_flops]
+set even [expr {double($size) / $chain_count}]
+set start 0
+set longest 0
+set report {}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set end [expr {($chain + 1) * $size / $chain_count - 1}]
+  if { [string first stage1_q [[lindex $all_flops $end] getName]] >= 0 } {
+    incr end
+  }
+  set flops [lrange $all_flops $start $end]
+  set start [expr {$end + 1}]
+
+  set scan_in [port_net "scan_in\[$chain\]"]
+  set in_net [$scan_in getNet]
+  if { $in_net == "NULL" } {
+    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $in_net
+  }
+  set runs {}
+  set previous ""
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $in_net
+    set in_net [output_net $inst]
+    set root [dict get $domain_of [$inst getName]]
+    if { $root ne $previous } {
+      lappend runs [list $root 0]
+      set previous $root
+    }
+    lset runs end 1 [expr {[lindex $runs end 1] + 1}]
+  }
+
+  # The last flop reaches scan_out through an AND with scan_en, so the port
+  # is constant in functional mode and needs no clock there.
+  set scan_out [port_net "scan_out\[$chain\]"]
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1 } {
+    odb::dbInst_destroy [[lindex [$old_net getITerms] 0] getInst]
+    odb::dbNet_destroy $old_net
+  }
+  set out_net [odb::dbNet_create $block "scan_out_gated\[$chain\]"]
+  $scan_out connect $out_net
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $in_net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $out_net
+  $gate setLocation {*}[[lindex $flops end] getLocation]
+  $gate setPlacementStatus PLACED
+
+  set longest [expr {max($longest, [llength $flops])}]
+  set parts [lmap run $runs {format "%s %d" {*}$run}]
+  lappend report "chain $chain: [llength $flops] flops, [expr {[llength $runs] - 1}] domain steps: [join $parts { > }]"
+}
+
+if { $start != $size } {
+  utl::error FLW 913 "stitched $start of $size scan flops"
 }
 foreach line $report {
   utl::info FLW 914 $line
+}
+utl::info FLW 916 [format "%d scan flops in %d chains, longest %d, even split %.1f" $size $chain_count $longest $even]
+# A pattern load takes as many shift cycles as the longest chain, which
+# may stand at most 5% over an even split.
+if { $longest > 1.05 * $even } {
+  utl::error FLW 917 [format "longest chain %d is more than 5%% over the even split of %.1f" $longest $even]
 }

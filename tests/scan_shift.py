@@ -15,6 +15,8 @@ BENCH = ROOT / "tests" / "cases" / "scan_shift_tb.sv"
 DATABASE = ROOT / "build" / "flow" / "results" / "asap7" / "lympstone_wmr" / "base" / "3_place.odb"
 LIBERTY = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lib" / "NLDM"
 CHAINS = 16
+# a pattern load takes as many shift cycles as the longest chain
+BALANCE = 1.05
 
 SEQUENTIAL_MODELS = {
     "SDFH": """module {name} (output QN, input D, input SE, input SI, input CLK);
@@ -133,8 +135,14 @@ def trace_chains(instances, aliases):
             net = pins["QN"]
             if len(flops) > len(instances):
                 sys.exit(f"chain {k} loops")
-        roots = sorted({clock_root(name) for name in flops})
-        chains.append({"flops": flops, "inverted": inversions % 2, "roots": roots})
+        runs = []
+        for name in flops:
+            root = clock_root(name).lstrip("\\")
+            if runs and runs[-1][0] == root:
+                runs[-1][1] += 1
+            else:
+                runs.append([root, 1])
+        chains.append({"flops": flops, "inverted": inversions % 2, "runs": runs})
     return chains
 
 
@@ -241,16 +249,25 @@ def main():
     text = netlist.read_text()
     instances, aliases = parse_netlist(text)
     chains = trace_chains(instances, aliases)
-    flops = sum(cell.startswith("SDFH") for cell, _ in instances.values())
+    # spare cells are tied off and belong to no chain
+    flops = sum(cell.startswith("SDFH") and not name.lstrip("\\").startswith("spare_")
+                for name, (cell, _) in instances.items())
     stitched = sum(len(chain["flops"]) for chain in chains)
     print(f"database: {database}")
     print(f"netlist: {len(instances)} instances, {flops} scan flops, {stitched} on the chains")
-    print(f"{'chain':<6} {'length':>7} {'inverted':>9}  clock root")
+    print(f"{'chain':<6} {'length':>7} {'inverted':>9} {'steps':>6}  clock roots in chain order (flops)")
     for k, chain in enumerate(chains):
         inverted = "yes" if chain["inverted"] else "no"
-        print(f"{k:<6} {len(chain['flops']):>7} {inverted:>9}  {', '.join(chain['roots'])}")
+        roots = " > ".join(f"{root} ({count})" for root, count in chain["runs"])
+        print(f"{k:<6} {len(chain['flops']):>7} {inverted:>9} {len(chain['runs']) - 1:>6}  {roots}")
+    longest = max(len(chain["flops"]) for chain in chains)
+    even = stitched / CHAINS
+    print(f"longest chain {longest} flops ({longest} shift cycles a pattern), even split {even:.1f}, "
+          f"limit {BALANCE * even:.1f}")
     if stitched != flops:
-        print(f"{flops - stitched} scan flops are on no chain")
+        sys.exit(f"{flops - stitched} scan flops are on no chain")
+    if longest > BALANCE * even:
+        sys.exit(f"longest chain {longest} is more than {round(100 * (BALANCE - 1))}% over the even split")
     if args.broken:
         netlist = break_chain(text, chains, work)
     models, cell_count = write_models(instances, work)
