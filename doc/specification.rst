@@ -1339,10 +1339,58 @@ Test
 ----
 
 There are 16 scan chains, ``scan_in[15:0]`` on the north edge and
-``scan_out[15:0]`` on the south edge. Each chain stays within one clock
-domain, chains are stitched by location, and no chain ends on a synchroniser's
-first stage. The scan ports stand in the RTL (``scan_in`` unread,
-``scan_out`` tied low) and the flow stitches them.
+``scan_out[15:0]`` on the south edge. The scan ports stand in the RTL
+(``scan_in`` unread, ``scan_out`` tied low) and the flow stitches them after
+global placement. In shift every flop runs on ``scan_clk``, which reaches the
+core tree through the scan gate of the core clock mux, the fabric and ring
+trees through their test muxes, and the mux's four synchroniser flops through
+test muxes of their own. The chains are therefore cut to equal lengths across
+the clock domains. A pattern load takes as many shift cycles as the longest
+chain has flops, and the longest chain may be at most 5% longer than an even
+split of the scan flops over the 16 chains.
+
+The stitch puts every scan flop in one list, a domain at a time from the
+smallest (ring, fabric, core), each domain in serpentine order over bands of
+10 um of rows, and the synchroniser flops of the core clock mux last. The list
+is cut into 16 consecutive parts of equal length. A chain therefore passes
+from one clock tree to another only where a domain ends in the list, which
+gives four domain steps in the whole design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Chain
+     - Clock trees in chain order
+   * - 0
+     - ring, then fabric
+   * - 1, 2
+     - fabric
+   * - 3
+     - fabric, then core
+   * - 4 to 14
+     - core
+   * - 15
+     - core, then the rate a synchroniser, then the rate b synchroniser
+
+A synchroniser's first stage is always followed in its chain by its own second
+stage, so no chain ends on a first stage. The mux synchronisers are clocked
+ahead of the core tree (about 47 ps after the edge at SS, against 290 to
+350 ps for the core tree's registers), so the step from the core into them is
+safe for hold, and the last chain ends on the second stage of the rate b
+synchroniser. Instances named ``spare_*`` are spare cells with every input
+tied low. They stay out of the chains and out of the ``scan_en`` tree.
+
+A domain step has no lockup latch. The scan branches of the fabric and ring
+trees are balanced to the centre of the core tree (see Clock tree), so the
+scan clock's skew across a step is no larger than within one tree, and the
+flow's hold repair, which times the scan clock with ``scan_en`` free, treats a
+step like any other link of a chain. A step also joins the end of one domain's
+serpentine to the start of the next, so its link is long. In the trial that
+introduced these chains, every step met hold at FF in ``scan_shift`` by
+17.2 ps or more after the flow's repair at the clock tree stage, where the
+worst link inside a domain had 1.8 ps (*Balanced scan chains*). A latch
+would add a sink to the launching tree at each step for no gain.
 
 Synthesis keeps DFFHQx4 out, and a script swaps every DFFHQN for SDFH. The
 scan flop has only an inverted output, and the chains invert. The design has no
@@ -1355,7 +1403,8 @@ The last flop of each chain reaches ``scan_out`` through an AND gate with
 gates pass and the shift paths to the outputs are repaired as in
 ``scan_shift``. Holding ``scan_en`` itself at 0, as an earlier flow did, hid
 a hold miss of 24 ps at FF from the core clock mux's B select flop, which is
-clocked ahead of the tree and ends chain 11, to ``scan_out[11]``.
+clocked ahead of the tree and then ended chain 11, to ``scan_out[11]``. It
+now ends chain 15.
 
 ``scan_en`` is buffered at the clock tree stage as a tree of its own, with at
 most 24 SE pins within 25 um on a BUFx4 leaf and at most 8 drivers on each
@@ -1366,7 +1415,10 @@ and the fabric and ring clocks through their test muxes, whose scan inputs are
 delayed to meet the core tree as described under Clock tree. The mux's own
 gates ignore ``scan_en`` as described under Core clock mux. The scan shift
 simulation shifts a pattern through every chain with the functional clocks
-toggling, which shows that no rate clock reaches the core tree in shift.
+toggling, which shows that no rate clock reaches the core tree in shift. It
+traces the chains from their ports and also fails when a scan flop other than
+a spare is on no chain, or when the longest chain is more than 5% over an
+even split.
 
 Models
 ------

@@ -210,6 +210,16 @@ without macros.
      - not run
      - not run
      - 12,564
+   * - Balanced scan chains on the release 1.1 synthesis (*Balanced scan chains*)
+     - 0ce2a8a, release 1.1
+     - clock tree stage, placement estimates
+     - +35.2
+     - +4.3
+     - 0
+     - +1.8
+     - not run
+     - not run
+     - 12,510
 
 *Hand-off views* (``handoff.rst``) records the early and late views of
 release 1.1, the budgets of the asynchronous inputs, and their check on the
@@ -241,6 +251,12 @@ record.
 in ``scan_shift`` before and after its branches into the fabric and ring
 trees are balanced, on the placed database of a release 1.0 build, and
 records the clock report's failure on the unbalanced database.
+
+*Balanced scan chains* (``scan_chains.rst``) gives the chain lengths and
+shift cycles a pattern before and after the chains were cut to equal lengths
+across the clock domains, and the timing of each domain step in
+``scan_shift``, on a placement and clock tree from the release 1.1
+synthesis.
 
 *Exit criteria on the routed database of record* gives, for the database of
 the run of record, minimum pulse width in both rate modes at SS, TT and FF,
