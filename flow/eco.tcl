@@ -14,6 +14,15 @@ report_worst_slack -min -digits 1
 set block [ord::get_db_block]
 remove_fillers
 
+# spare cells stay exactly as placed
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+    dict set spares [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+}
+
 # cells as they stand before repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -58,6 +67,12 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+dict for {name state} $spares {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" || [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]] ne $state } {
+    error "spare cell $name was changed by the ECO"
+  }
+}
 
 # nets of new, moved or resized cells lose their wires
 # A cell that only changed its threshold voltage keeps its footprint and
@@ -95,10 +110,9 @@ foreach inst [$block getInsts] {
 set changed [dict size $touched]
 
 # neighbours' nets too
-# A pin beside a new or moved cell can lose its access point under the
-# neighbour's old wires, which stops the router with DRT-1231. The signal
-# nets of every cell within a site row and 1 um of a changed cell are
-# routed again with it.
+# The signal nets of every cell within a site row and 1 um of a changed cell
+# are routed again with it. This came before the wire cuts below were found
+# to be the cause of DRT-1231, and is kept until a round routes without it.
 set units [$block getDbUnitsPerMicron]
 set bucket_size [expr {5 * $units}]
 set buckets [dict create]
@@ -139,6 +153,87 @@ foreach inst $changed_insts {
   }
 }
 
+# wires cut on a pin
+# The router stores a wire in pieces cut where its worker tiles ended. Where
+# a cut lies on a pin drawn in M2 (the D, SI and SE pins of SDFH flops) and
+# the pin's access points all lie on one side of it, a later repair worker
+# whose tile starts at the cut finds the pin through the cut end and no
+# access point in its tile, and stops with DRT-1231. Those nets are routed
+# again whole, which removes the cut.
+proc wire_cuts { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ends [dict create]
+  set vias [dict create]
+  set layer ""
+  set previous ""
+  while { [set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE } {
+    if { $opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE] } {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif { $opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if { $previous ne "" && $previous ne $point } {
+        dict incr ends "$layer $previous"
+        dict incr ends "$layer $point"
+      }
+      set previous $point
+    } elseif { $opcode == $::odb::dbWireDecoder_VIA || $opcode == $::odb::dbWireDecoder_TECH_VIA } {
+      dict set vias $previous 1
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+  set cuts {}
+  dict for {end count} $ends {
+    if { $count > 1 && ![dict exists $vias [lrange $end 1 2]] } {
+      lappend cuts $end
+    }
+  }
+  return $cuts
+}
+
+set pin_layers [dict create]
+set cuts [dict create]
+set cut_nets [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net isSpecial] || [$net getWire] == "NULL" || [dict exists $touched [$net getName]] } {
+      continue
+    }
+    set mterm [$iterm getMTerm]
+    set key "[[$inst getMaster] getName]/[$mterm getName]"
+    if { ![dict exists $pin_layers $key] } {
+      set layers {}
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if { $layer != "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 1 } {
+            lappend layers [$layer getName]
+          }
+        }
+      }
+      dict set pin_layers $key [lsort -unique $layers]
+    }
+    if { [llength [dict get $pin_layers $key]] == 0 } {
+      continue
+    }
+    if { ![dict exists $cuts [$net getName]] } {
+      dict set cuts [$net getName] [wire_cuts [$net getWire]]
+    }
+    set box [$iterm getBBox]
+    foreach cut [dict get $cuts [$net getName]] {
+      lassign $cut layer x y
+      if { $layer in [dict get $pin_layers $key] && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+        dict set cut_nets [$net getName] $net
+        dict set touched [$net getName] $net
+        break
+      }
+    }
+  }
+}
+utl::info FLW 956 "[dict size $cut_nets] nets with a wire cut on one of their pins rerouted"
+
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if { $wire != "NULL" } {
@@ -149,14 +244,18 @@ utl::info FLW 951 "$changed nets of changed cells and [expr {[dict size $touched
 global_route -end_incremental
 global_connect
 
-# A pin left without an access point stops the router (DRT-1231). Its net
-# loses its wires and the route runs again, at most three times.
+# A pin left without an access point still stops the router (DRT-1231). Its
+# cell's nets lose their wires and the route runs again, at most three
+# times, and every retry is logged as a miss of the round.
+set round [expr {$::env(FLOW_VARIANT) eq "eco" ? 2 : 1}]
 set route_log $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "5_4_eco"}].log
 for {set attempt 1} {1} {incr attempt} {
+  set log_start [expr {[file exists $route_log] ? [file size $route_log] : 0}]
   if { ![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message] } {
     break
   }
   set stream [open $route_log]
+  seek $stream $log_start
   set text [read $stream]
   close $stream
   set stuck [dict create]
@@ -164,6 +263,7 @@ for {set attempt 1} {1} {incr attempt} {
     dict set stuck $pin 1
   }
   if { $attempt > 3 || [dict size $stuck] == 0 } {
+    utl::warn FLW 952 "eco round $round: detailed route attempt $attempt missed and is the last"
     error $message
   }
   foreach pin [dict keys $stuck] {
@@ -178,8 +278,9 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
   }
-  utl::warn FLW 952 "route attempt $attempt stopped on [dict size $stuck] pins without access, routing their cells' nets again"
+  utl::warn FLW 952 "eco round $round: detailed route attempt $attempt missed on [dict size $stuck] pins without access point ([join [dict keys $stuck]]), their cells' nets routed again"
 }
+utl::info FLW 955 "eco round $round: detailed route attempts $attempt"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

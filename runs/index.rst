@@ -256,3 +256,8 @@ with work outstanding on a routed database with SDF delays at SS and FF
 *Release 1.1 run of record* (``release_1_1.rst``) gives the one rebuild of
 release 1.1 from a clean checkout, its stages, its sign-off figures beside
 release 1.0's, and the hand-off check on its database.
+
+*ECO detailed route and pin access* (``eco_pin_access.rst``) traces the
+DRT-1231 stops of the release 1.1 ECO to route wires stored cut on the M2
+pins of scan flops, and gives the check that now reroutes those nets before
+the ECO's detailed route, on the first round of that run.
