@@ -287,3 +287,8 @@ release 1.0's, and the hand-off check on its database.
 cell groups from the release 1.1 synthesis, their cost against release 1.1
 at detailed placement, and the three scripts that still take the spare flops
 for scan flops.
+
+*ECO detailed route and pin access* (``eco_pin_access.rst``) traces the
+DRT-1231 stops of the release 1.1 ECO to route wires stored cut on the M2
+pins of scan flops, and gives the check that now reroutes those nets before
+the ECO's detailed route, on the first round of that run.
