@@ -606,9 +606,10 @@ database, written as a new flow variant, and it runs the following steps:
 2. Clear dont_touch on those spares and on the group's tie net, disconnect
    the pins that the change uses from the tie net, and connect them to the
    functional nets. Inputs that the change does not use stay tied.
-3. For a spare flop, connect CLK to the nearest leaf clock net of its domain,
-   and D, SE and SI as the change needs. The flop then joins that domain's
-   clock report and stays outside the scan chains.
+3. A spare flop is already clocked by the core clock from a nearby leaf.
+   For another domain, move CLK to the nearest leaf clock net of that
+   domain. Connect D, SE and SI as the change needs. The flop stays outside
+   the scan chains.
 4. Run ``global_route -start_incremental``, destroy the wires of every net
    whose pins changed with ``odb::dbWire_destroy``, then run
    ``global_route -end_incremental`` and ``detailed_route``. No cell is

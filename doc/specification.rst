@@ -1267,7 +1267,7 @@ Spare cells
 The base holds groups of spare cells, so that a late functional change can be
 made in the metal layers alone. Every group holds every type of the mix below
 and one TIELOx1, which drives the group's tie net. Every input of the group's
-spares is on that net, the clock pins of the spare flops included, and every
+spares is on that net, except the clock pins of the spare flops, and every
 output is open. The spares are LVT, like the flops of the logic.
 
 The mix follows the changes that this block would take late: a term added to a
@@ -1321,12 +1321,16 @@ xp sizes, SDFL, ICG and DFFHQx4 are not in it.
 The flow places no clock gate as a spare, since ICG cells are barred. A
 register bit with an enable uses the scan mux of SDFHx1 in its place.
 
-A spare flop's CLK is tied low like its other inputs. The change that uses it
-connects CLK to the nearest leaf clock net of the wanted domain, the output of
-a leaf buffer or clock gate clone. Leaves group registers within 25 um, so one
-lies near every group. Until then a spare flop is no clock sink. Spare flops
-stand outside the clock report and the scan chains, and a spare flop taken
-into use stays outside the chains.
+A spare flop's clock pin is on the core clock, and its D, SI and SE are on the
+tie net, so it loads 0 every cycle and drives nothing. A flop with a tied clock
+pin would be an unclocked register to the timer, which the timing checks
+reject. The flops are connected to the core clock mux output before placement,
+and the tree builder gives them leaves with the free registers near them. They
+are therefore counted among the core clock's sinks in the clock report, in
+every mode, but stand outside the scan chains, and a spare flop taken into use
+stays outside the chains. A change that needs another domain moves CLK to the
+nearest leaf clock net of that domain, the output of a leaf buffer or clock
+gate clone. Leaves group registers within 25 um, so one lies near every group.
 
 The grid has a pitch of 21.6 um, which gives 12 columns and 8 rows over the
 core (steps of 21.276 um by 19.946 um). A group is placed at the free sites
@@ -1344,7 +1348,9 @@ Groups are kept clear of the following:
   pins, where the port buffers are placed
 
 Each spare and tie cell is FIRM and dont_touch in the database, and so is the
-tie net, so that no later stage removes, resizes or moves it. The first
+tie net, so that no later stage removes, resizes or moves it. The spare flops
+become dont_touch at the clock tree stage, once the tree builder has moved
+their clock pins to leaves. The first
 placement with spares (run record *Spare cells*) has 88 groups of 13 spares
 and a tie cell, 1,144 spares in all. The release 1.1 routed database holds
 82,981 logic cells (fill, tap, decap and tie cells left out), so the spares

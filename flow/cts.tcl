@@ -47,6 +47,13 @@ repair_design_helper
 source $::env(PROJECT_DIR)/flow/clock_tree.tcl
 source $::env(PROJECT_DIR)/flow/scan_clock_balance.tcl
 
+# spare flops are held once their clock pins are on leaves
+foreach inst [$block getInsts] {
+  if { [string match spare_* [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # constraints against the built tree
 # The port budgets count from the mean register clock arrival, which exists
 # only now, so the mode SDC is read again before any repair.

@@ -177,6 +177,14 @@ foreach item $::env(SPARE_MIX) {
 set mix [lsort -integer -decreasing -index 3 $mix]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 
+# A flop with a tied clock pin is an unclocked register to the timer, so
+# the spare flops hang on the core clock like free registers, and the tree
+# builder gives them leaves.
+set core_clock [$block findNet core_clk]
+if { $core_clock == "NULL" } {
+  utl::error FLW 966 "no core_clk net for the spare flops"
+}
+
 # groups on the grid
 set width [$core dx]
 set height [$core dy]
@@ -210,7 +218,12 @@ for { set column 0 } { $column < $columns } { incr column } {
       for { set n 0 } { $n < $count } { incr n } {
         set inst [odb::dbInst_create $block $master spare_${type}_${group}_$n]
         foreach iterm [$inst getITerms] {
-          if { [$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND} } {
+          if { [$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND} } {
+            continue
+          }
+          if { [$iterm isClocked] } {
+            $iterm connect $core_clock
+          } else {
             $iterm connect $net
           }
         }
@@ -230,9 +243,11 @@ for { set column 0 } { $column < $columns } { incr column } {
 }
 
 # global_connect skips dont_touch cells, and a dont_touch net takes no new pin
+# The tree builder moves the spare flops' clock pins to leaf nets, so they
+# are held from the clock tree stage on.
 global_connect
 foreach inst [$block getInsts] {
-  if { [string match spare_* [$inst getName]] } {
+  if { [string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential] } {
     $inst setDoNotTouch 1
   }
 }

@@ -231,8 +231,13 @@ class Check:
         plain = []
         scan = 0
         unconnected = []
+        spares = 0
         for inst in self.block.getInsts():
             master = inst.getMaster().getName()
+            # spare flops stay off the chains, with SE tied low
+            if inst.getName().startswith("spare_"):
+                spares += 1
+                continue
             if master.startswith("DFF") or master.startswith("SDFL"):
                 plain.append(inst.getName())
             elif master.startswith("SDFH"):
@@ -240,7 +245,7 @@ class Check:
                 if not reaches_scan_enable(inst.findITerm("SE").getNet()):
                     unconnected.append(inst.getName())
         self.result("scan flops", scan > 0 and not plain,
-                    f"{scan} scan flops, {len(plain)} plain flops {' '.join(plain[:3])}".strip())
+                    f"{scan} scan flops, {len(plain)} plain flops, {spares} spare cells left out {' '.join(plain[:3])}".strip())
         self.result("scan enable", not unconnected,
                     f"{len(unconnected)} scan flops with SE off scan_en {' '.join(unconnected[:3])}".strip())
 

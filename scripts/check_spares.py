@@ -178,6 +178,11 @@ class Check:
                         if net is None:
                             problems.append(f"{name} open")
                             continue
+                        # spare flops hang on a clock leaf
+                        if iterm.isClocked():
+                            if net.getSigType() != "CLOCK":
+                                problems.append(f"{name} on {net.getName()}, which is no clock net")
+                            continue
                         sources = drivers(net)
                         if not sources:
                             problems.append(f"{name} on {net.getName()}, which has no driver")
@@ -192,7 +197,7 @@ class Check:
                     if net is None or net.getName() != f"spare_tie_lo_{group}":
                         problems.append(f"{inst.getName()} drives {net.getName() if net else 'nothing'}")
         self.result("spare inputs tied", pins > 0 and not problems,
-                    f"{pins} input pins, {len(problems)} not on their group's tie net {listed(problems)}".strip())
+                    f"{pins} input pins, {len(problems)} not on their group's tie net or, for a clock pin, a clock net {listed(problems)}".strip())
 
     def outputs(self):
         problems = []
