@@ -442,3 +442,57 @@ how far that work has gone.
        test mode left part way through a switch, which catches mutant 19);
        ``make rate-switch-sdf`` at SS and FF; *Rate switch with work
        outstanding and with delays*
+
+Reading of release 1.1
+----------------------
+
+These findings come from reading release 1.1 (README at commit 8d16883) as
+the block's owner would before a tape-out, for a base that can take a late
+fix in metal layers alone. No finding changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 25 13 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - RW-1
+     - The base has no spare cells, so a late fix needs a new placement.
+     - serious
+     - Spare cell groups on a grid, fixed before global placement, inputs
+       tied and outputs open, kept by every later stage; the layers that a
+       metal-only change may alter named in the specification.
+     - Open until the release 1.2 rebuild is signed off.
+     - ``scripts/check_spares.py`` in ``make own-checks`` (fails on a
+       removed spare, a loaded output and a gap past the spare distance,
+       ``tests/cases/spare_faults.py``); *Spare cells*
+   * - RW-2
+     - The chains split by clock domain, so the longest holds 1,300 flops
+       against 1,050 for an even split: 24% more shift cycles per pattern.
+     - minor
+     - Chains balanced across domains, with the hold at each step between
+       trees met at FF in ``scan_shift``.
+     - Open until the release 1.2 rebuild is signed off.
+     - ``tests/scan_shift.py`` (chain lengths, domain steps and the 5%
+       rule), ``scan_shift`` timing at SS and FF; *Balanced scan chains*
+   * - RW-3
+     - The ECO's detailed route stops with DRT-1231 on SI and SE pins of
+       scan flops and routes only after a retry (three attempts in the first
+       round of the release 1.1 run of record).
+     - minor
+     - Find why the pins lose access and prevent it before the router runs.
+     - Open until every ECO round of the release 1.2 run of record routes
+       at its first attempt.
+     - The ECO's attempt count per round (``FLW-0955``); *ECO detailed
+       route and pin access*
+   * - RW-4
+     - ``core_rst_n`` has 263 ps of internal delay at SS, mostly two hold
+       buffers, with no traced cause.
+     - minor
+     - Trace the hold requirement that placed them.
+     - Open until the release 1.2 record.
+     - Path reports before and after; *Core reset input*
