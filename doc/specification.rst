@@ -1574,7 +1574,8 @@ ahead of the core tree (about 47 ps after the edge at SS, against 290 to
 350 ps for the core tree's registers), so the step from the core into them is
 safe for hold, and the last chain ends on the second stage of the rate b
 synchroniser. Instances named ``spare_*`` are spare cells with every input
-tied low. They stay out of the chains and out of the ``scan_en`` tree.
+tied low but the spare flops' clock pins. They stay out of the chains and out
+of the ``scan_en`` tree.
 
 A domain step has no lockup latch. The scan branches of the fabric and ring
 trees are balanced to the centre of the core tree (see Clock tree), so the
