@@ -118,10 +118,31 @@ and on the database that the round hands to the router.
      - 0
      - 0
 
-Not run: the ECO's detailed route with the fix, so the claim that every
-round now routes at its first attempt rests on the cause above and is not
-yet shown by a run. The next full ECO (``make -f flow/flow.mk eco``) must
-show ``eco round 1: detailed route attempts 1`` and the same for round 2.
-The router's own ``pin_access`` was not run apart from the detailed routes
-of record, because their pin access step already passed. Whether the
-rerouting of neighbours' nets (``FLW-0951``) is still needed was not tested.
+The whole first round was then run with the fix on the same copy of the
+base database of record (``flow/eco.tcl`` at commit f58bf60, 4 threads,
+``5_4_eco_fixtest.log``). It routed at its first attempt, where the record's
+round needed three::
+
+    [INFO FLW-0956] 49 nets with a wire cut on one of their pins rerouted
+    [INFO FLW-0951] 1006 nets of changed cells and 9088 of their neighbours rerouted, 2 cells swapped in place
+    [INFO DRT-0267] cpu time = 01:22:21, elapsed time = 00:21:32, memory = 16888.71 (MB), peak = 17702.92 (MB)
+    [INFO FLW-0955] eco round 1: detailed route attempts 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - First ECO round on the release 1.1 base database
+     - Detailed route attempts
+     - Round time
+   * - Release 1.1 run of record (8 threads)
+     - 3
+     - 63 min
+   * - With the fix (4 threads)
+     - 1
+     - 33 min
+
+The second round was not run on this copy. The release 1.2 run of record
+shows both rounds (*Release 1.2*). The router's own ``pin_access`` was not
+run apart from these detailed routes, because their pin access step already
+passed. Whether the rerouting of neighbours' nets (``FLW-0951``) is still
+needed was not tested.
