@@ -63,23 +63,79 @@ placement propagates clocks that have no tree yet (-11.0 ns on ``core_a`` in
 release 1.1 and -13.0 ns with spares), so the placement report's figures
 stand in the table instead. Hold is not read before the tree.
 
-Failures
---------
+Failures of the trial
+---------------------
 
 ``make place`` failed at its last step, the floorplan rule script::
 
   FAIL  scan enable: 176 scan flops with SE off scan_en spare_SDFHx1_g0_0_0 spare_SDFHx1_g0_0_1 spare_SDFHx1_g0_1_0
 
-The rule holds every SDFH to ``scan_en``, and the spare flops are not scan
+The rule held every SDFH to ``scan_en``, and the spare flops are not scan
 flops. The CI check of the constraints on the globally placed database
 (``flow/ci_checks.tcl`` in ``func_200g``) failed too, because the spare
-flops' clock pins are unclocked::
+flops' clock pins, then tied low, were unclocked::
 
   Warning: There are 176 unclocked register/latch pins.
   [ERROR FLW-0921] check_setup is not clean in func_200g
 
-The scan stitch takes every SDFH instance and would make each group's flops
-a clock domain of their own, which stops it with FLW-911. The trial ran
-with a copy of the stitch that leaves out instances named ``spare_*``, given
-as ``POST_GLOBAL_PLACE_TCL`` on the command line. The three scripts must
-leave the spare flops out before spares can land in the flow.
+Sign-off's constraint check asks for the same clean ``check_setup``. The
+spare flops' clock pins are therefore put on the core clock (``core_clk``)
+when the groups are placed, and the tree builder gives them leaves with the
+free registers near them. They become dont_touch at the tree stage, once
+their clock pins are on leaves. The floorplan rules leave the spare cells out
+of the scan rules, and the stitch and the ``scan_en`` tree leave them out of
+the chains (commit 7407678 and the chain balance).
+
+Release 1.2 rebuild
+-------------------
+
+The release 1.2 run of record (``make signoff FLOW_CORES=8`` in a clean clone
+of commit 7407678, *Release 1.2*) carries the spares with the balanced chains.
+Its stages against those of the release 1.1 run of record, from the flow's
+stage metrics (slack on the flow SDC, both corners, with the placement's
+estimates up to global route and the extracted SPEF at the final report):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Release 1.1
+     - Release 1.2 (spares, balanced chains)
+   * - Detailed placement: cells, utilisation
+     - 78,058, 52.2%
+     - 79,310, 52.6%
+   * - Detailed placement: setup WNS, TNS
+     - -39.8 ps, -161.4 ps (11 endpoints)
+     - -46.3 ps, -1,103.0 ps (35 endpoints)
+   * - Clock tree stage: hold cells added
+     - 2,295
+     - 821
+   * - Clock tree stage after repair: setup, hold
+     - +14.2 ps, +2.4 ps
+     - +25.9 ps, +8.5 ps
+   * - Global route: overflow, wire length
+     - 0, 889,655 um
+     - 0, 891,855 um
+   * - Global route: setup, hold
+     - +10.3 ps, +9.6 ps
+     - +22.0 ps, +10.0 ps
+   * - Global route: cells, utilisation
+     - 87,860, 55.5%
+     - 88,218, 55.8%
+   * - Final report before the ECO: setup, hold
+     - +10.1 ps, +0.9 ps
+     - +23.1 ps, +0.4 ps
+
+At placement the worst paths are the core reset's fan-out to the staging
+registers (-46.3 ps at ``u_staging.desc_head[26]``), as in release 1.1, and
+the tree stage's repair met them. The spares cost 0.3 to 0.4 points of utilisation
+and 2,200 um of global route wire (0.25%), and global route stayed without
+overflow on every layer (M3 at 34.2% of its capacity, the most used).
+
+Leakage was read at SS on the two placed databases (``report_power``,
+``func_200g``, default activity): 1.759 mW in release 1.1 and 1.771 mW with
+spares. The spare and tie cells leak 11.6 uW. Their flops' clock pins draw
+0.41 mW of internal power at SS at 937.5 MHz, about 0.9% of the placed
+design's 44.7 mW, which the clock report's sinks and the sign-off power
+include.
