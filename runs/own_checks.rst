@@ -133,8 +133,9 @@ spare groups         at least one group exists, every group holds exactly the
                      mix on masters of the named type and one TIELOx1, and no
                      other ``spare_`` cell exists
 spare placement      every spare and tie cell is FIRM or LOCKED and dont_touch
-spare inputs tied    every signal input of a spare (CLK included) is on its
-                     group's ``spare_tie_lo_`` net, driven by tie cells alone
+spare inputs tied    every signal input of a spare is on its group's
+                     ``spare_tie_lo_`` net, driven by tie cells alone, and
+                     the clock pin of a spare flop is on a clock net
 spare outputs open   every signal output of a spare is on no net, or on a net
                      with no other pin
 spare distance       every sampled point of the rows lies within
@@ -187,10 +188,28 @@ of release 1.1, which sets no ``SPARE_MIX``, the check stops with
 ``FAIL  input: SPARE_MIX is not set in the configuration``. A run takes
 about 2 s.
 
-The fault runs must be repeated on the routed database of the eco variant
-once the flow with spares has built it. The check does not judge whether
-the spares stand on legal sites or whether the tie nets are dont_touch. Legal
-sites are left to the placement and DRC checks of the sign-off run.
+The check and the three faults were then run on the routed database of the
+eco variant of the release 1.2 run of record (``eco/6_final.odb``, built
+from commit 7407678, whose spares hang their flops' clock pins on the core
+clock leaves). The generator destroyed the same INVx1 and the same 15
+groups, and tied the AO22x1 output to ``_077202_/A``. Each bad copy exits 1
+on its own rule only, and the database of record exits 0:
+
+=====================  =======  ================================================================
+Release 1.2 database   Result   Failing rule and figure
+=====================  =======  ================================================================
+database of record     pass     none, 1,144 spares and 88 tie cells, 2,728 input pins, worst
+                                point (152.456, 2.160) 33.14 um from an AO22x1
+spare_removed          fail     spare groups: g0_0 has 1 INVx1 for 2
+spare_output_loaded    fail     spare outputs open: ``spare_AO22x1_g0_0_0/Y`` on
+                                ``spare_fault_load`` with 1 other pin
+spare_gap              fail     spare distance: (114.656, 79.920) 62.73 um from the nearest
+                                OAI21x1, against 60 um
+=====================  =======  ================================================================
+
+The check does not judge whether the spares stand on legal sites or whether
+the tie nets are dont_touch. Legal sites are left to the placement and DRC
+checks of the sign-off run.
 
 Not checked
 -----------
