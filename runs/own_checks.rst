@@ -217,5 +217,4 @@ Not checked
 The reset simulation runs on the converted RTL, not on the RTL as written and
 not on a netlist. The scan shift is two-state and zero-delay, so it shows
 connectivity and clocking in shift but no hold margin, and capture mode was
-not simulated. No routed netlist exists yet, so the chains have not been
-flushed after routing.
+not simulated.
