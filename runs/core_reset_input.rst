@@ -67,4 +67,52 @@ the input's budget table, so the chip sees the delay.
 Path after
 ----------
 
-Not yet read: the release 1.2 database of record is still being built.
+The same reading on the release 1.2 database of record (``eco/6_final.odb``
+of the rebuild from commit 7407678) finds the same structure. The flow
+again placed two HB4xp67 cells, and the capturing register again hangs from
+a late leaf. At FF::
+
+     0.0    0.0   clock scan (rise edge)
+   195.7          spare_SDFHx1_g9_1_0/CLK, the reference register
+     0.0  195.7 ^ input external delay
+    10.2  207.0 ^ input234/Y (BUFx2_ASAP7_75t_L)
+    34.3  241.2 ^ hold13105/Y (HB4xp67_ASAP7_75t_R)
+     5.7  246.9 v _114581_/Y (INVx1_ASAP7_75t_R)
+    41.8  288.8 v hold13106/Y (HB4xp67_ASAP7_75t_R)
+          288.8   data arrival time
+
+   243.0          u_core_reset.u_sync.stage1_q/CLK (SDFHx1), through
+                  ctree_core_l2_934 and ctree_core_lleaf_472
+     8.0  251.0   clock uncertainty
+     3.8  254.8   library hold time
+          34.0    slack (MET)
+
+At SS the reference register is ``u_mirror_tx.skid_beat[140]`` at 276.8 ps,
+the capturing register's clock arrives at 340.4 ps, the port to D takes
+194.9 ps (18.9, 68.4, 12.9 and 92.6 ps in the four cells), and the slack is
+121.4 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow SDC, one corner a session
+     - Release 1.1
+     - Release 1.2
+   * - Capture clock after the reference, FF
+     - 49.7 ps
+     - 47.3 ps
+   * - Hold slack at FF with the two cells
+     - 31.0 ps
+     - 34.0 ps
+   * - Port to D at SS
+     - 192.3 ps
+     - 194.9 ps
+   * - Hold slack at SS
+     - 146.4 ps
+     - 121.4 ps
+
+The reference register is picked anew each time the SDC is read, and on the
+release 1.2 database at FF it is one of the spare flops, which hang on the
+core tree like free registers. Sign-off's ``scan_shift`` SDC was not used for
+this reading, since ``report_checks`` through a test input that gates the
+clock mux did not finish in 90 minutes on the release 1.1 database.
