@@ -115,4 +115,4 @@ The reference register is picked anew each time the SDC is read, and on the
 release 1.2 database at FF it is one of the spare flops, which hang on the
 core tree like free registers. Sign-off's ``scan_shift`` SDC was not used for
 this reading, since ``report_checks`` through a test input that gates the
-clock mux did not finish in 90 minutes on the release 1.1 database.
+clock mux had not finished after 25 minutes on the release 1.1 database, and was stopped.
