@@ -466,7 +466,9 @@ fix in metal layers alone. No finding changes the RTL.
      - Spare cell groups on a grid, fixed before global placement, inputs
        tied and outputs open, kept by every later stage; the layers that a
        metal-only change may alter named in the specification.
-     - Open until the release 1.2 rebuild is signed off.
+     - Met on the release 1.2 run of record (88 groups, every type within
+       33.1 um against 60 um), which is not signed off for its core clock
+       insertion.
      - ``scripts/check_spares.py`` in ``make own-checks`` (fails on a
        removed spare, a loaded output and a gap past the spare distance,
        ``tests/cases/spare_faults.py``); *Spare cells*
@@ -476,7 +478,9 @@ fix in metal layers alone. No finding changes the RTL.
      - minor
      - Chains balanced across domains, with the hold at each step between
        trees met at FF in ``scan_shift``.
-     - Open until the release 1.2 rebuild is signed off.
+     - Met on the release 1.2 run of record (longest chain 1,051 flops,
+       ``scan_shift`` hold +9.9 ps at FF), which is not signed off for its
+       core clock insertion.
      - ``tests/scan_shift.py`` (chain lengths, domain steps and the 5%
        rule), ``scan_shift`` timing at SS and FF; *Balanced scan chains*
    * - RW-3
@@ -485,8 +489,9 @@ fix in metal layers alone. No finding changes the RTL.
        round of the release 1.1 run of record).
      - minor
      - Find why the pins lose access and prevent it before the router runs.
-     - Open until every ECO round of the release 1.2 run of record routes
-       at its first attempt.
+     - Closed. The stops came from route wires stored cut on M2 pins, and
+       the ECO reroutes those nets first. Both rounds of the release 1.2 run
+       of record routed at the first attempt.
      - The ECO's attempt count per round (``FLW-0955``); *ECO detailed
        route and pin access*
    * - RW-4
@@ -494,5 +499,7 @@ fix in metal layers alone. No finding changes the RTL.
        buffers, with no traced cause.
      - minor
      - Trace the hold requirement that placed them.
-     - Open until the release 1.2 record.
+     - Closed. The cells meet a hold requirement in test: the reset
+       synchroniser's leaf is 47 to 50 ps later at FF than the reference
+       register of the input budget. The requirement stands.
      - Path reports before and after; *Core reset input*

@@ -508,12 +508,15 @@ opens. ``scan_en`` also gates every ``scan_out`` low when it is 0. Shift runs
 at 100 MHz, and the scan ports are timed against ``scan_clk`` with 40% of its
 period at each end.
 
-The chains are stitched by location after placement, each within one clock
-domain. The lengths below were read from the routed database of record by the
-scan shift simulation (``tests/scan_shift.py``), which shifted a pattern
-through every chain and passed (*Exit criteria on the routed database of
-record*). A chain marked inverted returns the
-complement of what was shifted in.
+The 16,802 scan flops form one list, domain after domain (ring, fabric,
+core, then the core clock mux's synchronisers), each domain in the stitch's
+location order, and the list is cut into 16 chains of equal length. A chain
+may therefore pass from one clock tree to another, and the hold at each such
+step is repaired and timed like any other link in ``scan_shift``. The lengths
+below were read from the routed database of the release 1.2 run of record by
+the scan shift simulation (``tests/scan_shift.py``), which shifted a pattern
+through every chain and passed. A chain marked inverted returns the
+complement of what was shifted in. Spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -522,31 +525,32 @@ complement of what was shifted in.
    * - Chains
      - Flops each
      - Inverted
-     - Domain in functional use
-   * - 0 to 8
-     - 1,294
+     - Clock trees in chain order (flops)
+   * - 0
+     - 1,050
+     - no
+     - ring (144), fabric (906)
+   * - 1, 2
+     - 1,050
+     - no
+     - fabric
+   * - 3
+     - 1,050
+     - no
+     - fabric (655), core (395)
+   * - 4 to 6, 8 to 14
+     - 1,050
      - no
      - core, behind the core clock mux
-   * - 9
-     - 1,295
+   * - 7
+     - 1,051
      - yes
      - core, behind the core clock mux
-   * - 10
-     - 2
-     - no
-     - ``core_a``, the mux's A select synchroniser
-   * - 11
-     - 2
-     - no
-     - ``core_b``, the mux's B select synchroniser
-   * - 12 to 14
-     - 1,219
-     - yes
-     - ``fabric``
    * - 15
-     - 144
-     - no
-     - ``ring``
+     - 1,051
+     - yes
+     - core (1,047), then the A and B select synchronisers of the core
+       clock mux (2 each), ending on the B synchroniser's second stage
 
 A load takes as many shift cycles as the longest chain has flops. Chains
 enter on ``scan_in[15:0]`` at the north edge and leave on

@@ -1,0 +1,192 @@
+Release 1.2 run of record
+=========================
+
+Release 1.2 was built once, by ``make signoff FLOW_CORES=8`` in a clean clone
+of commit 7407678 with ``build/`` on a local disk under /var/cache. The RTL is
+unchanged since release 1.1 (commit a00907d). The flow adds the spare cell
+groups, the balanced scan chains and the ECO's check for route wires cut on
+a pin. The sign-off run (``signoff run --record``) gave SIGNOFF PASS with 29
+checks passed. The own checks passed except the clock report at SS, which
+found the core clock's insertion delay over its limit, so ``make signoff``
+returned 2 after 3 h 7 min. Release 1.2 is therefore not signed off, and the
+miss stands in ``signoff/pending``.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Stage
+     - Time (min)
+     - Result
+   * - Synthesis
+     - 2
+     - 71,648 cells, 66,245 logic cells, 16,802 flops, as in release 1.1
+   * - Floorplan and placement
+     - 15
+     - 88 spare groups (1,144 spares and 88 tie cells), 16 chains of 1,050
+       or 1,051 flops; floorplan and grid rules 55 of 55; setup -46.3 ps
+       before the tree
+   * - Clock trees
+     - 8
+     - 821 hold cells (release 1.1: 2,295); setup +25.9 ps, hold +8.5 ps
+       at the flow's estimates
+   * - Global route
+     - 11
+     - no overflow; setup +22.0 ps, hold +10.0 ps
+   * - Detailed route
+     - 25
+     - 0 violations
+   * - Final report, base
+     - 8
+     - setup +23.1 ps, hold +0.4 ps, two corners in one session
+   * - ECO, first round
+     - 24
+     - 83 slew repairs, 701 hold cells; 61 nets with a wire cut on a pin,
+       2,059 nets of changed cells and 9,742 neighbours rerouted; routed at
+       the first attempt
+   * - ECO, second round
+     - 29
+     - with the final report of the first round (9 min); 32 hold cells; 37
+       cut nets, 73 changed nets and 1,171 neighbours rerouted; routed at
+       the first attempt
+   * - Final report and GDS of the ECO
+     - 10
+     - setup +21.7 ps, hold +6.1 ps at the flow's two-corner session
+   * - Sign-off run
+     - 38
+     - SIGNOFF PASS, 29 checks
+   * - Own checks
+     - 17
+     - every check passes but the clock report at SS
+
+Both ECO rounds printed their attempt counts::
+
+    [INFO FLW-0955] eco round 1: detailed route attempts 1
+    [INFO FLW-0955] eco round 2: detailed route attempts 1
+
+Sign-off figures
+----------------
+
+From the run's report (``build/signoff/full``). The run wrote its own
+``runs/signoff.csv`` in the clone. That table is not committed, since release
+1.1 stays the release of record. Its changed rows are given here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup, ``func_200g`` at SS
+     - +16.3 ps
+     - +23.2 ps (``pt_in_ctrl[45]`` to a north pass-through register)
+   * - hold, every mode
+     - +9.6 ps (FF, ``scan_out[11]``)
+     - +9.9 ps (FF, ``scan_out[15]`` in ``scan_shift``, from the B select
+       synchroniser that ends chain 15)
+   * - worst slew
+     - 271.1 ps
+     - 271.1 ps
+   * - placed cells, utilisation
+     - 83,032, 55.7%
+     - 83,903, 56.0%
+   * - cell area
+     - 12,534 um2
+     - 12,679 um2
+   * - IR drop
+     - 0.76% (5.3 mV)
+     - 0.83% (5.8 mV)
+   * - power, ``test=workload``, TT
+     - 81.5 mW
+     - 81.8 mW
+   * - wire length
+     - 751,338 um
+     - 752,854 um
+   * - DRC, LVS
+     - 0 beyond stock, 7 of 7
+     - 0 beyond stock, 7 of 7
+   * - coverage, mutants, faults
+     - 99.3%, 98.7%; 30 of 30, 20 of 20; 10 of 10
+     - 99.3%, 98.7%; 30 of 30, 20 of 20; 10 of 10
+
+Own checks
+----------
+
+Clock report from the routed SPEF with the late derate of each mode SDC,
+insertion / skew:
+
+==========  =======  =========  ==============  ==============
+Mode        Clock    Pins       SS (ps)         FF (ps)
+==========  =======  =========  ==============  ==============
+func_200g   core_a   13,177     360.4 / 76.5    261.0 / 68.1
+func_200g   fabric   3,661      331.3 / 48.6    227.9 / 42.4
+func_200g   ring     144        171.8 / 19.1    110.4 / 13.2
+func_100g   core_b   13,177     361.0 / 76.5    261.3 / 68.1
+scan_shift  scan     16,982     362.7 / 76.5    262.7 / 70.4
+==========  =======  =========  ==============  ==============
+
+The core and scan figures at SS are over the 350 ps limit::
+
+    func_200g  core_a       13177        360.4        284.0      76.5   302.5 to 348.6  MISS
+    [ERROR FLW-0941] 1 clock figures over their limits in func_200g at SS
+
+The core clock's pins include the 176 spare flops. SLVT cells are 5,318 of
+83,903 (6.3%). The worst minimum pulse width slack is 420.2 ps
+(``func_200g``) and 430.9 ps (``func_100g``) at SS, 444.2 ps at TT and
+447.1 ps at FF over 16,979 pins. The depth simulations, the four-state reset
+simulation, the floorplan rules (55 of 55), the spare cell rules (5 of 5) and
+the scan shift through all 16 chains pass.
+
+Core clock insertion
+--------------------
+
+Every one of the 535 registers whose clock arrives after 345 ps at SS hangs
+from one level-2 driver of the core tree, ``ctree_core_l2_934`` at (145.0,
+125.3) um, which drives 1,026 registers. Its branch, read on the routed
+database at SS::
+
+    36.7  177.0 ^ ctree_core_l3_938/Y (BUFx24_ASAP7_75t_SL)   7 loads, 67.4 fF
+    42.6  219.6 ^ ctree_core_l2_934/A (BUFx16f_ASAP7_75t_SL)   wire
+    36.7  256.3 ^ ctree_core_l2_934/Y                          8 loads, 33.4 fF
+    17.3  273.6 ^ ctree_core_l1_912/A                          wire
+    ...
+     2.2  360.4 ^ u_ring_node.mirror_base[15]/CLK
+
+The level-3 net that feeds it carries 318 um of wire on M4 to M6. In release
+1.1 the same register sat under a level-2 driver 26.7 ps of wire from its
+parent, with five loads, and was clocked at 310.3 ps. The tree builder
+(``flow/clock_tree.tcl``) places each driver at the centre of its loads'
+bounding box and lets a level-3 group span 200 um, so the wire from a parent
+to its farthest child is not bounded by the tree's design, and it moves with
+placement. Release 1.1 had 7 ps of margin at 343.0 ps.
+
+The estimates of the tree stage did not show the difference: the scan
+clock's spread at the core tree was 293.9 to 369.1 ps here and 294.6 to
+369.7 ps in release 1.1, with the clock wires on M5. With the parasitics of
+global route (``estimate_parasitics -global_routing`` on ``5_1_grt.odb``,
+SS, ``func_200g``) the core registers' latest arrival was 259.2 ps here
+against 213.4 ps in release 1.1, so a change of the tree can be judged at
+global route.
+
+The fix of the tree builder is open: it must bound the wire from each
+driver to its farthest child at the upper levels, and be tried at global
+route before the next rebuild.
+
+Hand-off and rate switch
+------------------------
+
+``make handoff`` and ``make handoff-check`` ran on this database with the
+sign-off run's parasitics and passed (``HANDOFF CHECK PASS (0 failures)``).
+``make rate-switch-sdf`` ran on it and passed at SS (162 of 162 mirror
+packets, 0 bytes duplicated, 48 CQEs, narrowest pulse 473 ps at a register
+clock pin).
+
+Not run
+-------
+
+``signoff run --release`` was not run on this database, since the own clock
+check fails and release 1.1 stays the release of record.

@@ -17,6 +17,12 @@ own check passed on the same routed database, the scan clock's skew
 included (`runs/release_1_1.rst`, run of record of release 1.1). It answers
 the five findings on release 1.0 (RV-1 to RV-5 in `doc/design_review.rst`).
 
+Release 1.2, which prepares the base for changes in metal layers only, is
+built but **not signed off**. Its one `make signoff` (commit 7407678) gave
+SIGNOFF PASS with 29 checks, and every own check passed except the clock
+report at SS: the core clock's insertion delay is 360.4 ps against 350 ps
+(`runs/release_1_2.rst`, row `clock_insertion` in `signoff/pending`).
+
 ![routed layout](runs/routed.png)
 
 The picture is the routed layout of the release 1.1 run of record, drawn by
@@ -115,18 +121,39 @@ for its logic) only the placement unit changed.
 
 Release 1.1 stays the release of record until release 1.2 is signed off.
 Release 1.2 prepares the base for changes in metal layers only, with no
-functional change. Its items are open:
+functional change (RW-1 to RW-4 in `doc/design_review.rst`). Its run of
+record is `make signoff FLOW_CORES=8` in a clean clone of commit 7407678
+(`runs/release_1_2.rst`). What it shows, item by item:
 
-- RW-1: spare cell groups, fixed on a grid before global placement, kept by
-  every later stage, and an own check of the routed database.
-- RW-2: the 16 scan chains balanced to at most 5% over an even split,
-  with the hold at each step between clock trees met at FF.
-- RW-3: the ECO's detailed route stopping on DRT-1231, prevented at
-  placement so that every round routes at its first attempt.
-- RW-4: the hold requirement that gives `core_rst_n` its 263 ps of
-  internal delay at SS, traced and fixed or explained.
-- The release 1.2 rebuild (`make signoff`), hand-off views, the delay
-  annotated rate switch and the release run.
+- RW-1, spare cells: 88 groups of 13 spares and a tie cell (1,144 spares,
+  1.38% of the logic), fixed on a 21.6 um grid before global placement, every
+  point of the rows within 33.1 um of every type against 60 um. The spare
+  check passes on the routed database and fails on each of its three bad
+  copies (`runs/own_checks.rst`). Cost against release 1.1: 0.3 points of
+  utilisation, 11.6 uW of leakage at SS, and no change in global route
+  overflow (`runs/spare_cells.rst`). Open until release 1.2 is signed off.
+- RW-2, scan chains: 16 chains of 1,050 or 1,051 flops against 1,299 to
+  1,300 (1,051 shift cycles a pattern, 19% fewer), four steps between clock
+  trees with no lockup latch, `scan_shift` hold met at FF (+9.9 ps) and the
+  shift simulation passing through every chain (`runs/scan_chains.rst`).
+  Open until release 1.2 is signed off.
+- RW-3, ECO route: the DRT-1231 stops came from route wires stored cut on
+  the M2 pins of scan flops, not from the placement. The ECO now reroutes
+  those nets first, and both rounds of the run of record routed at their
+  first attempt (`runs/eco_pin_access.rst`). The first round of release
+  1.1, rerun with the fix, routed at its first attempt too.
+- RW-4, `core_rst_n`: the two hold cells meet a real hold requirement in
+  test, 44 ps at FF, because the reset synchroniser sits on a core leaf
+  47 to 50 ps later than the register at the mean scan clock arrival. They
+  stay, with the path before and after in `runs/core_reset_input.rst`.
+- Open: the core clock's insertion delay at SS, 360.4 ps (`core_a`), 361.0 ps
+  (`core_b`) and 362.7 ps (scan) against 350 ps. All the late registers hang
+  from one level-2 driver of the core tree, 42.6 ps of routed wire from its
+  parent. The tree builder must bound those upper-level wires, and the fix is
+  to be judged at global route, where the difference shows, before the next
+  rebuild.
+- `make handoff`, `make handoff-check` and `make rate-switch-sdf` passed on
+  the release 1.2 database. `signoff run --release` was not run on it.
 
 Closed:
 
@@ -155,8 +182,8 @@ Closed:
   `doc/`, every review finding (DR-1 to DR-18, R2-1 to R2-5, V-1 to V-7,
   RV-1 to RV-5) with its test or run in `doc/design_review.rst`.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME on commit
-  f3774e0 in 36 minutes, on a loaded machine. Later commits change only
-  this README and the run record.
+  6865af5 in 24 minutes, with the spare cells and balanced chains in the
+  flow. Later commits change records, documents and this README.
 
 Known weaknesses:
 
@@ -174,8 +201,7 @@ Known weaknesses:
   agreement shows that the Liberty reproduces it, not that it is right. Only
   a BUFx4 driver and a 10 fF load were timed, the clock-tree arcs were not
   compared, the LEF was not read by a chip router, and no TT SPEF is handed
-  off. `core_rst_n` has 263 ps of internal delay at SS, mostly two hold
-  buffers whose cause was not traced.
+  off.
 - The delay-annotated switch drops wire delays (up to 8.5 ps at a register
   clock pin), rounds delays to the kit models' 10 ps, checks no setup or
   hold, and samples 53 register clock pins. The mutant 19 case counts the
@@ -187,10 +213,15 @@ Known weaknesses:
   event cannot occur, so a fault that drops it cannot be caught.
 - Port resets below the minimum of four cycles are not safe (the fabric
   reset window case of `test=mode_100g`, run on a copy of the bench).
-- The ECO's detailed route stops with DRT-1231 in most rounds and routes on
-  a later attempt, after the named cells' nets lose their wires (third
-  attempt in the first round of the run of record). A round that still stops
-  after four attempts fails the flow.
+- The ECO keeps its retry after DRT-1231 as a guard, and a round that still
+  stops after four attempts fails the flow. The check for cut wires covers
+  pins drawn above M1 only.
+- The spare flops hang on the core clock, so an ECO that needs another domain
+  moves a clock pin, and the spare distance of 60 um is derived for one
+  gate and its wire, not for a path of several spares. The metal-only change
+  steps in `doc/integration.rst` were written, not run.
+- RW-2's chains step between clock trees four times with no lockup latch.
+  Their hold rests on the scan clock balance and the flow's hold repair.
 - The flow and sign-off pick the register that a port is timed against
   differently, so port hold is repaired with 10 ps of margin.
 - The unit table of the specification attributes generated cells by a
