@@ -181,9 +181,10 @@ Hand-off and rate switch
 
 ``make handoff`` and ``make handoff-check`` ran on this database with the
 sign-off run's parasitics and passed (``HANDOFF CHECK PASS (0 failures)``).
-``make rate-switch-sdf`` ran on it and passed at SS (162 of 162 mirror
-packets, 0 bytes duplicated, 48 CQEs, narrowest pulse 473 ps at a register
-clock pin).
+``make rate-switch-sdf`` ran on it and passed at SS and FF. At each corner
+all 162 mirror packets and 48 CQEs arrived with no byte duplicated. The
+narrowest pulse at a sampled register clock pin was 473 ps at SS and 483 ps
+at FF, as at steady rate. The 54 sampled pins now include a spare flop.
 
 Not run
 -------

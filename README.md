@@ -152,8 +152,9 @@ record is `make signoff FLOW_CORES=8` in a clean clone of commit 7407678
   parent. The tree builder must bound those upper-level wires, and the fix is
   to be judged at global route, where the difference shows, before the next
   rebuild.
-- `make handoff`, `make handoff-check` and `make rate-switch-sdf` passed on
-  the release 1.2 database. `signoff run --release` was not run on it.
+- `make handoff`, `make handoff-check` and `make rate-switch-sdf` (SS and
+  FF) passed on the release 1.2 database. `signoff run --release` was not
+  run on it.
 
 Closed:
 
