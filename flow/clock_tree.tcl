@@ -50,7 +50,7 @@ proc drive { prefix level loads master } {
   return [list [$inst findITerm A] $x $y]
 }
 
-proc build_tree { prefix root fanout span } {
+proc build_tree { prefix root fanout span span_limit } {
   set free {}
   set units {}
   set macros {}
@@ -86,16 +86,28 @@ proc build_tree { prefix root fanout span } {
   set leaf_count [llength $units]
 
   # levels of drivers, bottom up, each grouping up to fanout nearby items
+  # A group below the root spans at most span_limit um, so that no branch
+  # carries a long net to a far corner of its group. The root takes what is
+  # left.
   set level 0
   while { [llength $units] > 1 || $level == 0 } {
+    if { $level > 0 && [llength $units] <= $fanout } {
+      set span 100000
+    }
+    # a level that would merge nothing widens its span instead
+    set groups [split_groups $units $fanout $span]
+    while { [llength $groups] == [llength $units] && $level > 0 } {
+      set span [expr {2 * $span}]
+      set groups [split_groups $units $fanout $span]
+    }
     set master [expr {$span > 100 ? "BUFx24_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
     set drivers {}
-    foreach group [split_groups $units $fanout $span] {
+    foreach group $groups {
       lappend drivers [drive $prefix $level $group $master]
     }
     set units $drivers
     incr level
-    set span [expr {2 * $span}]
+    set span [expr {min(2 * $span, $span_limit)}]
   }
   [lindex $units 0 0] connect $root
   utl::info FLW 936 "[$root getName]: $leaf_count leaf units, [expr {$level + 1}] levels of buffers"
@@ -103,18 +115,20 @@ proc build_tree { prefix root fanout span } {
 
 set block [ord::get_db_block]
 # Each level groups up to fanout drivers of the level below that lie within
-# span um, and the span doubles from level to level. The fabric registers lie
-# in a few separate fields, so the fabric tree starts wider and branches less.
-foreach {prefix driver fanout span} {
-  ctree_core u_core_clock_mux.u_merge.u_or 8 25
-  ctree_fabric u_fabric_clock_mux.u_mux 6 40
-  ctree_ring u_ring_clock_mux.u_mux 8 25
+# span um, and the span doubles from level to level up to the limit. The
+# fabric registers lie in a few separate fields, so the fabric tree starts
+# wider and branches less. The core tree's groups stop at 100 um, since a
+# level-3 group of 200 um left one branch 42.6 ps of wire from its driver.
+foreach {prefix driver fanout span span_limit} {
+  ctree_core u_core_clock_mux.u_merge.u_or 8 25 100
+  ctree_fabric u_fabric_clock_mux.u_mux 6 40 100000
+  ctree_ring u_ring_clock_mux.u_mux 8 25 100000
 } {
   set inst [$block findInst $driver]
   if { $inst == "NULL" } {
     utl::error FLW 937 "clock mux cell $driver not found"
   }
-  build_tree $prefix [[$inst findITerm Y] getNet] $fanout $span
+  build_tree $prefix [[$inst findITerm Y] getNet] $fanout $span $span_limit
 }
 
 global_connect
