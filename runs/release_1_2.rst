@@ -172,9 +172,46 @@ SS, ``func_200g``) the core registers' latest arrival was 259.2 ps here
 against 213.4 ps in release 1.1, so a change of the tree can be judged at
 global route.
 
-The fix of the tree builder is open: it must bound the wire from each
-driver to its farthest child at the upper levels, and be tried at global
-route before the next rebuild.
+The tree builder now stops the core tree's groups at 100 um below the root,
+and the root drives whatever is left (commit 7427054). A level that would
+merge nothing widens its span instead. The fabric and ring trees keep their
+doubling spans, and only the root rule touches them: the ring tree loses one
+level, which the scan balance makes up with an eleventh BUFx2.
+
+The change was tried from this run's placement (``3_place.odb`` and the
+stages before it, copied into a work area of their own) through the tree and
+global route, with 8 threads, and judged with the same parasitics of global
+route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Global route, ``func_200g`` at SS
+     - Release 1.1
+     - Release 1.2
+     - Tree trial
+   * - core registers' latest arrival
+     - 213.4 ps
+     - 259.2 ps
+     - 222.6 ps
+   * - spread of the core registers
+     - 32.4 ps
+     - 74.7 ps
+     - 45.1 ps
+   * - setup, hold (flow's estimates)
+     - +10.3, +9.6 ps
+     - +22.0, +10.0 ps
+     - +23.6, +9.6 ps
+   * - overflow
+     - 0
+     - 0
+     - 0
+
+The trial ran before the guard on levels that merge nothing was added, and
+its core tree kept six levels, so no such level occurred in it. How far the
+trial's figure lies from the 350 ps limit once routed is not known: the two
+routed databases read 343.0 and 360.4 ps for 213.4 and 259.2 ps here.
 
 Hand-off and rate switch
 ------------------------

@@ -149,9 +149,11 @@ record is `make signoff FLOW_CORES=8` in a clean clone of commit 7407678
 - Open: the core clock's insertion delay at SS, 360.4 ps (`core_a`), 361.0 ps
   (`core_b`) and 362.7 ps (scan) against 350 ps. All the late registers hang
   from one level-2 driver of the core tree, 42.6 ps of routed wire from its
-  parent. The tree builder must bound those upper-level wires, and the fix is
-  to be judged at global route, where the difference shows, before the next
-  rebuild.
+  parent. The tree builder now stops the core tree's groups at 100 um below
+  the root (commit 7427054). Tried from the same placement and judged at
+  global route, it brought the core registers' latest arrival from 259.2 to
+  222.6 ps (release 1.1: 213.4 ps), with no overflow and timing unchanged.
+  No routed database has it yet, so the miss stays open.
 - `make handoff`, `make handoff-check` and `make rate-switch-sdf` (SS and
   FF) passed on the release 1.2 database. `signoff run --release` was not
   run on it.
