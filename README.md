@@ -186,7 +186,8 @@ Closed:
   RV-1 to RV-5) with its test or run in `doc/design_review.rst`.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME on commit
   6865af5 in 24 minutes, with the spare cells and balanced chains in the
-  flow. Later commits change records, documents and this README.
+  flow. Later commits change the clock tree stage, which CI does not reach,
+  records, documents and this README.
 
 Known weaknesses:
 
