@@ -208,8 +208,11 @@ route:
      - 0
      - 0
 
-The trial ran before the guard on levels that merge nothing was added, and
-its core tree kept six levels, so no such level occurred in it. How far the
+The trial ran before the guard on levels that merge nothing was added. The
+tree stage was run again from the same placement with the guard (commit
+7427054) and built the same trees: 1,103 buffers, six core levels, and the
+scan clock spread over the three trees at 304.8 to 371.6 ps, as in the
+trial. How far the
 trial's figure lies from the 350 ps limit once routed is not known: the two
 routed databases read 343.0 and 360.4 ps for 213.4 and 259.2 ps here.
 
