@@ -212,9 +212,22 @@ The trial ran before the guard on levels that merge nothing was added. The
 tree stage was run again from the same placement with the guard (commit
 7427054) and built the same trees: 1,103 buffers, six core levels, and the
 scan clock spread over the three trees at 304.8 to 371.6 ps, as in the
-trial. How far the
-trial's figure lies from the 350 ps limit once routed is not known: the two
-routed databases read 343.0 and 360.4 ps for 213.4 and 259.2 ps here.
+trial. The two earlier routed databases read 343.0 and 360.4 ps for 213.4 and
+259.2 ps here.
+
+A second ``make signoff FLOW_CORES=8`` was started in a clean clone of commit
+413042b, which carries the change. Its global route equals the trial's
+(setup +23.6 ps, hold +9.6 ps, 88,155 cells). The clock report at SS on its
+routed database before the ECO (``base/6_final.odb`` with its SPEF, copied
+out of the run) reads::
+
+    func_200g  core_a       13177        344.1        287.3      56.9   299.5 to 335.2  ok
+    scan_shift scan         16982        348.1        289.6      58.6   301.8 to 337.5  ok
+
+The core clock is back under the limit with 5.9 ps to spare, and the scan
+clock with 1.9 ps, its latest pins in the fabric tree. The ECO, the sign-off
+run and the own checks of that rebuild had not finished when this was
+written.
 
 Hand-off and rate switch
 ------------------------

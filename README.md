@@ -153,7 +153,9 @@ record is `make signoff FLOW_CORES=8` in a clean clone of commit 7407678
   the root (commit 7427054). Tried from the same placement and judged at
   global route, it brought the core registers' latest arrival from 259.2 to
   222.6 ps (release 1.1: 213.4 ps), with no overflow and timing unchanged.
-  No routed database has it yet, so the miss stays open.
+  A second rebuild with it (commit 413042b) reads 344.1 ps (`core_a`) and
+  348.1 ps (scan) at SS on its routed database before the ECO. Its ECO,
+  sign-off run and own checks have not finished, so the miss stays open.
 - `make handoff`, `make handoff-check` and `make rate-switch-sdf` (SS and
   FF) passed on the release 1.2 database. `signoff run --release` was not
   run on it.
