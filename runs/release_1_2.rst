@@ -225,9 +225,11 @@ out of the run) reads::
     scan_shift scan         16982        348.1        289.6      58.6   301.8 to 337.5  ok
 
 The core clock is back under the limit with 5.9 ps to spare, and the scan
-clock with 1.9 ps, its latest pins in the fabric tree. The ECO, the sign-off
-run and the own checks of that rebuild had not finished when this was
-written.
+clock with 1.9 ps, its latest pins in the fabric tree. Both ECO rounds of that rebuild routed at their first attempt. On its ECO
+database (``eco/6_final.odb`` with its SPEF, copied out of the run) the SS
+clock report reads core_a 344.0 / 56.8 ps, core_b 344.6 / 56.8 ps and scan
+347.7 / 58.2 ps, all within the limits. Its sign-off run and the rest of its
+own checks had not finished when this was written.
 
 Hand-off and rate switch
 ------------------------
