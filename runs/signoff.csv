@@ -30,17 +30,17 @@ lympstone_wmr,bench_unaligned_6_beat_beats_per_kcycle,914
 lympstone_wmr,bench_unaligned_7_beat_beats_per_kcycle,933
 lympstone_wmr,bench_unaligned_8_beat_beats_per_kcycle,948
 lympstone_wmr,bench_unaligned_9_beat_beats_per_kcycle,960
-lympstone_wmr,cell_area_um2,12534.1
+lympstone_wmr,cell_area_um2,12631.6
 lympstone_wmr,core_area_um2,40740.1
 lympstone_wmr,die_area_um2,42975.9
 lympstone_wmr,die_aspect,1.6
-lympstone_wmr,excepted_endpoints,5185
+lympstone_wmr,excepted_endpoints,5195
 lympstone_wmr,exceptions,43
-lympstone_wmr,hold_slack_ns,0.00964
+lympstone_wmr,hold_slack_ns,0.008438
 lympstone_wmr,max_delays_ns,4.2
 lympstone_wmr,period_ns,1.06667
-lympstone_wmr,power_mw,81.5209
-lympstone_wmr,setup_slack_ns,0.016285
+lympstone_wmr,power_mw,81.7638
+lympstone_wmr,setup_slack_ns,0.029194
 lympstone_wmr,synth_cells,71648
-lympstone_wmr,timed_endpoints,111646
-lympstone_wmr,wire_length_um,751338
+lympstone_wmr,timed_endpoints,111700
+lympstone_wmr,wire_length_um,749531
