@@ -466,9 +466,9 @@ fix in metal layers alone. No finding changes the RTL.
      - Spare cell groups on a grid, fixed before global placement, inputs
        tied and outputs open, kept by every later stage; the layers that a
        metal-only change may alter named in the specification.
-     - Met on the release 1.2 run of record (88 groups, every type within
-       33.1 um against 60 um), which is not signed off for its core clock
-       insertion.
+     - Closed. The release 1.2 run of record is signed off with 88 groups,
+       every type within 33.14 um against 60 um, and the spare check
+       passing on its routed database.
      - ``scripts/check_spares.py`` in ``make own-checks`` (fails on a
        removed spare, a loaded output and a gap past the spare distance,
        ``tests/cases/spare_faults.py``); *Spare cells*
@@ -478,9 +478,9 @@ fix in metal layers alone. No finding changes the RTL.
      - minor
      - Chains balanced across domains, with the hold at each step between
        trees met at FF in ``scan_shift``.
-     - Met on the release 1.2 run of record (longest chain 1,051 flops,
-       ``scan_shift`` hold +9.9 ps at FF), which is not signed off for its
-       core clock insertion.
+     - Closed. The release 1.2 run of record is signed off with the longest
+       chain at 1,051 flops against 1,102.6 and ``scan_shift`` hold met at
+       SS (+8.4 ps) and FF (+9.9 ps).
      - ``tests/scan_shift.py`` (chain lengths, domain steps and the 5%
        rule), ``scan_shift`` timing at SS and FF; *Balanced scan chains*
    * - RW-3

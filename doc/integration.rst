@@ -161,8 +161,12 @@ the block's flat slack to its own bound. A port fails when its view reads more t
 or more than 10 ps pessimistic, beyond the derates' own effect when timed
 without them, and a port that is timed on one side only fails.
 
-On the release 1.1 database of record (*Hand-off views*, Run on the
-database of record) every port of every mode and corner read within -0.2 and
+On the release 1.2 database of record (*Release 1.2 run of record*, Hand-off
+and rate switch) every port of every mode and corner read within -0.2 and
+0.0 ps of flat timing with derates, the asynchronous pins included. Without
+derates the outputs agreed within 0.1 ps and the inputs read up to 39.1 ps
+pessimistic at SS and 22.6 ps at FF. On the release 1.1 database of record
+(*Hand-off views*, Run on the database of record) every port of every mode and corner read within -0.2 and
 0.0 ps of flat timing with derates, the asynchronous pins included. Without
 derates the outputs agreed within 0.05 ps and the inputs read up to 41.6 ps
 pessimistic at SS and 24.6 ps at FF. On the trial database of release 1.0
@@ -271,49 +275,50 @@ the mode SDC (``scripts/clock_report.tcl``).
      - Run
    * - ``core_a``
      - ``func_200g``
-     - 13,001
-     - 343.0
-     - 56.2
-     - 245.7
-     - 47.5
-     - Release 1.1 run of record, own checks
+     - 13,177
+     - 344.0
+     - 56.8
+     - 244.2
+     - 45.4
+     - Release 1.2 run of record, own checks
    * - ``core_b``
      - ``func_100g``
-     - 13,001
-     - 343.3
-     - 56.2
-     - 245.9
-     - 47.5
+     - 13,177
+     - 344.6
+     - 56.8
+     - 244.5
+     - 45.4
      - as above
    * - ``fabric``
      - both
      - 3,661
-     - 323.0
-     - 45.5
-     - 222.7
-     - 35.5
+     - 330.3
+     - 45.2
+     - 226.2
+     - 39.5
      - as above
    * - ``ring``
      - both
      - 144
-     - 170.1
-     - 12.1
-     - 108.1
-     - 8.2
+     - 161.5
+     - 16.5
+     - 104.4
+     - 11.9
      - as above
    * - ``scan``
      - ``scan_shift``
-     - 16,806
-     - 345.3
-     - 56.2
-     - 247.4
-     - 51.9
+     - 16,982
+     - 347.7
+     - 58.2
+     - 245.9
+     - 48.9
      - as above
 
 The scan clock is judged over every register and SRAM clock pin of the
 three trees that it reaches in ``scan_shift``. The four synchroniser flops
 of the core clock mux are listed apart in the report, as they are for the
-rate clocks.
+rate clocks. The core clock's pins include the 176 spare flops, whose clock
+pins hang on its leaves.
 
 Every port budget is counted from the mean arrival of the clock at the
 block's registers (``at_mean_arrival`` in the mode SDCs). The sign-off run
@@ -331,33 +336,33 @@ reports that mean at each corner.
      - Run
    * - ``core_a``
      - ``func_200g``
-     - 298.0
-     - 239.4
-     - 209.0
-     - Release 1.1 run of record
+     - 298.5
+     - 238.8
+     - 207.9
+     - Release 1.2 run of record
    * - ``core_b``
      - ``func_100g``
-     - 298.5
-     - 239.8
-     - 209.4
+     - 299.2
+     - 239.4
+     - 208.4
      - as above
    * - ``fabric``
      - both
-     - 284.2
-     - 224.6
-     - 194.1
+     - 292.2
+     - 228.8
+     - 196.7
      - as above
    * - ``ring``
      - both
-     - 156.4
-     - 119.4
-     - 99.5
+     - 146.1
+     - 112.1
+     - 94.1
      - as above
    * - ``scan``
      - ``scan_shift``
-     - 300.3
-     - 240.2
-     - 209.1
+     - 302.4
+     - 240.6
+     - 208.7
      - as above
 
 The chip's clock tree must treat each clock pin of the block as a sink whose

@@ -171,8 +171,9 @@ and rerouted 66 and 1,078 nets, again on the second attempt.
 
 The worst setup path is a matcher register read at SS, +16.4 ps
 (``u_matcher.u_rsp_skid.out_valid`` to ``mreg_rdata[3]``), and the worst
-hold a scan link in the matcher at FF, +9.9 ps. ``worst_paths.rpt`` holds
-the worst path of each clock.
+hold a scan link in the matcher at FF, +9.9 ps. ``worst_paths.rpt`` held
+the worst path of each clock of this run at commit d9e0330; it now holds
+those of the release 1.2 run of record.
 
 ``make own-checks`` then passed on the same database, and ``make signoff``
 returned 0 after 2 h 57 min in all:

@@ -67,8 +67,9 @@ the input's budget table, so the chip sees the delay.
 Path after
 ----------
 
-The same reading on the release 1.2 database of record (``eco/6_final.odb``
-of the rebuild from commit 7407678) finds the same structure. The flow
+The same reading on the database of the first release 1.2 rebuild
+(``eco/6_final.odb`` of the rebuild from commit 7407678) finds the same
+structure. It was not repeated on the run of record's database. The flow
 again placed two HB4xp67 cells, and the capturing register again hangs from
 a late leaf. At FF::
 

@@ -230,6 +230,26 @@ without macros.
      - not run
      - not run
      - 12,510
+   * - Release 1.2, first rebuild (*Release 1.2 run of record*)
+     - a00907d, flow of 7407678
+     - ``make signoff`` from a clean clone of 7407678, sign-off run
+     - not read
+     - +23.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 12,679
+   * - Release 1.2 run of record, SIGNOFF PASS (*Release 1.2 run of record*)
+     - a00907d, flow of 413042b
+     - ``make signoff`` from a clean clone of 4d17086, sign-off run
+     - +29.2
+     - +43.1
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 12,632
 
 *Hand-off views* (``handoff.rst``) records the early and late views of
 release 1.1, the budgets of the asynchronous inputs, and their check on the
@@ -249,13 +269,13 @@ iteration of its global route at the platform margin (horizontal overflow
 red, vertical blue). ``clock_tree.png`` is the own tree on the placement of
 commit 95a7c14 (core blue, fabric orange, ring green), ``global_route_m6.png``
 the M6 demand over the staging field, and ``routed.png`` the routed layout of
-the release 1.1 run of record, drawn by ``flow/routed_image.py``.
+the release 1.2 run of record, drawn by ``flow/routed_image.py``.
 
 *Closure of the sign-off misses* (``closure.rst``) traces each miss of the
 earlier run of record to its cause and gives the trial and the clean
 rebuilds. ``worst_paths.rpt``, written by ``scripts/worst_paths.py``, holds
-the worst setup and hold path of each clock in the sign-off run of
-record.
+the worst setup and hold path of each clock in the sign-off run of the
+release 1.2 run of record.
 
 *Scan clock balance* (``scan_clock_balance.rst``) measures the scan clock
 in ``scan_shift`` before and after its branches into the fabric and ring
@@ -282,6 +302,13 @@ with work outstanding on a routed database with SDF delays at SS and FF
 *Release 1.1 run of record* (``release_1_1.rst``) gives the one rebuild of
 release 1.1 from a clean checkout, its stages, its sign-off figures beside
 release 1.0's, and the hand-off check on its database.
+
+*Release 1.2 run of record* (``release_1_2.rst``) gives the three rebuilds
+of release 1.2 from clean checkouts: the first, whose core clock insertion
+missed its limit, the cause and the tree builder's fix, the second, whose
+build folder was lost before its sign-off run finished, and the run of
+record, with its stages, sign-off figures, own checks, hand-off check, rate
+switch and release run.
 
 *Spare cells* (``spare_cells.rst``) gives the placement trial of the spare
 cell groups from the release 1.1 synthesis, their cost against release 1.1

@@ -189,16 +189,16 @@ of release 1.1, which sets no ``SPARE_MIX``, the check stops with
 about 2 s.
 
 The check and the three faults were then run on the routed database of the
-eco variant of the release 1.2 run of record (``eco/6_final.odb``, built
+eco variant of the first release 1.2 rebuild (``eco/6_final.odb``, built
 from commit 7407678, whose spares hang their flops' clock pins on the core
 clock leaves). The generator destroyed the same INVx1 and the same 15
 groups, and tied the AO22x1 output to ``_077202_/A``. Each bad copy exits 1
-on its own rule only, and the database of record exits 0:
+on its own rule only, and the database itself exits 0:
 
 =====================  =======  ================================================================
 Release 1.2 database   Result   Failing rule and figure
 =====================  =======  ================================================================
-database of record     pass     none, 1,144 spares and 88 tie cells, 2,728 input pins, worst
+first rebuild          pass     none, 1,144 spares and 88 tie cells, 2,728 input pins, worst
                                 point (152.456, 2.160) 33.14 um from an AO22x1
 spare_removed          fail     spare groups: g0_0 has 1 INVx1 for 2
 spare_output_loaded    fail     spare outputs open: ``spare_AO22x1_g0_0_0/Y`` on
@@ -206,6 +206,12 @@ spare_output_loaded    fail     spare outputs open: ``spare_AO22x1_g0_0_0/Y`` on
 spare_gap              fail     spare distance: (114.656, 79.920) 62.73 um from the nearest
                                 OAI21x1, against 60 um
 =====================  =======  ================================================================
+
+On the routed database of the release 1.2 run of record (commit 4d17086)
+the check, run by ``make own-checks``, passed its 5 rules with the same
+figures: 1,144 spares and 88 tie cells, 2,728 input pins, worst point
+(152.456, 2.160) 33.14 um from an AO22x1. The bad copies were not made
+again on that database.
 
 The check does not judge whether the spares stand on legal sites or whether
 the tie nets are dont_touch. Legal sites are left to the placement and DRC

@@ -89,9 +89,12 @@ the chains (commit 7407678 and the chain balance).
 Release 1.2 rebuild
 -------------------
 
-The release 1.2 run of record (``make signoff FLOW_CORES=8`` in a clean clone
-of commit 7407678, *Release 1.2*) carries the spares with the balanced chains.
-Its stages against those of the release 1.1 run of record, from the flow's
+The first release 1.2 rebuild (``make signoff FLOW_CORES=8`` in a clean
+clone of commit 7407678, *Release 1.2 run of record*) carries the spares
+with the balanced chains. The run of record itself (commit 4d17086) has the
+same figures at detailed placement (79,310 cells, setup -46.3 ps); from the
+tree stage on, its figures are in that record. The first rebuild's stages
+against those of the release 1.1 run of record, from the flow's
 stage metrics (slack on the flow SDC, both corners, with the placement's
 estimates up to global route and the extracted SPEF at the final report):
 

@@ -10,30 +10,27 @@ edge through two register stages. It is one flat ASAP7 block, `lympstone_wmr`,
 of 262.224 um by 163.89 um with eight SRAM macros, timed at 937.5 MHz (SS,
 0.63 V, 100 C) in the modes `func_200g`, `func_100g` and `scan_shift`.
 
-Release 1.1 is **signed off**: one `make signoff` from a clean checkout gave
-SIGNOFF PASS (29 checks passed, nothing in `signoff/pending`) on the current
-limits, which add full-rate goals for contiguous short responses, and every
-own check passed on the same routed database, the scan clock's skew
-included (`runs/release_1_1.rst`, run of record of release 1.1). It answers
-the five findings on release 1.0 (RV-1 to RV-5 in `doc/design_review.rst`).
-
-Release 1.2, which prepares the base for changes in metal layers only, is
-built but **not signed off**. Its one `make signoff` (commit 7407678) gave
-SIGNOFF PASS with 29 checks, and every own check passed except the clock
-report at SS: the core clock's insertion delay is 360.4 ps against 350 ps
-(`runs/release_1_2.rst`, row `clock_insertion` in `signoff/pending`).
+Release 1.2 is **signed off** and is the release of record. One `make
+signoff FLOW_CORES=8` from a clean clone of commit 4d17086 gave SIGNOFF PASS
+(29 checks passed, nothing in `signoff/pending`), and every own check passed
+on the same routed database, the spare cell rules and the clock report in all
+three modes at SS and FF included (`runs/release_1_2.rst`). Release 1.2
+prepares the base for changes in metal layers only, with no functional
+change: spare cell groups, scan chains balanced across the clock domains, an
+ECO route that holds at its first attempt, and the traced `core_rst_n` hold
+cells (RW-1 to RW-4 in `doc/design_review.rst`).
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of the release 1.1 run of record, drawn by
+The picture is the routed layout of the release 1.2 run of record, drawn by
 `flow/routed_image.py` (KLayout, every layer).
 
 ## Targets and results
 
-Figures are from the release 1.1 run of record: `make signoff` in a clean
-clone of commit 0ce2a8a, moved to commit 30845d5 before its sign-off step
-(`runs/release_1_1.rst`), its `signoff run --record` (`runs/signoff.csv`)
-and its own checks.
+Figures are from the release 1.2 run of record: `make signoff FLOW_CORES=8`
+in a clean clone of commit 4d17086 (`runs/release_1_2.rst`), its `signoff
+run --record` (`runs/signoff.csv`), its own checks, and `make handoff-check`
+and `make rate-switch-sdf` on its database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,24 +46,82 @@ and its own checks.
 | faults of the carried window | each caught | 10 of 10 | sign-off faults |
 | cells at synthesis | about 71,000 planned (by unit in the specification) | 66,245 logic cells (71,648 with buffers and ties) | sign-off size |
 | die area and aspect | 41,800 to 43,200 um2, 1.592 to 1.608 | 42,976 um2, 1.600 (262.224 x 163.89 um) | sign-off goals |
-| utilisation | 48% at synthesis | 55.7% placed, 83,032 placed cells | sign-off placement figures |
-| setup, every mode, SS and TT | met | +16.3 ps (`func_200g`, SS), completion tag to table address | sign-off slack |
-| hold, every mode, FF, SS and TT | met | +9.6 ps (FF), `scan_out[11]` in `scan_shift` | sign-off slack |
-| slew (320 ps), capacitance | met | 0 pins over; worst slew 271.1 ps (SS) | sign-off electrical |
+| utilisation | 48% at synthesis | 55.9% placed, 83,434 placed cells (1,232 spare and tie cells among them) | sign-off placement figures |
+| setup, every mode, SS and TT | met | +29.2 ps (`func_200g`, SS), completion tag to table address | sign-off slack |
+| hold, every mode, FF, SS and TT | met | +8.4 ps (SS, `scan_shift`), `ring_in_flit[1]` to a ring output register; +9.9 ps at FF | sign-off slack |
+| slew (320 ps), capacitance | met | 0 pins over; worst slew 273.1 ps (SS) | sign-off electrical |
 | crossings | every crossing listed | 13 of 13 | sign-off crossings |
 | global route overflow, detailed route | none | 0 and 0 violations | flow logs |
 | DRC, LVS | clean | 0 markers beyond stock blocks', LVS 7 of 7 | sign-off decks |
-| static IR drop | at most 3% | 0.76% (5.3 mV) | sign-off ir |
-| power, `test=workload`, TT | recorded | 81.5 mW | sign-off power |
-| hand-off views against flat timing | no row optimistic beyond 2 ps | every row within 0.2 ps with derates | `make handoff-check` (`runs/handoff.rst`) |
-| scan | 16 chains | 16 chains, shift simulation passes | own checks |
-| core clock insertion delay, skew (SS, routed) | 350 ps, 80 ps | 343.0 ps, 56.2 ps (200G); 343.3 ps, 56.2 ps (100G) | own checks (`scripts/clock_report.tcl`) |
-| fabric and ring clocks (SS, routed) | 350 ps, 80 ps | fabric 323.0 / 45.5 ps, ring 170.1 / 12.1 ps | own checks |
-| scan clock in `scan_shift` (SS, routed) | 350 ps, 80 ps | 345.3 ps, 56.2 ps over 16,806 register and SRAM clock pins | own checks |
-| clocks at FF (routed) | 350 ps, 80 ps | core 245.7 / 47.5, fabric 222.7 / 35.5, ring 108.1 / 8.2, scan 247.4 / 51.9 ps | own checks |
+| static IR drop | at most 3% | 1.27% (8.9 mV) | sign-off ir |
+| power, `test=workload`, TT | recorded | 81.8 mW | sign-off power |
+| hand-off views against flat timing | no row optimistic beyond 2 ps | every row within 0.2 ps with derates | `make handoff-check` (`runs/release_1_2.rst`) |
+| scan chains | 16 chains, the longest at most 5% over an even split | 16 chains of 1,050 or 1,051 flops (even split 1,050.1, limit 1,102.6): 1,051 shift cycles a pattern against 1,300 in release 1.1; four steps between clock trees, no lockup latch; shift simulation passes through every chain | own checks (`tests/scan_shift.py`) |
+| spare cells | about 1% to 2% of logic cells; every point of the rows within D = 60 um of every type; placed, fixed, inputs tied, outputs open | 88 groups of 13 spares and a tie cell: 1,144 spares (1.38% of the logic); every type within 33.14 um; 5 of 5 rules | own checks (`scripts/check_spares.py`) |
+| ECO detailed route | each round at its first attempt | rounds 1 and 2 at attempt 1 (`FLW-0955`) | flow logs |
+| core clock insertion delay, skew (SS, routed) | 350 ps, 80 ps | 344.0 ps, 56.8 ps (200G); 344.6 ps, 56.8 ps (100G), over 13,177 pins with the 176 spare flops | own checks (`scripts/clock_report.tcl`) |
+| fabric and ring clocks (SS, routed) | 350 ps, 80 ps | fabric 330.3 / 45.2 ps, ring 161.5 / 16.5 ps | own checks |
+| scan clock in `scan_shift` (SS, routed) | 350 ps, 80 ps | 347.7 ps, 58.2 ps over 16,982 register and SRAM clock pins | own checks |
+| clocks at FF (routed) | 350 ps, 80 ps | core 244.2 / 45.4, fabric 226.2 / 39.5, ring 104.4 / 11.9, scan 245.9 / 48.9 ps | own checks |
 | SLVT share | at most 35% of cells | 6.3% | own checks |
-| minimum pulse width, SS, TT and FF | met | worst slack 418.1 ps (200G) and 431.5 ps (100G) at SS, 450.6 ps at TT, 460.2 ps at FF | own checks (`make -f flow/flow.mk pulse-width`) |
-| rate switch with work outstanding, SDF delays | no beat lost or duplicated, no pulse below the cells' minimum | 162 of 162 packets, 0 bytes duplicated; narrowest pulse 473 ps at a register clock pin (SS) against 50.9 ps | switch simulation with SDF from the sign-off parasitics at SS and FF (`runs/rate_switch.rst`) |
+| minimum pulse width, SS, TT and FF | met | worst slack 419.2 ps (200G) and 431.4 ps (100G) at SS, 444.3 ps at TT, 447.2 ps at FF | own checks (`make -f flow/flow.mk pulse-width`) |
+| rate switch with work outstanding, SDF delays | no beat lost or duplicated, no pulse below the cells' minimum | 162 of 162 packets, 0 bytes duplicated; narrowest pulse 463 ps at a register clock pin (SS), as at steady rate, against 40.7 ps | `make rate-switch-sdf`, SDF from the routed parasitics at SS and FF (`runs/release_1_2.rst`; method in `runs/rate_switch.rst`) |
+
+## Release 1.2
+
+Release 1.2 makes the base ready for a functional change in metal layers
+only, and answers the findings on release 1.1 (RW-1 to RW-4). The RTL is
+unchanged (commit a00907d), and the bench, mutants and faults run unchanged
+and pass.
+
+- Spare cells (RW-1): 88 groups, each of two SDFHx1, one XOR2x1, AO22x1,
+  AOI21x1, OAI21x1 and BUFx2, two NAND2x1, NOR2x1 and INVx1, and a TIELOx1,
+  placed fixed on a 21.6 um grid before global placement, clear of the
+  macro halos, the channel mouths, the pass-through bands and the pin
+  strips. They are named `spare_<type>_g<column>_<row>_<n>`, dont_touch, with
+  inputs on their group's tie net and outputs open; the spare flops' clock
+  pins hang on the core clock. The spare distance D = 60 um is derived at SS
+  from what an ECO wire carries at 937.5 MHz without a repeater, and every
+  point of the rows lies within 33.14 um of every type. A metal-only change
+  may alter M2 to M7 and V1 to V6 ("Spare cells" in the specification,
+  "Metal-only changes" in the integration notes). `scripts/check_spares.py`
+  judges the routed database in `make own-checks`, and fails on each of its
+  three bad copies (`runs/own_checks.rst`). Cost: 0.3 to 0.4 points of
+  utilisation and 11.6 uW of leakage at SS (`runs/spare_cells.rst`).
+- Balanced scan chains (RW-2): the scan flops form one list across the
+  clock domains, cut into 16 chains of 1,050 or 1,051 flops, so a pattern
+  takes 1,051 shift cycles against 1,300. The four steps between clock trees
+  have no lockup latch; their hold is met at FF in `scan_shift`. The core
+  clock mux's synchronisers end chain 15 on a second stage
+  (`runs/scan_chains.rst`).
+- ECO route (RW-3): the DRT-1231 stops came from route wires stored cut on
+  the M2 pins of scan flops. The ECO reroutes those nets before its detailed
+  route, and both rounds of the run of record routed at their first attempt
+  (`runs/eco_pin_access.rst`).
+- `core_rst_n` (RW-4): its two hold cells meet a real hold requirement in
+  test and stay (`runs/core_reset_input.rst`).
+- Clock tree: the tree builder stops the core tree's groups at 100 um below
+  the root, which brought the core clock's insertion at SS from 360.4 ps in
+  the first rebuild back to 344.0 ps (`runs/release_1_2.rst`).
+
+Deliverables, built from a clean checkout:
+
+| Deliverable | Built by | Where |
+|---|---|---|
+| routed database, GDS, final netlist | `make signoff` | `build/flow/results/asap7/lympstone_wmr/eco/` |
+| sign-off report and figures | `make signoff` (`signoff run --record`) | `build/signoff/full/`, `runs/signoff.csv` |
+| own checks | `make signoff` (`make own-checks`) | `build/flow/logs/`, `build/own_checks/` |
+| hand-off views: GDS, LEF abstract, early and late Liberty per mode at SS and FF, budgets of the asynchronous inputs per mode and corner, netlist with and without physical cells, SPEF per corner, SDC per mode and corner, pin order | `make handoff` after `make signoff` | `build/handoff/` |
+| check of the views against the block | `make handoff-check` | `build/handoff/` |
+| rate switch with SDF delays at SS and FF | `make rate-switch-sdf` after `make signoff` | `build/switch_sdf/` |
+| specification, interface, integration notes, review table | committed | `doc/` |
+
+To rebuild, run `make signoff` and then `make handoff` in a clean checkout
+with `build/` on a disk with about 40 GB free.
+
+`signoff run signoff/lympstone_wmr.toml --release` on the release 1.2
+database of record, with the records of commit 29fc1e1, gave SIGNOFF PASS
+with the release bars (30 checks passed, the 47 record figures included).
 
 ## Release 1.1
 
@@ -91,24 +146,10 @@ Release 1.1 answers the findings on release 1.0 (RV-1 to RV-5):
   release 1.0 was a zero-delay race in the bench. `test=rate_switch` catches
   mutant 19.
 
-Deliverables, built from a clean checkout:
-
-| Deliverable | Built by | Where |
-|---|---|---|
-| routed database, GDS, final netlist | `make signoff` | `build/flow/results/asap7/lympstone_wmr/eco/` |
-| sign-off report and figures | `make signoff` (`signoff run --record`) | `build/signoff/full/`, `runs/signoff.csv` |
-| own checks | `make signoff` (`make own-checks`) | `build/flow/logs/`, `build/own_checks/` |
-| hand-off views: GDS, LEF abstract, early and late Liberty per mode at SS and FF, budgets of the asynchronous inputs per mode and corner, netlist with and without physical cells, SPEF per corner, SDC per mode and corner, pin order | `make handoff` after `make signoff` | `build/handoff/` |
-| check of the views against the block | `make handoff-check` | `build/handoff/` |
-| rate switch with SDF delays at SS and FF | `make rate-switch-sdf` after `make signoff` | `build/switch_sdf/` |
-| specification, interface, integration notes, review table | committed | `doc/` |
-
-To rebuild, run `make signoff` and then `make handoff` in a clean checkout
-with `build/` on a disk with about 40 GB free.
-
-`signoff run signoff/lympstone_wmr.toml --release` on the database of record,
-with the records of commit 561e174, gave SIGNOFF PASS with the release bars
-(30 checks passed, the record figures included).
+Release 1.1 (README at commit 8d16883) stays as it was signed off then: its
+run of record was built from commit 0ce2a8a, and `signoff run --release` on
+its database, with the records of commit 561e174, gave SIGNOFF PASS with 30
+checks passed. Its figures are in `runs/release_1_1.rst`.
 
 Release 1.0 (README at commit abc4cca) stays as it was signed off then: its
 database of record was built from commit 149a85e and its release run passed
@@ -119,49 +160,50 @@ with the limits of its day. Its figures are in `runs/closure.rst`.
 The RTL is frozen at commit a00907d. Against release 1.0 (commit 87c9de7
 for its logic) only the placement unit changed.
 
-Release 1.1 stays the release of record until release 1.2 is signed off.
-Release 1.2 prepares the base for changes in metal layers only, with no
-functional change (RW-1 to RW-4 in `doc/design_review.rst`). Its run of
-record is `make signoff FLOW_CORES=8` in a clean clone of commit 7407678
-(`runs/release_1_2.rst`). What it shows, item by item:
-
-- RW-1, spare cells: 88 groups of 13 spares and a tie cell (1,144 spares,
-  1.38% of the logic), fixed on a 21.6 um grid before global placement, every
-  point of the rows within 33.1 um of every type against 60 um. The spare
-  check passes on the routed database and fails on each of its three bad
-  copies (`runs/own_checks.rst`). Cost against release 1.1: 0.3 points of
-  utilisation, 11.6 uW of leakage at SS, and no change in global route
-  overflow (`runs/spare_cells.rst`). Open until release 1.2 is signed off.
-- RW-2, scan chains: 16 chains of 1,050 or 1,051 flops against 1,299 to
-  1,300 (1,051 shift cycles a pattern, 19% fewer), four steps between clock
-  trees with no lockup latch, `scan_shift` hold met at FF (+9.9 ps) and the
-  shift simulation passing through every chain (`runs/scan_chains.rst`).
-  Open until release 1.2 is signed off.
-- RW-3, ECO route: the DRT-1231 stops came from route wires stored cut on
-  the M2 pins of scan flops, not from the placement. The ECO now reroutes
-  those nets first, and both rounds of the run of record routed at their
-  first attempt (`runs/eco_pin_access.rst`). The first round of release
-  1.1, rerun with the fix, routed at its first attempt too.
-- RW-4, `core_rst_n`: the two hold cells meet a real hold requirement in
-  test, 44 ps at FF, because the reset synchroniser sits on a core leaf
-  47 to 50 ps later than the register at the mean scan clock arrival. They
-  stay, with the path before and after in `runs/core_reset_input.rst`.
-- Open: the core clock's insertion delay at SS, 360.4 ps (`core_a`), 361.0 ps
-  (`core_b`) and 362.7 ps (scan) against 350 ps. All the late registers hang
-  from one level-2 driver of the core tree, 42.6 ps of routed wire from its
-  parent. The tree builder now stops the core tree's groups at 100 um below
-  the root (commit 7427054). Tried from the same placement and judged at
-  global route, it brought the core registers' latest arrival from 259.2 to
-  222.6 ps (release 1.1: 213.4 ps), with no overflow and timing unchanged.
-  A second rebuild with it (commit 413042b) reads 344.1 ps (`core_a`) and
-  348.1 ps (scan) at SS on its routed database before the ECO. Its ECO,
-  sign-off run and own checks have not finished, so the miss stays open.
-- `make handoff`, `make handoff-check` and `make rate-switch-sdf` (SS and
-  FF) passed on the release 1.2 database. `signoff run --release` was not
-  run on it.
+Release 1.2 is the release of record. Its run of record is `make signoff
+FLOW_CORES=8` in a clean clone of commit 4d17086 (`runs/release_1_2.rst`),
+which returned 0 after 2 h 49 min; `signoff/pending` is empty.
 
 Closed:
 
+- Sign-off of release 1.2: SIGNOFF PASS from one `make signoff` from a clean
+  checkout, 29 checks passed, nothing in `signoff/pending`, and every own
+  check passing on the same database: the clock report in all three modes at
+  SS and FF, the spare cell rules, the floorplan and scan rules, the scan
+  shift through all 16 chains, minimum pulse width, the depth and four-state
+  reset simulations.
+- RW-1, spare cells: 88 groups of 13 spares and a tie cell (1,144 spares,
+  1.38% of the logic), every point of the rows within 33.14 um of every type
+  against 60 um; the spare check passes on the routed database of record and
+  fails on each of its three bad copies (`runs/own_checks.rst`, on the first
+  rebuild's database); DRC and LVS clean with the spares in layout and
+  netlist. Cost against release 1.1: 0.3 to 0.4 points of utilisation, 11.6
+  uW of leakage at SS, no global route overflow (`runs/spare_cells.rst`).
+- RW-2, scan chains: 16 chains of 1,050 or 1,051 flops against 1,299 to
+  1,300 (1,051 shift cycles a pattern, 19% fewer), four steps between clock
+  trees with no lockup latch, `scan_shift` timing met at SS and FF (hold
+  +8.4 ps at SS, +9.9 ps at FF) and the shift simulation passing through
+  every chain (`runs/scan_chains.rst`).
+- RW-3, ECO route: the DRT-1231 stops came from route wires stored cut on
+  the M2 pins of scan flops, not from the placement. The ECO now reroutes
+  those nets first, and both rounds of the run of record routed at their
+  first attempt (`runs/eco_pin_access.rst`). The first round of release 1.1,
+  rerun with the fix, routed at its first attempt too.
+- RW-4, `core_rst_n`: the two hold cells meet a real hold requirement in
+  test, 44 ps at FF, because the reset synchroniser sits on a core leaf 47 to
+  50 ps later than the register at the mean scan clock arrival. They stay,
+  with the path before and after in `runs/core_reset_input.rst`.
+- Core clock insertion: 360.4 ps at SS in the first rebuild, from one
+  level-2 driver of the core tree 42.6 ps of routed wire from its parent.
+  The tree builder now stops the core tree's groups at 100 um below the root
+  (commit 7427054), and the run of record reads 344.0 ps (`core_a`), 344.6 ps
+  (`core_b`) and 347.7 ps (scan) at SS.
+- `make handoff` and `make handoff-check` passed on the release 1.2 database
+  of record, every row within 0.2 ps of flat timing with derates.
+- `make rate-switch-sdf` passed on the release 1.2 database of record at SS
+  and FF: 162 of 162 packets and 48 CQEs, no byte duplicated, and the
+  narrowest pulse at a sampled register clock pin 463 ps at SS, as at steady
+  rate.
 - Sign-off of release 1.1: SIGNOFF PASS from one `make signoff` from a clean
   checkout, 29 checks passed, nothing in `signoff/pending`, and every own
   check passing on the same database (`runs/release_1_1.rst`).
@@ -173,23 +215,24 @@ Closed:
   247.4 ps at FF (51.9 ps), against 155.1 and 124.1 ps of skew in release
   1.0; the clock report judges it in the own checks and fails on an
   unbalanced database (`runs/scan_clock_balance.rst`).
-- RV-3 and RV-4: `make handoff` and `make handoff-check` on the database of
-  record pass with every row within 0.2 ps of flat timing with derates; a
+- RV-3 and RV-4: `make handoff` and `make handoff-check` on the release 1.1
+  database of record pass with every row within 0.2 ps of flat timing with derates; a
   late-only view fails with output hold 313.6 ps optimistic, and each
   abstract and GDS check fails once on its bad input (`runs/handoff.rst`,
   the failing runs on a rebuild of release 1.0).
 - RV-5: mutant 19 caught by `test=rate_switch`, the latency difference
   traced to the bench, and the switch with work outstanding simulated with
-  SDF delays at SS and FF on the database of record with no beat lost or
+  SDF delays at SS and FF on the release 1.1 database of record with no beat lost or
   duplicated and no pulse narrower than at steady rate
   (`runs/rate_switch.rst`).
 - The specification, interface, review and integration documents under
   `doc/`, every review finding (DR-1 to DR-18, R2-1 to R2-5, V-1 to V-7,
-  RV-1 to RV-5) with its test or run in `doc/design_review.rst`.
-- CI (`.ci/run`) passed from a clean clone with an empty HOME on commit
-  6865af5 in 24 minutes, with the spare cells and balanced chains in the
-  flow. Later commits change the clock tree stage, which CI does not reach,
-  records, documents and this README.
+  RV-1 to RV-5, RW-1 to RW-4) with its test or run in
+  `doc/design_review.rst`.
+- CI (`.ci/run`) passed from a clean clone with an empty HOME and a bare
+  environment on commit 29fc1e1 in 31 minutes, beside the release run and
+  the rate switch simulation. Later commits change only documents, run
+  records and this README.
 
 Known weaknesses:
 
@@ -208,9 +251,9 @@ Known weaknesses:
   a BUFx4 driver and a 10 fF load were timed, the clock-tree arcs were not
   compared, the LEF was not read by a chip router, and no TT SPEF is handed
   off.
-- The delay-annotated switch drops wire delays (up to 8.5 ps at a register
+- The delay-annotated switch drops wire delays (up to 11.1 ps at a register
   clock pin), rounds delays to the kit models' 10 ps, checks no setup or
-  hold, and samples 53 register clock pins. The mutant 19 case counts the
+  hold, and samples 54 register clock pins. The mutant 19 case counts the
   edges of two synchronisers, so a change to either needs the bench changed.
 - At the stated clocks the fabric side's clear comes back before a core reset
   of four edges ends, so the core side's wait for it is exercised only by
@@ -228,6 +271,16 @@ Known weaknesses:
   steps in `doc/integration.rst` were written, not run.
 - RW-2's chains step between clock trees four times with no lockup latch.
   Their hold rests on the scan clock balance and the flow's hold repair.
+- The scan clock's insertion at SS, 347.7 ps, is 2.3 ps under its limit,
+  its latest pins in the fabric tree. The tree builder bounds only the core
+  tree's groups, and a placement change can move the fabric branch. The
+  relation between global-route and routed insertion rests on three
+  databases.
+- The spare check samples the rows every 1 um, and its three bad copies
+  were made on the first rebuild's database, not the run of record's.
+- Static IR drop rose from 0.83% in the first rebuild to 1.27% in the run of
+  record, its worst point at a level-4 core clock buffer. It is within the
+  3% limit; the cause of the rise was not traced.
 - The flow and sign-off pick the register that a port is timed against
   differently, so port hold is repaired with 10 ps of margin.
 - The unit table of the specification attributes generated cells by a
@@ -255,16 +308,16 @@ GDS, the ECO stage (two rounds) on the routed database, then the full
 `signoff run --record` and `make own-checks` (four-state reset simulation,
 depth simulations, clock report in all three modes at SS and FF, minimum
 pulse width at SS, FF and TT, the slack table, the floorplan and scan rules, the spare cell rules and the scan shift
-simulation). It took 4 hours 32 minutes on 8 threads for the release 1.1
-run of record, on a machine shared with other runs, and needs about 18 GB
-of memory in detailed route.
+simulation). It took 2 hours 49 minutes on 8 threads for the release 1.2
+run of record (4 hours 32 minutes for release 1.1, on a machine shared with
+other runs), and needs about 16 GB of memory in detailed route.
 
 `make handoff` writes the views for chip integration into `build/handoff/`
 from the routed database in `HANDOFF_RESULTS` (by default the ECO variant's
 results) and the sign-off run's parasitics: the GDS, the abstract LEF, late
 and early Liberty views of each mode at SS and FF, the netlist with and
 without physical cells, SPEF, an SDC for each mode and corner, and the pin
-order. It took 7 minutes on four threads. `make handoff-check` compares the
+order. It took 5 minutes on four threads. `make handoff-check` compares the
 abstract with the routed DEF and the GDS, and both Liberty views with flat
 timing (`runs/handoff.rst`; `doc/integration.rst` gives the views' limits).
 
