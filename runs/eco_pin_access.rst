@@ -142,7 +142,7 @@ round needed three::
      - 33 min
 
 The second round was not run on this copy. The release 1.2 run of record
-shows both rounds (*Release 1.2*). The router's own ``pin_access`` was not
+shows both rounds at their first attempt (*Release 1.2 run of record*). The router's own ``pin_access`` was not
 run apart from these detailed routes, because their pin access step already
 passed. Whether the rerouting of neighbours' nets (``FLW-0951``) is still
 needed was not tested.
