@@ -127,7 +127,9 @@ module lympstone_wmr #(
   logic         m_last;
   logic [30:0]  m_offset;
   logic [12:0]  m_len;
-  logic [7:0]   m_tag;
+  logic [8:0]   m_tag;
+  logic         read_hold;
+  logic [255:0] tag_generation;
   logic         m_cmd_last;
 
   logic         s_valid;
@@ -137,22 +139,22 @@ module lympstone_wmr #(
   logic         s_last;
   logic [30:0]  s_offset;
   logic [12:0]  s_len;
-  logic [7:0]   s_tag;
+  logic [8:0]   s_tag;
   logic         s_cmd_last;
 
   logic         final_burst_valid;
-  logic [7:0]   final_burst_tag;
+  logic [8:0]   final_burst_tag;
   logic         bresp_valid;
-  logic [7:0]   bresp_tag;
+  logic [8:0]   bresp_tag;
   logic         bresp_cmd_last;
   logic         bresp_error;
   logic         fabric_reset_event;
 
   logic         pend_push_valid;
-  logic [7:0]   pend_push_tag;
+  logic [8:0]   pend_push_tag;
   logic [23:0]  pend_push_psn;
   logic         peer_ack_valid;
-  logic [7:0]   peer_ack_tag;
+  logic [8:0]   peer_ack_tag;
   logic         peer_ack_error;
 
   logic         mreg_req;
@@ -259,6 +261,8 @@ module lympstone_wmr #(
     .rdd_tag      (rdd_tag),
     .rdd_offset   (rdd_offset),
     .rdd_last     (rdd_last),
+    .read_hold    (read_hold),
+    .tag_generation (tag_generation),
     .oos_valid    (oos_valid),
     .oos_qpn      (oos_qpn),
     .oos_psn      (oos_psn),
@@ -419,6 +423,8 @@ module lympstone_wmr #(
     .cmd_dw1            (cmd_dw1),
     .cmd_phase          (cmd_phase),
     .cmd_qpn            (cmd_qpn),
+    .read_hold          (read_hold),
+    .tag_generation     (tag_generation),
     .final_burst_valid  (final_burst_valid),
     .final_burst_tag    (final_burst_tag),
     .bresp_valid        (bresp_valid),

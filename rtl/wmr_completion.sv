@@ -14,17 +14,20 @@ module wmr_completion (
   input  logic         cmd_phase,
   input  logic [5:0]   cmd_qpn,
 
+  output logic         read_hold,
+  output logic [255:0] tag_generation,
+
   input  logic         final_burst_valid,
-  input  logic [7:0]   final_burst_tag,
+  input  logic [8:0]   final_burst_tag,
   input  logic         bresp_valid,
-  input  logic [7:0]   bresp_tag,
+  input  logic [8:0]   bresp_tag,
   input  logic         bresp_cmd_last,
   input  logic         bresp_error,
   input  logic         fabric_reset_event,
   input  logic         cmd_abort_valid,
   input  logic [7:0]   cmd_abort_tag,
   input  logic         peer_ack_valid,
-  input  logic [7:0]   peer_ack_tag,
+  input  logic [8:0]   peer_ack_tag,
   input  logic         peer_ack_error,
   input  logic [14:0]  err_status,
 
@@ -55,14 +58,14 @@ module wmr_completion (
   logic                 install_event;
   logic [7:0]           install_tag;
   logic                 bresp_event;
-  logic [7:0]           bresp_event_tag;
+  logic [8:0]           bresp_event_tag;
   logic                 bresp_event_last;
   logic                 bresp_event_error;
   logic                 ack_event;
-  logic [7:0]           ack_event_tag;
+  logic [8:0]           ack_event_tag;
   logic                 ack_event_error;
   logic                 final_event;
-  logic [7:0]           final_event_tag;
+  logic [8:0]           final_event_tag;
   logic                 reset_event;
   logic                 abort_event;
   logic [7:0]           abort_event_tag;
@@ -84,6 +87,9 @@ module wmr_completion (
   logic [255:0]         next_local_done;
   logic [255:0]         next_peer_acked;
   logic [255:0]         queue_now;
+  logic [255:0]         recent_hot;
+  logic [7:0]           recent_tag [2];
+  logic [2:0]           recent_age [2];
 
   logic [255:0]         flag_valid;
   logic [255:0]         flag_local_done;
@@ -91,6 +97,7 @@ module wmr_completion (
   logic [255:0]         flag_queued;
   logic [255:0]         flag_error;
   logic [255:0]         flag_final_issued;
+  logic [255:0]         flag_generation;
   logic [255:0]         pending;
 
   logic                 pick_enable;
@@ -126,10 +133,23 @@ module wmr_completion (
     one_hot = enable ? (256'd1 << tag) : '0;
   endfunction
 
+  // an event counts only for the command that now holds its tag: bit 8 of an
+  // event tag is the generation that the command's reads were given
+  function automatic logic [255:0] current_hot(input logic enable, input logic [8:0] tag,
+                                               input logic [255:0] valid, input logic [255:0] generation);
+    current_hot = one_hot(enable, tag[7:0]) & valid & (tag[8] ? generation : ~generation);
+  endfunction
+
   // command input register
   assign cmd_take = cmd_valid & cmd_ready;
   assign tag_busy = flag_valid[held_tag];
   assign install_fire = cmd_held & ~tag_busy & ~pick_valid;
+
+  // reads of a command held for a busy tag wait with rdd_ready low until the
+  // tag is released and its generation has moved on, so that they are given
+  // the new command's generation
+  assign read_hold = (cmd_take & flag_valid[cmd_tag]) | (cmd_held & tag_busy);
+  assign tag_generation = flag_generation;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -190,14 +210,45 @@ module wmr_completion (
   // every event of a cycle is merged before the queue test, so a final write response and a peer ACK that land
   // together queue the tag once
   assign install_hot = one_hot(install_event, install_tag);
-  assign bresp_hot = one_hot(bresp_event, bresp_event_tag);
-  assign ack_hot = one_hot(ack_event, ack_event_tag);
-  assign final_hot = one_hot(final_event, final_event_tag);
+  assign bresp_hot = current_hot(bresp_event, bresp_event_tag, flag_valid, flag_generation);
+  assign ack_hot = current_hot(ack_event, ack_event_tag, flag_valid, flag_generation);
+  assign final_hot = current_hot(final_event, final_event_tag, flag_valid, flag_generation);
   assign release_hot = one_hot(release_event, release_tag);
   assign picked_hot = one_hot(pick_valid, pick_tag);
 
   assign set_local_done = bresp_event_last ? bresp_hot : 256'd0;
-  assign fabric_failed = {256{reset_event}} & flag_valid & ~flag_local_done & ~set_local_done;
+  assign fabric_failed = {256{reset_event}} & flag_valid & ~flag_local_done & ~set_local_done & ~recent_hot;
+
+  // recent installs
+  // the fabric reset reaches this point through two synchronisers and two
+  // registers, so a command taken after a short reset has ended can be
+  // installed before the event. Installs of the last four cycles are left out:
+  // their responses reach placement only after the core side has seen the
+  // reset, and wait there, so none of their data is lost.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recent_age[0] <= 3'd7;
+      recent_age[1] <= 3'd7;
+    end else if (install_event) begin
+      recent_age[0] <= 3'd0;
+      recent_age[1] <= (recent_age[0] == 3'd7) ? 3'd7 : recent_age[0] + 3'd1;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (recent_age[i] != 3'd7) begin
+          recent_age[i] <= recent_age[i] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (install_event) begin
+      recent_tag[0] <= install_tag;
+      recent_tag[1] <= recent_tag[0];
+    end
+  end
+
+  assign recent_hot = one_hot(recent_age[0] <= 3'd3, recent_tag[0]) | one_hot(recent_age[1] <= 3'd3, recent_tag[1]);
 
   // an aborted command gets neither its final write result nor its peer ACK, so
   // both are set here. One whose final burst is issued completes normally.
@@ -221,6 +272,7 @@ module wmr_completion (
       flag_queued <= 256'd0;
       flag_error <= 256'd0;
       flag_final_issued <= 256'd0;
+      flag_generation <= 256'd0;
       pending <= 256'd0;
     end else begin
       flag_valid <= next_valid;
@@ -229,6 +281,7 @@ module wmr_completion (
       flag_queued <= (flag_queued & kept) | queue_now;
       flag_error <= (flag_error & kept) | set_error;
       flag_final_issued <= (flag_final_issued & kept) | final_hot;
+      flag_generation <= flag_generation ^ release_hot;
       pending <= (pending & ~picked_hot) | queue_now;
     end
   end
@@ -398,6 +451,7 @@ module wmr_completion (
     if (reset_seen && !rst) begin
       assert (!(spare_load && spare_valid && !out_load));
       assert (in_flight != 2'd3);
+      assert (!(install_event && recent_age[0] == 3'd0));
     end
   end
 

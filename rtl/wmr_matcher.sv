@@ -21,6 +21,8 @@ module wmr_matcher (
   input  logic [7:0]   rdd_tag,
   input  logic [30:0]  rdd_offset,
   input  logic         rdd_last,
+  input  logic         read_hold,
+  input  logic [255:0] tag_generation,
   output logic         oos_valid,
   output logic [5:0]   oos_qpn,
   output logic [23:0]  oos_psn,
@@ -33,7 +35,7 @@ module wmr_matcher (
   output logic         m_last,
   output logic [30:0]  m_offset,
   output logic [12:0]  m_len,
-  output logic [7:0]   m_tag,
+  output logic [8:0]   m_tag,
   output logic         m_cmd_last,
   input  logic         qp_flush_valid,
   input  logic [5:0]   qp_flush_qpn,
@@ -146,6 +148,7 @@ module wmr_matcher (
   logic        desc_valid;
   logic [5:0]  desc_qpn;
   logic [63:0] desc_word;
+  logic [64:0] desc_entry;
   logic        desc_push;
   logic        desc_blocked;
   logic        desc_load;
@@ -162,10 +165,10 @@ module wmr_matcher (
 
   logic        queue_head_valid;
   logic [7:0]  queue_head_key;
-  logic [63:0] queue_head_word;
+  logic [64:0] queue_head_word;
   logic [2:0]  queue_occupancy;
   logic        queue_hit;
-  logic [63:0] queue_hit_word;
+  logic [64:0] queue_hit_word;
   logic        install;
 
   assign desc_count = count[desc_qpn];
@@ -193,7 +196,8 @@ module wmr_matcher (
     end else begin
       desc_valid <= desc_load | (desc_valid & desc_blocked & ~desc_flushed);
       rdd_ready <= ~((queue_occupancy + {2'b0, desc_push} >= 3'd4)
-                     | (desc_valid_next & desc_count_next[2]));
+                     | (desc_valid_next & desc_count_next[2])
+                     | read_hold);
     end
   end
 
@@ -209,13 +213,18 @@ module wmr_matcher (
     desc_word <= {rdd_psn, rdd_offset, rdd_tag, rdd_last};
   end
 
+  // each read carries the generation of its tag, which moves on when the tag
+  // is released, so that events of an earlier command with the same tag are
+  // told apart from this one's
+  assign desc_entry = {tag_generation[desc_word[8:1]], desc_word};
+
   wmr_matcher_install_queue u_install_queue (
     .clk         (clk),
     .rst         (rst),
     .scan_en     (scan_en),
     .push        (desc_push),
     .push_key    ({desc_qpn, desc_slot}),
-    .push_word   (desc_word),
+    .push_word   (desc_entry),
     .pop         (install),
     .head_valid  (queue_head_valid),
     .head_key    (queue_head_key),
@@ -228,15 +237,26 @@ module wmr_matcher (
 
   // read tracking
   logic [63:0] track_rdata;
+  logic        track_generation [256];
+  logic        track_generation_q;
 
   assign install = ~lookup & queue_head_valid;
+
+  // the generation bit has no room in the memory word and is kept in flops
+  // beside it, read in the same cycle as the memory
+  always_ff @(posedge clk) begin
+    if (install) begin
+      track_generation[queue_head_key] <= queue_head_word[64];
+    end
+    track_generation_q <= track_generation[{s1_qpn, s1_head}];
+  end
 
   wmr_sram_256x64 u_track (
     .clk   (clk),
     .ce    (lookup | queue_head_valid),
     .we    (~lookup),
     .addr  (lookup ? {s1_qpn, s1_head} : queue_head_key),
-    .wdata (queue_head_word),
+    .wdata (queue_head_word[63:0]),
     .rdata (track_rdata)
   );
 
@@ -253,7 +273,7 @@ module wmr_matcher (
   logic         s2_in_read;
   logic         s2_count_zero;
   logic         s2_bypass;
-  logic [63:0]  s2_bypass_word;
+  logic [64:0]  s2_bypass_word;
   logic [QPS-1:0] s1_select;
   logic [QPS-1:0] s2_select;
 
@@ -307,10 +327,12 @@ module wmr_matcher (
   logic [5:0]   buffer_qpn;
   logic [255:0] buffer_row;
 
-  logic [63:0]  read_word;
+  logic [64:0]  read_word;
   logic [23:0]  read_first_psn;
   logic [30:0]  read_offset;
-  logic [7:0]   read_tag;
+  logic         read_generation;
+  logic [7:0]   read_index;
+  logic [8:0]   read_tag;
   logic         read_last;
   logic         first_or_only;
   logic         ends_read;
@@ -324,8 +346,9 @@ module wmr_matcher (
   logic [255:0] ctx_row;
   logic [31:0]  drop_count;
 
-  assign read_word = s2_bypass ? s2_bypass_word : track_rdata;
-  assign {read_first_psn, read_offset, read_tag, read_last} = read_word;
+  assign read_word = s2_bypass ? s2_bypass_word : {track_generation_q, track_rdata};
+  assign {read_generation, read_first_psn, read_offset, read_index, read_last} = read_word;
+  assign read_tag = {read_generation, read_index};
 
   assign first_or_only = s2_opcode[0] == s2_opcode[1];
   assign ends_read = s2_opcode[1];
@@ -432,7 +455,7 @@ module wmr_matcher (
   logic        response_accept;
   logic [23:0] response_index;
   logic [30:0] response_offset;
-  logic [7:0]  response_tag;
+  logic [8:0]  response_tag;
   logic        response_cmd_last;
   logic [2:0]  response_pmtu;
 
@@ -461,7 +484,7 @@ module wmr_matcher (
   logic [12:0]  s3_len;
   logic [23:0]  s3_index;
   logic [30:0]  s3_offset;
-  logic [7:0]   s3_tag;
+  logic [8:0]   s3_tag;
   logic         s3_cmd_last;
   logic [2:0]   s3_pmtu;
 

@@ -1082,6 +1082,10 @@ module lympstone_wmr_tb;
       cmd_fire = 1'b0;
       cmd_valid = 1'b0;
       void'(cmd_queue.pop_front());
+      // the monitor sees the transfer at the falling edge before it, so the time of the edge is taken here
+      if (commands[cmd_current].accepted) begin
+        commands[cmd_current].accepted_time = core_edge_time;
+      end
     end
     if (traffic_paused) begin
       return;
@@ -2571,6 +2575,8 @@ module lympstone_wmr_tb;
 
     fabric_reset_window();
     check_status_registers();
+    fabric_reset_window_with_traffic();
+    check_status_registers();
     final_burst_sweep(44);
   endtask
 
@@ -2636,6 +2642,67 @@ module lympstone_wmr_tb;
     end
     note($sformatf("%0d commands accepted after the release, %0d at or before it; first core_b edge %0.3f to %0.3f ns after the release",
                    late, early, offset_min, offset_max));
+    case_end();
+  endtask
+
+  // The same with traffic on the four queue pairs, so that CQEs are picked around the reset and can delay the
+  // install of the command taken after it. The command is created from zero to two core_b edges after the reset
+  // starts, so that it is taken at or just after the first core_b edge after the release.
+  task automatic fabric_reset_window_with_traffic();
+    int late;
+    int failed;
+    int first_edge;
+    case_begin("fabric reset window in 100G with traffic");
+    ack_delay = 6;
+    b_latency_min = 2;
+    b_latency_max = 2;
+    late = 0;
+    failed = 0;
+    first_edge = 0;
+    for (int phase = 0; phase < 16; phase++) begin
+      for (int step = 1; step <= 3; step++) begin
+        int c;
+        int edges;
+        c = -1;
+        for (int k = 0; k < 6; k++) begin
+          void'(add_simple(traffic_qpns[k % 4], random_range(1, 300), 0));
+        end
+        while (cmd_queue.size() != 0) begin
+          @(posedge core_clk);
+        end
+        wait_core(random_range(4, 24));
+        wait_fabric(phase);
+        fork
+          pulse_fabric_reset(4);
+          begin
+            @(negedge fabric_rst_n);
+            repeat (step) @(posedge core_clk);
+            c = create_command(6'd31);
+            void'(add_read(c, traffic_qpns[(phase + step) & 3], random_range(1, 300), allocate(320, 0), 1'b1));
+          end
+        join
+        wait_accepted(c);
+        edges = int'($ceil((commands[c].accepted_time - fabric_release_time) / core_b_period));
+        if (commands[c].accepted_time <= fabric_release_time) begin
+          commands[c].may_fail = 1'b1;
+        end else begin
+          late++;
+        end
+        if (edges == 1) begin
+          first_edge++;
+        end
+        drain(4000);
+        if (!commands[c].completed) begin
+          fail($sformatf("phase %0d: command accepted at core_b edge %0d from the fabric reset release never completed", phase, edges));
+        end else if (edges >= 1 && commands[c].cqe_error) begin
+          failed++;
+          fail($sformatf("phase %0d step %0d: command accepted at core_b edge %0d, %0.3f ns after the fabric reset ended, completed with error status",
+                         phase, step, edges, commands[c].accepted_time - fabric_release_time));
+        end
+      end
+    end
+    note($sformatf("%0d of 48 commands accepted after the release, %0d at the first core_b edge after it, %0d completed with error status",
+                   late, first_edge, failed));
     case_end();
   endtask
 
@@ -3639,6 +3706,115 @@ module lympstone_wmr_tb;
 
   // review cases, second part
 
+  // A command taken for a tag whose CQE still waits on cpl_ has its read sent at once. The read must wait
+  // until the tag is released, so that its write result and ACK reach this command and not the one before.
+  task automatic busy_tag_read_sent_early();
+    int first;
+    int second;
+    case_begin("read of a command taken for a busy tag");
+    cpl_ready_percent = 0;
+    first = add_simple(traffic_qpns[1], 64, 0);
+    while (!commands[first].acked || !commands[first].final_b_seen) begin
+      @(posedge core_clk);
+    end
+    wait_core(20);
+    second = create_command(6'd15);
+    commands[second].tag = commands[first].tag;
+    commands[second].force_send = 1'b1;
+    next_tag = (next_tag + 255) % 256;
+    wait_core(100);
+    if (!commands[second].waiting) begin
+      fail("the command for a busy tag was not held");
+    end
+    void'(add_read(second, traffic_qpns[2], 64, allocate(64, 0), 1'b1));
+    rdd_queue[$].force_send = 1'b1;
+    wait_core(200);
+    cpl_ready_percent = 100;
+    drain(4000);
+    if (!commands[second].completed) begin
+      fail("a command taken for a busy tag never completed");
+    end else if (commands[second].cqe_error) begin
+      fail("a command taken for a busy tag completed with error status");
+    end
+    case_end();
+  endtask
+
+  // CMD_ABORT is written while a command's only response is held back, and the response is sent d core cycles
+  // after the ring request. Where the abort acts first, the command completes with an error, its response is
+  // still written and mirrored, and its tag is reused at once. The peer then acknowledges only the aborted
+  // command's packet and every write result is released: the next command with that tag must wait for an ACK
+  // that covers its own packet.
+  task automatic abort_racing_final_response();
+    int acted;
+    case_begin("CMD_ABORT racing the final response, tag reused");
+    acted = 0;
+    for (int d = 0; d < 40; d++) begin
+      int x;
+      int y;
+      int held;
+      longint request_cycle;
+      ack_auto = 1'b0;
+      b_valid_percent = 0;
+      x = create_command(6'd16);
+      void'(add_read(x, traffic_qpns[3], random_range(1, 200), allocate(256, 0), 1'b1));
+      held = packet_queue.size() - 1;
+      packet_queue[held].not_before = 64'd1 << 40;
+      while (rdd_queue.size() != 0) begin
+        @(posedge core_clk);
+      end
+      wait_core(4);
+      commands[x].aborted = 1'b1;
+      commands[x].may_fail = 1'b1;
+      request_cycle = core_cycle;
+      foreach (packet_queue[i]) begin
+        if (packet_queue[i].command == x) begin
+          packet_queue[i].not_before = request_cycle + longint'(d);
+        end
+      end
+      reg_write(REG_CMD_ABORT, {24'd0, commands[x].tag});
+      wait_core(60);
+      if (!commands[x].completed) begin
+        // the abort came after the final burst and had no effect
+        ack_auto = 1'b1;
+        ack_queue.push_back('{psn: commands[x].final_psn, syndrome: SYNDROME_ACK, due: 0});
+        b_valid_percent = 100;
+        drain(4000);
+        continue;
+      end
+      acted++;
+      while (!commands[x].final_mirrored) begin
+        @(posedge core_clk);
+      end
+      y = create_command(6'd17);
+      commands[y].tag = commands[x].tag;
+      next_tag = (next_tag + 255) % 256;
+      void'(add_read(y, traffic_qpns[0], 96, allocate(96, 0), 1'b1));
+      while (!commands[y].final_mirrored) begin
+        @(posedge core_clk);
+      end
+      ack_queue.push_back('{psn: commands[x].final_psn, syndrome: SYNDROME_ACK, due: 0});
+      wait_core(20);
+      b_valid_percent = 100;
+      wait_core(300);
+      if (commands[y].completed) begin
+        fail($sformatf("d %0d: the next command with the aborted tag completed without an ACK of its packet", d));
+      end
+      ack_auto = 1'b1;
+      ack_queue.push_back('{psn: commands[y].final_psn, syndrome: SYNDROME_ACK, due: 0});
+      drain(4000);
+      if (!commands[y].completed || commands[y].cqe_error) begin
+        fail($sformatf("d %0d: the next command with the aborted tag did not complete with success", d));
+      end
+    end
+    ack_auto = 1'b1;
+    b_valid_percent = 100;
+    note($sformatf("the abort acted before the final burst in %0d of 40 steps", acted));
+    if (acted == 0) begin
+      fail("no step had the abort act before the final burst");
+    end
+    case_end();
+  endtask
+
   task automatic run_review_b();
     start_block(1'b0);
     program_block(3'd4);
@@ -3844,6 +4020,8 @@ module lympstone_wmr_tb;
       end
     end
     case_end();
+    busy_tag_read_sent_early();
+    abort_racing_final_response();
     check_status_registers();
   endtask
 
