@@ -249,7 +249,7 @@ Clocks
      - Asynchronous to the others. Register ring node.
    * - ``scan_clk``
      - 100 MHz
-     - Scan shift only.
+     - Scan test only. It has no effect while ``test_mode`` is 0.
 
 Both rate clocks must run in both functional modes, because the glitch-free
 mux synchronises its enables in each of them. The core ports are timed on the
@@ -422,7 +422,7 @@ three steps.
 1. Pause. Hold ``rsp_tvalid``, ``rdd_valid``, ``cmd_valid`` and
    ``ack_valid`` low and ``mir_tready`` and ``cpl_tready`` low for at least
    32 core cycles before the change, so that no transfer is in progress and
-   no ``oos_`` pulse is pending.
+   no ``oos_`` pulse is pending. Ring accesses may go on.
 2. Strap. Change ``rate_sel``. The switch takes at most three cycles of each
    rate clock (under 10 ns), and the core clock stays low meanwhile. The
    core-side neighbours move to the new rate clock.
@@ -641,13 +641,14 @@ What the chip must guarantee
 - A command's descriptor transfers on ``cmd_`` before the descriptor of its
   first read, and a read's descriptor transfers at least one cycle before the
   first beat of its first response.
+- All reads of one command are on one queue pair.
 - The transport sends no fifth read on a queue pair before the matcher has
   retired the head read. It waits for the ``rdd_`` transfer of the
   descriptor before issuing the read.
 - Each response packet has exactly ceil(``rsp_len`` / 32) beats, with its
   sideband stable over the packet.
 - EPSN and QP context words are written only while the queue pair is idle, and
-  PEER_PSN only while the mirror path is idle.
+  PEER_PSN and MIRROR_BASE only while the mirror path is idle.
 - A core reset is applied together with a reset of the transport's mirror
   queue pair and of the host's view of outstanding commands, because commands
   in flight are lost and a mirror packet may end early.

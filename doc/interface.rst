@@ -211,7 +211,8 @@ Read descriptors
      - Last read of the command.
 
 One descriptor is transferred for each RDMA READ, in the order in which the
-reads are issued on the queue pair. The first beat of the read's first
+reads are issued on the queue pair. All reads of one command are on one
+queue pair. The first beat of the read's first
 response may transfer in the cycle after the descriptor, and no earlier.
 ``rdd_ready`` is low while the install queue is full, and while the descriptor
 held in the input register belongs to a queue pair that already has four reads
@@ -812,7 +813,8 @@ A command's CQE is posted once its descriptor has been taken, it is
 local-done, and it is peer-acked. The CQE transfers on ``cpl_`` with
 ``cpl_tag`` and ``cpl_qpn`` from the command, and the tag is free from the
 cycle after that transfer. The status is ERR_STATUS[14:0] when the command
-failed and 0 otherwise. A command fails when a write result is not OKAY, when
+failed and 0 otherwise. A CQE posted before a write to ERR_STATUS may carry
+the old or the new value. A command fails when a write result is not OKAY, when
 a fabric reset finds it not local-done, when a fatal NAK retires it, or when
 its tag is written to CMD_ABORT before its final burst has been issued.
 
@@ -888,12 +890,12 @@ read 0. Counters wrap modulo 2^32. Reset values apply after a core reset.
      - CQE_COUNT
      - RO
      - 0
-     - CQEs posted.
+     - CQEs transferred on ``cpl_``.
    * - 0x007
      - ERR_COUNT
      - RO
      - 0
-     - CQEs posted with error status.
+     - CQEs of failed commands transferred on ``cpl_``.
    * - 0x008
      - CMD_SELECT
      - RW
@@ -1009,8 +1011,9 @@ port reset rises is taken once ready rises and completes normally.
    * - fabric
      - ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``pt_in_ready`` and
        ``pt_out_valid`` low. The remaining beats of a response in progress on
-       ``rsp_`` are still taken and mirrored. The first beat of a new response
-       waits until the fabric side is out of reset.
+       ``rsp_`` are still taken and mirrored. The first beats of a new
+       response can be taken on ``rsp_`` and wait inside the block until the
+       fabric side is out of reset.
    * - ring
      - A request for this node that arrives while ``ring_rst_n`` is low is
        ignored, and the response to an access in progress is lost. None is
@@ -1080,10 +1083,8 @@ Where requests meet
        traffic.
      - Returns the value of some cycle between request and response. Every
        drop, CQE and error is counted exactly once.
-   * - A ring write to PEER_PSN during traffic.
-     - A packet whose first beat transfers in the cycle of the load takes
-       either value. Every later packet counts on from the loaded value.
-       Entries already pushed keep their PSN.
+   * - A ring write to PEER_PSN or MIRROR_BASE during traffic.
+     - Not allowed.
    * - A CMD_DATA read of a tag being installed.
      - Returns the old or the new entry.
    * - A ring access for this node during a core reset.
