@@ -1012,15 +1012,19 @@ port reset rises is taken once ready rises and completes normally.
        ``rsp_`` are still taken and mirrored. The first beat of a new response
        waits until the fabric side is out of reset.
    * - ring
-     - A request for this node that arrives while ``ring_rst_n`` is low is
-       ignored, and the response to an access in progress is lost. None is
-       sent after the reset. A request that arrives in any cycle after
+     - The reset acts at the third edge at which ``ring_rst_n`` is low
+       (*Lympstone-WMR specification*, Resets). A response flit driven on
+       ``ring_out`` before that edge still leaves. The response to any other
+       access in progress is lost, that of a request that arrived at the first
+       or second low edge included, and none is sent after the reset. A
+       request for this node that arrives at a later edge while ``ring_rst_n``
+       is low is ignored. A request that arrives in any cycle after
        ``ring_rst_n`` rises, the first included, is answered, provided that
        ``ring_rst_n`` rises in step with ``clk_ring`` (with an asynchronous
        release the answer is guaranteed from the second cycle). Flits for
        other nodes are forwarded one cycle later in every cycle, reset or not,
-       so ``ring_out_valid`` is low in reset only while ``ring_in_valid`` is
-       low.
+       so from the third low edge until ``ring_rst_n`` rises
+       ``ring_out_valid`` is high only in the cycle after a flit arrives.
 
 Where requests meet
 -------------------

@@ -53,6 +53,7 @@ module wmr_ring_node (
   logic        ring_req;
   logic        ring_ack;
   logic        response_valid;
+  logic        response_send;
   logic [47:0] response_flit;
 
   // core side
@@ -91,14 +92,18 @@ module wmr_ring_node (
   // ring output, a passing flit goes ahead of a waiting response
   // The forward path has no reset, so a flit that passes in the two cycles after
   // ring_rst_n rises, while the synchronised reset is still asserted, is not lost.
+  // The response is masked by the reset, because the edge at which the reset
+  // clears response_valid would otherwise still send it.
+  assign response_send = response_valid & ~ring_rst;
+
   always_ff @(posedge ring_clk) begin
-    ring_out_valid <= in_forward | response_valid;
+    ring_out_valid <= in_forward | response_send;
   end
 
   always_ff @(posedge ring_clk) begin
     if (in_forward) begin
       ring_out_flit <= forward_flit;
-    end else if (response_valid) begin
+    end else if (response_send) begin
       ring_out_flit <= response_flit;
     end
   end

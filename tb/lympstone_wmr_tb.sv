@@ -2498,6 +2498,86 @@ module lympstone_wmr_tb;
     case_end();
   endtask
 
+  // The reset starts 0 to 15 ring cycles after a write arrives, so at some start the core half acknowledges at the
+  // second low edge and the edge at which the reset acts meets a fresh response. The write carries the value that
+  // MIRROR_BASE_LO already holds, so the model is right whether the write is executed or not.
+  task automatic ring_reset_sweep();
+    int before_reset;
+    int before_acting;
+    int lost;
+    case_begin("ring reset across a write acknowledge");
+    before_reset = 0;
+    before_acting = 0;
+    lost = 0;
+    ring_owner.get(1);
+    for (int edges = 4; edges <= 6; edges++) begin
+      for (int offset = 0; offset <= 15; offset++) begin
+        int low_edges;
+        int answers;
+
+        // write with hop 0
+        ring_request_flit = {RING_WRITE, 4'd0, REG_MIRROR_BASE_LO, 32'(model_mirror_base[31:0])};
+        ring_sent = 1'b0;
+        ring_abandoned = 1'b0;
+        ring_busy = 1'b1;
+        @(posedge ring_clk);
+        while (!ring_sent) begin
+          @(posedge ring_clk);
+        end
+
+        // reset and watch ring_out, from the arrival edge on
+        low_edges = 0;
+        answers = 0;
+        for (int cycle = 0; cycle < 40; cycle++) begin
+          if (cycle == offset) begin
+            #(RING_DRIVE_DELAY);
+            ring_rst_n = 1'b0;
+            ring_busy = 1'b0;
+            ring_abandoned = 1'b1;
+          end
+          @(negedge ring_clk);
+          if (ring_out_valid) begin
+            if (ring_out_flit[47:46] != RING_WRITE_ACK || ring_out_flit[41:32] != REG_MIRROR_BASE_LO) begin
+              fail($sformatf("unexpected ring flit %h with no flit arriving", ring_out_flit));
+            end else if (low_edges >= 3) begin
+              fail($sformatf("write acknowledge %h on ring_out after %0d edges with ring_rst_n low (reset from cycle %0d for %0d)",
+                             ring_out_flit, low_edges, offset, edges));
+            end else if (answers > 0) begin
+              fail($sformatf("write acknowledge %h sent twice (reset from cycle %0d for %0d edges)", ring_out_flit,
+                             offset, edges));
+            end else if (low_edges == 0) begin
+              before_reset++;
+            end else begin
+              before_acting++;
+            end
+            answers++;
+          end
+          @(posedge ring_clk);
+          if (!ring_rst_n) begin
+            low_edges++;
+            if (low_edges == edges) begin
+              ring_release_pending = 1'b1;
+            end
+          end
+        end
+        if (low_edges != edges) begin
+          fail($sformatf("bench: ring_rst_n low at %0d ring edges, meant %0d", low_edges, edges));
+        end
+        if (answers == 0) begin
+          lost++;
+        end
+      end
+    end
+    ring_owner.put(1);
+    note($sformatf("write acknowledges: %0d before the reset, %0d before it acted, %0d lost", before_reset,
+                   before_acting, lost));
+    if (before_reset == 0 || lost == 0) begin
+      fail("the reset sweep did not reach both sides of the acknowledge");
+    end
+    reg_expect(REG_MIRROR_BASE_LO, 32'(model_mirror_base[31:0]), 32'hffff_ffff, "MIRROR_BASE_LO after the reset sweep");
+    case_end();
+  endtask
+
   task automatic run_ring_reset();
     bit [31:0] value;
     start_block(1'b0);
@@ -2541,6 +2621,7 @@ module lympstone_wmr_tb;
     drain();
     check_status_registers();
     case_end();
+    ring_reset_sweep();
   endtask
 
   task automatic run_100g();
