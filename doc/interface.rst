@@ -1068,7 +1068,9 @@ Where requests meet
      - All three take effect.
    * - Two tags ready for their CQE in one cycle, or many after a fabric
        reset.
-     - Each gets exactly one CQE. The order among them is free.
+     - Each gets exactly one CQE. The order among them is free, but at most
+       274 CQEs of other tags transfer on ``cpl_`` between the cycle in which
+       a tag is both local-done and peer-acked and its own CQE.
    * - An ACK or NAK in the cycle of a pending-ack push.
      - Order free. The result is the same, because the peer cannot
        acknowledge a packet before it has been sent.

@@ -709,7 +709,31 @@ local-done. The queue is therefore the per-tag queued flag together with a
 picker over the 256 tags, which takes any number of tags in a cycle and can
 never overflow, because each tag is queued at most once. One CQE leaves per
 cycle at most, while at full rate commands finish at most one every two
-cycles. The order of CQEs among tags that are ready together is free.
+cycles. The order of CQEs among tags that are ready together is free, but no
+queued tag waits without bound while ``cpl_`` keeps transferring.
+
+The picker has two register stages. The tags form 16 groups of 16, and each
+group has its own 4-bit pointer. Stage 1 takes in every group the first pending
+tag at or after the group's pointer, wrapping round. Stage 2 takes the first
+group with a pending tag at or after a round-robin pointer over the groups. It
+skips the groups of the picks of the last two cycles, because stage 1 still
+shows a picked tag until its cleared pending bit has been sampled. A pick moves
+the round-robin pointer past the picked group and, one cycle later, the group's
+pointer past the picked tag, so the group is never picked from a stale pointer.
+Stage 1 is the same masked priority encoder as the group choice in stage 2,
+without the skip and the 16-way tag mux that follow it there, so stage 2 stays
+the longer of the two.
+
+The bound follows from the two pointers. While a tag T of group G is pending,
+every pick in G lies between the group's pointer and T and moves the pointer
+past itself, so G is picked at most 15 times for other tags before T. Between
+two picks of G at most 16 other groups are picked: 15 on the way from the
+round-robin pointer to G, and one more because the pointer can pass G in the
+two cycles in which G is skipped. T is therefore passed by at most
+15 + 16 x 16 = 271 picks once stage 1 shows it. Adding the pick made in the
+cycle in which its pending bit is set and the two CQEs already picked and
+waiting for ``cpl_``, at most 274 CQEs of other tags leave between the cycle in
+which a tag is queued and its own CQE.
 
 Cell count
 ~~~~~~~~~~

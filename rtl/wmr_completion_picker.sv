@@ -9,11 +9,11 @@ module wmr_completion_picker (
 
   logic [15:0]      group_any;
   logic [3:0]       group_first [16];
+  logic [3:0]       group_pointer [16];
   logic             recent_valid;
   logic [3:0]       recent_group;
   logic [15:0]      excluded;
   logic [15:0]      request;
-  logic [15:0]      request_upper;
   logic [3:0]       round_pointer;
   logic [3:0]       chosen_group;
   logic             found;
@@ -27,7 +27,13 @@ module wmr_completion_picker (
     end
   endfunction
 
-  // stage 1, first pending tag of each group of 16
+  function automatic logic [3:0] first_from(input logic [15:0] bits, input logic [3:0] start);
+    logic [15:0] upper;
+    upper = bits & ~((16'd1 << start) - 16'd1);
+    first_from = (upper != 16'd0) ? lowest_set(upper) : lowest_set(bits);
+  endfunction
+
+  // stage 1, round robin within each group of 16
   always_ff @(posedge clk) begin
     if (rst) begin
       group_any <= 16'd0;
@@ -40,7 +46,19 @@ module wmr_completion_picker (
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 16; g++) begin
-      group_first[g] <= lowest_set(pending[16*g +: 16]);
+      group_first[g] <= first_from(pending[16*g +: 16], group_pointer[g]);
+    end
+  end
+
+  // a group's pointer moves past its pick one cycle after the choice. The group is skipped until stage 1 has
+  // been computed from the new pointer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int g = 0; g < 16; g++) begin
+        group_pointer[g] <= 4'd0;
+      end
+    end else if (pick_valid) begin
+      group_pointer[pick_tag[7:4]] <= pick_tag[3:0] + 4'd1;
     end
   end
 
@@ -58,9 +76,8 @@ module wmr_completion_picker (
   end
 
   assign request = group_any & ~excluded;
-  assign request_upper = request & ~((16'd1 << round_pointer) - 16'd1);
   assign found = enable & (request != 16'd0);
-  assign chosen_group = (request_upper != 16'd0) ? lowest_set(request_upper) : lowest_set(request);
+  assign chosen_group = first_from(request, round_pointer);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -37,6 +37,9 @@ module lympstone_wmr_tb;
   localparam realtime RING_DRIVE_DELAY = 1.0;
   localparam int ERROR_LIMIT = 25;
   localparam int RING_TIMEOUT = 60;
+  // 274 CQEs may pass a queued tag. The bench counts from the write result and the ACK at the ports, up to 16
+  // cycles before the tag is queued, and one CQE can transfer in each of them.
+  localparam int CQE_PASS_LIMIT = 274 + 16;
 
   // scoreboard records
 
@@ -75,6 +78,7 @@ module lympstone_wmr_tb;
     bit aborted;
     bit abandoned;
     longint cqe_cycle;
+    int cqe_passed;
   } command_t;
 
   typedef struct {
@@ -495,6 +499,8 @@ module lympstone_wmr_tb;
   int model_oos_count = 0;
   int model_cqe_count = 0;
   int model_err_count = 0;
+  int cqe_passed_max = 0;
+  int cqe_passed_tag = -1;
 
   bit [23:0] transport_psn[64];
   longint next_offset = 64'h0010_0000;
@@ -1003,6 +1009,24 @@ module lympstone_wmr_tb;
     end
     status = cpl_tdata[127:113];
     error = status != 15'd0;
+
+    // every other command already local-done and acknowledged is passed by this CQE
+    for (int t = 0; t < 256; t++) begin
+      int d;
+      d = tag_owner[t];
+      if (t != int'(cpl_tag) && d >= 0 && commands[d].final_b_seen && commands[d].acked && !commands[d].abandoned) begin
+        commands[d].cqe_passed++;
+      end
+    end
+    if (commands[c].cqe_passed > cqe_passed_max) begin
+      cqe_passed_max = commands[c].cqe_passed;
+      cqe_passed_tag = cpl_tag;
+    end
+    if (commands[c].cqe_passed > CQE_PASS_LIMIT) begin
+      fail($sformatf("CQE for tag %0d passed by %0d CQEs of other tags while it was ready, limit %0d", cpl_tag,
+                     commands[c].cqe_passed, CQE_PASS_LIMIT));
+    end
+
     if (error) begin
       model_err_count++;
     end
@@ -2198,6 +2222,9 @@ module lympstone_wmr_tb;
       note($sformatf("mirror latency %0d to %0d core cycles over %0d responses", latency_min, latency_max, latency_count));
     end
     note($sformatf("responses that could continue a held window: %0d carried it, %0d did not", carried_count, uncarried_count));
+    if (cqe_passed_tag >= 0) begin
+      note($sformatf("most CQEs passing a ready tag: %0d, tag %0d", cqe_passed_max, cqe_passed_tag));
+    end
     if (pt_queue.size() > 0) begin
       fail($sformatf("%0d pass-through transfers never came out", pt_queue.size()));
     end
@@ -2662,7 +2689,45 @@ module lympstone_wmr_tb;
     w_ready_percent = 10;
     add_mixed(8, traffic_qpns, 1000);
     drain(80000);
+    starved_tag_case();
     check_status_registers();
+  endtask
+
+  // tag 15 waits while tags 0 to 14 of its picker group and the tags of groups 1 and 2 are reissued as soon as
+  // their CQEs release them, with cpl_ slower than the commands
+  task automatic starved_tag_case();
+    int last_command[48];
+    int issued;
+    case_begin("starved_tag");
+    mirror_ready_percent = 100;
+    cpl_ready_percent = 30;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_valid_percent = 100;
+    b_latency_min = 4;
+    b_latency_max = 4;
+    rsp_bubble_percent = 0;
+    ack_delay = 1;
+    ack_delay_max = -1;
+    rdd_burst = 1;
+    next_tag = 15;
+    void'(add_simple(traffic_qpns[0], 64, 0));
+    for (int t = 0; t < 48; t++) begin
+      last_command[t] = -1;
+    end
+    issued = 0;
+    while (issued < 600) begin
+      @(posedge core_clk);
+      for (int t = 0; t < 48 && cmd_queue.size() < 2; t++) begin
+        if (t != 15 && (last_command[t] < 0 || commands[last_command[t]].completed)) begin
+          next_tag = t;
+          last_command[t] = add_simple(traffic_qpns[issued % 4], 64, 0);
+          issued++;
+        end
+      end
+    end
+    drain(20000);
+    case_end();
   endtask
 
   // reads of read_bytes each, eight to a command and spacing bytes apart, so that no response continues another
