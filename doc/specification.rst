@@ -649,25 +649,116 @@ Fabric FIFO depth
 ~~~~~~~~~~~~~~~~~
 
 The W FIFO must take one beat per core cycle while its writer sees freed
-entries only through the synchronisers. An entry written at a core edge is
-seen by the fabric side after two fabric edges and popped at the next one,
-between 2 and 3 ns later. The pop returns through two core stages, and the
-freed entry is written at the following core edge. Counted in core cycles the
-round trip is ceil((p + 2 Tf) / Tc) + 2, where p (0 to 1 ns) is the phase of
-the first fabric edge after the write, Tf = 1.0 ns and Tc = 1.0667 ns. That is
-4 or 5 cycles. A depth of 5 covers it with no margin, provided that the
-fabric side pops in the first cycle it can.
+entries only through the synchronisers, so its depth must cover the pointer
+round trip in core cycles. Each of the two pointer crossings takes a time d
+from the edge that launches the Gray pointer to the edge of the other clock
+that can capture it in the first synchroniser stage. The write pointer leaves
+at a core edge and is captured at the first fabric edge after d, which comes a
+wait q later (0 to Tf). It passes the second stage at the next fabric edge and
+the entry is popped at the one after. The read pointer takes d back, is
+captured at the next core edge and seen one edge later, and the freed entry is
+written at the following core edge. The round trip is therefore
+ceil((2d + q + 2 Tf) / Tc) + 2 core cycles, with Tf = 1.0 ns and Tc = 1.0667 ns
+in 200G mode. The clocks are asynchronous, so every q occurs, and depth N holds
+full rate while 2d + 3 Tf is at most (N - 2) Tc.
 
-The fabric side can always do so. It reads 16/15 = 1.067 beats per core cycle,
-and its two-beat output stage (remainder and W register) holds the
-extra beat of an unaligned response without stopping the pop. A depth of 6
-would leave one entry for a pop delayed by a fabric cycle, and 7 two. With
-AXI back-pressure the FIFO fills and the input stalls, as it must. The depth
-simulation at 5 and 7 shows full rate at both ends of the range.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Depth
+     - Largest d, counted, 200G
+     - Largest d, simulated, 200G
+     - Largest d, simulated, 100G
+   * - 5
+     - 100 ps
+     - 95 ps
+     - 1,700 ps
+   * - 6
+     - 633 ps
+     - 630 ps
+     - at least 800 ps (not searched further)
+   * - 7
+     - 1,167 ps
+     - 1,200 ps
+     - at least 1,200 ps (not searched further)
+
+In 100G mode Tc is 2.1333 ns, so the 200G figures set the depth. The simulated
+figures are the largest delay, in steps of 5 ps (25 ps at depth 7, 100 ps in
+100G), at which both rates of the workload run stay at 1000 beats per kcycle.
+They agree with the count within 5 ps at depths 5 and 6. At depth 7 the rate
+first falls at 1,225 ps (999 beats per kcycle).
+
+d is made of the pointer register's clock-to-Q, the wire to the first
+synchroniser stage, that stage's setup time and the difference between the
+clock's arrival at the two flops. At SS in the release 1.2 run of record an
+SDFHx1 takes 62 ps from clock to QN and needs 26 ps of setup. Both rate-mode
+SDCs bound every pointer path from its register to the D pin of its first
+synchroniser stage at 250 ps (``set_max_delay -ignore_clock_latency``). The
+bound covers clock-to-Q, wire and setup, which leaves 162 ps for the wire and
+any buffers, against the 1000 ps that bounds the other core-fabric paths.
+
+The bound leaves out clock latency, so the arrival difference is counted on
+top of it. A common offset between the core and fabric trees only moves q,
+and over the round trip the two differences add up to the skew within the core
+tree between the write pointer register and the read pointer's first stage,
+plus the same within the fabric tree. The skew limit of 80 ps for each clock
+bounds that sum at 160 ps, which is 80 ps for each crossing. The run of record
+has core arrivals of 287.2 to 344.0 ps and fabric arrivals of 285.1 to 330.3
+ps at SS, so even a single crossing, from the latest core register to the
+earliest fabric register, differs by only 58.9 ps.
+
+With d = 250 + 80 = 330 ps the round trip is ceil(3.66 / 1.0667) + 2 = 6 core
+cycles. ``FABRIC_FIFO_DEPTH`` is therefore 6, which keeps full rate up to 630
+ps for each crossing in simulation, 300 ps above the bound's delay. Depth 5
+would need d of at most 100 ps, and the pointer register and synchroniser
+alone take 88 ps of it, so full rate at depth 5 is not met on this layout.
+Depth 7 holds full rate with the same bound.
+
+``make depth`` builds the testbench at depths 5, 6 and 7 from its own copy of
+the sources, in which every Gray pointer of the three core-fabric FIFOs
+reaches its first synchroniser stage through a transport delay of 330 ps in
+both directions. It runs the workload in 200G mode and at the 100G core period
+(``clk_core_a`` at 2.1333 ns), and fails when the built depth misses 1000
+beats per kcycle at either port. Its result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Depth
+     - 200G, local / mirror
+     - 100G, local / mirror
+     - Latency, 200G (cycles)
+   * - 5
+     - 868 / 868 (miss)
+     - 1000 / 1000
+     - 10
+   * - 6
+     - 1000 / 1000
+     - 1000 / 1000
+     - 9
+   * - 7
+     - 1000 / 1000
+     - 1000 / 1000
+     - 9
+
+The largest delays in the first table come from the same script with a list
+of delays, for example
+``python3 tests/depth_sim.py --depths 6 --modes 200g --delays-ps 625 630 635``
+(1000, 1000 and 992 beats per kcycle). The sign-off testbench runs at the
+built depth without delays and gives 1000 / 1000 with a latency of 9 cycles.
+
+The fabric side pops in the first cycle that it can. It reads 16/15 = 1.067
+beats per core cycle, and its two-beat output stage (remainder and W register)
+holds the extra beat of an unaligned response without stopping the pop. With
+AXI back-pressure the FIFO fills and the input stalls, as it must. The word
+paths keep their 1000 ps bound, because a word is read no earlier than two
+fabric edges after its write pointer is captured.
 
 The AW and B FIFOs hold one entry per burst. At full rate a burst starts at
 most every second core cycle (responses of two beats or more, plus one split
-per 4 KB). At most three entries are then in flight over the 5-cycle round
+per 4 KB). At most three entries are then in flight over the 6-cycle round
 trip, and four entries suffice.
 
 Staging buffer

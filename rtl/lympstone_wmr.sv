@@ -1,5 +1,5 @@
 module lympstone_wmr #(
-  parameter int FABRIC_FIFO_DEPTH = 5
+  parameter int FABRIC_FIFO_DEPTH = 6
 ) (
   input  logic         clk_core_a,
   input  logic         clk_core_b,
