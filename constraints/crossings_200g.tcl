@@ -21,6 +21,12 @@ set_false_path -hold -from [get_clocks core_a] -to [get_clocks fabric]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks fabric] -to [get_clocks core_a]
 # fabric to core: asynchronous clocks have no hold relation
 set_false_path -hold -from [get_clocks fabric] -to [get_clocks core_a]
+# core and fabric pointers: each Gray pointer into its first synchroniser
+# stage is bounded tighter than the other core-fabric paths, because the
+# pointer round trip sets the fabric FIFO depth. At 250 ps plus the clock
+# arrival difference, depth 6 keeps full rate (Lympstone-WMR specification,
+# Fabric FIFO depth)
+set_max_delay -ignore_clock_latency 250 -from [get_clocks {core_a fabric}] -to [get_pins {u_placement.*_fifo.wr_to_rd.stage1_q*/D u_placement.*_fifo.rd_to_wr.stage1_q*/D}]
 # ring to core: the handshake request and the address and data held with it,
 # read only after the request has passed the core synchroniser
 set_max_delay -ignore_clock_latency 1066.667 -from [get_clocks ring] -to [get_clocks core_a]

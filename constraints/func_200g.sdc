@@ -40,10 +40,3 @@ set ring_clock ring
 source constraints/interfaces.tcl
 source constraints/crossings_200g.tcl
 
-# pointer crossings
-# core and fabric pointers: each Gray pointer into its first synchroniser
-# stage is bounded tighter than the other core-fabric paths, because the
-# pointer round trip sets the fabric FIFO depth. At 250 ps plus the clock
-# arrival difference, depth 6 keeps full rate (Lympstone-WMR specification,
-# Fabric FIFO depth)
-set_max_delay -ignore_clock_latency 250 -from [get_clocks {core_a fabric}] -to [get_pins {u_placement.*_fifo.wr_to_rd.stage1_q*/D u_placement.*_fifo.rd_to_wr.stage1_q*/D}]
