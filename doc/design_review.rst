@@ -503,3 +503,95 @@ fix in metal layers alone. No finding changes the RTL.
        synchroniser's leaf is 47 to 50 ps later at FF than the reference
        register of the input budget. The requirement stands.
      - Path reports before and after; *Core reset input*
+
+Reading of release 1.2
+----------------------
+
+These faults were found on release 1.2 (commit d447b15, RTL of a00907d) by
+working cases against the interface and the specification, in both rate
+modes unless stated. Items RX-1 to RX-6 are design faults, and RX-7 is a
+target whose check was weaker than the target. Each test named below fails on
+the RTL of release 1.2 and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 25 13 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - RX-1
+     - A command taken for a tag whose CQE waits on ``cpl_`` has its read
+       answered before its install. Its write result and ACK set flags that
+       still belong to the command before it, and it never completes.
+     - serious
+     - Reads carry the generation of their tag. ``rdd_ready`` is low while a
+       command is held for a busy tag, so its reads take the new generation.
+     - Mended in RTL; in the release 1.3 rebuild.
+     - ``test=review_b``, read of a command taken for a busy tag; *Tag
+       generations*
+   * - RX-2
+     - After CMD_ABORT acts ahead of a command's final response, that
+       response's ACK and write result complete the tag's next command early
+       (17 to 21 aborts of each sweep of 40).
+     - serious
+     - Events carry the generation of their command and count only for the
+       command that holds the tag with that generation. The interface states
+       what becomes of a response accepted after the abort.
+     - Mended in RTL; in the release 1.3 rebuild.
+     - ``test=review_b``, CMD_ABORT racing the final response, tag reused;
+       *Tag generations*
+   * - RX-3
+     - The CQE picker takes the lowest pending tag of the chosen group, so a
+       ready high tag waited 30,290 core cycles while 7,774 other CQEs left.
+     - serious
+     - A round-robin pointer in each group of 16 tags; at most 274 CQEs of
+       other tags pass a ready one.
+     - Mended in RTL; in the release 1.3 rebuild.
+     - ``test=backpressure``, starved_tag, and every tag ready at once;
+       *CQE queue*
+   * - RX-4
+     - With ``mir_tready`` low, ``rsp_tready`` falls after about 20 short
+       responses, because the staging descriptors wait in a 16-entry FIFO,
+       against the 512 beats and 256 one-beat responses the buffer is sized
+       for.
+     - minor
+     - None within the plan: 256 descriptors need 13,824 bits, which no
+       memory of the eight can hold, and in flops they would add about
+       27,000 cells. The specification states the capacity that is built.
+     - Open, a listed miss.
+     - ``test=backpressure``, staging buffer absorbs a mirror stall (figures
+       ``bench_staging_absorbed_*``); *Staging buffer*
+   * - RX-5
+     - In 100G a command taken at the first ``clk_core_b`` edge after a
+       four-cycle fabric reset is installed before the fabric-reset marking
+       and completes with an error status (37 of 48 phases).
+     - minor
+     - Installs of the last four core cycles are left out of the marking.
+       The bench took a command's transfer time one edge early and never
+       judged the first edge after the release; it now takes the edge of
+       the transfer.
+     - Mended in RTL; in the release 1.3 rebuild.
+     - ``test=mode_100g``, fabric reset window, with and without traffic;
+       *Resets*
+   * - RX-6
+     - A ring response completed at the second edge with ``ring_rst_n`` low
+       leaves the node from the third edge, after the reset has acted.
+     - minor
+     - The response term of ``ring_out_valid`` and of the flit mux is held
+       low while the synchronised ring reset is asserted; forwarding is
+       unchanged.
+     - Mended in RTL; in the release 1.3 rebuild.
+     - ``test=ring_reset``, ring reset across a write acknowledge
+   * - RX-7
+     - Full rate at ``FABRIC_FIFO_DEPTH`` 5 was shown only without delays.
+       With the synchroniser's own clock-to-Q and setup on each pointer
+       crossing, depth 5 falls to 978 beats per kcycle at 110 ps.
+     - minor
+     - Built at depth 6, each pointer crossing bounded at 250 ps, and the
+       depth simulation run with 330 ps on every crossing.
+     - Mended; depth 5 is a listed miss.
+     - ``tests/depth_sim.py`` in ``make own-checks``; *Fabric FIFO depth*

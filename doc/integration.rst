@@ -641,7 +641,11 @@ What the chip must guarantee
 - A command's descriptor transfers on ``cmd_`` before the descriptor of its
   first read, and a read's descriptor transfers at least one cycle before the
   first beat of its first response.
-- All reads of one command are on one queue pair.
+- All reads of one command are on one queue pair, and all of them transfer
+  on ``rdd_`` before the next command with the same tag transfers on
+  ``cmd_``.
+- A response of an aborted command, if it is sent at all, is sent before the
+  CQE of the next command with the same tag.
 - The transport sends no fifth read on a queue pair before the matcher has
   retired the head read. It waits for the ``rdd_`` transfer of the
   descriptor before issuing the read.
@@ -678,8 +682,8 @@ sign-off command, with nothing pending. The following were not checked.
 - ASAP7 has one extraction corner, so SS, TT and FF use the same parasitics.
 - DRC ran on a sample of the die's windows, LVS traces metal and vias to the
   cell pins without device extraction, and ASAP7 has no antenna rules.
-- A fabric reset shorter than the four-cycle minimum is not safe in 100G: a
-  command accepted at the first ``clk_core_b`` edge after a three-edge reset
-  can complete with an error status. At the minimum width every command
+- A fabric reset shorter than the four-cycle minimum is outside the
+  specification and was not simulated. At the minimum width every command
   accepted after the release completes normally, which the bench simulates
-  at every phase of the two clocks (``test=mode_100g``).
+  in 100G with the reset started at 15 or 16 fabric-cycle offsets from a
+  ``clk_core_b`` edge, without and with traffic (``test=mode_100g``).

@@ -214,9 +214,10 @@ One descriptor is transferred for each RDMA READ, in the order in which the
 reads are issued on the queue pair. All reads of one command are on one
 queue pair. The first beat of the read's first
 response may transfer in the cycle after the descriptor, and no earlier.
-``rdd_ready`` is low while the install queue is full, and while the descriptor
+``rdd_ready`` is low while the install queue is full, while the descriptor
 held in the input register belongs to a queue pair that already has four reads
-counted. A read is counted from the acceptance of its descriptor until the
+counted, and while a command waits in its input register for a tag still in
+use (see Command descriptors). A read is counted from the acceptance of its descriptor until the
 matcher accepts its last or only packet, or until its queue pair is flushed
 (QP_FLUSH).
 
@@ -283,9 +284,13 @@ Command descriptors
      - core
      - Host queue pair that receives the CQE.
 
-A command's descriptor must transfer before the descriptor of its first read.
-A descriptor for a tag that is still in use is held in the input register with
-``cmd_ready`` low until that tag's CQE has transferred on ``cpl_``.
+A command's descriptor must transfer before the descriptor of its first read,
+and every read of a command transfers on ``rdd_`` before the next command with
+the same tag transfers on ``cmd_``. A descriptor for a tag that is still in use
+is held in the input register with ``cmd_ready`` low until that tag's CQE has
+transferred on ``cpl_``. From the cycle after its transfer until the tag is
+free, ``rdd_ready`` is low, so the held command's reads wait until its write
+results and ACK can no longer be taken for the command before it.
 
 Peer ACKs
 ---------
@@ -1063,11 +1068,15 @@ Where requests meet
    * - CMD_ABORT of a command whose final burst enters the AW FIFO in the same
        cycle, or has entered it before.
      - The abort has no effect and the command completes normally.
+   * - A response of an aborted command accepted after the abort.
+     - Written on ``axi_`` and mirrored on ``mir_`` like any other. Its write
+       results and the retire of its mirror packet change no command, the
+       tag's next command included.
    * - A write result of an aborted command after its CQE.
-     - Taken. If it is not OKAY, the next command with that tag gets an error
-       CQE.
+     - Taken. It changes no command.
    * - A command descriptor for a tag still in use.
-     - Held with ``cmd_ready`` low until the tag's CQE has transferred.
+     - Held with ``cmd_ready`` low until the tag's CQE has transferred, and
+       ``rdd_ready`` low from the cycle after its transfer until then.
    * - The final write result and the retire of a command in one cycle.
      - Exactly one CQE.
    * - A peer-ack retire, a final write result and a CQE transfer in one

@@ -328,7 +328,7 @@ Crossings
      - Content
    * - core
      - fabric
-     - Asynchronous FIFO of ``FABRIC_FIFO_DEPTH`` entries (5 as built,
+     - Asynchronous FIFO of ``FABRIC_FIFO_DEPTH`` entries (6 as built,
        range 5 to 7). Pointers step through the middle 2 x depth codes of the 4-bit
        reflected Gray sequence, and the wrap also changes one bit.
      - Rotated response beats (data 256, strobes of this beat 32, wrapped strobes 32, last, extra-beat flag).
@@ -514,12 +514,17 @@ core_b synchroniser in 100G. The testbench holds each short port reset low
 at exactly four rising edges of the domain's clock and checks the count.
 Four cycles leave one edge of margin against a neighbour with its own
 two-flop synchroniser. In 100G the core side can
-learn of a fabric reset only after the port reset has ended. With a port
-reset of four fabric cycles it still marks the commands in flight as failed
-before it installs a command accepted after the release, so such a command
-completes normally. With a port reset of three cycles, a command accepted at
-the first core_b edge after the release can complete with an error status
-(testbench run ``test=mode_100g``, fabric reset window).
+learn of a fabric reset only after the port reset has ended, and a command
+accepted after the release can be installed before the completion poster
+marks the commands in flight as failed. The poster therefore leaves out of
+that marking every command installed in the last four core cycles. Such a
+command was taken at most five cycles before the marking and at least one
+cycle after the core side saw the reset start, and its first response reaches
+placement no earlier than six cycles after it was taken, where it waits for
+the fabric side. None of its data is lost, so it completes normally. With a
+port reset of four fabric cycles every command accepted after the release is
+among them (testbench run ``test=mode_100g``, fabric reset window, with and
+without traffic).
 
 No port accepts a transfer while the logic behind it is in reset. Every ready
 output is low and every valid output is low during its domain's reset.
@@ -765,10 +770,21 @@ Staging buffer
 ~~~~~~~~~~~~~~
 
 The staging buffer holds 256 words of two beats, 16 KB or 512 beats. It
-decouples the mirror port from the local path. A stall of the mirror port up
-to 512 beat times (546 ns in 200G mode) is absorbed before ``rsp_tready``
-falls. Lone beats use a half word each, and a stream of one-beat responses
-fills it at 256 responses. A word is freed as soon as it has been sent.
+decouples the mirror port from the local path. Lone beats use a half word
+each. A word is freed as soon as it has been sent. The descriptor of each
+response (offset, length, tag and last-of-command mark, 54 bits) waits in a
+16-entry flop FIFO beside the words, and the buffer stops taking beats when
+either 253 words or 15 descriptors are held. A stall of the mirror port is
+therefore absorbed for 512 beat times (546 ns in 200G mode) only with
+responses of about 34 beats or more. With shorter responses ``rsp_tready``
+falls after about 20 responses, counting those in the matcher and placement,
+which falls short of the 512 beats and 256 one-beat responses that the
+staging buffer is sized for. With ``mir_tready`` held low, the testbench
+(run ``test=backpressure``) takes 231 beats of 16-beat responses, 37 beats of
+two-beat responses and 21 one-beat responses before ``rsp_tready`` stays low. Holding 256
+descriptors needs 13,824 bits. No memory of the eight has room for them, and
+as flops with their read multiplexer they would add about 27,000 cells to
+the synthesised netlist.
 Unacknowledged packets are kept and replayed by the transport, so the buffer
 never holds data until the peer ACK, which would need far more than 16 KB at
 240 Gb/s.
@@ -788,7 +804,36 @@ Pending-ack FIFO
 
 Only the final mirror packet of a command pushes an entry, and at most 256
 commands are in flight. The 256-entry FIFO therefore cannot refuse a push. Each
-64-bit word holds the tag (8 bits) and the PSN (24 bits).
+64-bit word holds the tag with its generation bit (9 bits) and the PSN (24
+bits).
+
+Tag generations
+~~~~~~~~~~~~~~~
+
+The completion poster keeps one generation bit for each tag, which changes
+when the tag is released after its CQE. A read takes its tag's generation when
+its descriptor enters the install queue. The bit has no room in the 64-bit
+read-tracking word, so it is kept in 256 flops beside the memory, addressed
+by {qpn, slot} and read in the same cycle. It travels with the response's tag
+as a ninth bit through staging, placement, both crossing FIFOs and the
+pending-ack FIFO. A final-burst notice, a write result or a retire counts only
+for a valid tag whose generation equals its own, so the late events of an
+aborted command, or of any command whose tag has since been released, change
+nothing.
+
+A command held in the input register for a tag still in use has not been
+installed, so its reads would take the generation of the command before it.
+``rdd_ready`` is therefore low from the cycle after such a command transfers
+until its tag is released. The generation then changes in the same edge as the
+tag becomes free, before any of the command's reads can be accepted. The reads
+of the command before must all have transferred already, so the hold cannot
+block them.
+
+One bit tells a command from the one before it with the same tag. A response
+of an aborted command that is held back until the tag has been released a
+second time would be taken for the command then using the tag, so the
+transport sends a response of an aborted command before the CQE of the next
+command with that tag.
 
 CQE queue
 ~~~~~~~~~
@@ -1809,5 +1854,8 @@ a command already queued for its CQE, or of a command whose final burst has
 entered the AW FIFO changes nothing.
 
 Bursts that an aborted command issued before the abort still complete on
-``axi_``. Their write results can arrive after the CQE, and one that is not
-OKAY then marks the tag's next command as failed.
+``axi_``, and a response of the command that is accepted after the abort is
+written and mirrored as usual. Their write results and the retire of the
+mirror packet carry the tag's generation from before the abort (see Tag
+generations), so they change no command, even when they arrive after the
+tag's next command has been installed.

@@ -555,6 +555,7 @@ module lympstone_wmr_tb;
   int tail_latency_max = -1;
   longint rsp_stall_cycles = 0;
   longint mirror_beats_total = 0;
+  longint rsp_beats_total = 0;
   longint local_beats_total = 0;
   longint pt_transfers = 0;
   int pt_latency_max = -1;
@@ -825,6 +826,7 @@ module lympstone_wmr_tb;
     end
     if (rsp_tvalid && rsp_tready) begin
       rsp_fire = 1'b1;
+      rsp_beats_total++;
       observe_response_beat();
     end
     if (rdd_valid && core_cycle == probe_cycle && rdd_current.force_send) begin
@@ -2838,7 +2840,77 @@ module lympstone_wmr_tb;
     add_mixed(8, traffic_qpns, 1000);
     drain(80000);
     starved_tag_case();
+    every_tag_ready_case();
+    staging_absorb_case("sixteen_beat", 512, 60);
+    staging_absorb_case("two_beat", 64, 300);
+    staging_absorb_case("one_beat", 32, 300);
     check_status_registers();
+  endtask
+
+  // With mir_tready held low and every other port ready, responses of one size are sent back to back until
+  // rsp_tready stays low. The beats taken are printed as a figure: the staging buffer is sized for 512 beats and
+  // for 256 one-beat responses, and its 16-entry descriptor FIFO falls short of both for short responses.
+  task automatic staging_absorb_case(string name, int bytes, int count);
+    longint beats_before;
+    int low_cycles;
+    case_begin($sformatf("staging buffer absorbs a mirror stall, %s responses", name));
+    mirror_ready_percent = 0;
+    cpl_ready_percent = 100;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_valid_percent = 100;
+    b_latency_min = 2;
+    b_latency_max = 2;
+    rsp_bubble_percent = 0;
+    rdd_burst = 1;
+    beats_before = rsp_beats_total;
+    for (int i = 0; i < count; i++) begin
+      void'(add_simple(traffic_qpns[i % 4], bytes, 0));
+    end
+    low_cycles = 0;
+    while (low_cycles < 200) begin
+      @(posedge core_clk);
+      low_cycles = rsp_tready ? 0 : low_cycles + 1;
+    end
+    $display("FIGURE staging_absorbed_%s_beats %0d", name, rsp_beats_total - beats_before);
+    note($sformatf("%0d beats of %s responses taken with mir_tready low", rsp_beats_total - beats_before, name));
+    mirror_ready_percent = 100;
+    drain(40000);
+    case_end();
+  endtask
+
+  // every one of the 256 tags holds a command that is local-done and acknowledged while cpl_ is held, so that
+  // each tag is queued and picked once
+  task automatic every_tag_ready_case();
+    int first;
+    case_begin("every tag ready at once");
+    mirror_ready_percent = 100;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_valid_percent = 100;
+    b_latency_min = 2;
+    b_latency_max = 2;
+    rsp_bubble_percent = 0;
+    ack_delay = 1;
+    ack_delay_max = -1;
+    rdd_burst = 1;
+    cpl_ready_percent = 0;
+    first = commands.size();
+    for (int i = 0; i < 256; i++) begin
+      void'(add_simple(traffic_qpns[i % 4], 32, 0));
+    end
+    while (cmd_queue.size() != 0 || rdd_queue.size() != 0 || packet_queue.size() != 0) begin
+      @(posedge core_clk);
+    end
+    wait_core(400);
+    cpl_ready_percent = 100;
+    drain(8000);
+    for (int c = first; c < commands.size(); c++) begin
+      if (!commands[c].completed) begin
+        fail($sformatf("tag %0d never got its CQE", commands[c].tag));
+      end
+    end
+    case_end();
   endtask
 
   // tag 15 waits while tags 0 to 14 of its picker group and the tags of groups 1 and 2 are reissued as soon as
