@@ -914,68 +914,68 @@ boundary there, so that netlist is 599 cells larger.
      - Share
      - Cells, kept as module
    * - Response matcher
-     - 20,960
-     - 19,282
-     - 4,517
+     - 23,741
+     - 21,779
+     - 4,782
      - 12
      - 2
-     - 29.3%
-     - 21,010
+     - 29.8%
+     - 23,259
    * - Placement with AXI master
-     - 12,532
-     - 11,674
-     - 3,266
-     - 8
+     - 13,411
+     - 12,471
+     - 3,620
+     - 9
      - 0
-     - 17.5%
-     - 12,842
+     - 16.8%
+     - 13,658
    * - Staging buffer
-     - 10,455
-     - 9,741
-     - 2,746
+     - 10,476
+     - 9,762
+     - 2,763
      - 20
      - 4
-     - 14.6%
-     - 10,891
+     - 13.1%
+     - 10,980
    * - Mirror transmitter
-     - 3,716
-     - 3,166
-     - 868
+     - 3,710
+     - 3,162
+     - 871
      - 2
      - 0
-     - 5.2%
-     - 3,299
+     - 4.6%
+     - 3,331
    * - Ack tracker
-     - 1,087
-     - 1,028
-     - 192
+     - 1,105
+     - 1,044
+     - 197
      - 0
      - 1
-     - 1.5%
-     - 1,127
+     - 1.4%
+     - 1,141
    * - Completion poster
-     - 13,894
-     - 12,900
-     - 2,424
+     - 18,334
+     - 16,915
+     - 2,769
      - 3
      - 1
-     - 19.4%
-     - 13,885
+     - 23.0%
+     - 19,199
    * - Register ring node
-     - 2,042
-     - 1,830
+     - 2,058
+     - 1,858
      - 409
      - 0
      - 0
-     - 2.9%
-     - 2,295
+     - 2.6%
+     - 2,329
    * - Pass-through
      - 6,819
      - 6,557
      - 2,366
      - 40
      - 0
-     - 9.5%
+     - 8.5%
      - 6,822
    * - Clock muxes and reset synchronisers
      - 41
@@ -987,20 +987,20 @@ boundary there, so that netlist is 599 cells larger.
      - -
    * - Between units
      - 102
-     - 26
+     - 25
      - 0
      - 0
      - 0
      - 0.1%
      - 76
    * - Total
-     - 71,648
-     - 66,245
-     - 16,802
-     - 88
+     - 79,797
+     - 73,614
+     - 17,791
+     - 89
      - 8
      - 100.0%
-     - 72,247
+     - 80,795
 
 The matcher's share comes mostly from state kept for each of the 64 queue
 pairs in flops: the expected PSNs alone are 1,536 flops, and the compare,

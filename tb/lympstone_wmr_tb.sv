@@ -2841,10 +2841,29 @@ module lympstone_wmr_tb;
     drain(80000);
     starved_tag_case();
     every_tag_ready_case();
+    descending_tags_case();
     staging_absorb_case("sixteen_beat", 512, 60);
     staging_absorb_case("two_beat", 64, 300);
     staging_absorb_case("one_beat", 32, 300);
     check_status_registers();
+  endtask
+
+  // one command at a time with tags 255 down to 0, so that every tag after the first in its group of 16 lies
+  // below the group's picker pointer
+  task automatic descending_tags_case();
+    case_begin("tags reused in descending order");
+    cpl_ready_percent = 100;
+    for (int t = 255; t >= 0; t--) begin
+      int c;
+      c = create_command(6'd18);
+      commands[c].tag = 8'(t);
+      void'(add_read(c, traffic_qpns[t % 4], 32, allocate(32, 0), 1'b1));
+      drain(2000);
+      if (!commands[c].completed) begin
+        fail($sformatf("tag %0d never got its CQE", t));
+      end
+    end
+    case_end();
   endtask
 
   // With mir_tready held low and every other port ready, responses of one size are sent back to back until
