@@ -874,24 +874,15 @@ which a tag is queued and its own CQE.
 Cell count
 ~~~~~~~~~~
 
-The planned size is about 71,000 synthesised cells, and it replaces the first
-estimate of about 50,000. The first synthesis of the full RTL gave 70,804
-standard cells at a fabric FIFO depth of 6. The depth was then set to 5, the
-value of the accepted range that comes nearest the first estimate, since each
-W FIFO entry costs 321 flops with their muxes, and the queue-pair flush was
-added after it. The synthesis of release 1.1 (RTL of commit a00907d, which adds the carried
-window to the placement unit, ``FABRIC_FIFO_DEPTH`` 5) gives 71,648 cells,
-of which 66,245 are logic cells and 16,802 are flops. The other 5,403 are the
-buffers and tie cells that synthesis adds. The carried window added 324
-cells and 57 flops to the placement unit against release 1.0 (RTL of commit
-87c9de7, 71,336 cells). No function was cut to come nearer
-the first estimate. The hold buffers on the SRAM inputs and the clock trees
-come on top of this figure, at placement and after, and the routed database of
-the release 1.1 run of record holds 83,032 standard cells.
-
-Full rate at depth 5 rests on the fabric side popping in the first cycle that
-it can, which the depth simulation and the workload run confirm. The outline
-was set from the first synthesis (see the first placement's run record).
+The planned size is about 71,000 synthesised cells. It replaced the first
+estimate of about 50,000 after the first synthesis of the full RTL, which gave
+70,804 cells at a fabric FIFO depth of 6. The synthesis of the release 1.3 RTL
+(commit 25c9511, ``FABRIC_FIFO_DEPTH`` 6) gives 79,797 cells, 12% above the
+plan and within the sign-off size ceiling of 100,000. Of these, 73,614 are
+logic cells and 17,791 are flops, and the other 6,183 are the buffers and tie
+cells that synthesis adds. No function was cut to come nearer the plan. The
+hold buffers on the SRAM inputs and the clock trees come on top of this
+figure, at placement and after.
 
 The table gives the cells of each unit in that netlist. Logic cells leave out
 buffers and tie cells. The clock gates are the ICGs of the RTL, before the
@@ -899,7 +890,7 @@ flow splits them into clones. The last column comes from a second synthesis
 of the same RTL by the flow's own script, with the eight units kept as
 modules (``make unit-synth``). Its Between units row is the top level, with
 the clock muxes and reset synchronisers. Logic is not optimised across a kept
-boundary there, so that netlist is 599 cells larger.
+boundary there, so that netlist is 998 cells larger.
 
 .. list-table::
    :header-rows: 1
@@ -1002,37 +993,79 @@ boundary there, so that netlist is 599 cells larger.
      - 100.0%
      - 80,795
 
+Against the release 1.2 netlist (71,648 cells at depth 5), the block has
+grown by 8,149 cells, of which 7,369 are logic cells and 989 are flops. The
+growth by unit is as follows:
+
+- Completion poster, 4,440 cells and 345 flops. It adds the 256-bit
+  generation vector, a 4-bit round-robin pointer for each of the picker's 16
+  groups of tags (64 flops), the tags and ages of the last two installs (22
+  flops) and a ninth bit in the write-result, ACK and final-burst event tags.
+  Its logic adds the generation test on each of those events and the
+  picker's search from each group's pointer.
+- Response matcher, 2,781 cells and 265 flops. It adds 256 generation flops
+  beside read tracking, with their write decode and read select, and a ninth
+  tag bit in the install queue and the pipeline. Its logic also takes a tag's
+  generation from the poster's vector when a read descriptor is accepted, and
+  holds ``rdd_ready`` low while a command waits for a busy tag.
+- Placement with AXI master, 879 cells, 354 flops and one clock gate, mostly
+  the sixth W FIFO entry (324 flops and its gate) and a ninth tag bit in the
+  burst and result FIFOs and in the AXI master's 16 in-flight tags. Full rate
+  at depth 6 with the pointer crossing delays is derived in Fabric FIFO depth.
+- Staging buffer, ack tracker, mirror transmitter and register ring node, 49
+  cells and 25 flops together, for the ninth tag bit in the staging
+  descriptor FIFO, the pending-ack entries and the mirror beat, and for the
+  ring node's masking of a response by the ring reset.
+
+The pass-through, the clock muxes and the reset synchronisers are unchanged.
+
 The matcher's share comes mostly from state kept for each of the 64 queue
-pairs in flops: the expected PSNs alone are 1,536 flops, and the compare,
+pairs in flops. The expected PSNs alone are 1,536 flops, and the compare,
 update and head selection act on all 64. The beat also passes five registers
 of 256 bits or more in the matcher (the input register and its spare in
-``u_rsp_skid``, ``s2_data``, ``s3_data`` and ``m_data``), and a 256-bit row
-buffers the QP-context update. The completion poster keeps six 256-bit flag
-vectors and the picker's pending vector, 1,792 flops, with their next-state
-logic and the picker over the 256 tags. In placement the W FIFO holds 1,605
-flops at depth 5, and the AXI master's output stage (held word, remainder and
-W register) another 825. The staging buffer's descriptor FIFO holds 848 flops
-beside its pack and hold registers. The pass-through holds an output and a skid register of 590 bits in
-each of its two slices, 2,360 flops.
+``u_rsp_skid``, ``s2_data``, ``s3_data`` and ``m_data``), a 256-bit row
+buffers the QP-context update, and the read-tracking generations are 256 more
+flops. The completion poster keeps six 256-bit flag vectors, the generation
+vector and the picker's pending vector, 2,048 flops, with their next-state
+logic and the picker over the 256 tags. In placement the W FIFO holds 1,944
+flops at depth 6, 324 for each entry, and the AXI master's output stage (held
+word, remainder and W register) another 828. The staging buffer's descriptor
+FIFO holds 864 flops beside its pack and hold registers. The pass-through
+holds an output and a skid register of 590 bits in each of its two slices,
+2,360 flops.
 
 ``scripts/unit_size.py`` made the table from the flat netlist that synthesis
 wrote (``1_2_yosys.v``), with ``make unit-size``, and its ``--groups`` listing
 gave the register figures above. Synthesis keeps the hierarchical instance
-name of every flop and clock gate, so 16,838 cells are counted by the first
-part of that name. The other 54,498 cells have generated names, and each is
-counted in the unit whose registers, memories or named signals its output
-feeds, through any chain of other unnamed cells. A cell that feeds two units
-goes with the unit named by its output net where that net keeps a hierarchical
-name, and otherwise with the unit whose registers drive it (470 cells, most of
-them the inverters behind a unit's output registers, since the flops have
-only an inverted output). The 1,999 cells that feed only output ports go with
-the unit that drives them in the same way. The 124 cells that are left, mostly
-buffers on nets that several units share and the top-level gating of the ready
-outputs by the domain resets, are counted in the row Between units. The totals
-equal the sign-off size check's figures for the same netlist (71,336 cells,
-65,946 logic cells, 16,746 registers). The attribution and the synthesis with
-kept units agree within 4% for every unit except the mirror transmitter and
-the ring node, where the attribution gives 12% more and 12% less.
+name of the clock gates, of all but five of the flops and of the cells
+instantiated in the clock muxes, so 17,884 cells are counted by the first part
+of that name. The other 61,913 cells have generated names, and each is counted
+in the unit whose registers, memories or named signals its output feeds,
+through any chain of other unnamed cells. A cell that feeds two units goes
+with the unit named by its output net where that net keeps a hierarchical
+name, and otherwise with the unit whose registers drive it, which places 1,203
+cells. Of these, 586 make the poster's select of the held command's valid
+flag, which both the poster and the matcher's ``rdd_ready`` use, and 471 are
+inverters on registers that two units read, since the flops have only an
+inverted output. The 1,939 cells that feed only output ports go with the unit
+that drives them in the same way. The 102 cells that are left, mostly buffers
+on nets that several units share and the top-level gating of the ready outputs
+by the domain resets, are counted in the row Between units. The totals equal
+the sign-off size check's figures for the same netlist (79,797 cells, 73,614
+logic cells, 17,791 registers). The attribution and the synthesis with kept
+units agree within 5% for every unit except the mirror transmitter and the
+ring node, where the attribution gives 11% more and 12% less.
+
+Synthesis reports a chip area of 20,525 um2 for this netlist, macros
+included. The macros count 9,773 um2 at their Liberty area (their footprint is
+9,983 um2) and the standard cells 10,752 um2. The outline rule puts the
+synthesised cells and macros in 48% of the core. The built core of 255.312 um
+by 159.57 um (40,740 um2) was sized for the frozen RTL (see Floorplan), and
+the current synthesis takes 50.4% of it. At 48%, with the same aspect ratio of
+1.6 and the same margins, the core would be about 261.6 um by 163.5 um
+(42,761 um2) and the die about 268.5 um by 167.8 um (45,051 um2), above the
+die-area goal of 43,200 um2. The die is kept at its built size of 262.224 um
+by 163.89 um.
 
 Repair margins
 ~~~~~~~~~~~~~~
