@@ -147,8 +147,10 @@ module wmr_completion (
 
   // reads of a command held for a busy tag wait with rdd_ready low until the
   // tag is released and its generation has moved on, so that they are given
-  // the new command's generation
-  assign read_hold = (cmd_take & flag_valid[cmd_tag]) | (cmd_held & tag_busy);
+  // the new command's generation. The cycle after a transfer is held for
+  // every command, because the tag lookup would put a 256-way mux on the
+  // path from cmd_tag to rdd_ready.
+  assign read_hold = cmd_take | (cmd_held & tag_busy);
   assign tag_generation = flag_generation;
 
   always_ff @(posedge clk) begin

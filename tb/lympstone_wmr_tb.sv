@@ -3866,11 +3866,12 @@ module lympstone_wmr_tb;
       cqes = model_cqe_count;
       errors = model_err_count;
 
-      // the descriptor is queued first, so the driver offers it in the cycle after the cmd_ transfer
+      // the descriptor is queued first, so the driver offers it in the cycle after the cmd_ transfer, where
+      // rdd_ready is low, and it transfers in the cycle after that
       c = create_command(6'd9);
       void'(add_read(c, traffic_qpns[0], 160, allocate(160, 0), 1'b1));
       drain(4000);
-      if (descriptor_cycle != commands[c].accepted_cycle + 1 || descriptor_gap_min != 1) begin
+      if (descriptor_cycle != commands[c].accepted_cycle + 2 || descriptor_gap_min != 1) begin
         fail($sformatf("timing not reached: cmd_ in cycle %0d, rdd_ in %0d, response %0d cycles after it",
                        commands[c].accepted_cycle, descriptor_cycle, descriptor_gap_min));
       end
