@@ -216,8 +216,8 @@ queue pair. The first beat of the read's first
 response may transfer in the cycle after the descriptor, and no earlier.
 ``rdd_ready`` is low while the install queue is full, while the descriptor
 held in the input register belongs to a queue pair that already has four reads
-counted, and while a command waits in its input register for a tag still in
-use (see Command descriptors). A read is counted from the acceptance of its descriptor until the
+counted, in the cycle after each ``cmd_`` transfer, and while a command waits
+in its input register for a tag still in use (see Command descriptors). A read is counted from the acceptance of its descriptor until the
 matcher accepts its last or only packet, or until its queue pair is flushed
 (QP_FLUSH).
 
@@ -288,9 +288,11 @@ A command's descriptor must transfer before the descriptor of its first read,
 and every read of a command transfers on ``rdd_`` before the next command with
 the same tag transfers on ``cmd_``. A descriptor for a tag that is still in use
 is held in the input register with ``cmd_ready`` low until that tag's CQE has
-transferred on ``cpl_``. From the cycle after its transfer until the tag is
-free, ``rdd_ready`` is low, so the held command's reads wait until its write
-results and ACK can no longer be taken for the command before it.
+transferred on ``cpl_``. ``rdd_ready`` is low in the cycle after every
+``cmd_`` transfer, and for a held command until its tag is free, so the held
+command's reads wait until its write results and ACK can no longer be taken
+for the command before it. The first read of a command can therefore transfer
+two cycles after the command at the earliest.
 
 Peer ACKs
 ---------

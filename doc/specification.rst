@@ -823,8 +823,12 @@ nothing.
 
 A command held in the input register for a tag still in use has not been
 installed, so its reads would take the generation of the command before it.
-``rdd_ready`` is therefore low from the cycle after such a command transfers
-until its tag is released. The generation then changes in the same edge as the
+``rdd_ready`` is therefore low in the cycle after every ``cmd_`` transfer and,
+for a held command, until its tag is released. The first cycle is held for
+every command because knowing whether the tag is busy there would put a
+256-way lookup between ``cmd_tag`` and the ``rdd_ready`` register. It costs
+one descriptor slot for each command, which the read rates of the bench do
+not show beyond one beat per kcycle. The generation then changes in the same edge as the
 tag becomes free, before any of the command's reads can be accepted. The reads
 of the command before must all have transferred already, so the hold cannot
 block them.
