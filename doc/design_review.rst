@@ -94,7 +94,7 @@ First review
        fabric path missed timing after placement. That change was held to
        this case by the runs named here.
      - ``test=workload`` with unaligned offsets (local throughput figure), the
-       depth simulation at 5 and 7
+       depth simulation at 5, 6 and 7 with the pointer crossing delays
    * - DR-8
      - Installs ahead of lookups. Four descriptors in a burst delayed a
        waiting response by four cycles (latency 13), and descriptor pairs

@@ -1319,7 +1319,8 @@ are estimated at 7,000 to 8,000 um2, which gives a core of about 242 um by
 M7.
 
 The core is 255.312 um by 159.57 um, 48% of it filled by the synthesised
-cells and macros of the frozen RTL. The die adds eight rows (2.16 um) above
+cells and macros of the RTL of release 1.2. The RTL of release 1.3 fills 50.4%
+of it (see Cell count), and the die is kept at its built size. The die adds eight rows (2.16 um) above
 and below the core and 64 sites (3.456 um) to the east and west, which
 makes it 262.224 um by 163.89 um, 42,976 um2 at an aspect ratio of 1.600.
 The wider east and west margins bring the ratio to 1.6, since an equal ring
