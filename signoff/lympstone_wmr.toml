@@ -101,8 +101,8 @@ reason = "the cross-coupled rate-clock enables, each synchronised in the other r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_placement.word_fifo.wr_gray_q", "u_placement.word_fifo.rd_gray_q", "u_placement.burst_fifo.wr_*_q", "u_placement.burst_fifo.rd_*_q", "u_placement.result_fifo.wr_*_q", "u_placement.result_fifo.rd_*_q"]
-reason = "Gray pointers of the three core-fabric FIFOs, each bit into a two-flop synchroniser (Lympstone-WMR specification, Crossings). Bit 3 of a pointer and bit 3 of its index are equal, and synthesis keeps one register for both under either name, so the burst and result FIFO entries take either."
+from = ["u_placement.word_fifo.wr_*_q", "u_placement.word_fifo.rd_*_q", "u_placement.burst_fifo.wr_*_q", "u_placement.burst_fifo.rd_*_q", "u_placement.result_fifo.wr_*_q", "u_placement.result_fifo.rd_*_q"]
+reason = "Gray pointers of the three core-fabric FIFOs, each bit into a two-flop synchroniser (Lympstone-WMR specification, Crossings). Bit 3 of a pointer and bit 3 of its index are equal, and synthesis keeps one register for both under either name, so every FIFO's entry takes either."
 
 [[crossing]]
 scheme = "qualified"
