@@ -250,6 +250,27 @@ without macros.
      - 0
      - 0
      - 12,632
+   * - Release 1.3, first attempt (*Release 1.3 run of record*)
+     - 1194588
+     - clock trees, stopped
+     - -38.2 at the margin
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - Release 1.3 rebuild (*Release 1.3 run of record*)
+     - db44eda
+     - ``make signoff`` from a clean clone of db44eda, sign-off run
+       (``crossings`` failed on the configuration)
+     - +17.7 (flow)
+     - +9.7 (flow)
+     - 0
+     - +4.5 (flow)
+     - 0
+     - 0
+     - not read
 
 *Hand-off views* (``handoff.rst``) records the early and late views of
 release 1.1, the budgets of the asynchronous inputs, and their check on the
@@ -309,6 +330,11 @@ missed its limit, the cause and the tree builder's fix, the second, whose
 build folder was lost before its sign-off run finished, and the run of
 record, with its stages, sign-off figures, own checks, hand-off check, rate
 switch and release run.
+
+*Release 1.3 run of record* (``release_1_3.rst``) gives the first attempt
+at release 1.3, stopped at the clock tree stage on the ``rdd_ready`` path,
+and the rebuild from commit db44eda with its stages, the ``crossings``
+failure of its sign-off run and the corrected configuration.
 
 *Spare cells* (``spare_cells.rst``) gives the placement trial of the spare
 cell groups from the release 1.1 synthesis, their cost against release 1.1

@@ -1,0 +1,126 @@
+Release 1.3 run of record
+=========================
+
+Release 1.3 carries the RTL that mends RX-1 to RX-3 and RX-5 to RX-7 of the
+design review, at ``FABRIC_FIFO_DEPTH`` 6 with each Gray pointer crossing
+bounded at 250 ps. The die, floorplan and flow scripts are those of release
+1.2. It was built by ``make signoff FLOW_CORES=8`` in a clean clone with
+``build/`` on a local disk under /var/cache.
+
+First attempt
+-------------
+
+A clean clone of commit 1194588 reached the clock tree stage. Its setup
+repair stopped 38.2 ps short of its 35 ps margin on one endpoint::
+
+    final | 0 | 429 | 35 | 9 | 12 | +0.0% | -38.227 | ... | 5 | u_matcher.rdd_ready$_SDFF_PP0_/D
+
+The path ran from ``cmd_tag`` through a 256-way lookup of the tag's valid
+flag, which held ``rdd_ready`` low only when the command's tag was busy, and
+``cmd_`` enters on the west edge while the flags sit in the completion poster
+on the east side. The run was stopped there. Commit db44eda holds
+``rdd_ready`` low in the cycle after every ``cmd_`` transfer instead, without
+the lookup, and the bench case that expected a command's first read in the
+cycle after the command now expects it one cycle later. In the run of record
+the same stage ends at +35.1 ps against the margin, worst setup +33.2 ps.
+
+Run of record
+-------------
+
+A clean clone of commit db44eda, started at 01:42 UTC. Commit af6594f and
+the commits before 05e7faa differ from it in documents only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Stage
+     - Time (min)
+     - Result
+   * - Synthesis
+     - 2
+     - 79,797 cells, 73,614 logic cells, 17,791 flops (71,648, 66,245 and
+       16,802 in release 1.2)
+   * - Floorplan and placement
+     - 20
+     - 59% of the core with the macros after placement, against 55% in
+       release 1.2 at the same stage
+   * - Clock trees
+     - 20
+     - setup +33.2 ps and hold -5.6 ps at the flow's estimates, the hold miss
+       in the scan clock's group at three pointer synchroniser inputs
+       (the flow's SDC leaves ``scan_en`` free); met at global route
+   * - Global route
+     - 20
+     - no overflow; setup +35.0 ps and hold +10.0 ps against the margins
+       after repair, 914 hold cells; 62% of the core
+   * - Detailed route
+     - 37
+     - 0 violations, 872,752 um of wire (748,593 um in release 1.2)
+   * - Final report, base
+     - 9
+     - setup -3.7 ps on 7 ``core_a`` endpoints, hold -3.1 ps (``core_a``)
+       and -3.9 ps (``scan``), two corners in one session
+   * - ECO, first round
+     - 30
+     - 24 slew repairs, 10 setup endpoints (14 cells resized, 13 of them to a
+       faster Vt), 152 hold cells; 55 nets with a wire cut on a pin, 2,275
+       nets of changed cells and 13,550 neighbours rerouted; routed at the
+       first attempt; setup +17.7 ps, hold +4.6 ps after extraction
+   * - ECO, second round
+     - 25
+     - 3 slew repairs, 1 setup endpoint, 36 hold cells; 41 cut nets, 73
+       changed nets and 1,248 neighbours rerouted; routed at the first
+       attempt
+   * - Final report and GDS of the ECO
+     - 8
+     - setup +9.7 ps (``fabric``), hold +4.5 ps (``scan``), the pointer
+       bound's group +22.5 ps, two corners in one session; 107,126 cells
+   * - Sign-off run
+     - see below
+     - FAIL in ``crossings`` alone among the checks that had finished
+   * - Own checks
+     - see below
+     - running when this record was written
+
+Both ECO rounds printed their attempt counts::
+
+    [INFO FLW-0955] eco round 1: detailed route attempts 1
+    [INFO FLW-0955] eco round 2: detailed route attempts 1
+
+Utilisation rose with the RTL: 62% of the core with the macros after global
+route, against 56% in release 1.2 on the same die. The floorplan rules hold
+utilisation to 46% to 62%.
+
+Sign-off
+--------
+
+The run's ``crossings`` check found one crossing with no entry, in both rate
+modes::
+
+    fail unlisted/func_200g: 1 crossings with no [[crossing]] entry:
+      u_placement.word_fifo.rd_index_q[3] (fabric) to
+      u_placement.word_fifo.rd_to_wr.stage1_q[3] (core_a)
+
+Bit 3 of a pointer equals bit 3 of its index, and synthesis keeps one
+register for both. At depth 5 it kept the W FIFO's under the Gray name; at
+depth 6 it keeps the read pointer's under the index name. The burst and
+result FIFO entries already took either name; commit 05e7faa makes the W FIFO
+entry do the same. ``signoff run --only lock,crossings`` on the same
+database with that configuration passes 13 of 13. The full ``signoff run
+--record`` on the database with commit 05e7faa's configuration was started
+at 05:12 UTC and had not finished when this record was written, so release
+1.3 is not signed off here.
+
+Every other check of the first run that had reported by 05:17 UTC passed:
+lock, placement, size, structure, design, grid, bench, equiv, coverage, lvs,
+parasitics, electrical, slack (54 of 54), corners, power, macros, routing,
+ir, gatesim, drc, rtl and mutants; rebuilt, frozen and antenna had nothing
+to judge. Its remaining checks were still running.
+
+CI
+--
+
+``.ci/run`` with an empty HOME and a bare environment (``env -i``) passed on
+commit af6594f in 37 min 43 s at ``FLOW_CORES=4``, beside the flow, and on
+commit 25c9511 in 36 min 9 s.

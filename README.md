@@ -13,12 +13,17 @@ of 262.224 um by 163.89 um with eight SRAM macros, timed at 937.5 MHz (SS,
 Release 1.2 is **signed off** and is the release of record. One `make
 signoff FLOW_CORES=8` from a clean clone of commit 4d17086 gave SIGNOFF PASS
 (29 checks passed, nothing in `signoff/pending`), and every own check passed
-on the same routed database, the spare cell rules and the clock report in all
-three modes at SS and FF included (`runs/release_1_2.rst`). Release 1.2
-prepares the base for changes in metal layers only, with no functional
-change: spare cell groups, scan chains balanced across the clock domains, an
-ECO route that holds at its first attempt, and the traced `core_rst_n` hold
-cells (RW-1 to RW-4 in `doc/design_review.rst`).
+on the same routed database (`runs/release_1_2.rst`).
+
+Release 1.3 mends the RTL faults found on release 1.2 (RX-1 to RX-7 in
+`doc/design_review.rst`) and is **not yet signed off**. Its layout was
+rebuilt by `make signoff FLOW_CORES=8` from a clean clone of commit db44eda
+(`runs/release_1_3.rst`). That run's sign-off failed one check, `crossings`,
+because the sign-off configuration named the W FIFO's bit-3 pointer register
+by only one of its two names; commit 05e7faa corrects the entry, and
+`crossings` then passes 13 of 13 on the same database. The full sign-off run
+on that database with the corrected configuration was not finished when this
+README was written. The figures below stay those of release 1.2 until it is.
 
 ![routed layout](runs/routed.png)
 
@@ -37,7 +42,7 @@ and `make rate-switch-sdf` on its database.
 | local write rate, 4 KB responses | at least 1000 beats per kcycle | 1000 | sign-off bench, `test=workload` |
 | mirror rate | at least 1000 beats per kcycle | 1000 | sign-off bench, `test=workload` |
 | mirror latency, first beat to first beat | at most 12 core cycles | 9 | sign-off bench, `test=workload` |
-| full rate at FABRIC_FIFO_DEPTH 5 and 7 | 1000 / 1000 | 1000 / 1000, latency 9 at both | own checks (depth simulation) |
+| full rate at FABRIC_FIFO_DEPTH 5 and 7 | 1000 / 1000 | 1000 / 1000, latency 9 at both, simulated without crossing delays (with them, depth 5 gives 868 in 200G; see Release 1.3) | own checks (depth simulation) |
 | aligned 2-beat responses | at least 990 | 1000 | sign-off bench, `test=short_unaligned` |
 | contiguous responses of 2 to 14 beats at offset 12 | at least 990 | 999 to 1001 (2 and 8 beats: 1000) | sign-off bench, `test=short_unaligned` |
 | unrelated unaligned responses (bound, DR-12) | 711 derived for 2 beats | 711 | sign-off bench, `test=short_unaligned` |
@@ -66,6 +71,50 @@ and `make rate-switch-sdf` on its database.
 | SLVT share | at most 35% of cells | 6.3% | own checks |
 | minimum pulse width, SS, TT and FF | met | worst slack 419.2 ps (200G) and 431.4 ps (100G) at SS, 444.3 ps at TT, 447.2 ps at FF | own checks (`make -f flow/flow.mk pulse-width`) |
 | rate switch with work outstanding, SDF delays | no beat lost or duplicated, no pulse below the cells' minimum | 162 of 162 packets, 0 bytes duplicated; narrowest pulse 463 ps at a register clock pin (SS), as at steady rate, against 40.7 ps | `make rate-switch-sdf`, SDF from the routed parasitics at SS and FF (`runs/release_1_2.rst`; method in `runs/rate_switch.rst`) |
+
+## Release 1.3
+
+Release 1.3 mends the faults found on release 1.2 (RX-1 to RX-7 in
+`doc/design_review.rst`). Each mend has a bench case that fails on the RTL of
+release 1.2 and passes now.
+
+- Tag generations (RX-1, RX-2): each tag has a generation bit that changes
+  when the tag is released. A read takes it when its descriptor enters the
+  install queue (256 flops beside the read-tracking memory), and it travels
+  with the tag through staging, placement, both crossing FIFOs and the
+  pending-ack FIFO. A final-burst notice, write result or retire counts only
+  for the command that now holds its tag with that generation. `rdd_ready`
+  is low in the cycle after every `cmd_` transfer and, for a command held for
+  a busy tag, until the tag is free. A command taken for a busy tag now
+  completes, and a response of an aborted command, with its write results
+  and ACK, changes no other command ("Tag generations" in the
+  specification).
+- CQE picker (RX-3): a round-robin pointer in each group of 16 tags, so at
+  most 274 CQEs of other tags pass a ready one ("CQE queue").
+- Fabric-reset marking (RX-5): commands installed in the last four core
+  cycles are left out, so a command taken at the first `clk_core_b` edge
+  after a reset of the minimum width completes normally. The bench took a
+  command's transfer one edge early and so never judged that edge; it now
+  does.
+- Ring reset (RX-6): no response flit leaves the node once the ring reset
+  has acted; forwarding is unchanged.
+- Fabric FIFO depth (RX-7): built at 6. Each Gray pointer crossing is bounded
+  at 250 ps, and the depth simulation runs every pointer crossing with 330 ps
+  of delay (the bound and 80 ps of clock arrival difference): depth 6 and 7
+  at 1000 beats per kcycle in both modes, depth 5 at 868 in 200G, a listed
+  miss ("Fabric FIFO depth").
+- Staging capacity (RX-4) is not mended and stays a listed miss: with
+  `mir_tready` low, `rsp_tready` falls after about 20 short responses (the
+  bench takes 231 beats of 16-beat responses, 37 beats of two-beat responses
+  and 21 one-beat responses), because the descriptors wait in a 16-entry
+  FIFO, against the 512 beats and 256 one-beat responses the buffer is
+  sized for. Holding 256 descriptors needs 13,824 bits: no memory of the
+  eight has room, and as flops they would add about 27,000 cells.
+- Documents: the interface states CQE_COUNT and ERR_COUNT at the `cpl_`
+  transfer, when ERR_STATUS is taken, one queue pair per command, PEER_PSN and
+  MIRROR_BASE only while the mirror path is idle, ring accesses during a
+  rate switch, `scan_clk` in functional use and the first beats of a
+  response around a fabric reset.
 
 ## Release 1.2
 
@@ -157,8 +206,8 @@ with the limits of its day. Its figures are in `runs/closure.rst`.
 
 ## Status
 
-The RTL is frozen at commit a00907d. Against release 1.0 (commit 87c9de7
-for its logic) only the placement unit changed.
+The RTL of release 1.3 is that of commit db44eda (release 1.2: a00907d).
+Release 1.2 is the release of record until release 1.3 is signed off.
 
 Release 1.2 is the release of record. Its run of record is `make signoff
 FLOW_CORES=8` in a clean clone of commit 4d17086 (`runs/release_1_2.rst`),
@@ -236,6 +285,25 @@ Closed:
 
 Known weaknesses:
 
+- Release 1.3 misses two aims, listed as misses: the staging buffer absorbs
+  a mirror stall of only about 20 short responses (RX-4, above), and depth 5
+  runs at 868 beats per kcycle in 200G with the pointer crossing delays
+  counted (depth 6 is built).
+- A generation is one bit, so it tells a command only from the one before
+  it with the same tag. A response of an aborted command must reach `rsp_`
+  before the CQE of the tag's next command (integration notes, What the chip
+  must guarantee); later it would count for the command then using the tag.
+- The protocol models (`make model`) have no CMD_ABORT and no command taken
+  for a busy tag, so the generation rule rests on the bench cases.
+- `rdd_ready` is low in the cycle after every `cmd_` transfer, which costs
+  one descriptor slot for each command (unrelated unaligned 2-beat responses
+  run at 710 beats per kcycle against 711 before).
+- Until release 1.3 the bench took a command's transfer time one core edge
+  early, so the fabric reset window case never judged the first edge after
+  the release; the four-cycle claim of earlier releases rested on that case.
+- The 250 ps pointer bound is met with little to spare where hold cells for
+  `scan_shift` sit on a pointer path (path delay group +8.7 ps after the first
+  ECO round); the depth simulation runs 330 ps a crossing.
 - Contiguous rates other than 8 beats are measured with single-packet reads
   of one command, each starting where the one before ended, since the
   smallest PMTU is 256 bytes. A core reset during a held window has no
@@ -260,8 +328,8 @@ Known weaknesses:
   running the fabric clock at 250 MHz (`test=core_reset`).
 - The final-burst notice that would land in the cycle of the fabric-reset
   event cannot occur, so a fault that drops it cannot be caught.
-- Port resets below the minimum of four cycles are not safe (the fabric
-  reset window case of `test=mode_100g`, run on a copy of the bench).
+- Port resets below the minimum of four cycles are outside the
+  specification and are not simulated.
 - The ECO keeps its retry after DRT-1231 as a guard, and a round that still
   stops after four attempts fails the flow. The check for cut wires covers
   pins drawn above M1 only.
