@@ -276,12 +276,13 @@ Closed:
   (`runs/rate_switch.rst`).
 - The specification, interface, review and integration documents under
   `doc/`, every review finding (DR-1 to DR-18, R2-1 to R2-5, V-1 to V-7,
-  RV-1 to RV-5, RW-1 to RW-4) with its test or run in
+  RV-1 to RV-5, RW-1 to RW-4, RX-1 to RX-7) with its test or run in
   `doc/design_review.rst`.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME and a bare
-  environment on commit 29fc1e1 in 31 minutes, beside the release run and
-  the rate switch simulation. Later commits change only documents, run
-  records and this README.
+  environment on commit af6594f (release 1.3 RTL) in 38 minutes at
+  `FLOW_CORES=4`, beside the release 1.3 flow. Later commits change only
+  documents, run records, this README and the sign-off configuration's
+  crossing entry.
 
 Known weaknesses:
 
