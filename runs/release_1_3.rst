@@ -112,11 +112,27 @@ database with that configuration passes 13 of 13. The full ``signoff run
 at 05:12 UTC and had not finished when this record was written, so release
 1.3 is not signed off here.
 
-Every other check of the first run that had reported by 05:17 UTC passed:
-lock, placement, size, structure, design, grid, bench, equiv, coverage, lvs,
-parasitics, electrical, slack (54 of 54), corners, power, macros, routing,
-ir, gatesim, drc, rtl and mutants; rebuilt, frozen and antenna had nothing
-to judge. Its remaining checks were still running.
+The run ended ``SIGNOFF FAIL``, 26 checks passed, with ``crossings``,
+``clocks`` and ``faults`` failed and frozen, antenna, rebuilt, levels and
+record not applicable (record wrote 48 figures). Every other check passed,
+slack with 54 of 54 items and goals with 10 of 10.
+
+``clocks`` found clock slew over its 60 ps limit at TT, in all three modes::
+
+    fail slew/func_200g/TT: 65.725 ps (at most 60),
+      u_passthrough.u_south.gen_group[9].out_q[578]$_DFF_P_/CLK; 14 of 17967 pins over
+
+The same pins meet the limit at SS and FF. The cause was not traced in this
+session; the item stands in ``signoff/pending``.
+
+``faults`` could not apply one of its ten patches::
+
+    error carry_hold_limit_late: patch exited with 1: 1 out of 1 hunk FAILED
+
+The patch's context holds the burst and result widths of the placement unit,
+which the ninth tag bit changed. The patch is regenerated with the same
+change to ``HOLD_LIMIT`` (all ten apply again with ``patch --dry-run``). The
+second sign-off run, started before this was found, still had the old patch.
 
 CI
 --

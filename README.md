@@ -16,14 +16,23 @@ signoff FLOW_CORES=8` from a clean clone of commit 4d17086 gave SIGNOFF PASS
 on the same routed database (`runs/release_1_2.rst`).
 
 Release 1.3 mends the RTL faults found on release 1.2 (RX-1 to RX-7 in
-`doc/design_review.rst`) and is **not yet signed off**. Its layout was
-rebuilt by `make signoff FLOW_CORES=8` from a clean clone of commit db44eda
-(`runs/release_1_3.rst`). That run's sign-off failed one check, `crossings`,
-because the sign-off configuration named the W FIFO's bit-3 pointer register
-by only one of its two names; commit 05e7faa corrects the entry, and
-`crossings` then passes 13 of 13 on the same database. The full sign-off run
-on that database with the corrected configuration was not finished when this
-README was written. The figures below stay those of release 1.2 until it is.
+`doc/design_review.rst`) and is **not signed off**. Its layout was rebuilt
+by `make signoff FLOW_CORES=8` from a clean clone of commit db44eda
+(`runs/release_1_3.rst`), and its sign-off run gave SIGNOFF FAIL with 26
+checks passed and three failed:
+
+- `clocks`: clock slew at TT of 65.725 ps against 60 ps at 14 of 17,967
+  clock pins, in all three modes (met at SS and FF). This is a miss of the
+  layout, listed in `signoff/pending`; its cause was not traced.
+- `crossings`: the configuration named the W FIFO's bit-3 pointer register
+  by one of its two names. Commit 05e7faa corrects the entry, and
+  `crossings` passes 13 of 13 on the same database.
+- `faults`: one fault patch no longer applied to the placement unit. It is
+  regenerated with the same change.
+
+A second sign-off run on the same database with the corrected crossing entry
+was started before the fault patch was regenerated. The figures below stay
+those of release 1.2, the release of record.
 
 ![routed layout](runs/routed.png)
 
