@@ -22,8 +22,10 @@ by `make signoff FLOW_CORES=8` from a clean clone of commit db44eda
 checks passed and three failed:
 
 - `clocks`: clock slew at TT of 65.725 ps against 60 ps at 14 of 17,967
-  clock pins, in all three modes (met at SS and FF). This is a miss of the
-  layout, listed in `signoff/pending`; its cause was not traced.
+  clock pins, in all three modes (met at SS and FF). The pins are the 14
+  sinks of one pass-through output clock gate, placed about 26 um from them
+  with its gated net unbuffered. This is a miss of the layout, listed in
+  `signoff/pending`; the fix is in the clock tree stage and needs a rebuild.
 - `crossings`: the configuration named the W FIFO's bit-3 pointer register
   by one of its two names. Commit 05e7faa corrects the entry, and
   `crossings` passes 13 of 13 on the same database.
