@@ -127,8 +127,7 @@ one net, ``u_passthrough.u_south.gen_group[9].out_clk``, driven by that
 group's output clock gate (an ICGx5 at 164.05 um, 15.39 um). Its flops lie
 between 185.8 and 190.9 um in x and 29.4 and 34.3 um in y, so the gate sits
 about 22 um west and 14 um south of them, and the gated net has no buffer
-(read from the routed database with OpenDB). The tree builder balances to
-the gate's input and leaves the gate where placement put it. The item stands
+(read from the routed database with OpenDB). The item stands
 in ``signoff/pending``; placing a clock gate beside its sinks, or
 buffering a gated net of that length, is a change to the clock tree stage
 and needs a rebuild.
