@@ -147,3 +147,26 @@ CI
 ``.ci/run`` with an empty HOME and a bare environment (``env -i``) passed on
 commit af6594f in 37 min 43 s at ``FLOW_CORES=4``, beside the flow, and on
 commit 25c9511 in 36 min 9 s.
+
+Own checks
+----------
+
+Read from the ``make own-checks`` output of the same ``make signoff`` (the
+list was incomplete when this record was written):
+
+- four-state reset simulation: RESET XSIM PASS;
+- depth simulation: DEPTH SIM PASS (depth 6 at 1000 in both modes with 330 ps
+  on every pointer crossing; depth 5 at 868 in 200G, a listed miss);
+- clock report at SS: core_a 348.4 / 66.9 ps, core_b 348.7 / 66.9 ps,
+  fabric 346.8 / 47.3 ps, ring 160.5 / 13.3 ps (insertion / skew) in the
+  functional modes; in ``scan_shift`` the scan clock misses::
+
+      scan_shift scan         17971        364.0        284.1      79.9   311.3 to 334.3  MISS
+      scan_shift scan          3682        364.0        316.7      47.3   fabric tree
+      [ERROR FLW-0941] 1 clock figures over their limits in scan_shift at SS
+
+  Release 1.2 had 2.3 ps to spare here, with the same latest pins in the
+  fabric tree, which the tree builder does not bound. The item stands in
+  ``signoff/pending``;
+- clock report at FF: every figure met (core 244.8 / 53.3 ps, scan 254.4 /
+  61.2 ps); SLVT cells 6,955 of 107,126 (6.5%).

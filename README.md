@@ -32,8 +32,11 @@ checks passed and three failed:
 - `faults`: one fault patch no longer applied to the placement unit. It is
   regenerated with the same change.
 
-A second sign-off run on the same database with the corrected crossing entry
-was started before the fault patch was regenerated. The figures below stay
+The own clock report misses too: the scan clock reaches 364.0 ps at SS in
+`scan_shift` against 350 ps, its latest pins in the fabric tree (release 1.2
+had 2.3 ps to spare there), listed in `signoff/pending`. A third sign-off
+run on the same database, with the corrected crossing entry and fault
+patch, was running when this README was written. The figures below stay
 those of release 1.2, the release of record.
 
 ![routed layout](runs/routed.png)
