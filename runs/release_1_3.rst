@@ -151,8 +151,8 @@ commit 25c9511 in 36 min 9 s.
 Own checks
 ----------
 
-Read from the ``make own-checks`` output of the same ``make signoff`` (the
-list was incomplete when this record was written):
+Read from the ``make own-checks`` output of the same ``make signoff``, which
+returned 2 after 244 min:
 
 - four-state reset simulation: RESET XSIM PASS;
 - depth simulation: DEPTH SIM PASS (depth 6 at 1000 in both modes with 330 ps
@@ -170,3 +170,13 @@ list was incomplete when this record was written):
   ``signoff/pending``;
 - clock report at FF: every figure met (core 244.8 / 53.3 ps, scan 254.4 /
   61.2 ps); SLVT cells 6,955 of 107,126 (6.5%).
+- minimum pulse width: FLW-0954 in both rate modes at SS, FF and TT. The
+  script found no register clock pin to check on ``core_a`` and ``fabric``
+  and only the two mux synchronisers on ``core_b``, 147 pins in all
+  against every register pin in release 1.2; every pin it checked met (worst
+  492.5 ps, ``func_100g`` at SS). The cause was not traced; the item stands
+  in ``signoff/pending``;
+- floorplan rules: 55 passed, 0 failed (utilisation within 46% to 62%);
+- spare cells: 5 of 5 rules, every type within 33.14 um against 60 um;
+- scan shift: SCAN SHIFT PASS through 16 chains of 1,111 or 1,112 flops
+  (even split 1,111.9, limit 1,167.5), 1,432 scan cycles.

@@ -34,7 +34,10 @@ checks passed and three failed:
 
 The own clock report misses too: the scan clock reaches 364.0 ps at SS in
 `scan_shift` against 350 ps, its latest pins in the fabric tree (release 1.2
-had 2.3 ps to spare there), listed in `signoff/pending`. A third sign-off
+had 2.3 ps to spare there), and the pulse-width script checked no
+register clock pin of the core and fabric clocks (FLW-0954), both listed in
+`signoff/pending`. The floorplan rules (55 of 55), spare rules (5 of 5),
+scan shift, depth and reset simulations pass. A third sign-off
 run on the same database, with the corrected crossing entry and fault
 patch, was running when this README was written. The figures below stay
 those of release 1.2, the release of record.
