@@ -260,17 +260,17 @@ without macros.
      - not run
      - not run
      - not read
-   * - Release 1.3 rebuild (*Release 1.3 run of record*)
+   * - Release 1.3 rebuild, SIGNOFF OPEN (*Release 1.3 run of record*)
      - db44eda
-     - ``make signoff`` from a clean clone of db44eda, sign-off run
-       (``crossings`` failed on the configuration)
-     - +17.7 (flow)
+     - ``make signoff`` from a clean clone of db44eda; sign-off run with
+       the configuration of 2171eba (clock slew at TT open)
+     - +17.7
      - +9.7 (flow)
      - 0
-     - +4.5 (flow)
+     - +5.5
      - 0
      - 0
-     - not read
+     - 15,219
 
 *Hand-off views* (``handoff.rst``) records the early and late views of
 release 1.1, the budgets of the asynchronous inputs, and their check on the

@@ -148,6 +148,61 @@ CI
 commit af6594f in 37 min 43 s at ``FLOW_CORES=4``, beside the flow, and on
 commit 25c9511 in 36 min 9 s.
 
+Sign-off run with the corrected configuration
+---------------------------------------------
+
+``signoff run --record`` in a clean clone of commit 2171eba, on the
+database of the rebuild (``-D results=... -D final=...`` naming its base and
+ECO folders), gave::
+
+    SIGNOFF OPEN lympstone_wmr (not signed off): 28 passed; open: clocks;
+      not applicable: frozen, antenna, rebuilt, levels, record
+
+``crossings`` passed 13 of 13 and ``faults`` 10 of 10. ``clocks`` failed only
+on the TT clock slew that stands in ``signoff/pending``. A run started from
+commit 05e7faa, before the fault patch was regenerated, was stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (``runs/signoff.csv``)
+     - Release 1.2
+     - Release 1.3
+   * - setup, worst (SS, ``func_200g``)
+     - +29.2 ps
+     - +17.7 ps
+   * - hold, worst
+     - +8.4 ps (SS, ``scan_shift``), +9.9 ps at FF
+     - +5.5 ps (FF, ``scan_shift``)
+   * - clock slew, worst
+     - within 60 ps
+     - 65.7 ps at TT (open)
+   * - static IR drop
+     - 1.27%
+     - 1.18% (8.3 mV)
+   * - power, ``test=workload``
+     - 81.8 mW
+     - 84.3 mW
+   * - placed cells, utilisation
+     - 83,434, 55.9%
+     - 107,126, 62.2%
+   * - cell area
+     - 12,632 um2
+     - 15,219 um2
+   * - wire
+     - 749,531 um
+     - 874,963 um
+   * - coverage, mutants
+     - 99.3% / 98.7%, 30 of 30 and 20 of 20
+     - 99.3% / 98.7%, 30 of 30 and 20 of 20
+   * - DRC, LVS
+     - 0 beyond stock, 7 of 7
+     - 0 beyond stock, 7 of 7
+
+The 107,126 placed cells against 83,434 in release 1.2 were not broken down
+by kind in this session.
+
 Own checks
 ----------
 

@@ -17,41 +17,39 @@ on the same routed database (`runs/release_1_2.rst`).
 
 Release 1.3 mends the RTL faults found on release 1.2 (RX-1 to RX-7 in
 `doc/design_review.rst`) and is **not signed off**. Its layout was rebuilt
-by `make signoff FLOW_CORES=8` from a clean clone of commit db44eda
-(`runs/release_1_3.rst`), and its sign-off run gave SIGNOFF FAIL with 26
-checks passed and three failed:
+by `make signoff FLOW_CORES=8` from a clean clone of commit db44eda, and
+`signoff run --record` on that database with the configuration of commit
+2171eba gave SIGNOFF OPEN: 28 checks passed, one open
+(`runs/release_1_3.rst`):
 
 - `clocks`: clock slew at TT of 65.725 ps against 60 ps at 14 of 17,967
   clock pins, in all three modes (met at SS and FF). The pins are the 14
   sinks of one pass-through output clock gate, placed about 26 um from them
-  with its gated net unbuffered. This is a miss of the layout, listed in
-  `signoff/pending`; the fix is in the clock tree stage and needs a rebuild.
-- `crossings`: the configuration named the W FIFO's bit-3 pointer register
-  by one of its two names. Commit 05e7faa corrects the entry, and
-  `crossings` passes 13 of 13 on the same database.
-- `faults`: one fault patch no longer applied to the placement unit. It is
-  regenerated with the same change.
+  with its gated net unbuffered. It is listed in `signoff/pending`; the fix
+  is in the clock tree stage and needs a rebuild.
 
-The own clock report misses too: the scan clock reaches 364.0 ps at SS in
-`scan_shift` against 350 ps, its latest pins in the fabric tree (release 1.2
-had 2.3 ps to spare there), and the pulse-width script checked no
-register clock pin of the core and fabric clocks (FLW-0954), both listed in
-`signoff/pending`. The floorplan rules (55 of 55), spare rules (5 of 5),
-scan shift, depth and reset simulations pass. A third sign-off
-run on the same database, with the corrected crossing entry and fault
-patch, was running when this README was written. The figures below stay
-those of release 1.2, the release of record.
+The first sign-off run of the rebuild also failed `crossings` (the W FIFO
+pointer's bit-3 register was named by one of its two names, corrected in
+05e7faa) and `faults` (one patch no longer applied, regenerated in 2171eba).
+Two own checks miss, both in `signoff/pending`: the scan clock reaches
+364.0 ps at SS in `scan_shift` against 350 ps, its latest pins in the fabric
+tree (release 1.2 had 2.3 ps to spare there), and the pulse-width script
+checked no register clock pin of the core and fabric clocks (FLW-0954). The
+floorplan rules (55 of 55), spare rules (5 of 5), scan shift, depth and
+reset simulations pass. The figures below stay those of release 1.2, the
+release of record; release 1.3's are in its run record.
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed layout of the release 1.2 run of record, drawn by
+The picture is the routed layout of the release 1.3 rebuild (commit db44eda), drawn by
 `flow/routed_image.py` (KLayout, every layer).
 
 ## Targets and results
 
 Figures are from the release 1.2 run of record: `make signoff FLOW_CORES=8`
 in a clean clone of commit 4d17086 (`runs/release_1_2.rst`), its `signoff
-run --record` (`runs/signoff.csv`), its own checks, and `make handoff-check`
+run --record` (`runs/signoff.csv` as of commit 29fc1e1; the file now holds
+release 1.3's figures), its own checks, and `make handoff-check`
 and `make rate-switch-sdf` on its database.
 
 | Target | Specification | Measured | Run |
