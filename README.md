@@ -90,7 +90,7 @@ and `make rate-switch-sdf` on its database.
 ## Release 1.3
 
 Release 1.3 mends the faults found on release 1.2 (RX-1 to RX-7 in
-`doc/design_review.rst`). Each mend has a bench case that fails on the RTL of
+`doc/design_review.rst`). Each RTL mend has a bench case that fails on the RTL of
 release 1.2 and passes now.
 
 - Tag generations (RX-1, RX-2): each tag has a generation bit that changes
