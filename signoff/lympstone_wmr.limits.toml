@@ -117,12 +117,13 @@ figure = "bench_contiguous_8_beat_beats_per_kcycle"
 min = 990
 
 # outline, from the frozen RTL: 48% of the core holds its synthesised cells
-# and macros (about 19,500 um2), and the die is 1.6 times as wide as tall
+# and macros (about 20,500 um2 at the RTL of release 1.3), and the die is 1.6
+# times as wide as tall
 
 [[goal]]
 figure = "die_area_um2"
-min = 41800
-max = 43200
+min = 44300
+max = 45800
 
 [[goal]]
 figure = "die_aspect"
