@@ -4053,6 +4053,215 @@ module lympstone_wmr_tb;
     case_end();
   endtask
 
+  // packets of a command taken out of the response queue, to be sent later in an order of the case's choosing
+  task automatic hold_packets(input int c, ref packet_t held[$]);
+    packet_t kept[$];
+    foreach (packet_queue[i]) begin
+      if (packet_queue[i].command == c) begin
+        held.push_back(packet_queue[i]);
+      end else begin
+        kept.push_back(packet_queue[i]);
+      end
+    end
+    packet_queue = kept;
+  endtask
+
+  task automatic send_packets(ref packet_t held[$]);
+    foreach (held[i]) begin
+      held[i].not_before = 0;
+      packet_queue.push_back(held[i]);
+    end
+    held.delete();
+  endtask
+
+  task automatic wait_until_written(input int c);
+    while (commands[c].bursts_expected == 0 || commands[c].bursts_expected != commands[c].bursts_done + b_pending(c)) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic int b_pending(int c);
+    int count;
+    count = 0;
+    foreach (b_queue[i]) begin
+      if (b_queue[i].command == c) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A command aborted with its response held back, then two more commands on its tag, brings the tag back to
+  // the aborted command's generation when that is counted in one bit. The aborted command's response goes
+  // after the second command's packet, so its write result and its retire are still to come when the third
+  // command is installed. Variant 1 acknowledges the aborted command's packet alone and then releases every
+  // write result. Variant 2 releases the aborted command's write result alone and then acknowledges the third
+  // command's packet. The third command must wait for its own write result and for an ACK of its own packet.
+  task automatic aborted_response_after_two_reuses(input int variant);
+    int x;
+    int y;
+    int z;
+    packet_t held[$];
+    case_begin($sformatf("aborted response outlives two reuses of its tag, variant %0d", variant));
+    ack_auto = 1'b0;
+
+    x = create_command(6'd20);
+    commands[x].tag = 8'd60;
+    void'(add_read(x, traffic_qpns[0], random_range(1, 200), allocate(256, 0), 1'b1));
+    hold_packets(x, held);
+    while (rdd_queue.size() != 0) begin
+      @(posedge core_clk);
+    end
+    wait_core(4);
+    commands[x].aborted = 1'b1;
+    commands[x].must_fail = 1'b1;
+    reg_write(REG_CMD_ABORT, {24'd0, commands[x].tag});
+    while (!commands[x].completed) begin
+      @(posedge core_clk);
+    end
+
+    // next command on the tag, written and mirrored but not acknowledged
+    y = create_command(6'd21);
+    commands[y].tag = 8'd60;
+    void'(add_read(y, 6'd4, 96, allocate(96, 0), 1'b1));
+    while (!commands[y].final_mirrored || !commands[y].final_b_seen) begin
+      @(posedge core_clk);
+    end
+
+    // the aborted response, with write results held from here on
+    b_valid_percent = 0;
+    send_packets(held);
+    while (!commands[x].final_mirrored) begin
+      @(posedge core_clk);
+    end
+    wait_until_written(x);
+    ack_queue.push_back('{psn: commands[y].final_psn, syndrome: SYNDROME_ACK, due: 0});
+    while (!commands[y].completed) begin
+      @(posedge core_clk);
+    end
+    if (commands[y].cqe_error) begin
+      fail("the command after the aborted one completed with error status");
+    end
+
+    z = create_command(6'd22);
+    commands[z].tag = 8'd60;
+    void'(add_read(z, 6'd5, 64, allocate(64, 0), 1'b1));
+    while (!commands[z].final_mirrored) begin
+      @(posedge core_clk);
+    end
+    wait_until_written(z);
+    wait_core(20);
+
+    if (variant == 1) begin
+      ack_queue.push_back('{psn: commands[x].final_psn, syndrome: SYNDROME_ACK, due: 0});
+      wait_core(40);
+      b_valid_percent = 100;
+      wait_core(300);
+      if (commands[z].completed) begin
+        fail("the third command on the tag completed without an ACK of its own packet");
+      end
+      ack_queue.push_back('{psn: commands[z].final_psn, syndrome: SYNDROME_ACK, due: 0});
+    end else begin
+      foreach (b_queue[i]) begin
+        if (b_queue[i].command == z) begin
+          b_queue[i].due = 64'd1 << 40;
+        end
+      end
+      b_valid_percent = 100;
+      while (b_pending(x) != 0) begin
+        @(posedge core_clk);
+      end
+      ack_queue.push_back('{psn: commands[z].final_psn, syndrome: SYNDROME_ACK, due: 0});
+      wait_core(300);
+      if (commands[z].completed) begin
+        fail("the third command on the tag completed before its own write result");
+      end
+      foreach (b_queue[i]) begin
+        if (b_queue[i].command == z) begin
+          b_queue[i].due = 0;
+        end
+      end
+    end
+
+    ack_auto = 1'b1;
+    drain(4000);
+    if (!commands[z].completed || commands[z].cqe_error) begin
+      fail("the third command on the tag did not complete with success");
+    end
+    case_end();
+  endtask
+
+  // A descriptor that waits in the input register as the fifth read of its queue pair while its command is
+  // aborted and the tag taken by the next command must keep the aborted command's generation. Its response,
+  // sent once the queue pair's reads drain, is acknowledged and written before the next command's response
+  // is sent.
+  task automatic aborted_read_waiting_in_input_register();
+    int w;
+    int x;
+    int z;
+    packet_t held_w[$];
+    packet_t held_x[$];
+    packet_t held_z[$];
+    case_begin("descriptor of an aborted command waits while its tag is reused");
+
+    w = create_command(6'd23);
+    if (commands[w].tag == 8'd30) begin
+      commands[w].tag = 8'd31;
+    end
+    for (int r = 0; r < 4; r++) begin
+      void'(add_read(w, traffic_qpns[0], 64, allocate(64, 0), r == 3));
+    end
+    hold_packets(w, held_w);
+    x = create_command(6'd24);
+    commands[x].tag = 8'd30;
+    wait_accepted(x);
+    void'(add_read(x, traffic_qpns[0], 64, allocate(64, 0), 1'b1));
+    rdd_queue[$].force_send = 1'b1;
+    hold_packets(x, held_x);
+    while (rdd_queue.size() != 0) begin
+      @(posedge core_clk);
+    end
+    wait_core(8);
+    if (rdd_ready) begin
+      fail("rdd_ready high with a fifth descriptor waiting for its queue pair");
+    end
+
+    commands[x].aborted = 1'b1;
+    commands[x].must_fail = 1'b1;
+    reg_write(REG_CMD_ABORT, {24'd0, commands[x].tag});
+    while (!commands[x].completed) begin
+      @(posedge core_clk);
+    end
+
+    z = create_command(6'd25);
+    commands[z].tag = 8'd30;
+    wait_accepted(z);
+    void'(add_read(z, 6'd5, 96, allocate(96, 0), 1'b1));
+    hold_packets(z, held_z);
+    wait_core(20);
+
+    // the queue pair drains, then the waiting read is installed and answered
+    send_packets(held_w);
+    while (rdd_queue.size() != 0) begin
+      @(posedge core_clk);
+    end
+    send_packets(held_x);
+    while (!commands[x].acked || b_pending(x) != 0 || commands[x].bursts_done != commands[x].bursts_expected) begin
+      @(posedge core_clk);
+    end
+    wait_core(300);
+    if (commands[z].completed) begin
+      fail("the command on the reused tag completed before its response was sent");
+    end
+
+    send_packets(held_z);
+    drain(4000);
+    if (!commands[z].completed || commands[z].cqe_error) begin
+      fail("the command on the reused tag did not complete with success");
+    end
+    case_end();
+  endtask
+
   task automatic run_review_b();
     start_block(1'b0);
     program_block(3'd4);
@@ -4260,6 +4469,11 @@ module lympstone_wmr_tb;
     case_end();
     busy_tag_read_sent_early();
     abort_racing_final_response();
+    program_qp(6'd4, 3'd4, 24'h40_0000);
+    program_qp(6'd5, 3'd4, 24'hff_fffa);
+    aborted_response_after_two_reuses(1);
+    aborted_response_after_two_reuses(2);
+    aborted_read_waiting_in_input_register();
     check_status_registers();
   endtask
 
