@@ -127,9 +127,9 @@ module lympstone_wmr #(
   logic         m_last;
   logic [30:0]  m_offset;
   logic [12:0]  m_len;
-  logic [8:0]   m_tag;
+  logic [9:0]   m_tag;
   logic         read_hold;
-  logic [255:0] tag_generation;
+  logic [511:0] tag_generation;
   logic         m_cmd_last;
 
   logic         s_valid;
@@ -139,22 +139,22 @@ module lympstone_wmr #(
   logic         s_last;
   logic [30:0]  s_offset;
   logic [12:0]  s_len;
-  logic [8:0]   s_tag;
+  logic [9:0]   s_tag;
   logic         s_cmd_last;
 
   logic         final_burst_valid;
-  logic [8:0]   final_burst_tag;
+  logic [9:0]   final_burst_tag;
   logic         bresp_valid;
-  logic [8:0]   bresp_tag;
+  logic [9:0]   bresp_tag;
   logic         bresp_cmd_last;
   logic         bresp_error;
   logic         fabric_reset_event;
 
   logic         pend_push_valid;
-  logic [8:0]   pend_push_tag;
+  logic [9:0]   pend_push_tag;
   logic [23:0]  pend_push_psn;
   logic         peer_ack_valid;
-  logic [8:0]   peer_ack_tag;
+  logic [9:0]   peer_ack_tag;
   logic         peer_ack_error;
 
   logic         mreg_req;

@@ -6,10 +6,10 @@ module wmr_ack_tracker (
   input  logic [23:0] ack_psn,
   input  logic [7:0]  ack_syndrome,
   input  logic        pend_push_valid,
-  input  logic [8:0]  pend_push_tag,
+  input  logic [9:0]  pend_push_tag,
   input  logic [23:0] pend_push_psn,
   output logic        peer_ack_valid,
-  output logic [8:0]  peer_ack_tag,
+  output logic [9:0]  peer_ack_tag,
   output logic        peer_ack_error
 );
 
@@ -26,7 +26,7 @@ module wmr_ack_tracker (
 
   // push register
   logic        push_valid;
-  logic [32:0] push_entry;
+  logic [33:0] push_entry;
 
   // memory part of the queue
   logic [8:0]  write_pointer;
@@ -43,10 +43,10 @@ module wmr_ack_tracker (
 
   // head prefetch, slot 0 is the head
   logic [HEAD_DEPTH-1:0] head_valid;
-  logic [32:0]           head_entry [HEAD_DEPTH];
+  logic [33:0]           head_entry [HEAD_DEPTH];
   logic                  head_room;
   logic                  fill;
-  logic [32:0]           fill_entry;
+  logic [33:0]           fill_entry;
 
   // retire decision
   logic        head_cover;
@@ -131,13 +131,13 @@ module wmr_ack_tracker (
     .ce    (memory_write | memory_read),
     .we    (memory_write),
     .addr  (memory_write ? write_pointer[7:0] : read_pointer[7:0]),
-    .wdata ({31'd0, push_entry}),
+    .wdata ({30'd0, push_entry}),
     .rdata (memory_rdata)
   );
 
   // head slots
   assign fill = read_pending | bypass;
-  assign fill_entry = read_pending ? memory_rdata[32:0] : push_entry;
+  assign fill_entry = read_pending ? memory_rdata[33:0] : push_entry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -229,7 +229,7 @@ module wmr_ack_tracker (
 
   always_ff @(posedge clk) begin
     if (retire) begin
-      peer_ack_tag <= head_entry[0][32:24];
+      peer_ack_tag <= head_entry[0][33:24];
       peer_ack_error <= held_fatal;
     end
   end

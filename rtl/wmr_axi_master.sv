@@ -17,11 +17,11 @@ module wmr_axi_master (
   output logic burst_ready,
   input  logic [25:0] burst_block,
   input  logic [7:0] burst_len,
-  input  logic [8:0] burst_tag,
+  input  logic [9:0] burst_tag,
   input  logic burst_cmd_last,
   output logic result_valid,
   input  logic result_ready,
-  output logic [8:0] result_tag,
+  output logic [9:0] result_tag,
   output logic result_cmd_last,
   output logic result_error,
   output logic axi_awvalid,
@@ -44,7 +44,7 @@ module wmr_axi_master (
   logic aw_stage_ready;
   logic burst_take;
 
-  logic [8:0] inflight_tag [INFLIGHT_DEPTH];
+  logic [9:0] inflight_tag [INFLIGHT_DEPTH];
   logic [INFLIGHT_DEPTH-1:0] inflight_cmd_last;
   logic [INFLIGHT_DEPTH-1:0] inflight_live_q;
   logic [3:0] inflight_wr_q;

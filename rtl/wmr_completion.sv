@@ -15,19 +15,19 @@ module wmr_completion (
   input  logic [5:0]   cmd_qpn,
 
   output logic         read_hold,
-  output logic [255:0] tag_generation,
+  output logic [511:0] tag_generation,
 
   input  logic         final_burst_valid,
-  input  logic [8:0]   final_burst_tag,
+  input  logic [9:0]   final_burst_tag,
   input  logic         bresp_valid,
-  input  logic [8:0]   bresp_tag,
+  input  logic [9:0]   bresp_tag,
   input  logic         bresp_cmd_last,
   input  logic         bresp_error,
   input  logic         fabric_reset_event,
   input  logic         cmd_abort_valid,
   input  logic [7:0]   cmd_abort_tag,
   input  logic         peer_ack_valid,
-  input  logic [8:0]   peer_ack_tag,
+  input  logic [9:0]   peer_ack_tag,
   input  logic         peer_ack_error,
   input  logic [14:0]  err_status,
 
@@ -58,14 +58,14 @@ module wmr_completion (
   logic                 install_event;
   logic [7:0]           install_tag;
   logic                 bresp_event;
-  logic [8:0]           bresp_event_tag;
+  logic [9:0]           bresp_event_tag;
   logic                 bresp_event_last;
   logic                 bresp_event_error;
   logic                 ack_event;
-  logic [8:0]           ack_event_tag;
+  logic [9:0]           ack_event_tag;
   logic                 ack_event_error;
   logic                 final_event;
-  logic [8:0]           final_event_tag;
+  logic [9:0]           final_event_tag;
   logic                 reset_event;
   logic                 abort_event;
   logic [7:0]           abort_event_tag;
@@ -97,7 +97,8 @@ module wmr_completion (
   logic [255:0]         flag_queued;
   logic [255:0]         flag_error;
   logic [255:0]         flag_final_issued;
-  logic [255:0]         flag_generation;
+  logic [255:0]         flag_generation_low;
+  logic [255:0]         flag_generation_high;
   logic [255:0]         pending;
 
   logic                 pick_enable;
@@ -133,11 +134,11 @@ module wmr_completion (
     one_hot = enable ? (256'd1 << tag) : '0;
   endfunction
 
-  // an event counts only for the command that now holds its tag: bit 8 of an
-  // event tag is the generation that the command's reads were given
-  function automatic logic [255:0] current_hot(input logic enable, input logic [8:0] tag,
-                                               input logic [255:0] valid, input logic [255:0] generation);
-    current_hot = one_hot(enable, tag[7:0]) & valid & (tag[8] ? generation : ~generation);
+  // an event counts only for the command that now holds its tag: bits 9:8 of
+  // an event tag are the generation that the command's reads were given
+  function automatic logic [255:0] current_hot(input logic enable, input logic [9:0] tag, input logic [255:0] valid,
+                                               input logic [255:0] low, input logic [255:0] high);
+    current_hot = one_hot(enable, tag[7:0]) & valid & (tag[8] ? low : ~low) & (tag[9] ? high : ~high);
   endfunction
 
   // command input register
@@ -151,7 +152,7 @@ module wmr_completion (
   // every command, because the tag lookup would put a 256-way mux on the
   // path from cmd_tag to rdd_ready.
   assign read_hold = cmd_take | (cmd_held & tag_busy);
-  assign tag_generation = flag_generation;
+  assign tag_generation = {flag_generation_high, flag_generation_low};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -212,9 +213,9 @@ module wmr_completion (
   // every event of a cycle is merged before the queue test, so a final write response and a peer ACK that land
   // together queue the tag once
   assign install_hot = one_hot(install_event, install_tag);
-  assign bresp_hot = current_hot(bresp_event, bresp_event_tag, flag_valid, flag_generation);
-  assign ack_hot = current_hot(ack_event, ack_event_tag, flag_valid, flag_generation);
-  assign final_hot = current_hot(final_event, final_event_tag, flag_valid, flag_generation);
+  assign bresp_hot = current_hot(bresp_event, bresp_event_tag, flag_valid, flag_generation_low, flag_generation_high);
+  assign ack_hot = current_hot(ack_event, ack_event_tag, flag_valid, flag_generation_low, flag_generation_high);
+  assign final_hot = current_hot(final_event, final_event_tag, flag_valid, flag_generation_low, flag_generation_high);
   assign release_hot = one_hot(release_event, release_tag);
   assign picked_hot = one_hot(pick_valid, pick_tag);
 
@@ -274,7 +275,8 @@ module wmr_completion (
       flag_queued <= 256'd0;
       flag_error <= 256'd0;
       flag_final_issued <= 256'd0;
-      flag_generation <= 256'd0;
+      flag_generation_low <= 256'd0;
+      flag_generation_high <= 256'd0;
       pending <= 256'd0;
     end else begin
       flag_valid <= next_valid;
@@ -283,7 +285,8 @@ module wmr_completion (
       flag_queued <= (flag_queued & kept) | queue_now;
       flag_error <= (flag_error & kept) | set_error;
       flag_final_issued <= (flag_final_issued & kept) | final_hot;
-      flag_generation <= flag_generation ^ release_hot;
+      flag_generation_low <= flag_generation_low ^ release_hot;
+      flag_generation_high <= flag_generation_high ^ (flag_generation_low & release_hot);
       pending <= (pending & ~picked_hot) | queue_now;
     end
   end

@@ -22,7 +22,7 @@ module wmr_matcher (
   input  logic [30:0]  rdd_offset,
   input  logic         rdd_last,
   input  logic         read_hold,
-  input  logic [255:0] tag_generation,
+  input  logic [511:0] tag_generation,
   output logic         oos_valid,
   output logic [5:0]   oos_qpn,
   output logic [23:0]  oos_psn,
@@ -35,7 +35,7 @@ module wmr_matcher (
   output logic         m_last,
   output logic [30:0]  m_offset,
   output logic [12:0]  m_len,
-  output logic [8:0]   m_tag,
+  output logic [9:0]   m_tag,
   output logic         m_cmd_last,
   input  logic         qp_flush_valid,
   input  logic [5:0]   qp_flush_qpn,
@@ -148,7 +148,7 @@ module wmr_matcher (
   logic        desc_valid;
   logic [5:0]  desc_qpn;
   logic [63:0] desc_word;
-  logic [64:0] desc_entry;
+  logic [65:0] desc_entry;
   logic        desc_push;
   logic        desc_blocked;
   logic        desc_load;
@@ -165,10 +165,10 @@ module wmr_matcher (
 
   logic        queue_head_valid;
   logic [7:0]  queue_head_key;
-  logic [64:0] queue_head_word;
+  logic [65:0] queue_head_word;
   logic [2:0]  queue_occupancy;
   logic        queue_hit;
-  logic [64:0] queue_hit_word;
+  logic [65:0] queue_hit_word;
   logic        install;
 
   assign desc_count = count[desc_qpn];
@@ -213,10 +213,37 @@ module wmr_matcher (
     desc_word <= {rdd_psn, rdd_offset, rdd_tag, rdd_last};
   end
 
-  // each read carries the generation of its tag, which moves on when the tag
-  // is released, so that events of an earlier command with the same tag are
-  // told apart from this one's
-  assign desc_entry = {tag_generation[desc_word[8:1]], desc_word};
+  // generation at the transfer
+  // A read takes its tag's generation as its descriptor transfers, so that a
+  // descriptor held here while its command is aborted and the tag reused keeps
+  // its own command's generation. It is selected from the registered tag one
+  // cycle later to keep the 256-way select off the rdd_tag path. The value is
+  // the same, since a tag's generation steps only in the cycle after its CQE
+  // transfer and a read whose descriptor transfers after its command's CQE is
+  // never answered.
+  logic       desc_fresh;
+  logic [1:0] desc_tag_generation;
+  logic [1:0] desc_generation;
+  logic [1:0] desc_generation_held;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_fresh <= 1'b0;
+    end else begin
+      desc_fresh <= desc_load;
+    end
+  end
+
+  assign desc_tag_generation = {tag_generation[{1'b1, desc_word[8:1]}], tag_generation[{1'b0, desc_word[8:1]}]};
+  assign desc_generation = desc_fresh ? desc_tag_generation : desc_generation_held;
+
+  always_ff @(posedge clk) begin
+    if (desc_fresh) begin
+      desc_generation_held <= desc_generation;
+    end
+  end
+
+  assign desc_entry = {desc_generation, desc_word};
 
   wmr_matcher_install_queue u_install_queue (
     .clk         (clk),
@@ -237,16 +264,16 @@ module wmr_matcher (
 
   // read tracking
   logic [63:0] track_rdata;
-  logic        track_generation [256];
-  logic        track_generation_q;
+  logic [1:0]  track_generation [256];
+  logic [1:0]  track_generation_q;
 
   assign install = ~lookup & queue_head_valid;
 
-  // the generation bit has no room in the memory word and is kept in flops
+  // the generation has no room in the memory word and is kept in flops
   // beside it, read in the same cycle as the memory
   always_ff @(posedge clk) begin
     if (install) begin
-      track_generation[queue_head_key] <= queue_head_word[64];
+      track_generation[queue_head_key] <= queue_head_word[65:64];
     end
     track_generation_q <= track_generation[{s1_qpn, s1_head}];
   end
@@ -273,7 +300,7 @@ module wmr_matcher (
   logic         s2_in_read;
   logic         s2_count_zero;
   logic         s2_bypass;
-  logic [64:0]  s2_bypass_word;
+  logic [65:0]  s2_bypass_word;
   logic [QPS-1:0] s1_select;
   logic [QPS-1:0] s2_select;
 
@@ -327,12 +354,12 @@ module wmr_matcher (
   logic [5:0]   buffer_qpn;
   logic [255:0] buffer_row;
 
-  logic [64:0]  read_word;
+  logic [65:0]  read_word;
   logic [23:0]  read_first_psn;
   logic [30:0]  read_offset;
-  logic         read_generation;
+  logic [1:0]   read_generation;
   logic [7:0]   read_index;
-  logic [8:0]   read_tag;
+  logic [9:0]   read_tag;
   logic         read_last;
   logic         first_or_only;
   logic         ends_read;
@@ -455,7 +482,7 @@ module wmr_matcher (
   logic        response_accept;
   logic [23:0] response_index;
   logic [30:0] response_offset;
-  logic [8:0]  response_tag;
+  logic [9:0]  response_tag;
   logic        response_cmd_last;
   logic [2:0]  response_pmtu;
 
@@ -484,7 +511,7 @@ module wmr_matcher (
   logic [12:0]  s3_len;
   logic [23:0]  s3_index;
   logic [30:0]  s3_offset;
-  logic [8:0]   s3_tag;
+  logic [9:0]   s3_tag;
   logic         s3_cmd_last;
   logic [2:0]   s3_pmtu;
 

@@ -4,22 +4,22 @@ module wmr_matcher_install_queue (
   input  logic        scan_en,
   input  logic        push,
   input  logic [7:0]  push_key,
-  input  logic [64:0] push_word,
+  input  logic [65:0] push_word,
   input  logic        pop,
   output logic        head_valid,
   output logic [7:0]  head_key,
-  output logic [64:0] head_word,
+  output logic [65:0] head_word,
   output logic [2:0]  occupancy,
   input  logic [7:0]  lookup_key,
   output logic        lookup_hit,
-  output logic [64:0] lookup_word
+  output logic [65:0] lookup_word
 );
 
   logic [3:0]  valid;
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [7:0]  entry_key [4];
-  logic [64:0] entry_word [4];
+  logic [65:0] entry_word [4];
   logic [3:0]  entry_clk;
   logic [3:0]  hit;
 
@@ -58,7 +58,7 @@ module wmr_matcher_install_queue (
     );
 
     logic [7:0]  stored_key;
-    logic [64:0] stored_word;
+    logic [65:0] stored_word;
 
     always_ff @(posedge entry_clk[i]) begin
       stored_key <= push_key;

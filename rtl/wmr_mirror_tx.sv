@@ -10,7 +10,7 @@ module wmr_mirror_tx (
   input  logic         s_last,
   input  logic [30:0]  s_offset,
   input  logic [12:0]  s_len,
-  input  logic [8:0]   s_tag,
+  input  logic [9:0]   s_tag,
   input  logic         s_cmd_last,
 
   input  logic [47:0]  mirror_base,
@@ -29,11 +29,11 @@ module wmr_mirror_tx (
   output logic         mir_last,
 
   output logic         pend_push_valid,
-  output logic [8:0]   pend_push_tag,
+  output logic [9:0]   pend_push_tag,
   output logic [23:0]  pend_push_psn
 );
 
-  localparam int BEAT_WIDTH = 256 + 32 + 1 + 24 + 48 + 13 + 1 + 1 + 9;
+  localparam int BEAT_WIDTH = 256 + 32 + 1 + 24 + 48 + 13 + 1 + 1 + 10;
 
   logic [23:0]           next_psn;
   logic [23:0]           packet_psn;
@@ -48,7 +48,7 @@ module wmr_mirror_tx (
 
   logic                  out_load;
   logic                  out_first;
-  logic [8:0]            out_tag;
+  logic [9:0]            out_tag;
   logic [BEAT_WIDTH-1:0] out_beat;
   logic [BEAT_WIDTH-1:0] next_beat;
   // the beat keeps both flags, which leave through their own reset flops

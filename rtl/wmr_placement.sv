@@ -17,12 +17,12 @@ module wmr_placement #(
   input  logic m_last,
   input  logic [30:0] m_offset,
   input  logic [12:0] m_len,
-  input  logic [8:0] m_tag,
+  input  logic [9:0] m_tag,
   input  logic m_cmd_last,
   output logic final_burst_valid,
-  output logic [8:0] final_burst_tag,
+  output logic [9:0] final_burst_tag,
   output logic bresp_valid,
-  output logic [8:0] bresp_tag,
+  output logic [9:0] bresp_tag,
   output logic bresp_cmd_last,
   output logic bresp_error,
   output logic fabric_reset_event,
@@ -43,8 +43,8 @@ module wmr_placement #(
   localparam int WORD_WIDTH = 256 + 32 + 32 + 5;
   // a held window is given up after this many core cycles without a beat
   localparam int HOLD_LIMIT = 16;
-  localparam int BURST_WIDTH = 26 + 8 + 9 + 1;
-  localparam int RESULT_WIDTH = 9 + 1 + 1;
+  localparam int BURST_WIDTH = 26 + 8 + 10 + 1;
+  localparam int RESULT_WIDTH = 10 + 1 + 1;
 
   logic core_clear;
   logic fabric_clear;
@@ -76,7 +76,7 @@ module wmr_placement #(
 
   logic hold_q;
   logic [30:0] hold_end_q;
-  logic [8:0] hold_tag_q;
+  logic [9:0] hold_tag_q;
   logic [4:0] hold_idle_q;
   logic carry_in;
   logic hold_out;
@@ -105,16 +105,16 @@ module wmr_placement #(
   logic fabric_reset_rise;
   logic fabric_reset_event_q;
   logic void_valid_q;
-  logic [8:0] void_tag_q;
+  logic [9:0] void_tag_q;
 
   logic final_burst_valid_q;
-  logic [8:0] final_burst_tag_q;
+  logic [9:0] final_burst_tag_q;
 
   logic result_rd_valid;
   logic result_rd_ready;
   logic [RESULT_WIDTH-1:0] result_rd_data;
   logic bresp_valid_q;
-  logic [8:0] bresp_tag_q;
+  logic [9:0] bresp_tag_q;
   logic bresp_cmd_last_q;
   logic bresp_error_q;
 
@@ -128,7 +128,7 @@ module wmr_placement #(
   logic fabric_result_ready;
   logic fabric_result_tag_last;
   logic fabric_result_error;
-  logic [8:0] fabric_result_tag;
+  logic [9:0] fabric_result_tag;
 
   // each side of a fifo stays clear while either domain is in reset
   // after its own reset a side also stays clear until the other side's clear has come back through a second
@@ -357,9 +357,9 @@ module wmr_placement #(
     .word_flush(fabric_word[0]),
     .burst_valid(fabric_burst_valid),
     .burst_ready(fabric_burst_ready),
-    .burst_block(fabric_burst[43:18]),
-    .burst_len(fabric_burst[17:10]),
-    .burst_tag(fabric_burst[9:1]),
+    .burst_block(fabric_burst[44:19]),
+    .burst_len(fabric_burst[18:11]),
+    .burst_tag(fabric_burst[10:1]),
     .burst_cmd_last(fabric_burst[0]),
     .result_valid(fabric_result_valid),
     .result_ready(fabric_result_ready),
@@ -391,7 +391,7 @@ module wmr_placement #(
 
   always_ff @(posedge clk) begin
     if (burst_fire) begin
-      final_burst_tag_q <= burst_data[9:1];
+      final_burst_tag_q <= burst_data[10:1];
     end
   end
 
@@ -416,7 +416,7 @@ module wmr_placement #(
   always_ff @(posedge clk) begin
     fabric_rst_seen_q <= core_side_fabric_rst;
     if (fabric_reset_rise) begin
-      void_tag_q <= second_burst_q[9:1];
+      void_tag_q <= second_burst_q[10:1];
     end
   end
 

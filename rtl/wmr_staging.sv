@@ -15,7 +15,7 @@ module wmr_staging (
   input  logic         m_last,
   input  logic [30:0]  m_offset,
   input  logic [12:0]  m_len,
-  input  logic [8:0]   m_tag,
+  input  logic [9:0]   m_tag,
   input  logic         m_cmd_last,
 
   output logic         s_valid,
@@ -25,11 +25,11 @@ module wmr_staging (
   output logic         s_last,
   output logic [30:0]  s_offset,
   output logic [12:0]  s_len,
-  output logic [8:0]   s_tag,
+  output logic [9:0]   s_tag,
   output logic         s_cmd_last
 );
 
-  localparam int DESC_WIDTH = 54;
+  localparam int DESC_WIDTH = 55;
   localparam int DESC_DEPTH = 16;
 
   logic                  transfer;
@@ -325,8 +325,8 @@ module wmr_staging (
 
   assign s_offset = desc_head[30:0];
   assign s_len = desc_head[43:31];
-  assign s_tag = desc_head[52:44];
-  assign s_cmd_last = desc_head[53];
+  assign s_tag = desc_head[53:44];
+  assign s_cmd_last = desc_head[54];
 
   // input ready
   // ready is registered against the state before this edge, so it leaves room for one beat and one descriptor still
