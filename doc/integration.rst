@@ -646,6 +646,9 @@ What the chip must guarantee
   ``cmd_``.
 - A response of an aborted command, if it is sent at all, is sent before the
   CQE of the next command with the same tag.
+- A read whose descriptor transfers on ``rdd_`` after its command's CQE, which
+  can happen only to an aborted command, is never answered on ``rsp_``. Such
+  a read takes the generation of the tag's next command.
 - The transport sends no fifth read on a queue pair before the matcher has
   retired the head read. It waits for the ``rdd_`` transfer of the
   descriptor before issuing the read.

@@ -1073,9 +1073,11 @@ Where requests meet
    * - A response of an aborted command accepted after the abort.
      - Written on ``axi_`` and mirrored on ``mir_`` like any other. Its write
        results and the retire of its mirror packet change no command, the
-       tag's next command included.
+       tag's next commands included, unless the tag has been released three
+       more times while one of them is still outstanding (*Lympstone-WMR
+       specification*, Tag generations).
    * - A write result of an aborted command after its CQE.
-     - Taken. It changes no command.
+     - Taken. It changes no command, with the same exception.
    * - A command descriptor for a tag still in use.
      - Held with ``cmd_ready`` low until the tag's CQE has transferred, and
        ``rdd_ready`` low from the cycle after its transfer until then.

@@ -772,7 +772,7 @@ Staging buffer
 The staging buffer holds 256 words of two beats, 16 KB or 512 beats. It
 decouples the mirror port from the local path. Lone beats use a half word
 each. A word is freed as soon as it has been sent. The descriptor of each
-response (offset, length, tag and last-of-command mark, 54 bits) waits in a
+response (offset, length, tag and last-of-command mark, 55 bits) waits in a
 16-entry flop FIFO beside the words, and the buffer stops taking beats when
 either 253 words or 15 descriptors are held. A stall of the mirror port is
 therefore absorbed for 512 beat times (546 ns in 200G mode) only with
@@ -804,22 +804,28 @@ Pending-ack FIFO
 
 Only the final mirror packet of a command pushes an entry, and at most 256
 commands are in flight. The 256-entry FIFO therefore cannot refuse a push. Each
-64-bit word holds the tag with its generation bit (9 bits) and the PSN (24
+64-bit word holds the tag with its generation (10 bits) and the PSN (24
 bits).
 
 Tag generations
 ~~~~~~~~~~~~~~~
 
-The completion poster keeps one generation bit for each tag, which changes
-when the tag is released after its CQE. A read takes its tag's generation when
-its descriptor enters the install queue. The bit has no room in the 64-bit
-read-tracking word, so it is kept in 256 flops beside the memory, addressed
+The completion poster keeps a two-bit generation for each tag, a counter that
+steps when the tag is released after its CQE. A read takes its tag's
+generation in the cycle in which its descriptor transfers on ``rdd_``, and
+keeps it while the descriptor waits in the input register and the install
+queue. The generation is selected in the next cycle from the registered tag,
+so that the 256-way select is not on the path from ``rdd_tag``. It is still
+the value at the transfer, because a tag's generation steps only in the cycle
+after its CQE transfer, and a read whose descriptor transfers after its
+command's CQE is never answered (*Lympstone-WMR integration notes*, What the
+chip must guarantee). The generation has no room in the 64-bit read-tracking
+word, so it is kept in 256 two-bit flop entries beside the memory, addressed
 by {qpn, slot} and read in the same cycle. It travels with the response's tag
-as a ninth bit through staging, placement, both crossing FIFOs and the
-pending-ack FIFO. A final-burst notice, a write result or a retire counts only
-for a valid tag whose generation equals its own, so the late events of an
-aborted command, or of any command whose tag has since been released, change
-nothing.
+as bits 9:8 through staging, placement, both crossing FIFOs, the AXI master's
+burst records, the mirror transmitter and the pending-ack FIFO. A final-burst
+notice, a write result or a retire counts only for a valid tag whose
+generation equals its own.
 
 A command held in the input register for a tag still in use has not been
 installed, so its reads would take the generation of the command before it.
@@ -828,16 +834,31 @@ for a held command, until its tag is released. The first cycle is held for
 every command because knowing whether the tag is busy there would put a
 256-way lookup between ``cmd_tag`` and the ``rdd_ready`` register. It costs
 one descriptor slot for each command, which the read rates of the bench do
-not show beyond one beat per kcycle. The generation then changes in the same edge as the
-tag becomes free, before any of the command's reads can be accepted. The reads
-of the command before must all have transferred already, so the hold cannot
-block them.
+not show beyond one beat per kcycle. The generation then changes in the same
+edge as the tag becomes free, before any of the command's reads can be
+accepted. The reads of the command before must all have transferred already,
+so the hold cannot block them.
 
-One bit tells a command from the one before it with the same tag. A response
-of an aborted command that is held back until the tag has been released a
-second time would be taken for the command then using the tag, so the
-transport sends a response of an aborted command before the CQE of the next
-command with that tag.
+Two bits are enough because every path of events back to the poster keeps
+order. Final bursts enter one AW FIFO, write results return in order on the
+single AXI ID, and retires leave the pending-ack FIFO in the order of the
+mirror packets. The events of a response are therefore ahead of those of any
+response accepted after it. A command completes normally only on its own
+final write result and retire, which queue behind every earlier event, so a
+tag can be released while an older command's events are still to come only
+by CMD_ABORT. The transport sends a response of an aborted command before the
+CQE of the next command with that tag, and so before any response of the
+command after that one. The aborted command's events therefore arrive before
+the second command after it can complete normally.
+
+This leaves one case, which is the limit of the scheme. An event of an
+aborted command is taken for a later command only when the tag has been
+released three more times after the abort while that event is still held
+(for example a write result held by the AXI slave or an ACK withheld by the
+peer), so that the fourth command after the aborted one has its generation.
+The first of those three releases can be a normal completion, and the second
+and third must be by CMD_ABORT. The event then counts for that fourth command,
+which can post its CQE before its own write result or ACK.
 
 CQE queue
 ~~~~~~~~~
