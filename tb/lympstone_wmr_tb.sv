@@ -2842,9 +2842,11 @@ module lympstone_wmr_tb;
     starved_tag_case();
     every_tag_ready_case();
     descending_tags_case();
-    staging_absorb_case("sixteen_beat", 512, 60);
-    staging_absorb_case("two_beat", 64, 300);
-    staging_absorb_case("one_beat", 32, 300);
+    staging_absorb_case("four_kilobyte", 4096, 6, 512);
+    staging_absorb_case("sixteen_beat", 512, 60, 512);
+    staging_absorb_case("two_beat", 64, 300, 512);
+    staging_absorb_case("one_beat", 32, 300, 256);
+    mixed_stall_case();
     check_status_registers();
   endtask
 
@@ -2867,10 +2869,14 @@ module lympstone_wmr_tb;
   endtask
 
   // With mir_tready held low and every other port ready, responses of one size are sent back to back until
-  // rsp_tready stays low. The beats taken are printed as a figure: the staging buffer is sized for 512 beats and
-  // for 256 one-beat responses, and its 16-entry descriptor FIFO falls short of both for short responses.
-  task automatic staging_absorb_case(string name, int bytes, int count);
+  // rsp_tready stays low. The staging buffer is sized for 512 beats and for 256 one-beat responses, counted at rsp_
+  // with the beats still in the matcher and placement. Commands carry three reads each so that tags never run out
+  // before the buffer fills.
+  task automatic staging_absorb_case(string name, int bytes, int reads, int minimum);
     longint beats_before;
+    longint local_before;
+    longint taken;
+    longint local_at_stall;
     int low_cycles;
     case_begin($sformatf("staging buffer absorbs a mirror stall, %s responses", name));
     mirror_ready_percent = 0;
@@ -2883,18 +2889,90 @@ module lympstone_wmr_tb;
     rsp_bubble_percent = 0;
     rdd_burst = 1;
     beats_before = rsp_beats_total;
-    for (int i = 0; i < count; i++) begin
-      void'(add_simple(traffic_qpns[i % 4], bytes, 0));
+    local_before = local_beats_total;
+    for (int i = 0; i < reads; i += 3) begin
+      int c;
+      c = create_command(6'(random_word()));
+      for (int r = i; r < i + 3 && r < reads; r++) begin
+        void'(add_read(c, traffic_qpns[(i / 3) % 4], bytes, allocate(bytes, 0), r == i + 2 || r == reads - 1));
+      end
     end
     low_cycles = 0;
-    while (low_cycles < 200) begin
+    local_at_stall = -1;
+    while (low_cycles < 200 && (packet_queue.size() > 0 || rsp_busy)) begin
       @(posedge core_clk);
       low_cycles = rsp_tready ? 0 : low_cycles + 1;
+      if (low_cycles == 100) begin
+        local_at_stall = local_beats_total;
+      end
     end
-    $display("FIGURE staging_absorbed_%s_beats %0d", name, rsp_beats_total - beats_before);
-    note($sformatf("%0d beats of %s responses taken with mir_tready low", rsp_beats_total - beats_before, name));
+    taken = rsp_beats_total - beats_before;
+    $display("FIGURE staging_absorbed_%s_beats %0d", name, taken);
+    note($sformatf("%0d beats of %s responses taken with mir_tready low", taken, name));
+    if (taken < longint'(minimum)) begin
+      fail($sformatf("staging buffer took %0d beats of %s responses before rsp_tready stayed low, expected at least %0d",
+                     taken, name, minimum));
+    end
+    if (low_cycles >= 200) begin
+      if (local_beats_total != local_at_stall) begin
+        fail($sformatf("local writes went on while rsp_tready was low (%0d beats after the stall)",
+                       local_beats_total - local_at_stall));
+      end
+      // beats taken but not written are those the matcher holds in its five beat registers
+      if (taken - (local_beats_total - local_before) > 5 || local_beats_total - local_before > taken) begin
+        fail($sformatf("local path wrote %0d beats of the %0d taken before the mirror stall ended",
+                       local_beats_total - local_before, taken));
+      end
+    end
     mirror_ready_percent = 100;
     drain(40000);
+    case_end();
+  endtask
+
+  // A stall long enough to fill the staging buffer with responses of 1, 2, 3 and 16 beats and 4 KB, at random
+  // offsets and byte counts, then released and stalled again at random while more traffic arrives. The mirror
+  // monitor checks every beat's data, keep, address, length and PSN against the response it belongs to.
+  task automatic mixed_stall_case();
+    int c;
+    int low_cycles;
+    case_begin("descriptors and data matched through a long stall with mixed lengths");
+    mirror_ready_percent = 0;
+    cpl_ready_percent = 100;
+    aw_ready_percent = 100;
+    w_ready_percent = 100;
+    b_valid_percent = 100;
+    b_latency_min = 2;
+    b_latency_max = 2;
+    rsp_bubble_percent = 0;
+    rdd_burst = 1;
+    for (int round = 0; round < 2; round++) begin
+      // the first round is mostly short responses, so that the descriptors rather than the words fill up
+      for (int i = 0; i < 300; i++) begin
+        int bytes;
+        int kind;
+        if (i % 3 == 0) begin
+          c = create_command(6'(random_word()));
+        end
+        kind = round == 0 && !chance(5) ? random_range(0, 9) : random_range(0, 15);
+        bytes = kind < 5 ? random_range(1, 32) : kind < 10 ? random_range(33, 64) : kind < 14 ? random_range(65, 96)
+              : kind == 14 ? random_range(481, 512) : 4096;
+        void'(add_read(c, traffic_qpns[(i / 3) % 4], bytes, allocate(bytes, chance(50) ? random_range(1, 31) : 0),
+                       i % 3 == 2));
+      end
+      low_cycles = 0;
+      while (low_cycles < 100 && (packet_queue.size() > 0 || rsp_busy)) begin
+        @(posedge core_clk);
+        low_cycles = rsp_tready ? 0 : low_cycles + 1;
+      end
+      note($sformatf("stall round %0d: %0d mirror packets held", round, mirror_queue.size()));
+      for (int step = 0; step < 40; step++) begin
+        mirror_ready_percent = random_range(0, 4) * 25;
+        wait_core(random_range(10, 80));
+      end
+      mirror_ready_percent = 0;
+    end
+    mirror_ready_percent = 100;
+    drain(80000);
     case_end();
   endtask
 
