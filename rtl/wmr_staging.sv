@@ -1,4 +1,6 @@
-module wmr_staging (
+module wmr_staging #(
+  parameter int TAG_WIDTH = 9
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -15,7 +17,7 @@ module wmr_staging (
   input  logic         m_last,
   input  logic [30:0]  m_offset,
   input  logic [12:0]  m_len,
-  input  logic [8:0]   m_tag,
+  input  logic [TAG_WIDTH-1:0] m_tag,
   input  logic         m_cmd_last,
 
   output logic         s_valid,
@@ -25,12 +27,14 @@ module wmr_staging (
   output logic         s_last,
   output logic [30:0]  s_offset,
   output logic [12:0]  s_len,
-  output logic [8:0]   s_tag,
+  output logic [TAG_WIDTH-1:0] s_tag,
   output logic         s_cmd_last
 );
 
-  localparam int DESC_WIDTH = 54;
-  localparam int DESC_DEPTH = 16;
+  localparam int DESC_WIDTH = 31 + 13 + TAG_WIDTH + 1;
+  localparam int COLUMNS = 16;
+  localparam int STAGES = 16;
+  localparam int COLUMN_BITS = $clog2(COLUMNS);
 
   logic                  transfer;
   logic                  write_slot;
@@ -74,14 +78,20 @@ module wmr_staging (
   logic                  pop;
   logic                  at_start;
 
-  logic [DESC_WIDTH-1:0] desc_entry [DESC_DEPTH];
-  logic [3:0]            desc_write_ptr;
-  logic [3:0]            desc_next_ptr;
-  logic [4:0]            desc_count;
   logic                  desc_push;
   logic                  desc_pop;
   logic [DESC_WIDTH-1:0] desc_in;
   logic [DESC_WIDTH-1:0] desc_head;
+  logic                  head_valid;
+  logic                  head_from_input;
+  logic                  head_from_column;
+  logic                  column_push;
+  logic [COLUMN_BITS-1:0] push_column;
+  logic [COLUMN_BITS-1:0] pop_column;
+  logic [8:0]            column_count;
+  logic [COLUMNS-1:0][DESC_WIDTH-1:0] column_bottom;
+  logic [COLUMNS-1:0]    bottom_valid;
+  logic [COLUMNS-1:0]    top_overrun;
 
   assign transfer = m_valid & m_ready;
 
@@ -276,66 +286,124 @@ module wmr_staging (
   end
 
   // response descriptors
-  // the head entry is also kept in its own register so that the mirror address adder starts from a flop.
+  // descriptors behind the head are dealt round robin over 16 columns of 16 stages. An entry is written into the
+  // top stage and falls one stage per cycle onto the entries below it, so only the bottom stage has a data mux.
+  // An entry written on top of others has at least 15 descriptors ahead of it in the other columns, and the head
+  // takes at most one per cycle, so it reaches the bottom after 15 cycles just in time. An entry for an empty
+  // column may be needed in the next cycle, so the bottom stage takes it directly.
   assign desc_push = transfer & m_first;
   assign desc_pop = pop & s_last;
   assign desc_in = {m_cmd_last, m_tag, m_len, m_offset};
 
-  for (genvar i = 0; i < DESC_DEPTH; i++) begin : gen_desc
-    logic                  entry_clk;
-    logic [DESC_WIDTH-1:0] entry;
+  assign head_from_input = desc_push & (column_count == 9'd0) & (~head_valid | desc_pop);
+  assign head_from_column = desc_pop & (column_count != 9'd0);
+  assign column_push = desc_push & ~head_from_input;
 
-    wmr_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (desc_push && desc_write_ptr == 4'(i)),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+  for (genvar c = 0; c < COLUMNS; c++) begin : gen_column
+    logic                  push_here;
+    logic                  pop_here;
+    logic                  empty;
+    logic [STAGES-1:0]     valid;
+    logic [STAGES-1:0]     load;
+    logic [STAGES-1:0]     leave;
+    logic [STAGES-1:0][DESC_WIDTH-1:0] entry;
 
-    always_ff @(posedge entry_clk) begin
-      entry <= desc_in;
+    assign push_here = column_push & (push_column == COLUMN_BITS'(c));
+    assign pop_here = head_from_column & (pop_column == COLUMN_BITS'(c));
+    assign empty = (valid == '0);
+
+    // an entry falls when any stage below it is empty or the bottom entry leaves for the head, so a pop moves the
+    // whole column at once
+    assign leave[0] = pop_here;
+
+    for (genvar s = 1; s < STAGES; s++) begin : gen_fall
+      assign leave[s] = valid[s] & (~(&valid[s-1:0]) | pop_here);
+      assign load[s - 1] = leave[s] | (s == 1 && push_here && empty);
     end
 
-    assign desc_entry[i] = entry;
+    assign load[STAGES-1] = push_here & ~empty;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid <= '0;
+      end else begin
+        valid <= load | (valid & ~leave);
+      end
+    end
+
+    for (genvar s = 0; s < STAGES; s++) begin : gen_stage
+      logic stage_clk;
+
+      wmr_clock_gate u_stage_gate (
+        .clk         (clk),
+        .enable      (load[s]),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk)
+      );
+
+      if (s == 0) begin : gen_bottom
+        always_ff @(posedge stage_clk) begin
+          entry[s] <= empty ? desc_in : entry[s + 1];
+        end
+      end else if (s == STAGES - 1) begin : gen_top
+        always_ff @(posedge stage_clk) begin
+          entry[s] <= desc_in;
+        end
+      end else begin : gen_middle
+        always_ff @(posedge stage_clk) begin
+          entry[s] <= entry[s + 1];
+        end
+      end
+    end
+
+    assign column_bottom[c] = entry[0];
+    assign bottom_valid[c] = valid[0];
+
+    assign top_overrun[c] = load[STAGES-1] & valid[STAGES-1] & ~leave[STAGES-1];
   end
 
+  // head register
+  // the head is kept in its own register so that the mirror address adder starts from a flop.
   always_ff @(posedge clk) begin
-    if (desc_pop && desc_count >= 5'd2) begin
-      desc_head <= desc_entry[desc_next_ptr];
-    end else if (desc_push && (desc_count == 5'd0 || (desc_count == 5'd1 && desc_pop))) begin
+    if (head_from_column) begin
+      desc_head <= column_bottom[pop_column];
+    end else if (head_from_input) begin
       desc_head <= desc_in;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      desc_write_ptr <= 4'd0;
-      desc_next_ptr <= 4'd1;
-      desc_count <= 5'd0;
+      head_valid <= 1'b0;
+      push_column <= '0;
+      pop_column <= '0;
+      column_count <= 9'd0;
     end else begin
-      if (desc_push) begin
-        desc_write_ptr <= desc_write_ptr + 4'd1;
+      head_valid <= head_from_input | head_from_column | (head_valid & ~desc_pop);
+      if (column_push) begin
+        push_column <= push_column + 1'b1;
       end
-      if (desc_pop) begin
-        desc_next_ptr <= desc_next_ptr + 4'd1;
+      if (head_from_column) begin
+        pop_column <= pop_column + 1'b1;
       end
-      desc_count <= desc_count + {4'd0, desc_push} - {4'd0, desc_pop};
+      column_count <= column_count + {8'd0, column_push} - {8'd0, head_from_column};
     end
   end
 
   assign s_offset = desc_head[30:0];
   assign s_len = desc_head[43:31];
-  assign s_tag = desc_head[52:44];
-  assign s_cmd_last = desc_head[53];
+  assign s_tag = desc_head[44 +: TAG_WIDTH];
+  assign s_cmd_last = desc_head[DESC_WIDTH-1];
 
   // input ready
   // ready is registered against the state before this edge, so it leaves room for one beat and one descriptor still
-  // arriving in the current cycle.
+  // arriving in the current cycle. The columns then hold at most 256 entries, and a push never finds its top stage
+  // taken.
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_ready <= 1'b0;
     end else begin
-      stage_ready <= (stored <= 9'd253) & (desc_count <= 5'd14);
+      stage_ready <= (stored <= 9'd253) & (column_count <= 9'd254);
     end
   end
 
@@ -355,7 +423,11 @@ module wmr_staging (
       assert (!(read_live && held_count != 2'd0));
       assert (held_count != 2'd3);
       assert (stored <= 9'd256);
-      assert (!(desc_pop && desc_count == 5'd0));
+      assert (!(desc_pop && !head_valid));
+      assert (!(column_count != 9'd0 && !head_valid));
+      assert (!(head_from_column && !bottom_valid[pop_column]));
+      assert (column_count <= 9'd256);
+      assert (top_overrun == '0);
     end
   end
 
