@@ -559,10 +559,10 @@ the RTL of release 1.2 and passes on the mended RTL.
        against the 512 beats and 256 one-beat responses the buffer is sized
        for.
      - minor
-     - None within the plan: 256 descriptors need 13,824 bits, which no
-       memory of the eight can hold, and in flops they would add about
-       27,000 cells. The specification states the capacity that is built.
-     - Open, a listed miss.
+     - The descriptors behind the head wait in 16 columns of 16 stages
+       that fall one stage per cycle, with a data multiplexer on the bottom
+       stage only (257 descriptors, about 16,100 more cells in the unit).
+     - Mended in RTL; not yet in a rebuild.
      - ``test=backpressure``, staging buffer absorbs a mirror stall (figures
        ``bench_staging_absorbed_*``); *Staging buffer*
    * - RX-5

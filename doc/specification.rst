@@ -254,7 +254,7 @@ per response would not keep up with three-beat responses. A lone beat with no
 partner in the next cycle is written as a half word (each macro has its own
 write enable), and a per-word half-valid flag tells the reader to skip the
 empty half. No beat therefore waits for later traffic. The response
-descriptors travel beside the data in a 16-entry flop FIFO.
+descriptors are kept in flops beside the data (Staging buffer).
 
 Memories
 --------
@@ -771,20 +771,55 @@ Staging buffer
 
 The staging buffer holds 256 words of two beats, 16 KB or 512 beats. It
 decouples the mirror port from the local path. Lone beats use a half word
-each. A word is freed as soon as it has been sent. The descriptor of each
-response (offset, length, tag and last-of-command mark, 54 bits) waits in a
-16-entry flop FIFO beside the words, and the buffer stops taking beats when
-either 253 words or 15 descriptors are held. A stall of the mirror port is
-therefore absorbed for 512 beat times (546 ns in 200G mode) only with
-responses of about 34 beats or more. With shorter responses ``rsp_tready``
-falls after about 20 responses, counting those in the matcher and placement,
-which falls short of the 512 beats and 256 one-beat responses that the
-staging buffer is sized for. With ``mir_tready`` held low, the testbench
-(run ``test=backpressure``) takes 231 beats of 16-beat responses, 37 beats of
-two-beat responses and 21 one-beat responses before ``rsp_tready`` stays low. Holding 256
-descriptors needs 13,824 bits. No memory of the eight has room for them, and
-as flops with their read multiplexer they would add about 27,000 cells to
-the synthesised netlist.
+each. A word is freed as soon as it has been sent.
+
+The descriptor of each response (offset, length, tag and last-of-command
+mark, 54 bits with the 9-bit tag) is kept in flops. The oldest is held in the
+head register, which feeds the mirror address adder. The others are dealt
+round robin over 16 columns of 16 stages, so the buffer holds 257
+descriptors. An entry is written into the top stage of its column and falls
+one stage per cycle until it rests on the entry below, and a pop into the
+head moves the whole column down at once. Each stage has its own clock gate
+and valid flop. Only the bottom stage has a data multiplexer, which takes the
+input directly when its column is empty, and the head reads the bottom
+stages through one 16-way multiplexer. An entry written on top of others has
+at least 15 descriptors ahead of it in the other columns, and the head takes
+at most one descriptor per cycle, so the entry reaches the bottom stage
+before it is needed. The unstalled latency is that of the former 16-entry
+FIFO (9 cycles in the workload run).
+
+The buffer stops taking beats when more than 253 words or more than 254
+descriptors behind the head are held. Ready is registered, so one more beat
+and one more descriptor can still arrive, and the columns never hold more
+than 256 entries. A stall of the mirror port is therefore absorbed for 512
+beat times (546 ns in 200G mode) whatever the response length, and for 256
+one-beat responses. The testbench holds ``mir_tready`` low and sends
+responses of one size back to back until ``rsp_tready`` stays low. The beats
+taken at ``rsp_`` include those still in the matcher. The run
+``test=backpressure`` fails below 512 beats, or below 256 one-beat
+responses, and gave these figures with ``signoff run
+signoff/lympstone_wmr.toml --only lock,design,bench``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Responses
+     - Beats taken
+     - With the 16-entry FIFO
+   * - 4 KB, as 16-beat packets at a 512-byte PMTU
+     - 519
+     - 231
+   * - 16 beats
+     - 518
+     - 231
+   * - Two beats, aligned
+     - 519
+     - 37
+   * - One beat
+     - 262
+     - 21
+
 Unacknowledged packets are kept and replayed by the transport, so the buffer
 never holds data until the peer ACK, which would need far more than 16 KB at
 240 Gb/s.
@@ -1034,7 +1069,11 @@ vector and the picker's pending vector, 2,048 flops, with their next-state
 logic and the picker over the 256 tags. In placement the W FIFO holds 1,944
 flops at depth 6, 324 for each entry, and the AXI master's output stage (held
 word, remainder and W register) another 828. The staging buffer's descriptor
-FIFO holds 864 flops beside its pack and hold registers. The pass-through
+FIFO holds 864 flops beside its pack and hold registers in this netlist.
+The descriptor columns that replace it (Staging buffer) are not yet in the
+table. Synthesised alone with Yosys and ABC on the RVT SS libraries,
+``wmr_staging`` grows from 8,097 to 24,211 cells with them, of which 13,221
+are flops and 240 clock gates. The pass-through
 holds an output and a skid register of 590 bits in each of its two slices,
 2,360 flops.
 
