@@ -21,6 +21,7 @@ export CORNER = WC
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 
 # memories
 FAKERAM_NAMES = fakeram_256x128 fakeram7_64x256 fakeram_256x64
@@ -34,12 +35,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIBS)
 
 # floorplan
-# The die is 1.6 times as wide as tall. The first synthesis gave 9,579 um2
-# of cells, which with 9,983 um2 of macros fill 48% of this core. The die
-# adds 8 rows above and below the core and 64 sites to the east and west,
-# so the pins stand clear of the straps.
-export CORE_AREA = 3.456 2.16 258.768 161.73
-export DIE_AREA = 0 0 262.224 163.89
+# The die is 1.6 times as wide as tall. The synthesis of the release 1.4 RTL
+# gave 24,853 um2 of cells and macros, which fill 48% of this core. The die adds 8 rows above and below the core and 64 sites to the
+# east and west, so the pins stand clear of the straps.
+export CORE_AREA = 3.456 2.16 291.168 181.98
+export DIE_AREA = 0 0 294.624 184.14
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macro_placement.tcl

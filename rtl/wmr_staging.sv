@@ -306,6 +306,7 @@ module wmr_staging #(
     logic [STAGES-1:0]     valid;
     logic [STAGES-1:0]     load;
     logic [STAGES-1:0]     leave;
+    logic [STAGES-1:0]     full_below;
     logic [STAGES-1:0][DESC_WIDTH-1:0] entry;
 
     assign push_here = column_push & (push_column == COLUMN_BITS'(c));
@@ -315,9 +316,11 @@ module wmr_staging #(
     // an entry falls when any stage below it is empty or the bottom entry leaves for the head, so a pop moves the
     // whole column at once
     assign leave[0] = pop_here;
+    assign full_below[0] = 1'b1;
 
     for (genvar s = 1; s < STAGES; s++) begin : gen_fall
-      assign leave[s] = valid[s] & (~(&valid[s-1:0]) | pop_here);
+      assign full_below[s] = full_below[s - 1] & valid[s - 1];
+      assign leave[s] = valid[s] & (~full_below[s] | pop_here);
       assign load[s - 1] = leave[s] | (s == 1 && push_here && empty);
     end
 
@@ -341,17 +344,20 @@ module wmr_staging #(
         .gated_clk   (stage_clk)
       );
 
+      // odd stages hold the descriptor inverted. The flops have only an
+      // inverted output, so a chain of stages of one polarity would need an
+      // inverter on every bit of every stage.
       if (s == 0) begin : gen_bottom
         always_ff @(posedge stage_clk) begin
-          entry[s] <= empty ? desc_in : entry[s + 1];
+          entry[s] <= empty ? desc_in : ~entry[s + 1];
         end
       end else if (s == STAGES - 1) begin : gen_top
         always_ff @(posedge stage_clk) begin
-          entry[s] <= desc_in;
+          entry[s] <= (s % 2 == 1) ? ~desc_in : desc_in;
         end
       end else begin : gen_middle
         always_ff @(posedge stage_clk) begin
-          entry[s] <= entry[s + 1];
+          entry[s] <= ~entry[s + 1];
         end
       end
     end

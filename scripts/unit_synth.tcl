@@ -3,4 +3,4 @@
 # so they are set here.
 set units {matcher placement staging mirror_tx ack_tracker completion ring_node passthrough}
 set ::env(SYNTH_KEEP_MODULES) [lmap unit $units {string cat wmr_$unit {$lympstone_wmr.u_} $unit}]
-source $::env(SCRIPTS_DIR)/synth.tcl
+source $::env(PROJECT_DIR)/flow/synth.tcl
