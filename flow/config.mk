@@ -36,8 +36,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIBS)
 
 # floorplan
 # The die is 1.6 times as wide as tall. The synthesis of the release 1.4 RTL
-# gave 24,853 um2 of cells and macros, which fill 48% of this core. The die adds 8 rows above and below the core and 64 sites to the
-# east and west, so the pins stand clear of the straps.
+# gave 24,853 um2 of cells and macros, which fill 48% of this core. The die
+# adds 8 rows above and below the core and 64 sites to the east and west, so
+# the pins stand clear of the straps.
 export CORE_AREA = 3.456 2.16 291.168 181.98
 export DIE_AREA = 0 0 294.624 184.14
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
