@@ -562,7 +562,7 @@ the RTL of release 1.2 and passes on the mended RTL.
      - The descriptors behind the head wait in 16 columns of 16 stages
        that fall one stage per cycle, with a data multiplexer on the bottom
        stage only (257 descriptors, about 16,100 more cells in the unit).
-     - Mended in RTL; not yet in a rebuild.
+     - Mended in RTL (RY-3); in the release 1.4 rebuild.
      - ``test=backpressure``, staging buffer absorbs a mirror stall (figures
        ``bench_staging_absorbed_*``); *Staging buffer*
    * - RX-5
@@ -595,3 +595,64 @@ the RTL of release 1.2 and passes on the mended RTL.
        depth simulation run with 330 ps on every crossing.
      - Mended; depth 5 is a listed miss.
      - ``tests/depth_sim.py`` in ``make own-checks``; *Fabric FIFO depth*
+
+Reading of release 1.3
+----------------------
+
+These faults were found on release 1.3 (commit 64f6b01, RTL of db44eda) in
+both rate modes unless stated. RY-1 and RY-2 are design faults, RY-3 is RX-4
+carried over, and RY-4 is a target whose figure moved with the RTL. Each test
+named below fails on the RTL of db44eda and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 25 13 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - RY-1
+     - A late write result or retire of an aborted command completes a later
+       command on its tag: the one-bit generation comes back after two
+       releases, and a read descriptor waiting in the input register while
+       its command is aborted and the tag reused took the new generation.
+     - serious
+     - Two generation bits per tag, taken when the read descriptor transfers
+       on ``rdd_``. An older event is mistaken only after three more
+       releases of its tag, the last two by CMD_ABORT, while it is held.
+     - Mended in RTL; in the release 1.4 rebuild. The remaining case is a
+       listed weakness.
+     - ``test=review_b``, aborted response outlives two reuses of its tag
+       (variants 1 and 2), and descriptor of an aborted command waits while
+       its tag is reused; *Tag generations*
+   * - RY-2
+     - With one read a command, two-beat responses ran at 720 beats per
+       kcycle in 200G and 795 in 100G, because an install waited for a
+       cycle without a CQE read on the command table's one port.
+     - minor
+     - RATE_FIX
+     - Mended in RTL; in the release 1.4 rebuild.
+     - RATE_TESTS; *CQE queue*
+   * - RY-3
+     - RX-4: ``rsp_tready`` fell after about 20 short responses with the
+       mirror stalled.
+     - minor
+     - RX-4's fix: the descriptors behind the head wait in 16 columns of 16
+       stages.
+     - Mended in RTL; in the release 1.4 rebuild.
+     - ``test=backpressure``, staging buffer absorbs a mirror stall (one-beat,
+       two-beat, 16-beat and 4 KB responses), and descriptors and data
+       matched through a long stall with mixed lengths; *Staging buffer*
+   * - RY-4
+     - The release 1.3 RTL filled 50.4% of a core sized for release 1.2, not
+       the 48% that the outline is derived at.
+     - minor
+     - The outline is set at 48% of the synthesis of the release 1.4 RTL.
+       The descriptor columns put it above the die-area goal, which was
+       derived from the release 1.3 synthesis.
+     - The goal is listed in ``signoff/pending`` with its figure.
+     - Sign-off goals (``die_area_um2``, ``die_aspect``),
+       ``scripts/check_floorplan.py``; *Floorplan*

@@ -22,6 +22,10 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+# The netlist has no synthesis buffers, so the floorplan's sizing pass, which
+# never buffers, would time nets of hundreds of loads unbuffered. The
+# floorplan only strips buffers instead, and placement buffers.
+export REMOVE_ABC_BUFFERS = 1
 
 # memories
 FAKERAM_NAMES = fakeram_256x128 fakeram7_64x256 fakeram_256x64
