@@ -2683,6 +2683,12 @@ module lympstone_wmr_tb;
     case_end();
     check_status_registers();
 
+    case_begin("two-beat commands at one command per two cycles, 100G");
+    command_rate_phase("one_read_2_beat_100g", 480, 64, 0);
+    command_rate_phase("one_read_unaligned_2_beat_100g", 480, 64, 8);
+    case_end();
+    check_status_registers();
+
     fabric_reset_window();
     check_status_registers();
     fabric_reset_window_with_traffic();
@@ -3001,6 +3007,54 @@ module lympstone_wmr_tb;
     end
   endtask
 
+  // one read of read_bytes per command over eight queue pairs, so that commands arrive one every two cycles and
+  // the command table port carries one install and one CQE read in every two cycles
+  bit [5:0] command_rate_qpns[8] = '{6'd3, 6'd17, 6'd42, 6'd63, 6'd8, 6'd29, 6'd36, 6'd55};
+
+  task automatic command_rate_phase(string name, int count, int read_bytes, int misalign);
+    int local_rate;
+    int mirror_rate;
+    int commands_in_window;
+    int first;
+    int ack_delay_before;
+    longint window;
+    traffic_first_cycle = -1;
+    ack_delay_before = ack_delay;
+    ack_delay = 0;
+    for (int q = 0; q < 8; q++) begin
+      program_qp(command_rate_qpns[q], 3'd4, transport_psn[command_rate_qpns[q]]);
+    end
+    first = commands.size();
+    for (int i = 0; i < count; i++) begin
+      void'(add_simple(command_rate_qpns[i % 8], read_bytes, misalign));
+    end
+    window = 768;
+    measure_window(128, window);
+    while (core_cycle < window_end) begin
+      @(posedge core_clk);
+    end
+    local_rate = per_kcycle(window_local_bytes, window);
+    mirror_rate = per_kcycle(window_mirror_bytes, window);
+    drain();
+    ack_delay = ack_delay_before;
+    commands_in_window = 0;
+    for (int c = first; c < commands.size(); c++) begin
+      if (commands[c].accepted_cycle >= window_start && commands[c].accepted_cycle < window_end) begin
+        commands_in_window++;
+      end
+    end
+    $display("FIGURE %s_beats_per_kcycle %0d", name, local_rate);
+    $display("FIGURE %s_mirror_beats_per_kcycle %0d", name, mirror_rate);
+    note($sformatf("%s: local %0d, mirror %0d, input %0d beats and %0d commands per kcycle", name, local_rate,
+                   mirror_rate, per_kcycle(window_input_beats * 32, window), per_kcycle(commands_in_window * 32, window)));
+    if (local_rate < 990) begin
+      fail($sformatf("%s: %0d beats per kcycle at the W channel, below 990", name, local_rate));
+    end
+    if (mirror_rate < 990) begin
+      fail($sformatf("%s: %0d beats per kcycle at the mirror port, below 990", name, mirror_rate));
+    end
+  endtask
+
   // min(1, (16/15) n / (n+1)) of full rate, less one percent for the window
   function automatic int unaligned_bound(int beats);
     real rate;
@@ -3027,6 +3081,10 @@ module lympstone_wmr_tb;
                  unaligned_bound(n));
     end
     rate_phase("aligned_2_beat", reads_for(2, 1000), 64, 128, 0, 990);
+    case_end();
+
+    case_begin("two-beat commands at one command per two cycles");
+    command_rate_phase("one_read_2_beat", 480, 64, 0);
     case_end();
 
     case_begin("4 KB boundary splits");
