@@ -3010,6 +3010,7 @@ module lympstone_wmr_tb;
   // one read of read_bytes per command over eight queue pairs, so that commands arrive one every two cycles and
   // the command table port carries one install and one CQE read in every two cycles
   bit [5:0] command_rate_qpns[8] = '{6'd3, 6'd17, 6'd42, 6'd63, 6'd8, 6'd29, 6'd36, 6'd55};
+  bit register_read_done;
 
   task automatic command_rate_phase(string name, int count, int read_bytes, int misalign);
     int local_rate;
@@ -3030,12 +3031,45 @@ module lympstone_wmr_tb;
     end
     window = 768;
     measure_window(128, window);
+
+    // a command table read over the ring while the table port is full. CQEs are held back for the first 96
+    // cycles, so that afterwards a backlog of CQE reads takes every slot of the port that installs leave.
+    register_read_done = 1'b0;
+    fork
+      begin
+        bit [7:0] tag;
+        bit [31:0] value;
+        bit matched;
+        longint read_start;
+        cpl_ready_percent = 0;
+        wait_core(96);
+        cpl_ready_percent = 100;
+        tag = commands[first].tag;
+        reg_write(REG_CMD_SELECT, {22'd0, tag, 2'd0});
+        read_start = core_cycle;
+        reg_read(REG_CMD_DATA, value);
+        matched = 1'b0;
+        foreach (commands[c]) begin
+          if (commands[c].tag == tag && commands[c].dw0 == value) begin
+            matched = 1'b1;
+          end
+        end
+        if (!matched) begin
+          fail($sformatf("%s: CMD_DATA of tag %0d reads %h, the dword 0 of no command with that tag", name, tag, value));
+        end
+        note($sformatf("%s: CMD_DATA read answered %0d core cycles after it began, %0d before the window ends", name,
+                       core_cycle - read_start, window_end - core_cycle));
+        register_read_done = 1'b1;
+      end
+    join_none
+
     while (core_cycle < window_end) begin
       @(posedge core_clk);
     end
     local_rate = per_kcycle(window_local_bytes, window);
     mirror_rate = per_kcycle(window_mirror_bytes, window);
     drain();
+    wait (register_read_done);
     ack_delay = ack_delay_before;
     commands_in_window = 0;
     for (int c = first; c < commands.size(); c++) begin
