@@ -298,7 +298,11 @@ module wmr_completion (
     end
   end
 
-  assign pick_enable = ({1'b0, in_flight} + {2'd0, pick_valid}) < 3'd2;
+  // no pick is made for the cycle after a command transfer, which the install
+  // takes, so that commands arriving every second cycle never wait for a CQE
+  // read. A waiting register read also stops the picker, and is served within
+  // two cycles because installs are never back to back.
+  assign pick_enable = (({1'b0, in_flight} + {2'd0, pick_valid}) < 3'd2) & ~cmd_take & ~creg_pending;
 
   wmr_completion_picker u_picker (
     .clk        (clk),
