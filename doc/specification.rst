@@ -931,13 +931,20 @@ Cell count
 
 The planned size is about 71,000 synthesised cells. It replaced the first
 estimate of about 50,000 after the first synthesis of the full RTL, which gave
-70,804 cells at a fabric FIFO depth of 6. The synthesis of the release 1.3 RTL
-(commit 25c9511, ``FABRIC_FIFO_DEPTH`` 6) gives 79,797 cells, 12% above the
-plan and within the sign-off size ceiling of 100,000. Of these, 73,614 are
-logic cells and 17,791 are flops, and the other 6,183 are the buffers and tie
-cells that synthesis adds. No function was cut to come nearer the plan. The
-hold buffers on the SRAM inputs and the clock trees come on top of this
-figure, at placement and after.
+70,804 cells at a fabric FIFO depth of 6. The synthesis of the release 1.4 RTL
+(commit f5e08ba, ``FABRIC_FIFO_DEPTH`` 6) gives 93,897 standard cells, 32%
+above the plan and within the sign-off size ceiling of 100,000. Of these,
+93,360 are logic cells, 31,832 are flops and 329 are clock gates. The growth
+over the plan is in the staging buffer's 256 descriptors (about 14,000 flops)
+and in the tag generations. No function was cut to come nearer the plan.
+
+Synthesis leaves buffering to placement (``flow/synth.tcl``). ABC's buffer
+step sizes fanout against an estimate without wires, and placement buffers
+every net again against its own wires, so the buffers that ABC inserts are
+mapped back to wires. The netlist keeps only the buffers that join two ports
+(537 with the tie cells). On the RTL of commit 4b36a1c, ABC's buffers made
+6,318 cells. The hold buffers on the SRAM inputs, the placement buffers and
+the clock trees come on top of the figure above, at placement and after.
 
 The table gives the cells of each unit in that netlist. Logic cells leave out
 buffers and tie cells. The clock gates are the ICGs of the RTL, before the
@@ -945,7 +952,7 @@ flow splits them into clones. The last column comes from a second synthesis
 of the same RTL by the flow's own script, with the eight units kept as
 modules (``make unit-synth``). Its Between units row is the top level, with
 the clock muxes and reset synchronisers. Logic is not optimised across a kept
-boundary there, so that netlist is 998 cells larger.
+boundary there, so that netlist is larger.
 
 .. list-table::
    :header-rows: 1
@@ -960,171 +967,124 @@ boundary there, so that netlist is 998 cells larger.
      - Share
      - Cells, kept as module
    * - Response matcher
-     - 23,741
-     - 21,779
-     - 4,782
+     - 23,017
+     - 23,017
+     - 5,050
      - 12
      - 2
-     - 29.8%
-     - 23,259
+     - 24.5%
+     - 23,191
    * - Placement with AXI master
-     - 13,411
-     - 12,471
-     - 3,620
+     - 12,566
+     - 12,566
+     - 3,647
      - 9
      - 0
-     - 16.8%
-     - 13,658
+     - 13.4%
+     - 12,865
    * - Staging buffer
-     - 10,476
-     - 9,762
-     - 2,763
-     - 20
+     - 26,473
+     - 26,473
+     - 16,241
+     - 260
      - 4
-     - 13.1%
-     - 10,980
+     - 28.2%
+     - 26,931
    * - Mirror transmitter
-     - 3,710
-     - 3,162
-     - 871
+     - 3,538
+     - 3,165
+     - 874
      - 2
      - 0
-     - 4.6%
-     - 3,331
+     - 3.8%
+     - 3,191
    * - Ack tracker
-     - 1,105
-     - 1,044
-     - 197
+     - 1,073
+     - 1,073
+     - 202
      - 0
      - 1
-     - 1.4%
-     - 1,141
+     - 1.1%
+     - 1,096
    * - Completion poster
-     - 18,334
-     - 16,915
-     - 2,769
+     - 18,699
+     - 18,557
+     - 3,028
      - 3
      - 1
-     - 23.0%
-     - 19,199
+     - 19.9%
+     - 19,203
    * - Register ring node
-     - 2,058
-     - 1,858
+     - 1,855
+     - 1,855
      - 409
      - 0
      - 0
-     - 2.6%
-     - 2,329
+     - 2.0%
+     - 2,096
    * - Pass-through
-     - 6,819
+     - 6,557
      - 6,557
      - 2,366
      - 40
      - 0
-     - 8.5%
-     - 6,822
+     - 7.0%
+     - 6,559
    * - Clock muxes and reset synchronisers
-     - 41
-     - 41
+     - 42
+     - 42
      - 14
      - 3
      - 0
-     - 0.1%
+     - 0.0%
      - -
    * - Between units
-     - 102
-     - 25
-     - 0
+     - 77
+     - 55
+     - 1
      - 0
      - 0
      - 0.1%
-     - 76
+     - 75
    * - Total
-     - 79,797
-     - 73,614
-     - 17,791
-     - 89
+     - 93,897
+     - 93,360
+     - 31,832
+     - 329
      - 8
      - 100.0%
-     - 80,795
+     - 95,207
 
-Against the release 1.2 netlist (71,648 cells at depth 5), the block has
-grown by 8,149 cells, of which 7,369 are logic cells and 989 are flops. The
-growth by unit is as follows:
-
-- Completion poster, 4,440 cells and 345 flops. It adds the 256-bit
-  generation vector, a 4-bit round-robin pointer for each of the picker's 16
-  groups of tags (64 flops), the tags and ages of the last two installs (22
-  flops) and a ninth bit in the write-result, ACK and final-burst event tags.
-  Its logic adds the generation test on each of those events and the
-  picker's search from each group's pointer.
-- Response matcher, 2,781 cells and 265 flops. It adds 256 generation flops
-  beside read tracking, with their write decode and read select, and a ninth
-  tag bit in the install queue and the pipeline. Its logic also takes a tag's
-  generation from the poster's vector when a read descriptor is accepted, and
-  holds ``rdd_ready`` low while a command waits for a busy tag.
-- Placement with AXI master, 879 cells, 354 flops and one clock gate, mostly
-  the sixth W FIFO entry (324 flops and its gate) and a ninth tag bit in the
-  burst and result FIFOs and in the AXI master's 16 in-flight tags. Full rate
-  at depth 6 with the pointer crossing delays is derived in Fabric FIFO depth.
-- Staging buffer, ack tracker, mirror transmitter and register ring node, 49
-  cells and 25 flops together, for the ninth tag bit in the staging
-  descriptor FIFO, the pending-ack entries and the mirror beat, and for the
-  ring node's masking of a response by the ring reset.
-
-The pass-through, the clock muxes and the reset synchronisers are unchanged.
-
-The matcher's share comes mostly from state kept for each of the 64 queue
-pairs in flops. The expected PSNs alone are 1,536 flops, and the compare,
-update and head selection act on all 64. The beat also passes five registers
-of 256 bits or more in the matcher (the input register and its spare in
-``u_rsp_skid``, ``s2_data``, ``s3_data`` and ``m_data``), a 256-bit row
-buffers the QP-context update, and the read-tracking generations are 256 more
-flops. The completion poster keeps six 256-bit flag vectors, the generation
-vector and the picker's pending vector, 2,048 flops, with their next-state
-logic and the picker over the 256 tags. In placement the W FIFO holds 1,944
-flops at depth 6, 324 for each entry, and the AXI master's output stage (held
-word, remainder and W register) another 828. The staging buffer's descriptor
-FIFO holds 864 flops beside its pack and hold registers in this netlist.
-The descriptor columns that replace it (Staging buffer) are not yet in the
-table. Synthesised alone with Yosys and ABC on the RVT SS libraries,
-``wmr_staging`` grows from 8,097 to 24,211 cells with them, of which 13,221
-are flops and 240 clock gates. The pass-through
+The staging buffer's share is mostly its descriptor columns: 256 entries of
+55 bits, 14,080 flops, with a clock gate and a valid flop for each stage
+(Staging buffer). Alternate stages hold the descriptor inverted, because the
+flops have only an inverted output and a chain of stages of one polarity
+would need an inverter on every bit of every stage. The matcher's share
+comes mostly from state kept for each of the 64 queue pairs in flops. The
+expected PSNs alone are 1,536 flops, and the compare, update and head
+selection act on all 64. The beat also passes five registers of 256 bits or
+more in the matcher, and the read-tracking generations are 512 flops. The
+completion poster keeps six 256-bit flag vectors, the two generation vectors
+and the picker's pending vector, 2,304 flops, with their next-state logic,
+the generation test of each event on every tag and the picker over the 256
+tags. In placement the W FIFO holds 1,944 flops at depth 6. The pass-through
 holds an output and a skid register of 590 bits in each of its two slices,
 2,360 flops.
 
 ``scripts/unit_size.py`` made the table from the flat netlist that synthesis
-wrote (``1_2_yosys.v``), with ``make unit-size``, and its ``--groups`` listing
-gave the register figures above. Synthesis keeps the hierarchical instance
-name of the clock gates, of all but five of the flops and of the cells
-instantiated in the clock muxes, so 17,884 cells are counted by the first part
-of that name. The other 61,913 cells have generated names, and each is counted
-in the unit whose registers, memories or named signals its output feeds,
-through any chain of other unnamed cells. A cell that feeds two units goes
-with the unit named by its output net where that net keeps a hierarchical
-name, and otherwise with the unit whose registers drive it, which places 1,203
-cells. Of these, 586 make the poster's select of the held command's valid
-flag, which both the poster and the matcher's ``rdd_ready`` use, and 471 are
-inverters on registers that two units read, since the flops have only an
-inverted output. The 1,939 cells that feed only output ports go with the unit
-that drives them in the same way. The 102 cells that are left, mostly buffers
-on nets that several units share and the top-level gating of the ready outputs
-by the domain resets, are counted in the row Between units. The totals equal
-the sign-off size check's figures for the same netlist (79,797 cells, 73,614
-logic cells, 17,791 registers). The attribution and the synthesis with kept
-units agree within 5% for every unit except the mirror transmitter and the
-ring node, where the attribution gives 11% more and 12% less.
+wrote (``1_2_yosys.v``), with ``make unit-size``. Synthesis keeps the
+hierarchical instance name of the clock gates, of nearly all flops and of the
+cells instantiated in the clock muxes, and those cells are counted by the
+first part of that name. Cells with generated names are counted in the unit
+whose registers, memories or named signals their output feeds, through any
+chain of other unnamed cells. A cell that feeds two units, or only output
+ports, goes with the unit that drives it. The rest are counted in the row
+Between units.
 
-Synthesis reports a chip area of 20,525 um2 for this netlist, macros
-included. The macros count 9,773 um2 at their Liberty area (their footprint is
-9,983 um2) and the standard cells 10,752 um2. The outline rule puts the
-synthesised cells and macros in 48% of the core. The built core of 255.312 um
-by 159.57 um (40,740 um2) was sized for the frozen RTL (see Floorplan), and
-the current synthesis takes 50.4% of it. At 48%, with the same aspect ratio of
-1.6 and the same margins, the core would be about 261.6 um by 163.5 um
-(42,761 um2) and the die about 268.5 um by 167.8 um (45,051 um2), above the
-die-area goal of 43,200 um2. The die is kept at its built size of 262.224 um
-by 163.89 um.
+Synthesis reports a chip area of 24,832 um2 for this netlist, macros
+included. The macros count about 9,780 um2 at their Liberty area (their
+footprint is 9,983 um2). The outline puts the synthesised cells and macros in
+48% of the core (see Floorplan).
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -1373,13 +1333,14 @@ are estimated at 7,000 to 8,000 um2, which gives a core of about 242 um by
 151 um. The final outline is set from the first synthesis. Routing uses M1 to
 M7.
 
-The core is 255.312 um by 159.57 um, 48% of it filled by the synthesised
-cells and macros of the RTL of release 1.2. The RTL of release 1.3 fills 50.4%
-of it (see Cell count), and the die is kept at its built size. The die adds eight rows (2.16 um) above
-and below the core and 64 sites (3.456 um) to the east and west, which
-makes it 262.224 um by 163.89 um, 42,976 um2 at an aspect ratio of 1.600.
-The wider east and west margins bring the ratio to 1.6, since an equal ring
-of rows gives 1.584.
+The core is 287.712 um by 179.82 um, 48% of it filled by the synthesised
+cells and macros of the release 1.4 RTL (see Cell count). The die adds eight
+rows (2.16 um) above and below the core and 64 sites (3.456 um) to the east
+and west, which makes it 294.624 um by 184.14 um, 54,252 um2 at an aspect
+ratio of 1.600. This is above the die-area goal of 44,300 to 45,800 um2,
+which was derived from the release 1.3 synthesis before the staging
+descriptors were built in flops. The wider east and west margins bring the
+ratio to 1.6, since an equal ring of rows gives 1.586.
 
 .. list-table::
    :header-rows: 1
