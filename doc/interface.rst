@@ -286,10 +286,12 @@ Command descriptors
 
 A command's descriptor must transfer before the descriptor of its first read,
 and every read of a command transfers on ``rdd_`` before the next command with
-the same tag transfers on ``cmd_``. A descriptor for a tag that is still in use
-is held in the input register with ``cmd_ready`` low until that tag's CQE has
-transferred on ``cpl_``. ``rdd_ready`` is low in the cycle after every
-``cmd_`` transfer, and for a held command until its tag is free, so the held
+the same tag transfers on ``cmd_``. ``cmd_ready`` is low in the cycle after
+every transfer, and for a command whose tag is free it is high again in the
+cycle after that, so commands can transfer every second cycle. A descriptor for
+a tag that is still in use is held in the input register with ``cmd_ready``
+low until that tag's CQE has transferred on ``cpl_``. ``rdd_ready`` is low in
+the cycle after every ``cmd_`` transfer, and for a held command until its tag is free, so the held
 command's reads wait until its write results and ACK can no longer be taken
 for the command before it. The first read of a command can therefore transfer
 two cycles after the command at the earliest.
@@ -1104,6 +1106,9 @@ Where requests meet
      - Not allowed.
    * - A CMD_DATA read of a tag being installed.
      - Returns the old or the new entry.
+   * - A CMD_DATA read while installs and CQE reads fill the command table.
+     - Answered. The CQE read that it displaces is made in a later free
+       cycle (*Lympstone-WMR specification*, Memories).
    * - A ring access for this node during a core reset.
      - Answered after the reset ends. A read returns the value after reset,
        and a write takes effect then.

@@ -311,6 +311,15 @@ The command table is kept off the per-response path for the same reason. Its
 fields are needed only when the CQE is built, and the tag travels with the
 response instead.
 
+A command waits in a one-entry input register and is installed in the cycle
+after its transfer, which the CQE picker leaves free by making no pick for it.
+At one command every two cycles the port therefore alternates between an
+install and a CQE read with no idle cycle. A CQE read still goes before the install of a command that waited for a busy
+tag, since only a CQE can free that tag. A waiting register read stops the
+picker and is served within two core cycles under any traffic, because
+installs never fall in consecutive cycles. The CQE that it displaces is read
+in a later free cycle.
+
 The kit's fakeram models OR each write into the old word, and the
 fakeram7_64x256 has none. The project supplies plain-overwrite models for all
 three macros, with the write data also appearing on the read output.
@@ -827,8 +836,9 @@ installed, so its reads would take the generation of the command before it.
 for a held command, until its tag is released. The first cycle is held for
 every command because knowing whether the tag is busy there would put a
 256-way lookup between ``cmd_tag`` and the ``rdd_ready`` register. It costs
-one descriptor slot for each command, which the read rates of the bench do
-not show beyond one beat per kcycle. The generation then changes in the same edge as the
+one descriptor slot for each command. At one command every two cycles the
+other slot carries the command's read, so commands of one two-beat read each
+still run at full rate. The generation then changes in the same edge as the
 tag becomes free, before any of the command's reads can be accepted. The reads
 of the command before must all have transferred already, so the hold cannot
 block them.
@@ -847,10 +857,11 @@ write result and one by a retire. A fabric reset can make many ready at once,
 since every final-issued command that is already peer-acked becomes
 local-done. The queue is therefore the per-tag queued flag together with a
 picker over the 256 tags, which takes any number of tags in a cycle and can
-never overflow, because each tag is queued at most once. One CQE leaves per
-cycle at most, while at full rate commands finish at most one every two
-cycles. The order of CQEs among tags that are ready together is free, but no
-queued tag waits without bound while ``cpl_`` keeps transferring.
+never overflow, because each tag is queued at most once. At full rate commands
+arrive and finish at most one every two cycles, and the picker then reads one
+CQE in each cycle of a command transfer (see Memories). One CQE leaves per
+cycle at most. The order of CQEs among tags that are ready together is free,
+but no queued tag waits without bound while ``cpl_`` keeps transferring.
 
 The picker has two register stages. The tags form 16 groups of 16, and each
 group has its own 4-bit pointer. Stage 1 takes in every group the first pending
@@ -1107,8 +1118,10 @@ carries 2.133 beats per core cycle, and every stream of responses of two
 beats or more runs at full rate.
 
 Aligned responses of n beats need n AXI beats and run at full rate from n =
-2. A one-beat response is followed by the matcher's one-cycle bubble, so a
-stream of them runs at half rate. Full rate is not required there.
+2. This holds also when each command has one read of two beats, so that
+commands arrive one every two cycles. A one-beat response is followed by the
+matcher's one-cycle bubble, so a stream of them runs at half rate. Full rate
+is not required there.
 
 Contiguous responses are those of one command that follow one another in the
 buffer and on ``rsp_``, such as the responses of one read. Each carries its
@@ -1144,6 +1157,15 @@ one command, each starting where the one before ended. The unrelated
 responses are single-packet reads at byte 8 of a window, 96 bytes apart. The
 aligned stream (``aligned_2_beat``) is made of single-packet reads of 64
 bytes at aligned offsets, and measured 1000 against a derived 1000.
+
+The one-read streams have a command for every read, each of 64 bytes on one
+of eight queue pairs, with the peer ACK sent at once, so that commands arrive
+one every two cycles. ``one_read_2_beat`` (run ``test=short_unaligned``) and
+``one_read_2_beat_100g`` are aligned, and ``one_read_unaligned_2_beat_100g``
+(both in run ``test=mode_100g``) starts each read at byte 8. The bench fails
+each of them below 990 at the W channel or at ``mir_``. On the RTL of commit
+3da0e6c all three measured 1000 at both, against 654 (200G) and 652 and 654
+(100G) before it.
 
 .. list-table::
    :header-rows: 1
