@@ -633,9 +633,13 @@ named below fails on the RTL of db44eda and passes on the mended RTL.
        kcycle in 200G and 795 in 100G, because an install waited for a
        cycle without a CQE read on the command table's one port.
      - minor
-     - RATE_FIX
+     - The CQE picker makes no pick for the cycle after a ``cmd_``
+       transfer, which the install then takes, and none while a register
+       read of the command table waits, which is served within two cycles.
      - Mended in RTL; in the release 1.4 rebuild.
-     - RATE_TESTS; *CQE queue*
+     - ``test=short_unaligned``, two-beat commands at one command per two
+       cycles; ``test=mode_100g``, the same in 100G, aligned and unaligned,
+       with a CMD_DATA read in each phase; *CQE queue*
    * - RY-3
      - RX-4: ``rsp_tready`` fell after about 20 short responses with the
        mirror stalled.
