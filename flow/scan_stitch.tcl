@@ -40,9 +40,13 @@ proc location_key { inst band_height } {
 }
 
 # The flop that a synchroniser's first stage feeds, through the inverter
-# that QN-only flops need.
+# that QN-only flops need and any buffers that timing-driven placement adds
+# after it.
 proc second_stage { inst } {
-  set net [[$inst findITerm QN] getNet]
+  return [second_stage_on [[$inst findITerm QN] getNet] 4]
+}
+
+proc second_stage_on { net depth } {
   foreach iterm [$net getITerms] {
     if { ![$iterm isInputSignal] } {
       continue
@@ -52,22 +56,11 @@ proc second_stage { inst } {
     if { [string match SDFH* $master] && [[$iterm getMTerm] getName] == "D" } {
       return $load
     }
-    if { [string match INV* $master] || [string match BUF* $master] } {
-      set next [second_stage_through $load]
+    if { $depth > 0 && ([string match INV* $master] || [string match BUF* $master]) } {
+      set next [second_stage_on [[$load findITerm Y] getNet] [expr {$depth - 1}]]
       if { $next != "NULL" } {
         return $next
       }
-    }
-  }
-  return NULL
-}
-
-proc second_stage_through { gate } {
-  foreach iterm [[[$gate findITerm Y] getNet] getITerms] {
-    set load [$iterm getInst]
-    if { [$iterm isInputSignal] && [string match SDFH* [[$load getMaster] getName]]
-         && [[$iterm getMTerm] getName] == "D" } {
-      return $load
     }
   }
   return NULL
@@ -82,7 +75,10 @@ proc order_flops { flops band_height } {
     if { [string first stage1_q [$inst getName]] >= 0 } {
       set second [second_stage $inst]
       if { $second == "NULL" } {
-        utl::error FLW 915 "no second stage after [$inst getName]"
+        set loads [lmap iterm [[[$inst findITerm QN] getNet] getITerms] {
+          string cat [[$iterm getInst] getName] " " [[[$iterm getInst] getMaster] getName]
+        }]
+        utl::error FLW 915 "no second stage after [$inst getName]; its QN net reaches: [join $loads {, }]"
       }
       dict set second_of [$inst getName] $second
       dict set seconds [$second getName] 1
