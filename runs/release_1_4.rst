@@ -1,0 +1,71 @@
+Release 1.4 rebuild
+===================
+
+Release 1.4 carries the RTL that mends RY-1 to RY-3 of the design review
+(commit f5e08ba) and the outline of RY-4, set at 48% of that RTL's
+synthesis. It is built by ``make signoff FLOW_CORES=12`` in a clean clone
+with ``build/`` on a local disk under /var/cache.
+
+Cell count
+----------
+
+The first synthesis of the mended RTL, with ABC's buffers as before, gave
+112,744 cells against the sign-off ceiling of 100,000. Against the netlist
+with the generations alone (83,464), the descriptor columns added 13,464
+flops and 12,485 inverters::
+
+    13464 DFFHQNx1_ASAP7_75t_L 18368 31832
+    12485 INVx1_ASAP7_75t_R 9261 21746
+
+The flops have only an inverted output, so each stage of a column that
+copies the stage above needed an inverter on every bit. Alternate stages
+now hold the descriptor inverted, which gave 100,565 cells. Synthesis then
+left buffering to placement (``flow/synth.tcl`` maps ABC's buffer cells back
+to wires), which gave 94,247 cells on commit 4b36a1c and 93,905 on f5e08ba
+(93,897 standard cells and 8 macros).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Netlist
+     - Cells
+     - Area (um2)
+   * - Release 1.3 RTL (db44eda)
+     - 79,421
+     - 20,494
+   * - Generations and descriptor columns, ABC buffers
+     - 112,744
+     - 25,842
+   * - Alternate stages inverted
+     - 100,565
+     - 25,317
+   * - Synthesis without ABC's buffers (4b36a1c)
+     - 94,247
+     - 24,853
+   * - Command-port mend merged (f5e08ba)
+     - 93,905
+     - 24,832
+
+The outline at 48% of 24,832 um2 is a core of 287.712 um by 179.82 um and a
+die of 294.624 um by 184.14 um (54,252 um2). The die-area goal of 44,300 to
+45,800 um2 is listed in ``signoff/pending``.
+
+First attempt
+-------------
+
+A clean clone of f5e08ba ran synthesis and the floorplan. Without ABC's
+buffers, the floorplan's sizing pass would have timed nets of hundreds of
+loads unbuffered (its first report read -48.5 ns at
+``u_staging.desc_head[10]``), so ``REMOVE_ABC_BUFFERS`` now skips it and
+placement buffers the nets. Global placement then took 38 min, 2,477 of its
+2,843 iterations in the routability loop (final weighted congestion 1.041),
+and the scan stitch that follows stopped::
+
+    [ERROR FLW-0915] no second stage after u_ring_node.u_req_sync.stage1_q$_DFF_P_
+
+Before global placement the first stage's QN drives one inverter, which
+drives the second stage. The stitch looked through one inverter or buffer
+only. It now follows up to four and names the loads of the net when it
+stops. The placement database was not written, so the cells that global
+placement left on that net were not seen.

@@ -7,8 +7,9 @@ its queue pair's expected PSN, writes the data to the local write buffer over a
 16-byte completion once the local write responses and the peer ACK are both in.
 It also carries the flash back end's 512-bit bus from its north edge to its south
 edge through two register stages. It is one flat ASAP7 block, `lympstone_wmr`,
-of 262.224 um by 163.89 um with eight SRAM macros, timed at 937.5 MHz (SS,
-0.63 V, 100 C) in the modes `func_200g`, `func_100g` and `scan_shift`.
+with eight SRAM macros, timed at 937.5 MHz (SS, 0.63 V, 100 C) in the modes
+`func_200g`, `func_100g` and `scan_shift`. Release 1.4 is 294.624 um by
+184.14 um; release 1.2, the release of record, is 262.224 um by 163.89 um.
 
 Release 1.2 is **signed off** and is the release of record. One `make
 signoff FLOW_CORES=8` from a clean clone of commit 4d17086 gave SIGNOFF PASS
@@ -101,6 +102,39 @@ and `make rate-switch-sdf` on its database.
 | SLVT share | at most 35% of cells | 6.3% | own checks |
 | minimum pulse width, SS, TT and FF | met | worst slack 419.2 ps (200G) and 431.4 ps (100G) at SS, 444.3 ps at TT, 447.2 ps at FF | own checks (`make -f flow/flow.mk pulse-width`) |
 | rate switch with work outstanding, SDF delays | no beat lost or duplicated, no pulse below the cells' minimum | 162 of 162 packets, 0 bytes duplicated; narrowest pulse 463 ps at a register clock pin (SS), as at steady rate, against 40.7 ps | `make rate-switch-sdf`, SDF from the routed parasitics at SS and FF (`runs/release_1_2.rst`; method in `runs/rate_switch.rst`) |
+
+## Release 1.4
+
+Release 1.4 mends the faults found on release 1.3 (RY-1 to RY-4 in
+`doc/design_review.rst`). Its RTL is that of commit f5e08ba. Each RTL mend
+has a bench case that fails on the RTL of release 1.3 (db44eda) and passes
+now.
+
+- Tag generations (RY-1): two bits per tag, taken when a read descriptor
+  transfers on `rdd_`, so the late write result or retire of an aborted
+  command no longer completes a later command on its tag, whether the tag
+  was reused twice or the descriptor waited in the input register while its
+  command was aborted ("Tag generations" in the specification).
+- Command port rate (RY-2): the CQE picker leaves the cycle after a `cmd_`
+  transfer to the install and yields to a waiting register read, so
+  commands of one two-beat read each run at 1000 beats per kcycle in both
+  modes (654 before) and a CMD_DATA read waits at most two cycles for the
+  command table ("CQE queue").
+- Staging capacity (RY-3, RX-4): the descriptors behind the head wait in 16
+  columns of 16 stages that fall one stage per cycle, 257 descriptors in
+  all. With `mir_tready` low the bench takes 519 beats of two-beat
+  responses, 518 of 16-beat responses, 519 of 4 KB responses and 262
+  one-beat responses before `rsp_tready` stays low (37, 231, 231 and 21
+  before), and `test=backpressure` fails below 512 beats or 256 one-beat
+  responses ("Staging buffer").
+- Outline (RY-4): set at 48% of the release 1.4 synthesis, 294.624 um by
+  184.14 um (54,252 um2). The die-area goal of 44,300 to 45,800 um2 was
+  derived from the release 1.3 synthesis and is listed in
+  `signoff/pending`: the 256 descriptors add about 14,000 flops.
+- Synthesis leaves buffering to placement (`flow/synth.tcl`), and alternate
+  descriptor stages hold the data inverted, since the flops have only an
+  inverted output. The release 1.4 netlist has 93,897 cells against the
+  ceiling of 100,000 (with ABC's buffers it was 100,565 on commit 4b36a1c).
 
 ## Release 1.3
 
