@@ -16,42 +16,23 @@ signoff FLOW_CORES=8` from a clean clone of commit 4d17086 gave SIGNOFF PASS
 (29 checks passed, nothing in `signoff/pending`), and every own check passed
 on the same routed database (`runs/release_1_2.rst`).
 
-Release 1.3 mends the RTL faults found on release 1.2 (RX-1 to RX-7 in
+Release 1.4 mends the faults found on release 1.3 (RY-1 to RY-4 in
 `doc/design_review.rst`) and is **not signed off**. Its RTL is that of
-commit db44eda. Two layouts were built (`runs/release_1_3.rst`):
+commit f5e08ba, which passes the bench, coverage and mutant checks
+(`signoff run --only lock,design,bench,coverage,mutants`: 12 bench runs,
+99.3% of lines, no mutant surviving). Its rebuild, `make signoff
+FLOW_CORES=12` in a clean clone, is under way (`runs/release_1_4.rst`): the
+first attempt stopped after global placement on a scan-stitch error, which
+commit f74b243 mends, and the second attempt had not finished placement
+when this README was written. Nothing of release 1.4 has been routed, timed
+after placement or run through the sign-off command yet.
 
-- The first rebuild, `make signoff FLOW_CORES=8` from a clean clone of
-  db44eda, gave SIGNOFF OPEN with the configuration of 2171eba: clock slew
-  at TT was 65.7 ps against 60 ps at the 14 registers of one pass-through
-  clock gate that stood 36 um from them. Its own checks missed the scan
-  clock's insertion (364.0 ps at SS against 350 ps) and the pulse-width
-  script checked no core or fabric register.
-- The second rebuild reran the stages from the clock trees on, from the
-  first rebuild's placement (synthesis and placement inputs unchanged), with
-  the flow of commit eb27bac: clock gates at the centre of their registers,
-  the fabric tree's groups bounded at 100 um, a 10 ps margin in the scan
-  clock balance, and a core tree with two roots. Its sign-off run gave
-  **SIGNOFF FAIL**: the clock slew is mended (worst 40.4 ps), and `slack`
-  fails on one hold endpoint, -1.22 ps at FF in `scan_shift` at a W FIFO
-  pointer synchroniser, which the ECO's repair stopped 1.1 ps short of.
-  Setup is +19.3 ps. Its own checks miss the core clock's insertion at SS:
-  366.6 ps (200G), 367.1 ps (100G) and 368.8 ps for the scan clock, against
-  350 ps; skew, FF and everything else pass. The pulse-width script now
-  reads the mode SDC without its path exceptions and checks 17,968 register
-  clock pins (worst slack 412.7 ps at SS).
+Release 1.3 (RTL of db44eda, `runs/release_1_3.rst`) was never signed off.
+Its second rebuild's sign-off run passed `slack` after a third ECO round and
+failed only on a stale `signoff/pending` row, and its own checks missed the
+core clock's insertion at SS (366.6 ps against 350 ps). Its RTL faults
+RY-1 to RY-3 stand in that layout, which release 1.4 replaces.
 
-Both items stand in `signoff/pending`. The insertion depends on how the
-core tree's top net is routed: on the same placement a one-root trial came
-31 ps later than the first rebuild, with 51.9 um of M3 in the root net's
-global-route guides although clock nets are routed on M4 to M7. A third
-ECO round that buffers the pins of hold endpoints that repair leaves short
-(commit a962516) then ran on the second rebuild's database. Its sign-off run
-passed `slack` (54 of 54, hold +7.2 ps, setup +19.3 ps) and failed only on
-the stale clock slew row of that commit's `signoff/pending`, since removed;
-`runs/signoff.csv` holds that run's figures. The hold row is removed too, so
-`signoff/pending` holds only the core clock insertion. A sign-off run with
-that file had not ended when this README was written. `make handoff`, `make
-rate-switch-sdf` and `signoff run --release` were not run for release 1.3.
 The figures below stay those of release 1.2, the release of record;
 release 1.3's are in its run record.
 
@@ -270,8 +251,9 @@ with the limits of its day. Its figures are in `runs/closure.rst`.
 
 ## Status
 
-The RTL of release 1.3 is that of commit db44eda (release 1.2: a00907d).
-Release 1.2 is the release of record until release 1.3 is signed off.
+The RTL of release 1.4 is that of commit f5e08ba (release 1.3: db44eda,
+release 1.2: a00907d). Release 1.2 is the release of record until release
+1.4 is signed off.
 
 Release 1.2 is the release of record. Its run of record is `make signoff
 FLOW_CORES=8` in a clean clone of commit 4d17086 (`runs/release_1_2.rst`),
@@ -340,7 +322,7 @@ Closed:
   (`runs/rate_switch.rst`).
 - The specification, interface, review and integration documents under
   `doc/`, every review finding (DR-1 to DR-18, R2-1 to R2-5, V-1 to V-7,
-  RV-1 to RV-5, RW-1 to RW-4, RX-1 to RX-7) with its test or run in
+  RV-1 to RV-5, RW-1 to RW-4, RX-1 to RX-7, RY-1 to RY-4) with its test or run in
   `doc/design_review.rst`.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME and a bare
   environment on commit 4561ef4 (release 1.3 RTL, two-root clock tree) in
@@ -349,14 +331,27 @@ Closed:
 
 Known weaknesses:
 
-- Release 1.3 misses two aims, listed as misses: the staging buffer absorbs
-  a mirror stall of only about 20 short responses (RX-4, above), and depth 5
-  runs at 868 beats per kcycle in 200G with the pointer crossing delays
-  counted (depth 6 is built).
-- A generation is one bit, so it tells a command only from the one before
-  it with the same tag. A response of an aborted command must reach `rsp_`
-  before the CQE of the tag's next command (integration notes, What the chip
-  must guarantee); later it would count for the command then using the tag.
+- Depth 5 runs at 868 beats per kcycle in 200G with the pointer crossing
+  delays counted, a listed miss (depth 6 is built).
+- The die is 54,252 um2 against the goal of 44,300 to 45,800 um2, which
+  was derived before the staging descriptors were built in flops
+  (`signoff/pending`).
+- Two generation bits tell a command from the three before it with the
+  same tag. An event of an aborted command that is still held after three
+  more releases of its tag, the last two by CMD_ABORT, counts for the
+  fourth command after it ("Tag generations"). A read whose descriptor
+  transfers after its own command's CQE must not be answered (integration
+  notes, What the chip must guarantee), since it takes the next command's
+  generation.
+- The staging descriptor columns deliver an entry written on top of others
+  to the bottom stage just in time, with no margin, by the argument in
+  "Staging buffer". The bench cannot show that bound: a copy with 17 stages,
+  which breaks it, still passed `test=backpressure`.
+- The cell count of 93,897 has no synthesis buffers, since placement
+  buffers every net; on commit 4b36a1c ABC's buffers were 6,318 cells, and
+  with them the netlist would stand above the ceiling of 100,000.
+- The new `review_b` cases for RY-1 run in 200G only, since the bench holds
+  its maximum of twelve runs and `review_b` is a 200G run.
 - The protocol models (`make model`) have no CMD_ABORT and no command taken
   for a busy tag, so the generation rule rests on the bench cases.
 - `rdd_ready` is low in the cycle after every `cmd_` transfer, which costs
