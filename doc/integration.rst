@@ -22,10 +22,10 @@ widths and the rate switch-over on that same database.
      - Value
      - Run
    * - Die
-     - 294.624 x 184.14 um
+     - 262.224 x 163.89 um
      - Run of record
    * - Core
-     - 287.712 x 179.82 um
+     - 255.312 x 159.57 um
      - Run of record
    * - Standard cells placed
      - 83,328
