@@ -67,5 +67,7 @@ and the scan stitch that follows stopped::
 Before global placement the first stage's QN drives one inverter, which
 drives the second stage. The stitch looked through one inverter or buffer
 only. It now follows up to four and names the loads of the net when it
-stops. The placement database was not written, so the cells that global
-placement left on that net were not seen.
+stops. In the second attempt, timing-driven global placement put a buffer
+between the first stage's QN and that inverter (``place43201``, BUFx2), and
+the stitch found the second stage through both. The 31,832 scan flops form
+16 chains of 1,989 or 1,990 flops (even split 1,989.5).
