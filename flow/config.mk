@@ -48,7 +48,6 @@ export DIE_AREA = 0 0 294.624 184.14
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macro_placement.tcl
-export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 4.32
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl

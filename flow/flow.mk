@@ -22,8 +22,12 @@ FLOORPLAN_SCRIPTS = $(FLOW_WORK)/floorplan/macro_placement.tcl $(FLOW_WORK)/floo
 
 .PHONY: synth floorplan-scripts floorplan place ci-flow cts grt route final eco clock-report stage-report grt-step pictures pulse-width switch-sdf
 
+# The scan flops are swapped in on the synthesised database, before the
+# floorplan reads the SDC. Swapped there, each flop is rebuilt after the
+# constraints name its pins, and an exception to those pins loses its -to.
 synth:
 	$(ORFS_WITH)'$(SYNTH_DONT_USE)' synth
+	SWAP_ODB=$(FLOW_RESULTS)/1_synth.odb PROJECT_DIR=$(CURDIR) openroad -exit -no_init flow/scan_swap_synth.tcl
 
 $(FLOORPLAN_SCRIPTS) &: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.py flow/config.mk
 	openroad -python -exit flow/floorplan.py --odb $< --config flow/config.mk --out $(FLOW_WORK)/floorplan
