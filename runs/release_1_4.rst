@@ -71,3 +71,33 @@ stops. In the second attempt, timing-driven global placement put a buffer
 between the first stage's QN and that inverter (``place43201``, BUFx2), and
 the stitch found the second stage through both. The 31,832 scan flops form
 16 chains of 1,989 or 1,990 flops (even split 1,989.5).
+
+Placement timed against a lost exception
+----------------------------------------
+
+The second attempt placed the design (global placement 38 min again, the
+design at 58% utilisation) and reported a worst setup slack of -819.6 ps and
+a TNS of -6.86e6 ps at detailed placement. The worst paths, such as
+``rdd_valid`` to ``u_matcher.rdd_ready`` and the staging head register,
+were held to 250 ps::
+
+    250.00  250.00   max_delay
+    -819.60   slack (VIOLATED)
+
+The 250 ps bound of the pointer crossings (``-from {core_a fabric} -to``
+the 24 first-stage D pins) had lost its ``-to`` list:
+``1_synth.sdc`` names the 24 pins, and ``2_1_floorplan.sdc`` holds
+``set_max_delay -from [list core_a fabric] 250`` alone, which bounds every
+path from those clocks. The floorplan read the SDC and then swapped the
+flops for scan flops, and the swap rebuilds each flop, so the exception's
+pins were gone. The run was stopped in the clock tree stage. From commit
+736c217 the swap runs on the synthesised database before the floorplan
+reads the SDC, and the floorplan's SDC keeps the 24 pins.
+
+The order of those steps, and the bound, are those of release 1.3, so its
+placement was timed the same way. From the clock tree stage on the flow
+reads the mode SDC afresh, so its later stages were not affected. This was
+reasoned from the scripts and was not rerun.
+
+The third attempt, a clean clone of 736c217's flow with the same RTL,
+started at 21:27 UTC.
