@@ -283,6 +283,27 @@ without macros.
      - 0
      - 0
      - 15,078
+   * - Release 1.4 second attempt (*Release 1.4 rebuild*)
+     - f5e08ba
+     - detailed placement, stopped in the clock tree stage (placement timed
+       with the pointer-crossing bound on every path)
+     - -819.6
+     - not read
+     - -6,856,579
+     - not read
+     - not run
+     - not run
+     - not read
+   * - Release 1.4 third attempt (*Release 1.4 rebuild*)
+     - f5e08ba
+     - detailed placement, ideal clocks; running on
+     - -27.6
+     - not read
+     - -382.9
+     - not read
+     - not run
+     - not run
+     - 18,981 (global placement)
 
 *Hand-off views* (``handoff.rst``) records the early and late views of
 release 1.1, the budgets of the asynchronous inputs, and their check on the
@@ -347,6 +368,11 @@ switch and release run.
 at release 1.3, stopped at the clock tree stage on the ``rdd_ready`` path,
 and the rebuild from commit db44eda with its stages, the ``crossings``
 failure of its sign-off run and the corrected configuration.
+
+*Release 1.4 rebuild* (``release_1_4.rst``) gives the cell count of the
+mended RTL and how it was brought under the ceiling, the attempt stopped by
+the scan stitch, the placement timed with a lost exception, and the third
+attempt's placement (``release_1_4_placed.png``).
 
 *Spare cells* (``spare_cells.rst``) gives the placement trial of the spare
 cell groups from the release 1.1 synthesis, their cost against release 1.1

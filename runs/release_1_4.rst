@@ -99,5 +99,35 @@ placement was timed the same way. From the clock tree stage on the flow
 reads the mode SDC afresh, so its later stages were not affected. This was
 reasoned from the scripts and was not rerun.
 
-The third attempt, a clean clone of 736c217's flow with the same RTL,
-started at 21:27 UTC.
+Third attempt
+-------------
+
+The same clone, brought to commit 736c217 (RTL unchanged, synthesis kept,
+the scan swap and everything from the floorplan on run again), started at
+21:27 UTC. Global placement took 37 min. With the bound on its 24 pins, the
+timing-driven placement grew the cell area by 2.6% (11.6% in the second
+attempt), and detailed placement ends with the design at 55% utilisation,
+worst setup slack -27.6 ps and TNS -382.9 ps with ideal clocks
+(``3_detailed_place.rpt``; the worst endpoint is
+``u_placement.result_fifo.wr_to_rd.stage1_q[3]``). The picture is
+``runs/release_1_4_placed.png`` (``flow/layout_image.py``, placed view).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Placement
+     - WNS (ps)
+     - TNS (ps)
+     - Utilisation
+   * - Second attempt, bound lost
+     - -819.6
+     - -6,856,579
+     - 58%
+   * - Third attempt
+     - -27.6
+     - -382.9
+     - 55%
+
+The clock tree stage and everything after it were still running when this
+record was written.

@@ -21,11 +21,17 @@ Release 1.4 mends the faults found on release 1.3 (RY-1 to RY-4 in
 commit f5e08ba, which passes the bench, coverage and mutant checks
 (`signoff run --only lock,design,bench,coverage,mutants`: 12 bench runs,
 99.3% of lines, no mutant surviving). Its rebuild, `make signoff
-FLOW_CORES=12` in a clean clone, is under way (`runs/release_1_4.rst`): the
-first attempt stopped after global placement on a scan-stitch error, which
-commit f74b243 mends, and the second attempt had not finished placement
-when this README was written. Nothing of release 1.4 has been routed, timed
-after placement or run through the sign-off command yet.
+FLOW_CORES=12`, is under way (`runs/release_1_4.rst`). Two attempts
+stopped and led to flow fixes: the scan stitch now finds a synchroniser's
+second stage through buffers that placement adds (f74b243), and the scan
+flops are swapped in before the floorplan reads the SDC, which had dropped
+the pins of the pointer-crossing bound and held every `core_a` and `fabric`
+path to 250 ps through placement (736c217; release 1.3 was placed the same
+way). The third attempt has placed the design at 55% utilisation, worst
+setup -27.6 ps with ideal clocks
+([placement picture](runs/release_1_4_placed.png)), and was in the clock
+tree stage when this README was written. Nothing of release 1.4 has been
+routed or run through the sign-off command yet.
 
 Release 1.3 (RTL of db44eda, `runs/release_1_3.rst`) was never signed off.
 Its second rebuild's sign-off run passed `slack` after a third ECO round and
@@ -326,8 +332,9 @@ Closed:
   `doc/design_review.rst`.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME and a bare
   environment on commit 4561ef4 (release 1.3 RTL, two-root clock tree) in
-  44 minutes at `FLOW_CORES=4`. Later commits change the ECO (not run by CI),
-  run records, `signoff/pending` and this README.
+  44 minutes at `FLOW_CORES=4`. CI on commit 736c217 (release 1.4 RTL and
+  flow) was running when this README was written: its bench, coverage and
+  mutant checks had passed, and its placement had not ended.
 
 Known weaknesses:
 
