@@ -129,5 +129,22 @@ worst setup slack -27.6 ps and TNS -382.9 ps with ideal clocks
      - -382.9
      - 55%
 
-The clock tree stage and everything after it were still running when this
-record was written.
+The clock tree stage built a core tree of 2,487 leaf units and 6 levels of
+buffers, a fabric tree of 303 units and 5 levels, and 1,481 clock buffers
+in all. The scan clock reaches the core tree's registers at 350.4 to
+411.3 ps (estimated wires, SS), against the own check's insertion limit of
+350 ps, and spreads 67.5 ps over the three trees::
+
+    [INFO FLW-0946] scan clock at the core tree: 350.4 to 411.3 ps, centre 380.9 ps
+    [INFO FLW-0950] scan clock over the three trees: 343.9 to 411.3 ps, spread 67.5 ps
+
+Before repair the stage read -282.0 ps setup and -67.7 ps hold. Repair
+ended at +32.5 ps setup, 2.5 ps inside its 35 ps margin, and -14.8 ps hold.
+Hold repair placed 5,450 buffers (+3.7% area) and stopped at a pointer
+synchroniser's first stage::
+
+    final | 0 | 5450 | 0 | +3.7% | -15.880 | -113.360 | u_placement.result_fifo.wr_to_rd.stage1_q[1]$_DFF_P_/D
+
+The same kind of endpoint was left short by repair in release 1.3 and closed
+by the ECO's third round, which buffers the pin. Global route and the
+stages after it were still running when this record was written.
