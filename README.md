@@ -29,8 +29,10 @@ the pins of the pointer-crossing bound and held every `core_a` and `fabric`
 path to 250 ps through placement (736c217; release 1.3 was placed the same
 way). The third attempt has placed the design at 55% utilisation, worst
 setup -27.6 ps with ideal clocks
-([placement picture](runs/release_1_4_placed.png)), and was in the clock
-tree stage when this README was written. Nothing of release 1.4 has been
+([placement picture](runs/release_1_4_placed.png)). Its clock tree stage
+ended at +32.5 ps setup and -14.8 ps hold in the flow's view, with the scan
+clock reaching the core registers at up to 411.3 ps (estimated wires)
+against 350 ps, and it was in global route when this README was written. Nothing of release 1.4 has been
 routed or run through the sign-off command yet.
 
 Release 1.3 (RTL of db44eda, `runs/release_1_3.rst`) was never signed off.
