@@ -146,5 +146,10 @@ synchroniser's first stage::
     final | 0 | 5450 | 0 | +3.7% | -15.880 | -113.360 | u_placement.result_fifo.wr_to_rd.stage1_q[1]$_DFF_P_/D
 
 The same kind of endpoint was left short by repair in release 1.3 and closed
-by the ECO's third round, which buffers the pin. Global route and the
-stages after it were still running when this record was written.
+by the ECO's third round, which buffers the pin.
+
+Global route (37.6 min) ends with no overflow on any layer and 1,326,872 um
+of wire (the release 1.3 run of record had 871,170 um routed), M3 the
+fullest at 39.3%. Its repair ends at +35.1 ps setup and +2.7 ps hold in the
+flow's view, after 118 more hold buffers. Detailed route was running when
+this record was written.

@@ -32,7 +32,9 @@ setup -27.6 ps with ideal clocks
 ([placement picture](runs/release_1_4_placed.png)). Its clock tree stage
 ended at +32.5 ps setup and -14.8 ps hold in the flow's view, with the scan
 clock reaching the core registers at up to 411.3 ps (estimated wires)
-against 350 ps, and it was in global route when this README was written. Nothing of release 1.4 has been
+against 350 ps. Global route ended with no overflow, +35.1 ps setup and
++2.7 ps hold in the flow's view, and detailed route was running when this
+README was written. Nothing of release 1.4 has been
 routed or run through the sign-off command yet.
 
 Release 1.3 (RTL of db44eda, `runs/release_1_3.rst`) was never signed off.
@@ -334,9 +336,8 @@ Closed:
   `doc/design_review.rst`.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME and a bare
   environment on commit 4561ef4 (release 1.3 RTL, two-root clock tree) in
-  44 minutes at `FLOW_CORES=4`. CI on commit 736c217 (release 1.4 RTL and
-  flow) was running when this README was written: its bench, coverage and
-  mutant checks had passed, and its placement had not ended.
+  44 minutes at `FLOW_CORES=4`. CI passed on commit 736c217 (release 1.4
+  RTL and flow) in the same way in 100 minutes at `FLOW_CORES=3`.
 
 Known weaknesses:
 
