@@ -294,9 +294,9 @@ without macros.
      - not run
      - not run
      - not read
-   * - Release 1.4 third attempt (*Release 1.4 rebuild*)
+   * - Release 1.4 third attempt, placement (*Release 1.4 rebuild*)
      - f5e08ba
-     - detailed placement, ideal clocks; running on
+     - detailed placement, ideal clocks
      - -27.6
      - not read
      - -382.9
@@ -304,6 +304,16 @@ without macros.
      - not run
      - not run
      - 18,981 (global placement)
+   * - Release 1.4 third attempt, global route (*Release 1.4 rebuild*)
+     - f5e08ba
+     - global route after repair; detailed route running
+     - +35.1 (flow)
+     - not read
+     - not read
+     - +2.7 (flow)
+     - 0
+     - not run
+     - not read
 
 *Hand-off views* (``handoff.rst``) records the early and late views of
 release 1.1, the budgets of the asynchronous inputs, and their check on the
