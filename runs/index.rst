@@ -306,13 +306,23 @@ without macros.
      - 18,981 (global placement)
    * - Release 1.4 third attempt, global route (*Release 1.4 rebuild*)
      - f5e08ba
-     - global route after repair; detailed route running
+     - global route after repair
      - +35.1 (flow)
      - not read
      - not read
      - +2.7 (flow)
      - 0
      - not run
+     - not read
+   * - Release 1.4 third attempt, routed (*Release 1.4 rebuild*)
+     - f5e08ba
+     - detailed route and base final report; ECO not finished
+     - +7.8
+     - +29.9
+     - 0
+     - -9.8 (scan)
+     - 0
+     - 0
      - not read
 
 *Hand-off views* (``handoff.rst``) records the early and late views of

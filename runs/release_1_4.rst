@@ -151,5 +151,18 @@ by the ECO's third round, which buffers the pin.
 Global route (37.6 min) ends with no overflow on any layer and 1,326,872 um
 of wire (the release 1.3 run of record had 871,170 um routed), M3 the
 fullest at 39.3%. Its repair ends at +35.1 ps setup and +2.7 ps hold in the
-flow's view, after 118 more hold buffers. Detailed route was running when
-this record was written.
+flow's view, after 118 more hold buffers.
+
+Detailed route (33.4 min at 12 threads, 23.1 GB) ended with no violation
+and 1,104,137 um of wire. The base final report, with extracted wires,
+gives 121,734 standard cells and::
+
+    group   setup WNS  setup TNS  failing  hold WNS  hold TNS  failing
+    core_a        7.8        0.0        0      -0.2      -0.2        1
+    fabric       29.9        0.0        0       7.3       0.0        0
+    scan       1171.6        0.0        0      -9.8     -53.9        9
+
+Setup is met in every group. Ten hold endpoints fail in the flow's view,
+which the ECO rounds are written to repair. The ECO stage was running when
+the session that built this ended, so no ECO round, own check or sign-off
+run has been made on release 1.4.

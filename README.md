@@ -32,10 +32,12 @@ setup -27.6 ps with ideal clocks
 ([placement picture](runs/release_1_4_placed.png)). Its clock tree stage
 ended at +32.5 ps setup and -14.8 ps hold in the flow's view, with the scan
 clock reaching the core registers at up to 411.3 ps (estimated wires)
-against 350 ps. Global route ended with no overflow, +35.1 ps setup and
-+2.7 ps hold in the flow's view, and detailed route was running when this
-README was written. Nothing of release 1.4 has been
-routed or run through the sign-off command yet.
+against 350 ps. Global route ended with no overflow, and detailed route
+with no violation and 1,104,137 um of wire. The base final report reads
+setup met in every group (worst +7.8 ps, `core_a`) and ten hold endpoints
+short (worst -9.8 ps, scan), which the ECO rounds repair. The ECO stage was
+running when this README was written; no own check or sign-off run has been
+made on release 1.4.
 
 Release 1.3 (RTL of db44eda, `runs/release_1_3.rst`) was never signed off.
 Its second rebuild's sign-off run passed `slack` after a third ECO round and
