@@ -646,9 +646,6 @@ What the chip must guarantee
   ``cmd_``.
 - A response of an aborted command, if it is sent at all, is sent before the
   CQE of the next command with the same tag.
-- A read whose descriptor transfers on ``rdd_`` after its command's CQE, which
-  can happen only to an aborted command, is never answered on ``rsp_``. Such
-  a read takes the generation of the tag's next command.
 - The transport sends no fifth read on a queue pair before the matcher has
   retired the head read. It waits for the ``rdd_`` transfer of the
   descriptor before issuing the read.
@@ -665,6 +662,11 @@ What the chip must guarantee
   queue pair. The transport stops its reads, writes QP_FLUSH, and writes
   CMD_ABORT for each of its commands whose final mirror packet was not sent,
   so that these commands get an error CQE and release their tags.
+
+A command for a tag whose last command was ended by CMD_ABORT is held until
+the writes and mirror packets in the block at the abort have been answered by
+the AXI slave and the peer, and ``cmd_`` is blocked for every tag meanwhile.
+The transport should therefore give aborted tags to new commands last.
 
 Not checked at sign-off
 -----------------------

@@ -216,8 +216,9 @@ queue pair. The first beat of the read's first
 response may transfer in the cycle after the descriptor, and no earlier.
 ``rdd_ready`` is low while the install queue is full, while the descriptor
 held in the input register belongs to a queue pair that already has four reads
-counted, in the cycle after each ``cmd_`` transfer, and while a command waits
-in its input register for a tag still in use (see Command descriptors). A read is counted from the acceptance of its descriptor until the
+counted, and from the cycle after each ``cmd_`` transfer until that command
+is installed (see Command descriptors). A read is counted from the acceptance
+of its descriptor until the
 matcher accepts its last or only packet, or until its queue pair is flushed
 (QP_FLUSH).
 
@@ -290,11 +291,16 @@ the same tag transfers on ``cmd_``. ``cmd_ready`` is low in the cycle after
 every transfer, and for a command whose tag is free it is high again in the
 cycle after that, so commands can transfer every second cycle. A descriptor for
 a tag that is still in use is held in the input register with ``cmd_ready``
-low until that tag's CQE has transferred on ``cpl_``. ``rdd_ready`` is low in
-the cycle after every ``cmd_`` transfer, and for a held command until its tag is free, so the held
-command's reads wait until its write results and ACK can no longer be taken
-for the command before it. The first read of a command can therefore transfer
-two cycles after the command at the earliest.
+low until that tag's CQE has transferred on ``cpl_``. A descriptor for a tag
+whose command was ended by CMD_ABORT is held in the same way until the block
+has been empty for a cycle after the abort, with no response, write burst or
+unacknowledged final mirror packet left in it (*Lympstone-WMR
+specification*, Tag generations). A command is installed in the cycle after
+it is taken or, if held, in the cycle before ``cmd_ready`` rises again.
+``rdd_ready`` is low from the cycle after every ``cmd_`` transfer until the
+command is installed, so the command's reads are never taken for the command
+before it. The first read of a command can therefore transfer two cycles
+after the command at the earliest.
 
 Peer ACKs
 ---------
@@ -1075,14 +1081,19 @@ Where requests meet
    * - A response of an aborted command accepted after the abort.
      - Written on ``axi_`` and mirrored on ``mir_`` like any other. Its write
        results and the retire of its mirror packet change no command, the
-       tag's next commands included, unless the tag has been released three
-       more times while one of them is still outstanding (*Lympstone-WMR
-       specification*, Tag generations).
+       tag's next commands included (*Lympstone-WMR specification*, Tag
+       generations).
    * - A write result of an aborted command after its CQE.
-     - Taken. It changes no command, with the same exception.
+     - Taken. It changes no command.
+   * - A read descriptor of an aborted command after its CQE.
+     - Taken. Its response changes no command.
    * - A command descriptor for a tag still in use.
      - Held with ``cmd_ready`` low until the tag's CQE has transferred, and
-       ``rdd_ready`` low from the cycle after its transfer until then.
+       ``rdd_ready`` low from the cycle after its transfer until it is
+       installed.
+   * - A command descriptor for a tag whose command was ended by CMD_ABORT.
+     - Held like one for a busy tag until the block has been empty for a
+       cycle after the abort. Every later command waits behind it.
    * - The final write result and the retire of a command in one cycle.
      - Exactly one CQE.
    * - A peer-ack retire, a final write result and a CQE transfer in one
@@ -1118,8 +1129,13 @@ Where requests meet
      - Bursts in flight are void. The interrupted response's remaining beats
        are mirrored but not written. Writing restarts at the next response's
        first beat with its AW, and no W beat is issued without its AW. Every
-       command not local-done gets an error CQE. One whose last-of-command
-       burst has entered the AW FIFO, or whose final response had started, is
+       command not local-done gets an error CQE, except that one taken on
+       ``cmd_`` less than three core cycles before ``fabric_rst_n`` falls, or
+       held for a busy tag whose CQE transferred on ``cpl_`` less than five
+       core cycles before it falls, or held for an aborted tag with
+       ``cmd_ready`` rising again less than three core cycles before it falls,
+       may complete normally instead. One whose last-of-command burst has
+       entered the AW FIFO, or whose final response had started, is
        local-done at once. Any other waits for the result of its final burst.
    * - A core reset during a burst.
      - The burst is completed on ``axi_`` with strobes low, and the results

@@ -521,19 +521,23 @@ it (a pass-through word, a mirror beat, or an AW burst whose W beats then
 carry the wrong data), and a two-edge fabric reset can be missed by the
 core_b synchroniser in 100G. The testbench holds each short port reset low
 at exactly four rising edges of the domain's clock and checks the count.
-Four cycles leave one edge of margin against a neighbour with its own
-two-flop synchroniser. In 100G the core side can
-learn of a fabric reset only after the port reset has ended, and a command
-accepted after the release can be installed before the completion poster
-marks the commands in flight as failed. The poster therefore leaves out of
-that marking every command installed in the last four core cycles. Such a
-command was taken at most five cycles before the marking and at least one
-cycle after the core side saw the reset start, and its first response reaches
-placement no earlier than six cycles after it was taken, where it waits for
-the fabric side. None of its data is lost, so it completes normally. With a
-port reset of four fabric cycles every command accepted after the release is
-among them (testbench run ``test=mode_100g``, fabric reset window, with and
-without traffic).
+Four cycles leave one edge of margin against a neighbour with its own two-flop
+synchroniser. In 100G the core side can learn of a fabric reset only after the
+port reset has ended, and a command accepted after the release can be
+installed before the completion poster marks the commands in flight as failed.
+The poster therefore leaves out of that marking every command installed in the
+last four core cycles. Such a command was taken on ``cmd_`` less than three
+core cycles before ``fabric_rst_n`` fell, or was held in the input register
+and installed less than three core cycles before the fall. A command held for
+a busy tag is installed two cycles after the tag's CQE transfers, so its CQE
+transferred less than five core cycles before the fall. One held for an
+aborted tag has ``cmd_ready`` high again from the cycle after its install. The
+reads of every command wait with ``rdd_ready`` low until it is installed, and
+its first response reaches placement no earlier than five cycles after the
+install, where it waits for the fabric side. None of its data is lost, so it
+completes normally. With a port reset of four fabric cycles every command
+accepted after the release is among them (testbench run ``test=mode_100g``,
+fabric reset window, with and without traffic).
 
 No port accepts a transfer while the logic behind it is in reset. Every ready
 output is low and every valid output is low during its domain's reset.
@@ -850,55 +854,73 @@ Tag generations
 ~~~~~~~~~~~~~~~
 
 The completion poster keeps a two-bit generation for each tag, a counter that
-steps when the tag is released after its CQE. A read takes its tag's
-generation in the cycle in which its descriptor transfers on ``rdd_``, and
-keeps it while the descriptor waits in the input register and the install
-queue. The generation is selected in the next cycle from the registered tag,
-so that the 256-way select is not on the path from ``rdd_tag``. It is still
-the value at the transfer, because a tag's generation steps only in the cycle
-after its CQE transfer, and a read whose descriptor transfers after its
-command's CQE is never answered (*Lympstone-WMR integration notes*, What the
-chip must guarantee). The generation has no room in the 64-bit read-tracking
-word, so it is kept in 256 two-bit flop entries beside the memory, addressed
-by {qpn, slot} and read in the same cycle. It travels with the response's tag
-as bits 9:8 through staging, placement, both crossing FIFOs, the AXI master's
-burst records, the mirror transmitter and the pending-ack FIFO. A final-burst
-notice, a write result or a retire counts only for a valid tag whose
-generation equals its own.
+steps when the tag is released after its CQE. A read takes a generation in
+the cycle in which its descriptor transfers on ``rdd_``: the tag's present one
+when the tag holds a command, and the one before it when the tag is free. A
+read finds its tag free only when its command has been released already,
+because a command's reads transfer after its own descriptor and before the
+next command with the tag is taken (*Lympstone-WMR integration notes*, What
+the chip must guarantee). Either way the read takes its own command's
+generation, and keeps it while the descriptor waits in the input register and
+the install queue. The generation and the tag's valid flag are selected in
+the next cycle from the registered tag, so that the 256-way select is not on
+the path from ``rdd_tag``. The result is the same as at the transfer, because
+a release clears the valid flag and steps the generation in one edge, and an
+install needs a command taken after the read. The generation has no room in
+the 64-bit read-tracking word, so it is kept in 256 two-bit flop entries
+beside the memory, addressed by {qpn, slot} and read in the same cycle. It
+travels with the response's tag as bits 9:8 through staging, placement, both
+crossing FIFOs, the AXI master's burst records, the mirror transmitter and the
+pending-ack FIFO. A final-burst notice, a write result or a retire counts only
+for a valid tag whose generation equals its own.
 
-A command held in the input register for a tag still in use has not been
-installed, so its reads would take the generation of the command before it.
-``rdd_ready`` is therefore low in the cycle after every ``cmd_`` transfer and,
-for a held command, until its tag is released. The first cycle is held for
-every command because knowing whether the tag is busy there would put a
-256-way lookup between ``cmd_tag`` and the ``rdd_ready`` register. It costs
-one descriptor slot for each command. At one command every two cycles the
-other slot carries the command's read, so commands of one two-beat read each
-still run at full rate. The generation then changes in the same edge as the
-tag becomes free, before any of the command's reads can be accepted. The reads
-of the command before must all have transferred already, so the hold cannot
-block them.
+A command held in the input register has not been installed, so its reads
+would find the tag busy or free and take another command's generation.
+``rdd_ready`` is therefore low from the cycle after every ``cmd_`` transfer
+until the command is installed, which for a free tag is the next cycle. The
+first cycle is held for every command because knowing whether the tag is busy
+there would put a 256-way lookup between ``cmd_tag`` and the ``rdd_ready``
+register. It costs one descriptor slot for each command. At one command every
+two cycles the other slot carries the command's read, so commands of one
+two-beat read each still run at full rate. The reads of the command before
+must all have transferred already, so the hold cannot block them.
 
 Two bits are enough because every path of events back to the poster keeps
-order. Final bursts enter one AW FIFO, write results return in order on the
-single AXI ID, and retires leave the pending-ack FIFO in the order of the
-mirror packets. The events of a response are therefore ahead of those of any
-response accepted after it. A command completes normally only on its own
-final write result and retire, which queue behind every earlier event, so a
-tag can be released while an older command's events are still to come only
-by CMD_ABORT. The transport sends a response of an aborted command before the
-CQE of the next command with that tag, and so before any response of the
-command after that one. The aborted command's events therefore arrive before
-the second command after it can complete normally.
+order, and because of the abort quarantine below. Final bursts enter one AW
+FIFO, write results return in order on the single AXI ID, and retires leave
+the pending-ack FIFO in the order of the mirror packets. The events of a
+response are therefore ahead of those of any response accepted after it. A
+command completes normally only on its own final write result and retire,
+which queue behind every earlier event, so a tag can be released while an
+older command's events are still to come only by CMD_ABORT.
 
-This leaves one case, which is the limit of the scheme. An event of an
-aborted command is taken for a later command only when the tag has been
-released three more times after the abort while that event is still held
-(for example a write result held by the AXI slave or an ACK withheld by the
-peer), so that the fourth command after the aborted one has its generation.
-The first of those three releases can be a normal completion, and the second
-and third must be by CMD_ABORT. The event then counts for that fourth command,
-which can post its CQE before its own write result or ACK.
+An abort therefore quarantines its tag. A command for a quarantined tag is
+held in the input register like one for a busy tag, until the block has been
+empty for one core cycle at or after the abort. Empty means no response beat
+between its ``rsp_`` transfer and the matcher output, none in the staging
+buffer or the mirror transmitter, no response or held window in placement, no
+burst between the burst FIFO and its write result, and no entry in the
+pending-ack FIFO. Each unit gives a busy signal for this, and the poster
+registers their OR. Placement counts its bursts from the burst FIFO to the
+result FIFO in a six-bit counter (at most 4 + 1 + 16 + 4 are outstanding),
+which a fabric reset clears with the FIFOs. Every event of a response
+transferred before the abort has reached the poster when the quarantine ends.
+
+An event is then never taken for a later command. Take a response of command
+X with generation g. If it was transferred before X's abort, the tag holds no
+other command until the event has arrived. If it was transferred after the
+abort, it was sent before the CQE of the next command Y with the tag
+(integration notes, as above). Every response of the command after Y is
+behind it, so that command completes normally only after the event, and an
+abort of it quarantines the tag until the event has arrived. While the event
+is outstanding the tag is released at most three times and holds at most the
+generations g + 1 and g + 2, so the event matches no command but X.
+
+The quarantine changes nothing while no command is aborted. After an abort,
+a command for the same tag waits with ``cmd_ready`` low for as long as the
+AXI slave and the peer take to answer the writes and packets that are
+outstanding, and every command behind it waits too. A transport that gives
+an aborted tag to a new command last avoids the wait.
 
 CQE queue
 ~~~~~~~~~
@@ -1355,14 +1377,13 @@ are estimated at 7,000 to 8,000 um2, which gives a core of about 242 um by
 151 um. The final outline is set from the first synthesis. Routing uses M1 to
 M7.
 
-The core is 287.712 um by 179.82 um, 48% of it filled by the synthesised
-cells and macros of the release 1.4 RTL (see Cell count). The die adds eight
-rows (2.16 um) above and below the core and 64 sites (3.456 um) to the east
-and west, which makes it 294.624 um by 184.14 um, 54,252 um2 at an aspect
-ratio of 1.600. This is above the die-area goal of 44,300 to 45,800 um2,
-which was derived from the release 1.3 synthesis before the staging
-descriptors were built in flops. The wider east and west margins bring the
-ratio to 1.6, since an equal ring of rows gives 1.586.
+The core is 288.576 um by 180.36 um, 48% of it filled by the synthesised
+cells and macros of the release 1.5 RTL (25,002 um2, see Cell count). The die
+adds eight rows (2.16 um) above and below the core and 64 sites (3.456 um) to
+the east and west, which makes it 295.488 um by 184.68 um, 54,571 um2 at an
+aspect ratio of 1.600, inside the die-area goal of 53,350 to 55,150 um2. The
+wider east and west margins bring the ratio to 1.6, since an equal ring of
+rows gives 1.586.
 
 .. list-table::
    :header-rows: 1
@@ -1940,6 +1961,7 @@ entered the AW FIFO changes nothing.
 Bursts that an aborted command issued before the abort still complete on
 ``axi_``, and a response of the command that is accepted after the abort is
 written and mirrored as usual. Their write results and the retire of the
-mirror packet carry the tag's generation from before the abort (see Tag
-generations), so they change no command, even when they arrive after the
-tag's next command has been installed.
+mirror packet carry the tag's generation from before the abort, and the tag
+is quarantined until the events of every response transferred before the
+abort have arrived (see Tag generations). They change no command, even when
+they arrive after the tag's next command has been installed.

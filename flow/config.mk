@@ -39,12 +39,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIBS)
 
 # floorplan
-# The die is 1.6 times as wide as tall. The synthesis of the release 1.4 RTL
-# gave 24,853 um2 of cells and macros, which fill 48% of this core. The die
+# The die is 1.6 times as wide as tall. The synthesis of the release 1.5 RTL
+# gave 25,002 um2 of cells and macros, which fill 48% of this core. The die
 # adds 8 rows above and below the core and 64 sites to the east and west, so
 # the pins stand clear of the straps.
-export CORE_AREA = 3.456 2.16 291.168 181.98
-export DIE_AREA = 0 0 294.624 184.14
+export CORE_AREA = 3.456 2.16 292.032 182.52
+export DIE_AREA = 0 0 295.488 184.68
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 export FOOTPRINT_TCL = $(FLOORPLAN_DIR)/pin_placement.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macro_placement.tcl

@@ -130,6 +130,13 @@ module lympstone_wmr #(
   logic [9:0]   m_tag;
   logic         read_hold;
   logic [511:0] tag_generation;
+  logic [255:0] tag_valid;
+  logic         matcher_busy;
+  logic         placement_busy;
+  logic         staging_busy;
+  logic         mirror_busy;
+  logic         ack_busy;
+  logic         pipeline_busy;
   logic         m_cmd_last;
 
   logic         s_valid;
@@ -263,6 +270,7 @@ module lympstone_wmr #(
     .rdd_last     (rdd_last),
     .read_hold    (read_hold),
     .tag_generation (tag_generation),
+    .tag_valid    (tag_valid),
     .oos_valid    (oos_valid),
     .oos_qpn      (oos_qpn),
     .oos_psn      (oos_psn),
@@ -284,7 +292,8 @@ module lympstone_wmr #(
     .reg_addr     (reg_addr),
     .reg_wdata    (reg_wdata),
     .mreg_ack     (mreg_ack),
-    .mreg_rdata   (mreg_rdata)
+    .mreg_rdata   (mreg_rdata),
+    .busy         (matcher_busy)
   );
 
   // a beat leaves the matcher only when both consumers take it
@@ -330,7 +339,8 @@ module lympstone_wmr #(
     .axi_wlast            (axi_wlast),
     .axi_bvalid           (axi_bvalid),
     .axi_bready           (axi_bready_held),
-    .axi_bresp            (axi_bresp)
+    .axi_bresp            (axi_bresp),
+    .busy                 (placement_busy)
   );
 
   // staging buffer
@@ -357,7 +367,8 @@ module lympstone_wmr #(
     .s_offset    (s_offset),
     .s_len       (s_len),
     .s_tag       (s_tag),
-    .s_cmd_last  (s_cmd_last)
+    .s_cmd_last  (s_cmd_last),
+    .busy        (staging_busy)
   );
 
   // mirror transmitter
@@ -389,7 +400,8 @@ module lympstone_wmr #(
     .mir_last        (mir_last),
     .pend_push_valid (pend_push_valid),
     .pend_push_tag   (pend_push_tag),
-    .pend_push_psn   (pend_push_psn)
+    .pend_push_psn   (pend_push_psn),
+    .busy            (mirror_busy)
   );
 
   // ack tracker
@@ -405,8 +417,14 @@ module lympstone_wmr #(
     .pend_push_psn   (pend_push_psn),
     .peer_ack_valid  (peer_ack_valid),
     .peer_ack_tag    (peer_ack_tag),
-    .peer_ack_error  (peer_ack_error)
+    .peer_ack_error  (peer_ack_error),
+    .busy            (ack_busy)
   );
+
+  // a response transferred on rsp_ is in the block until its last write result
+  // and pending-ack retire have reached the completion poster
+  assign pipeline_busy = (rsp_tvalid & rsp_tready_unit) | matcher_busy | placement_busy | staging_busy
+                         | mirror_busy | ack_busy;
 
   // completion poster
   wmr_completion u_completion (
@@ -425,6 +443,8 @@ module lympstone_wmr #(
     .cmd_qpn            (cmd_qpn),
     .read_hold          (read_hold),
     .tag_generation     (tag_generation),
+    .tag_valid          (tag_valid),
+    .pipeline_busy      (pipeline_busy),
     .final_burst_valid  (final_burst_valid),
     .final_burst_tag    (final_burst_tag),
     .bresp_valid        (bresp_valid),

@@ -10,7 +10,8 @@ module wmr_ack_tracker (
   input  logic [23:0] pend_push_psn,
   output logic        peer_ack_valid,
   output logic [9:0]  peer_ack_tag,
-  output logic        peer_ack_error
+  output logic        peer_ack_error,
+  output logic        busy
 );
 
   localparam int HEAD_DEPTH = 3;
@@ -217,6 +218,9 @@ module wmr_ack_tracker (
       assert (!(head_valid[2] && !head_valid[1]) && !(head_valid[1] && !head_valid[0]));
     end
   end
+
+  // an entry waiting for its ACK, or a retire on its way to the completion poster
+  assign busy = ~queue_empty | peer_ack_valid;
 
   // retired entries
   always_ff @(posedge clk) begin

@@ -16,6 +16,8 @@ module wmr_completion (
 
   output logic         read_hold,
   output logic [511:0] tag_generation,
+  output logic [255:0] tag_valid,
+  input  logic         pipeline_busy,
 
   input  logic         final_burst_valid,
   input  logic [9:0]   final_burst_tag,
@@ -99,7 +101,9 @@ module wmr_completion (
   logic [255:0]         flag_final_issued;
   logic [255:0]         flag_generation_low;
   logic [255:0]         flag_generation_high;
+  logic [255:0]         flag_quarantine;
   logic [255:0]         pending;
+  logic                 pipeline_idle;
 
   logic                 pick_enable;
   logic                 pick_valid;
@@ -142,17 +146,21 @@ module wmr_completion (
   endfunction
 
   // command input register
+  // A tag released by CMD_ABORT stays quarantined until the block has held no
+  // response beat, write burst, write result, mirror packet or pending-ack entry
+  // for a cycle, so that no event of a response transferred before the abort
+  // can reach a later command with the tag.
   assign cmd_take = cmd_valid & cmd_ready;
-  assign tag_busy = flag_valid[held_tag];
+  assign tag_busy = flag_valid[held_tag] | flag_quarantine[held_tag];
   assign install_fire = cmd_held & ~tag_busy & ~pick_valid;
 
-  // reads of a command held for a busy tag wait with rdd_ready low until the
-  // tag is released and its generation has moved on, so that they are given
-  // the new command's generation. The cycle after a transfer is held for
-  // every command, because the tag lookup would put a 256-way mux on the
-  // path from cmd_tag to rdd_ready.
-  assign read_hold = cmd_take | (cmd_held & tag_busy);
+  // reads of a taken command wait with rdd_ready low until it is installed, so
+  // that every read finds its command holding the tag and is given that
+  // command's generation. A read that finds its tag free belongs to a command
+  // already released.
+  assign read_hold = cmd_take | (cmd_held & ~install_fire);
   assign tag_generation = {flag_generation_high, flag_generation_low};
+  assign tag_valid = flag_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,6 +194,7 @@ module wmr_completion (
       reset_event <= 1'b0;
       abort_event <= 1'b0;
       release_event <= 1'b0;
+      pipeline_idle <= 1'b0;
     end else begin
       install_event <= install_fire;
       bresp_event <= bresp_valid;
@@ -194,6 +203,7 @@ module wmr_completion (
       reset_event <= fabric_reset_event;
       abort_event <= cmd_abort_valid;
       release_event <= handshake;
+      pipeline_idle <= ~pipeline_busy;
     end
   end
 
@@ -277,6 +287,7 @@ module wmr_completion (
       flag_final_issued <= 256'd0;
       flag_generation_low <= 256'd0;
       flag_generation_high <= 256'd0;
+      flag_quarantine <= 256'd0;
       pending <= 256'd0;
     end else begin
       flag_valid <= next_valid;
@@ -287,6 +298,7 @@ module wmr_completion (
       flag_final_issued <= (flag_final_issued & kept) | final_hot;
       flag_generation_low <= flag_generation_low ^ release_hot;
       flag_generation_high <= flag_generation_high ^ (flag_generation_low & release_hot);
+      flag_quarantine <= (flag_quarantine & ~{256{pipeline_idle}}) | aborted;
       pending <= (pending & ~picked_hot) | queue_now;
     end
   end

@@ -23,6 +23,7 @@ module wmr_matcher (
   input  logic         rdd_last,
   input  logic         read_hold,
   input  logic [511:0] tag_generation,
+  input  logic [255:0] tag_valid,
   output logic         oos_valid,
   output logic [5:0]   oos_qpn,
   output logic [23:0]  oos_psn,
@@ -44,7 +45,8 @@ module wmr_matcher (
   input  logic [9:0]   reg_addr,
   input  logic [31:0]  reg_wdata,
   output logic         mreg_ack,
-  output logic [31:0]  mreg_rdata
+  output logic [31:0]  mreg_rdata,
+  output logic         busy
 );
 
   localparam int QPS = 64;
@@ -214,15 +216,18 @@ module wmr_matcher (
   end
 
   // generation at the transfer
-  // A read takes its tag's generation as its descriptor transfers, so that a
-  // descriptor held here while its command is aborted and the tag reused keeps
-  // its own command's generation. It is selected from the registered tag one
-  // cycle later to keep the 256-way select off the rdd_tag path. The value is
-  // the same, since a tag's generation steps only in the cycle after its CQE
-  // transfer and a read whose descriptor transfers after its command's CQE is
-  // never answered.
+  // A read takes the generation of the command that holds its tag as its
+  // descriptor transfers. A read whose tag is free at the transfer belongs to
+  // the command released last, since a command's reads transfer after its own
+  // descriptor and before the next command with the tag is taken, so it takes
+  // the generation before the tag's present one. The value is selected from
+  // the registered tag one cycle later to keep the 256-way select off the
+  // rdd_tag path; it is the same then, because a release in between clears
+  // the tag and steps its generation in the same edge, and an install in
+  // between would need a command taken after this read.
   logic       desc_fresh;
   logic [1:0] desc_tag_generation;
+  logic       desc_tag_valid;
   logic [1:0] desc_generation;
   logic [1:0] desc_generation_held;
 
@@ -235,7 +240,9 @@ module wmr_matcher (
   end
 
   assign desc_tag_generation = {tag_generation[{1'b1, desc_word[8:1]}], tag_generation[{1'b0, desc_word[8:1]}]};
-  assign desc_generation = desc_fresh ? desc_tag_generation : desc_generation_held;
+  assign desc_tag_valid = tag_valid[desc_word[8:1]];
+  assign desc_generation = ~desc_fresh ? desc_generation_held
+                           : desc_tag_valid ? desc_tag_generation : desc_tag_generation - 2'd1;
 
   always_ff @(posedge clk) begin
     if (desc_fresh) begin
@@ -718,6 +725,9 @@ module wmr_matcher (
     .wdata (buffer_row),
     .rdata (ctx_rdata)
   );
+
+  // a response beat is held from its rsp_ transfer until it leaves on m_ or is dropped
+  assign busy = s1_valid | s2_valid | s3_valid | m_valid;
 
   // invariants
   // reset_seen starts at zero so that the checks wait for the first reset, not for random start values.

@@ -30,7 +30,8 @@ module wmr_mirror_tx (
 
   output logic         pend_push_valid,
   output logic [9:0]   pend_push_tag,
-  output logic [23:0]  pend_push_psn
+  output logic [23:0]  pend_push_psn,
+  output logic         busy
 );
 
   localparam int BEAT_WIDTH = 256 + 32 + 1 + 24 + 48 + 13 + 1 + 1 + 10;
@@ -184,6 +185,9 @@ module wmr_mirror_tx (
   end
 
   assign {out_tag, out_first, out_beat_last, mir_len, mir_raddr, mir_psn, out_beat_tlast, mir_tkeep, mir_tdata} = out_beat;
+
+  // a beat in the output or skid register, or a pending-ack push on its way
+  assign busy = mir_tvalid | skid_valid | pend_push_valid;
 
   // pending-ack push on hand-over of the final packet
   always_ff @(posedge clk) begin

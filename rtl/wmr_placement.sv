@@ -37,7 +37,8 @@ module wmr_placement #(
   output logic axi_wlast,
   input  logic axi_bvalid,
   output logic axi_bready,
-  input  logic [1:0] axi_bresp
+  input  logic [1:0] axi_bresp,
+  output logic busy
 );
 
   localparam int WORD_WIDTH = 256 + 32 + 32 + 5;
@@ -117,6 +118,7 @@ module wmr_placement #(
   logic [9:0] bresp_tag_q;
   logic bresp_cmd_last_q;
   logic bresp_error_q;
+  logic [5:0] outstanding_q;
 
   logic fabric_word_valid;
   logic fabric_word_ready;
@@ -447,5 +449,21 @@ module wmr_placement #(
   assign bresp_tag = bresp_tag_q;
   assign bresp_cmd_last = bresp_cmd_last_q;
   assign bresp_error = bresp_error_q;
+
+  // bursts between the burst fifo and their write results, at most the burst
+  // fifo, the aw stage, the 16 in-flight entries and the result fifo. A fabric
+  // reset voids them all and clears both fifos.
+  always_ff @(posedge clk) begin
+    if (core_clear) begin
+      outstanding_q <= 6'd0;
+    end else begin
+      outstanding_q <= outstanding_q + 6'(burst_fire) - 6'(result_rd_valid && result_rd_ready);
+    end
+  end
+
+  // a response, a held window, a burst or a write result on its way to the
+  // completion poster
+  assign busy = in_response_q || hold_q || second_pending_q || outstanding_q != 6'd0
+                || final_burst_valid_q || void_valid_q || bresp_valid_q;
 
 endmodule

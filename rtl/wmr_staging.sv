@@ -28,7 +28,8 @@ module wmr_staging #(
   output logic [30:0]  s_offset,
   output logic [12:0]  s_len,
   output logic [TAG_WIDTH-1:0] s_tag,
-  output logic         s_cmd_last
+  output logic         s_cmd_last,
+  output logic         busy
 );
 
   localparam int DESC_WIDTH = 31 + 13 + TAG_WIDTH + 1;
@@ -270,6 +271,9 @@ module wmr_staging #(
   always_ff @(posedge held_second_clk) begin
     held_second_beat <= read_data[511:256];
   end
+
+  // a beat in the pack register, the macros or the held beats, or a response not yet sent whole
+  assign busy = pack_low_valid | (stored != 9'd0) | s_valid | head_valid;
 
   // output beat
   assign s_valid = read_live | (held_count != 2'd0);

@@ -117,13 +117,13 @@ figure = "bench_contiguous_8_beat_beats_per_kcycle"
 min = 990
 
 # outline, from the frozen RTL: 48% of the core holds its synthesised cells
-# and macros (about 20,500 um2 at the RTL of release 1.3), and the die is 1.6
+# and macros (about 24,800 um2 at the RTL of release 1.4), and the die is 1.6
 # times as wide as tall
 
 [[goal]]
 figure = "die_area_um2"
-min = 44300
-max = 45800
+min = 53350
+max = 55150
 
 [[goal]]
 figure = "die_aspect"
