@@ -964,12 +964,13 @@ Cell count
 
 The planned size is about 71,000 synthesised cells. It replaced the first
 estimate of about 50,000 after the first synthesis of the full RTL, which gave
-70,804 cells at a fabric FIFO depth of 6. The synthesis of the release 1.4 RTL
-(commit f5e08ba, ``FABRIC_FIFO_DEPTH`` 6) gives 93,897 standard cells, 32%
+70,804 cells at a fabric FIFO depth of 6. The synthesis of the release 1.5 RTL
+(commit bee4d61, ``FABRIC_FIFO_DEPTH`` 6) gives 95,493 standard cells, 34%
 above the plan and within the sign-off size ceiling of 100,000. Of these,
-93,360 are logic cells, 31,832 are flops and 329 are clock gates. The growth
-over the plan is in the staging buffer's 256 descriptors (about 14,000 flops)
-and in the tag generations. No function was cut to come nearer the plan.
+94,956 are logic cells, 32,095 are flops and 329 are clock gates. The growth
+over the plan is in the staging buffer's 256 descriptors (about 14,000 flops),
+in the tag generations and in the abort quarantine (256 flops in the
+completion poster). No function was cut to come nearer the plan.
 
 Synthesis leaves buffering to placement (``flow/synth.tcl``). ABC's buffer
 step sizes fanout against an estimate without wires, and placement buffers
@@ -1000,60 +1001,60 @@ boundary there, so that netlist is larger.
      - Share
      - Cells, kept as module
    * - Response matcher
-     - 23,017
-     - 23,017
+     - 23,528
+     - 23,528
      - 5,050
      - 12
      - 2
-     - 24.5%
-     - 23,191
+     - 24.6%
+     - 23,747
    * - Placement with AXI master
-     - 12,566
-     - 12,566
-     - 3,647
+     - 12,519
+     - 12,519
+     - 3,653
      - 9
      - 0
-     - 13.4%
-     - 12,865
+     - 13.1%
+     - 12,823
    * - Staging buffer
-     - 26,473
-     - 26,473
+     - 26,397
+     - 26,397
      - 16,241
      - 260
      - 4
-     - 28.2%
-     - 26,931
+     - 27.6%
+     - 26,920
    * - Mirror transmitter
-     - 3,538
-     - 3,165
+     - 3,571
+     - 3,198
      - 874
      - 2
      - 0
-     - 3.8%
-     - 3,191
+     - 3.7%
+     - 3,160
    * - Ack tracker
-     - 1,073
-     - 1,073
+     - 1,075
+     - 1,075
      - 202
      - 0
      - 1
      - 1.1%
-     - 1,096
+     - 1,100
    * - Completion poster
-     - 18,699
-     - 18,557
-     - 3,028
+     - 19,897
+     - 19,755
+     - 3,285
      - 3
      - 1
-     - 19.9%
-     - 19,203
+     - 20.8%
+     - 20,315
    * - Register ring node
-     - 1,855
-     - 1,855
+     - 1,832
+     - 1,832
      - 409
      - 0
      - 0
-     - 2.0%
+     - 1.9%
      - 2,096
    * - Pass-through
      - 6,557
@@ -1061,48 +1062,48 @@ boundary there, so that netlist is larger.
      - 2,366
      - 40
      - 0
-     - 7.0%
+     - 6.9%
      - 6,559
    * - Clock muxes and reset synchronisers
-     - 42
-     - 42
+     - 41
+     - 41
      - 14
      - 3
      - 0
      - 0.0%
      - -
    * - Between units
-     - 77
-     - 55
+     - 76
+     - 54
      - 1
      - 0
      - 0
      - 0.1%
-     - 75
+     - 78
    * - Total
-     - 93,897
-     - 93,360
-     - 31,832
+     - 95,493
+     - 94,956
+     - 32,095
      - 329
      - 8
      - 100.0%
-     - 95,207
+     - 96,798
 
-The staging buffer's share is mostly its descriptor columns: 256 entries of
-55 bits, 14,080 flops, with a clock gate and a valid flop for each stage
-(Staging buffer). Alternate stages hold the descriptor inverted, because the
-flops have only an inverted output and a chain of stages of one polarity
-would need an inverter on every bit of every stage. The matcher's share
-comes mostly from state kept for each of the 64 queue pairs in flops. The
-expected PSNs alone are 1,536 flops, and the compare, update and head
-selection act on all 64. The beat also passes five registers of 256 bits or
-more in the matcher, and the read-tracking generations are 512 flops. The
-completion poster keeps six 256-bit flag vectors, the two generation vectors
-and the picker's pending vector, 2,304 flops, with their next-state logic,
-the generation test of each event on every tag and the picker over the 256
-tags. In placement the W FIFO holds 1,944 flops at depth 6. The pass-through
-holds an output and a skid register of 590 bits in each of its two slices,
-2,360 flops.
+The staging buffer's share is mostly its descriptor columns: 256 entries of 55
+bits, 14,080 flops, with a clock gate and a valid flop for each stage (Staging
+buffer). Alternate stages hold the descriptor inverted, because the flops have
+only an inverted output and a chain of stages of one polarity would need an
+inverter on every bit of every stage. The matcher's share comes mostly from
+state kept for each of the 64 queue pairs in flops. The expected PSNs alone
+are 1,536 flops, and the compare, update and head selection act on all 64. The
+beat also passes five registers of 256 bits or more in the matcher, and the
+read-tracking generations are 512 flops. The completion poster keeps six
+256-bit flag vectors, the two generation vectors, the quarantine vector and
+the picker's pending vector, 2,560 flops, with their next-state logic, the
+generation test of each event on every tag and the picker over the 256 tags.
+In placement the W FIFO holds 1,944 flops at depth 6. The pass-through holds
+an output and a skid register of 590 bits in each of its two slices, 2,360
+flops.
 
 ``scripts/unit_size.py`` made the table from the flat netlist that synthesis
 wrote (``1_2_yosys.v``), with ``make unit-size``. Synthesis keeps the
