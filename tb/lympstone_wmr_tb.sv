@@ -406,6 +406,7 @@ module lympstone_wmr_tb;
   int error_count = 0;
   string case_name = "";
   int case_errors = 0;
+  bit case_stuck = 1'b0;
 
   task automatic fail(string message);
     error_count++;
@@ -423,6 +424,7 @@ module lympstone_wmr_tb;
   task automatic case_begin(string name);
     case_name = name;
     case_errors = error_count;
+    case_stuck = 1'b0;
     note($sformatf("case %s", name));
   endtask
 
@@ -4114,6 +4116,78 @@ module lympstone_wmr_tb;
 
   // review cases, second part
 
+  typedef enum {STEP_TAKEN, STEP_READS_SENT, STEP_WRITTEN, STEP_RESULTS_IN, STEP_MIRRORED, STEP_ACKED, STEP_COMPLETED} command_step_t;
+
+  function automatic bit command_reached(int c, command_step_t step);
+    case (step)
+      STEP_TAKEN: return commands[c].accepted;
+      STEP_READS_SENT: begin
+        foreach (rdd_queue[i]) begin
+          if (rdd_queue[i].command == c) begin
+            return 1'b0;
+          end
+        end
+        return 1'b1;
+      end
+      STEP_WRITTEN: return commands[c].bursts_expected != 0 && commands[c].bursts_expected == commands[c].bursts_done + b_pending(c);
+      STEP_RESULTS_IN: return commands[c].bursts_expected != 0 && commands[c].bursts_done == commands[c].bursts_expected;
+      STEP_MIRRORED: return commands[c].final_mirrored;
+      STEP_ACKED: return commands[c].acked;
+      default: return commands[c].completed;
+    endcase
+  endfunction
+
+  function automatic string step_text(command_step_t step);
+    case (step)
+      STEP_TAKEN: return "taken on cmd_";
+      STEP_READS_SENT: return "given its reads on rdd_";
+      STEP_WRITTEN: return "written on axi_";
+      STEP_RESULTS_IN: return "given its write results";
+      STEP_MIRRORED: return "mirrored";
+      STEP_ACKED: return "acknowledged";
+      default: return "completed";
+    endcase
+  endfunction
+
+  // A wait that runs out fails the case and marks it stuck, so that the rest of its waits pass at once and
+  // the case reaches its own clean-up instead of the run watchdog.
+  task automatic await_command(input int c, input command_step_t step, input string label, input int limit = 4000);
+    int waited;
+    if (case_stuck) begin
+      return;
+    end
+    waited = 0;
+    while (!command_reached(c, step) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!command_reached(c, step)) begin
+      fail($sformatf("%s (tag %0d) not %s within %0d core cycles", label, commands[c].tag, step_text(step), limit));
+      report_outstanding();
+      case_stuck = 1'b1;
+    end
+  endtask
+
+  task automatic abort_command(input int c);
+    commands[c].aborted = 1'b1;
+    commands[c].must_fail = 1'b1;
+    reg_write(REG_CMD_ABORT, {24'd0, commands[c].tag});
+  endtask
+
+  // every held write result and ACK let go, then drained
+  task automatic release_held_events();
+    ack_auto = 1'b1;
+    b_valid_percent = 100;
+    mirror_ready_percent = 100;
+    foreach (b_queue[i]) begin
+      b_queue[i].due = 0;
+    end
+    if (pending_acks.size() > 0) begin
+      ack_queue.push_back('{psn: pending_acks[$].psn, syndrome: SYNDROME_ACK, due: 0});
+    end
+    drain(4000);
+  endtask
+
   // A command taken for a tag whose CQE still waits on cpl_ has its read sent at once. The read must wait
   // until the tag is released, so that its write result and ACK reach this command and not the one before.
   task automatic busy_tag_read_sent_early();
@@ -4149,8 +4223,9 @@ module lympstone_wmr_tb;
 
   // CMD_ABORT is written while a command's only response is held back, and the response is sent d core cycles
   // after the ring request. Where the abort acts first, the command completes with an error, its response is
-  // still written and mirrored, and its tag is reused at once. The peer then acknowledges only the aborted
-  // command's packet and every write result is released: the next command with that tag must wait for an ACK
+  // still written and mirrored, and the next command with its tag is offered at once. The peer acknowledges
+  // only the aborted command's packet and every write result is released while that command waits in the
+  // input register, since the abort quarantine holds it until they are in. It must then wait for an ACK
   // that covers its own packet.
   task automatic abort_racing_final_response();
     int acted;
@@ -4167,8 +4242,10 @@ module lympstone_wmr_tb;
       void'(add_read(x, traffic_qpns[3], random_range(1, 200), allocate(256, 0), 1'b1));
       held = packet_queue.size() - 1;
       packet_queue[held].not_before = 64'd1 << 40;
-      while (rdd_queue.size() != 0) begin
-        @(posedge core_clk);
+      await_command(x, STEP_READS_SENT, $sformatf("d %0d: command", d));
+      if (case_stuck) begin
+        release_held_events();
+        break;
       end
       wait_core(4);
       commands[x].aborted = 1'b1;
@@ -4190,19 +4267,18 @@ module lympstone_wmr_tb;
         continue;
       end
       acted++;
-      while (!commands[x].final_mirrored) begin
-        @(posedge core_clk);
-      end
+      await_command(x, STEP_MIRRORED, $sformatf("d %0d: aborted command", d));
       y = create_command(6'd17);
       commands[y].tag = commands[x].tag;
       next_tag = (next_tag + 255) % 256;
       void'(add_read(y, traffic_qpns[0], 96, allocate(96, 0), 1'b1));
-      while (!commands[y].final_mirrored) begin
-        @(posedge core_clk);
-      end
+      await_command(y, STEP_TAKEN, $sformatf("d %0d: next command", d));
+      wait_core(20);
       ack_queue.push_back('{psn: commands[x].final_psn, syndrome: SYNDROME_ACK, due: 0});
       wait_core(20);
       b_valid_percent = 100;
+      await_command(y, STEP_MIRRORED, $sformatf("d %0d: next command", d));
+      await_command(y, STEP_RESULTS_IN, $sformatf("d %0d: next command", d));
       wait_core(300);
       if (commands[y].completed) begin
         fail($sformatf("d %0d: the next command with the aborted tag completed without an ACK of its packet", d));
@@ -4212,6 +4288,10 @@ module lympstone_wmr_tb;
       drain(4000);
       if (!commands[y].completed || commands[y].cqe_error) begin
         fail($sformatf("d %0d: the next command with the aborted tag did not complete with success", d));
+      end
+      if (case_stuck) begin
+        release_held_events();
+        break;
       end
     end
     ack_auto = 1'b1;
@@ -4432,6 +4512,283 @@ module lympstone_wmr_tb;
     case_end();
   endtask
 
+  // Command X is aborted before its response and four releases bring tag 40 back to X's generation: Y
+  // completes, and Z and W are aborted. X's response is sent before Y's CQE and mirrored after Y's packet, and
+  // its write result and ACK are still held when Z is aborted. The quarantine of Z's abort holds W until they
+  // are in, so they are released from a second thread as the commands progress. Variant 1 acknowledges X's
+  // packet and then releases every write result. Variant 2 releases X's write result alone and then
+  // acknowledges V's packet. V must wait for its own write result and an ACK of its own packet.
+  task automatic aborted_response_outlives_four_releases(input int variant);
+    int x;
+    int y;
+    int z;
+    int w;
+    int v;
+    packet_t held[$];
+    packet_t never_sent[$];
+    case_begin($sformatf("aborted response outlives four releases of its tag, variant %0d", variant));
+    ack_auto = 1'b0;
+
+    x = create_command(6'd26);
+    commands[x].tag = 8'd40;
+    void'(add_read(x, traffic_qpns[0], random_range(1, 200), allocate(256, 0), 1'b1));
+    hold_packets(x, held);
+    await_command(x, STEP_READS_SENT, "X");
+    wait_core(4);
+    abort_command(x);
+    await_command(x, STEP_COMPLETED, "aborted X");
+
+    // Y written and mirrored, then X's response with write results held from here on
+    y = create_command(6'd27);
+    commands[y].tag = 8'd40;
+    void'(add_read(y, 6'd4, 96, allocate(96, 0), 1'b1));
+    await_command(y, STEP_MIRRORED, "Y");
+    await_command(y, STEP_RESULTS_IN, "Y");
+    b_valid_percent = 0;
+    send_packets(held);
+    await_command(x, STEP_MIRRORED, "X's response");
+    await_command(x, STEP_WRITTEN, "X's response");
+    ack_queue.push_back('{psn: commands[y].final_psn, syndrome: SYNDROME_ACK, due: 0});
+    await_command(y, STEP_COMPLETED, "Y");
+    if (commands[y].completed && commands[y].cqe_error) begin
+      fail("Y, after the aborted command, completed with error status");
+    end
+
+    // the bench offers each of Z, W and V once the tag is free
+    z = create_command(6'd28);
+    commands[z].tag = 8'd40;
+    void'(add_read(z, 6'd5, 64, allocate(64, 0), 1'b1));
+    w = create_command(6'd29);
+    commands[w].tag = 8'd40;
+    void'(add_read(w, 6'd5, 64, allocate(64, 0), 1'b1));
+    v = create_command(6'd30);
+    commands[v].tag = 8'd40;
+    void'(add_read(v, 6'd6, 128, allocate(128, 0), 1'b1));
+    hold_packets(z, never_sent);
+    hold_packets(w, never_sent);
+
+    fork
+      begin
+        await_command(z, STEP_READS_SENT, "Z");
+        if (!case_stuck) begin
+          abort_command(z);
+        end
+        await_command(z, STEP_COMPLETED, "aborted Z");
+        await_command(w, STEP_READS_SENT, "W");
+        if (!case_stuck) begin
+          abort_command(w);
+        end
+        await_command(w, STEP_COMPLETED, "aborted W");
+      end
+      begin
+        bit w_held;
+        await_command(w, STEP_TAKEN, "W");
+        wait_core(200);
+        w_held = !command_reached(w, STEP_READS_SENT);
+        note($sformatf("W %0s", w_held ? "waits in the input register" : "was installed at once"));
+        if (!w_held) begin
+          await_command(v, STEP_MIRRORED, "V");
+          await_command(v, STEP_WRITTEN, "V");
+        end
+        if (variant == 1) begin
+          ack_queue.push_back('{psn: commands[x].final_psn, syndrome: SYNDROME_ACK, due: 0});
+          wait_core(40);
+          b_valid_percent = 100;
+          await_command(v, STEP_MIRRORED, "V");
+          await_command(v, STEP_RESULTS_IN, "V");
+          wait_core(300);
+          if (commands[v].completed) begin
+            fail("V completed without an ACK of its own packet");
+          end
+          ack_queue.push_back('{psn: commands[v].final_psn, syndrome: SYNDROME_ACK, due: 0});
+        end else begin
+          foreach (b_queue[i]) begin
+            if (b_queue[i].command == v) begin
+              b_queue[i].due = 64'd1 << 40;
+            end
+          end
+          b_valid_percent = 100;
+          await_command(x, STEP_RESULTS_IN, "X's response");
+          b_valid_percent = 0;
+
+          // W is held until X's ACK is in as well, and V's packet cannot come before W
+          if (w_held) begin
+            ack_queue.push_back('{psn: commands[x].final_psn, syndrome: SYNDROME_ACK, due: 0});
+          end
+          await_command(v, STEP_MIRRORED, "V");
+          await_command(v, STEP_WRITTEN, "V");
+          ack_queue.push_back('{psn: commands[v].final_psn, syndrome: SYNDROME_ACK, due: 0});
+          wait_core(300);
+          if (commands[v].completed) begin
+            fail("V completed before its own write result");
+          end
+        end
+      end
+    join
+
+    release_held_events();
+    if (!commands[v].completed || commands[v].cqe_error) begin
+      fail("V did not complete with success");
+    end
+
+    // Z's and W's reads stay counted on queue pair 5 until it is flushed
+    reg_write(REG_QP_FLUSH, 32'd5);
+    program_qp(6'd5, 3'd4, transport_psn[5]);
+    case_end();
+  endtask
+
+  // Command X is aborted before its read descriptor is sent, which then transfers on the free tag. Command Z
+  // takes the tag and X's response is sent before Z's CQE. Its write result and ACK must not complete Z.
+  task automatic read_sent_after_abort();
+    int x;
+    int z;
+    packet_t held_x[$];
+    packet_t held_z[$];
+    case_begin("read of an aborted command sent after its CQE");
+
+    x = create_command(6'd31);
+    commands[x].tag = 8'd35;
+    void'(add_read(x, traffic_qpns[0], 128, allocate(128, 0), 1'b1));
+    rdd_queue[$].not_before = 64'd1 << 40;
+    hold_packets(x, held_x);
+    await_command(x, STEP_TAKEN, "X");
+    wait_core(8);
+    abort_command(x);
+    await_command(x, STEP_COMPLETED, "aborted X");
+
+    foreach (rdd_queue[i]) begin
+      if (rdd_queue[i].command == x) begin
+        rdd_queue[i].not_before = 0;
+      end
+    end
+    await_command(x, STEP_READS_SENT, "X");
+    z = create_command(6'd32);
+    commands[z].tag = 8'd35;
+    void'(add_read(z, 6'd5, 96, allocate(96, 0), 1'b1));
+    hold_packets(z, held_z);
+    await_command(z, STEP_READS_SENT, "Z");
+
+    send_packets(held_x);
+    await_command(x, STEP_MIRRORED, "X's response");
+    await_command(x, STEP_ACKED, "X's response");
+    await_command(x, STEP_RESULTS_IN, "X's response");
+    wait_core(300);
+    if (commands[z].completed) begin
+      fail("Z completed before its response was sent");
+    end
+
+    send_packets(held_z);
+    release_held_events();
+    if (!commands[z].completed || commands[z].cqe_error) begin
+      fail("Z did not complete with success");
+    end
+    case_end();
+  endtask
+
+  // Command X has a first read answered and a second one not sent when it is aborted. The first read's
+  // packet and write result are held in the block, so Y, offered for the same tag, must wait in the input
+  // register with cmd_ready and rdd_ready low and a command on another tag behind it. The mirror is let go
+  // first and the write result later. X's second response goes after Y's install.
+  task automatic aborted_tag_held_until_block_empty();
+    // from the write result on axi_ through the result fifo's synchroniser, the busy register and the
+    // command input register
+    localparam int RELEASE_LIMIT = 16;
+    int x;
+    int y;
+    int later;
+    packet_t held_x[$];
+    packet_t held_y[$];
+    longint results_cycle;
+    longint ready_cycle;
+    int saved_latency[3];
+    case_begin("command for an aborted tag held until the block is empty");
+    saved_latency = '{latency_min, latency_max, latency_count};
+    b_valid_percent = 0;
+    mirror_ready_percent = 0;
+
+    x = create_command(6'd33);
+    commands[x].tag = 8'd45;
+    void'(add_read(x, traffic_qpns[0], 256, allocate(256, 0), 1'b0));
+    void'(add_read(x, traffic_qpns[0], 64, allocate(64, 0), 1'b1));
+    held_x.push_back(packet_queue.pop_back());
+    await_command(x, STEP_READS_SENT, "X");
+    await_command(x, STEP_WRITTEN, "X's first read");
+    wait_core(8);
+    abort_command(x);
+    await_command(x, STEP_COMPLETED, "aborted X");
+
+    y = create_command(6'd34);
+    commands[y].tag = 8'd45;
+    void'(add_read(y, 6'd4, 96, allocate(96, 0), 1'b1));
+    hold_packets(y, held_y);
+    later = create_command(6'd35);
+    if (commands[later].tag == 8'd45) begin
+      commands[later].tag = 8'd46;
+    end
+    void'(add_read(later, 6'd6, 64, allocate(64, 0), 1'b1));
+    await_command(y, STEP_TAKEN, "Y");
+
+    // mirror packet and write result held, then the write result alone
+    for (int phase = 0; phase < 2 && !case_stuck; phase++) begin
+      if (phase == 1) begin
+        mirror_ready_percent = 100;
+        for (int i = 0; i < 100 && mirror_queue.size() != 0; i++) begin
+          @(posedge core_clk);
+        end
+        if (mirror_queue.size() != 0) begin
+          fail("X's first packet did not leave mir_ within 100 cycles of tready");
+        end
+      end
+      for (int i = 0; i < 200; i++) begin
+        @(negedge core_clk);
+        if (cmd_ready || command_reached(y, STEP_READS_SENT) || commands[later].accepted) begin
+          fail($sformatf("Y taken %0d cycles into hold phase %0d, with X's %0s in the block", i, phase,
+                         phase == 0 ? "packet and write result" : "write result"));
+          break;
+        end
+      end
+    end
+
+    b_valid_percent = 100;
+    results_cycle = -1;
+    ready_cycle = -1;
+    for (int i = 0; i < 400 && ready_cycle < 0 && !case_stuck; i++) begin
+      @(negedge core_clk);
+      if (results_cycle < 0 && command_reached(x, STEP_RESULTS_IN)) begin
+        results_cycle = core_cycle;
+      end
+      if (cmd_ready) begin
+        ready_cycle = core_cycle;
+      end
+    end
+    if (!case_stuck) begin
+      if (ready_cycle < 0) begin
+        fail("Y still held 400 cycles after the write results were let go");
+      end else if (results_cycle < 0 || ready_cycle <= results_cycle) begin
+        fail("cmd_ready high before X's write result was in");
+      end else if (ready_cycle - results_cycle > RELEASE_LIMIT) begin
+        fail($sformatf("cmd_ready rose %0d cycles after X's last write result, expected at most %0d",
+                       ready_cycle - results_cycle, RELEASE_LIMIT));
+      end else begin
+        note($sformatf("cmd_ready rose %0d cycles after X's last write result", ready_cycle - results_cycle));
+      end
+    end
+
+    // X's second response, before Y's CQE
+    await_command(y, STEP_READS_SENT, "Y");
+    send_packets(held_x);
+    await_command(x, STEP_MIRRORED, "X's second response");
+    send_packets(held_y);
+    release_held_events();
+    if (!commands[y].completed || commands[y].cqe_error || !commands[later].completed) begin
+      fail("Y or the command behind it did not complete with success");
+    end
+
+    // the packet held behind mir_tready is left out of the latency figures
+    {latency_min, latency_max, latency_count} = {saved_latency[0], saved_latency[1], saved_latency[2]};
+    case_end();
+  endtask
+
   task automatic run_review_b();
     start_block(1'b0);
     program_block(3'd4);
@@ -4569,6 +4926,7 @@ module lympstone_wmr_tb;
       ack_queue.push_back('{psn: commands[first].final_psn, syndrome: SYNDROME_ACK, due: 0});
       drain();
     end
+    case_end();
 
     case_begin("R2-5 queue-pair flush");
     begin
@@ -4644,6 +5002,11 @@ module lympstone_wmr_tb;
     aborted_response_after_two_reuses(1);
     aborted_response_after_two_reuses(2);
     aborted_read_waiting_in_input_register();
+    program_qp(6'd6, 3'd4, 24'h00_0200);
+    aborted_response_outlives_four_releases(1);
+    aborted_response_outlives_four_releases(2);
+    read_sent_after_abort();
+    aborted_tag_held_until_block_empty();
     check_status_registers();
   endtask
 
