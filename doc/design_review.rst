@@ -528,8 +528,8 @@ the RTL of release 1.2 and passes on the mended RTL.
        answered before its install. Its write result and ACK set flags that
        still belong to the command before it, and it never completes.
      - serious
-     - Reads carry the generation of their tag. ``rdd_ready`` is low while a
-       command is held for a busy tag, so its reads take the new generation.
+     - Reads carry the generation of their tag. ``rdd_ready`` is low until a
+       taken command is installed, so its reads take its own generation.
      - Mended in RTL; in the release 1.3 rebuild.
      - ``test=review_b``, read of a command taken for a busy tag; *Tag
        generations*
@@ -540,7 +540,8 @@ the RTL of release 1.2 and passes on the mended RTL.
      - serious
      - Events carry the generation of their command and count only for the
        command that holds the tag with that generation. The interface states
-       what becomes of a response accepted after the abort.
+       what becomes of a response accepted after the abort. Since RZ-1 the
+       next command waits for the aborted command's earlier events.
      - Mended in RTL; in the release 1.3 rebuild.
      - ``test=review_b``, CMD_ABORT racing the final response, tag reused;
        *Tag generations*
@@ -562,7 +563,7 @@ the RTL of release 1.2 and passes on the mended RTL.
      - The descriptors behind the head wait in 16 columns of 16 stages
        that fall one stage per cycle, with a data multiplexer on the bottom
        stage only (257 descriptors, about 16,100 more cells in the unit).
-     - Mended in RTL (RY-3); in the release 1.4 rebuild.
+     - Mended in RTL (RY-3); in the release 1.5 rebuild.
      - ``test=backpressure``, staging buffer absorbs a mirror stall (figures
        ``bench_staging_absorbed_*``); *Staging buffer*
    * - RX-5
@@ -621,10 +622,8 @@ named below fails on the RTL of db44eda and passes on the mended RTL.
        its command is aborted and the tag reused took the new generation.
      - serious
      - Two generation bits per tag, taken when the read descriptor transfers
-       on ``rdd_``. An older event is mistaken only after three more
-       releases of its tag, the last two by CMD_ABORT, while it is held.
-     - Mended in RTL; in the release 1.4 rebuild. The remaining case is a
-       listed weakness.
+       on ``rdd_``, with the abort quarantine of RZ-1.
+     - Mended in RTL; in the release 1.5 rebuild.
      - ``test=review_b``, aborted response outlives two reuses of its tag
        (variants 1 and 2), and descriptor of an aborted command waits while
        its tag is reused; *Tag generations*
@@ -636,7 +635,7 @@ named below fails on the RTL of db44eda and passes on the mended RTL.
      - The CQE picker makes no pick for the cycle after a ``cmd_``
        transfer, which the install then takes, and none while a register
        read of the command table waits, which is served within two cycles.
-     - Mended in RTL; in the release 1.4 rebuild.
+     - Mended in RTL; in the release 1.5 rebuild.
      - ``test=short_unaligned``, two-beat commands at one command per two
        cycles; ``test=mode_100g``, the same in 100G, aligned and unaligned,
        with a CMD_DATA read in each phase; *CQE queue*
@@ -646,7 +645,7 @@ named below fails on the RTL of db44eda and passes on the mended RTL.
      - minor
      - RX-4's fix: the descriptors behind the head wait in 16 columns of 16
        stages.
-     - Mended in RTL; in the release 1.4 rebuild.
+     - Mended in RTL; in the release 1.5 rebuild.
      - ``test=backpressure``, staging buffer absorbs a mirror stall (one-beat,
        two-beat, 16-beat and 4 KB responses), and descriptors and data
        matched through a long stall with mixed lengths; *Staging buffer*
@@ -654,9 +653,59 @@ named below fails on the RTL of db44eda and passes on the mended RTL.
      - The release 1.3 RTL filled 50.4% of a core sized for release 1.2, not
        the 48% that the outline is derived at.
      - minor
-     - The outline is set at 48% of the synthesis of the release 1.4 RTL.
-       The descriptor columns put it above the die-area goal, which was
-       derived from the release 1.3 synthesis.
-     - The goal is listed in ``signoff/pending`` with its figure.
+     - The outline is set at 48% of the synthesis of the RTL that it lays
+       out (RZ-2).
+     - Closed by RZ-2.
+     - Sign-off goals (``die_area_um2``, ``die_aspect``),
+       ``scripts/check_floorplan.py``; *Floorplan*
+
+Reading of release 1.4
+----------------------
+
+These faults were found on commit 9719c00 (RTL of f5e08ba) in 200G at
+``FABRIC_FIFO_DEPTH`` 5, 6 and 7. The cause does not depend on the mode. RZ-1
+is a design fault, and RZ-2 is the die-area goal, derived again from the
+release 1.4 synthesis. Each test named below fails on the RTL of f5e08ba and
+passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 25 8 25 13 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+     - Covered by
+   * - RZ-1
+     - A late event of an aborted command completes a later command on its
+       tag. With the write result and the ACK of an aborted command held,
+       four releases of the tag (the abort, a normal completion and two more
+       aborts) bring the two-bit generation back, and the fifth command
+       posts its CQE before its own write result or without an ACK of its
+       own packet. A read whose descriptor transfers after its command's CQE
+       takes the next command's generation, and that command completes on
+       the read's events before its own response is sent.
+     - serious
+     - A tag ended by CMD_ABORT is quarantined: a command for it waits in
+       the input register until the block has been empty for a cycle, so
+       every event of a response transferred before the abort has arrived.
+       A read whose tag is free at its transfer takes the generation of the
+       command released last, and ``rdd_ready`` stays low until a taken
+       command is installed.
+     - Mended in RTL (commit bee4d61); in the release 1.5 rebuild.
+     - ``test=review_b``, aborted response outlives four releases of its
+       tag (variants 1 and 2), read of an aborted command sent after its
+       CQE, and command for an aborted tag held until the block is empty;
+       *Tag generations*
+   * - RZ-2
+     - The die-area goal of 44,300 to 45,800 um2 followed the release 1.3
+       synthesis, and the release 1.4 outline at 48% stood above it.
+     - minor
+     - The goal is now 53,350 to 55,150 um2, from the release 1.4
+       synthesis. The release 1.5 outline, at 48% of its own synthesis
+       (25,002 um2), is 295.488 um by 184.68 um (54,571 um2).
+     - Inside the goal; the ``signoff/pending`` row is removed.
      - Sign-off goals (``die_area_um2``, ``die_aspect``),
        ``scripts/check_floorplan.py``; *Floorplan*
