@@ -163,6 +163,8 @@ gives 121,734 standard cells and::
     scan       1171.6        0.0        0      -9.8     -53.9        9
 
 Setup is met in every group. Ten hold endpoints fail in the flow's view,
-which the ECO rounds are written to repair. The ECO stage was running when
-the session that built this ended, so no ECO round, own check or sign-off
-run has been made on release 1.4.
+which the ECO rounds are written to repair. The ECO stage was started again
+on this database and stopped in its first round's detailed route, after 22
+minutes, to free the machine for the release 1.5 rebuild
+(``runs/release_1_5.rst``), which replaces this layout. No ECO round, own
+check or sign-off run has been made on release 1.4.

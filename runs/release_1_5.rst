@@ -1,0 +1,68 @@
+Release 1.5 rebuild
+===================
+
+Release 1.5 carries the RTL that mends RZ-1 of the design review (the abort
+quarantine, commit bee4d61) and the outline of RZ-2, set at 48% of that
+RTL's synthesis. It is built from a clean clone of bee4d61 with ``build/``
+on a local disk under /var/cache, by the stages of ``make signoff
+FLOW_CORES=12`` run in order (``make -f flow/flow.mk place``, then ``cts grt
+route final eco``); the sign-off run and the own checks follow on the same
+database.
+
+Synthesis and outline
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Netlist
+     - Cells
+     - Flops
+     - Area (um2)
+   * - Release 1.4 RTL (f5e08ba)
+     - 93,905
+     - 31,832
+     - 24,832
+   * - Release 1.5 RTL (bee4d61)
+     - 95,501
+     - 32,095
+     - 25,002
+
+The cell figures count the eight macros. The 263 new flops are the
+quarantine vector (256), placement's outstanding-burst count (6) and the
+registered idle signal. At 48% the outline is a core of 288.576 um by
+180.36 um (668 rows) and a die of 295.488 um by 184.68 um, 54,571 um2 at an
+aspect ratio of 1.600, inside the die-area goal of 53,350 to 55,150 um2.
+
+Placement
+---------
+
+Global placement took 32 min. Detailed placement ends with the design at 55%
+utilisation, worst setup slack -131.8 ps and TNS -1,328.8 ps with ideal
+clocks (``3_detailed_place.rpt``). The worst path is new with the
+quarantine: the held command's tag selects its busy and quarantine flags
+through a 256-way multiplexer, which synthesis built as a chain of AND3 and
+OR3 cells, and the result selects the command table's address::
+
+    u_completion.held_tag[0]  ->  ...  u_completion.install_fire  ->  u_completion.u_table.u_macro
+    -131.75   slack (VIOLATED)
+
+Clock tree
+----------
+
+The stage built a core tree of 2,573 leaf units and 6 levels of buffers, a
+fabric tree of 295 units and 5 levels, and 1,481 clock buffers in all. The
+scan clock reaches the core tree's registers at 340.5 to 396.2 ps
+(estimated wires, SS)::
+
+    [INFO FLW-0946] scan clock at the core tree: 340.5 to 396.2 ps, centre 368.3 ps
+    [INFO FLW-0950] scan clock over the three trees: 329.1 to 396.2 ps, spread 67.1 ps
+
+Before repair the stage read -228.2 ps setup and -55.4 ps hold. Repair ended
+at +28.5 ps setup and -19.3 ps hold, after 851 hold buffers (hold TNS from
+-65,054.7 to -95.4 ps). The endpoints left short are the first stages of
+pointer synchronisers in the scan group, as in releases 1.3 and 1.4::
+
+    final | 0 | 851 | 0 | +3.8% | -19.330 | -95.414 | u_placement.result_fifo.wr_to_rd.stage1_q[1]$_DFF_P_/D
+

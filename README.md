@@ -96,6 +96,34 @@ and `make rate-switch-sdf` on its database.
 | minimum pulse width, SS, TT and FF | met | worst slack 419.2 ps (200G) and 431.4 ps (100G) at SS, 444.3 ps at TT, 447.2 ps at FF | own checks (`make -f flow/flow.mk pulse-width`) |
 | rate switch with work outstanding, SDF delays | no beat lost or duplicated, no pulse below the cells' minimum | 162 of 162 packets, 0 bytes duplicated; narrowest pulse 463 ps at a register clock pin (SS), as at steady rate, against 40.7 ps | `make rate-switch-sdf`, SDF from the routed parasitics at SS and FF (`runs/release_1_2.rst`; method in `runs/rate_switch.rst`) |
 
+## Release 1.5
+
+Release 1.5 mends the fault found on release 1.4 (RZ-1 in
+`doc/design_review.rst`) and sets the outline for its own synthesis (RZ-2).
+Its RTL is that of commit bee4d61, and the bench of commit e8df42d adds the
+cases that fail on the RTL of release 1.4 (f5e08ba) and pass now.
+
+- Abort quarantine (RZ-1): a tag ended by CMD_ABORT takes no new command
+  until the block has been empty for a cycle, with no response beat, write
+  burst, write result, mirror packet or pending-ack entry in it. Every event
+  of a response transferred before the abort has then reached the
+  completion poster, so no late write result or retire of an aborted
+  command completes a later command on its tag, however often the tag is
+  released ("Tag generations" in the specification). A read whose tag is
+  free when its descriptor transfers takes the generation of the command
+  released last, and `rdd_ready` stays low until a taken command is
+  installed. The two exceptions that release 1.4 wrote into the documents
+  are gone.
+- Outline (RZ-2): 48% of the release 1.5 synthesis (95,493 standard cells,
+  25,002 um2 with the macros), a core of 288.576 um by 180.36 um and a die
+  of 295.488 um by 184.68 um (54,571 um2), inside the die-area goal of
+  53,350 to 55,150 um2.
+- The interface and the specification state which commands a fabric reset
+  can leave to complete normally: one taken on `cmd_` less than three core
+  cycles before `fabric_rst_n` falls, one held for a busy tag whose CQE
+  transferred less than five core cycles before, and one held for an
+  aborted tag whose `cmd_ready` rose less than three core cycles before.
+
 ## Release 1.4
 
 Release 1.4 mends the faults found on release 1.3 (RY-1 to RY-4 in
@@ -122,7 +150,7 @@ now.
   responses ("Staging buffer").
 - Outline (RY-4): set at 48% of the release 1.4 synthesis, 294.624 um by
   184.14 um (54,252 um2). The die-area goal of 44,300 to 45,800 um2 was
-  derived from the release 1.3 synthesis and is listed in
+  derived from the release 1.3 synthesis and was listed in
   `signoff/pending`: the 256 descriptors add about 14,000 flops.
 - Synthesis leaves buffering to placement (`flow/synth.tcl`), and alternate
   descriptor stages hold the data inverted, since the flops have only an
