@@ -66,3 +66,11 @@ pointer synchronisers in the scan group, as in releases 1.3 and 1.4::
 
     final | 0 | 851 | 0 | +3.8% | -19.330 | -95.414 | u_placement.result_fifo.wr_to_rd.stage1_q[1]$_DFF_P_/D
 
+Global route
+------------
+
+Global route ends with no overflow on any layer and 1,333,532 um of wire,
+M3 the fullest at 39.6%. Its repair ends at +35.1 ps setup and +10.0 ps
+hold in the flow's view, after 1,633 more hold buffers, so the pointer
+synchronisers left short at the tree stage are met there.
+
