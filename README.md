@@ -8,36 +8,28 @@ its queue pair's expected PSN, writes the data to the local write buffer over a
 It also carries the flash back end's 512-bit bus from its north edge to its south
 edge through two register stages. It is one flat ASAP7 block, `lympstone_wmr`,
 with eight SRAM macros, timed at 937.5 MHz (SS, 0.63 V, 100 C) in the modes
-`func_200g`, `func_100g` and `scan_shift`. Release 1.4 is 294.624 um by
-184.14 um; release 1.2, the release of record, is 262.224 um by 163.89 um.
+`func_200g`, `func_100g` and `scan_shift`. Release 1.5 is 295.488 um by
+184.68 um; release 1.2, the release of record, is 262.224 um by 163.89 um.
 
 Release 1.2 is **signed off** and is the release of record. One `make
 signoff FLOW_CORES=8` from a clean clone of commit 4d17086 gave SIGNOFF PASS
 (29 checks passed, nothing in `signoff/pending`), and every own check passed
 on the same routed database (`runs/release_1_2.rst`).
 
-Release 1.4 mends the faults found on release 1.3 (RY-1 to RY-4 in
-`doc/design_review.rst`) and is **not signed off**. Its RTL is that of
-commit f5e08ba, which passes the bench, coverage and mutant checks
-(`signoff run --only lock,design,bench,coverage,mutants`: 12 bench runs,
-99.3% of lines, no mutant surviving). Its rebuild, `make signoff
-FLOW_CORES=12`, is under way (`runs/release_1_4.rst`). Two attempts
-stopped and led to flow fixes: the scan stitch now finds a synchroniser's
-second stage through buffers that placement adds (f74b243), and the scan
-flops are swapped in before the floorplan reads the SDC, which had dropped
-the pins of the pointer-crossing bound and held every `core_a` and `fabric`
-path to 250 ps through placement (736c217; release 1.3 was placed the same
-way). The third attempt has placed the design at 55% utilisation, worst
-setup -27.6 ps with ideal clocks
-([placement picture](runs/release_1_4_placed.png)). Its clock tree stage
-ended at +32.5 ps setup and -14.8 ps hold in the flow's view, with the scan
-clock reaching the core registers at up to 411.3 ps (estimated wires)
-against 350 ps. Global route ended with no overflow, and detailed route
-with no violation and 1,104,137 um of wire. The base final report reads
-setup met in every group (worst +7.8 ps, `core_a`) and ten hold endpoints
-short (worst -9.8 ps, scan), which the ECO rounds repair. The ECO stage was
-running when this README was written; no own check or sign-off run has been
-made on release 1.4.
+Release 1.5 mends the fault found on release 1.4 (RZ-1 in
+`doc/design_review.rst`, late events of aborted commands) and sets its
+outline at 48% of its own synthesis (RZ-2). Its RTL is that of commit
+bee4d61, which passes the bench, coverage and mutant checks (`make function`
+on commit e8df42d: 12 bench runs, 99.3% of lines and 98.8% of branches, 30
+of 30 and 20 of 20 mutants caught). Its rebuild from a clean clone of
+bee4d61, by the stages of `make signoff FLOW_CORES=12`, is under way
+(`runs/release_1_5.rst`): global route ended with no overflow, +35.1 ps
+setup and +10.0 ps hold in the flow's view. Release 1.5 is **not signed
+off**.
+
+Release 1.4 (RTL of f5e08ba, `runs/release_1_4.rst`) was never signed off.
+Its rebuild was routed with no violation and stopped in its ECO stage for
+the release 1.5 rebuild, which replaces it.
 
 Release 1.3 (RTL of db44eda, `runs/release_1_3.rst`) was never signed off.
 Its second rebuild's sign-off run passed `slack` after a third ECO round and
@@ -291,9 +283,9 @@ with the limits of its day. Its figures are in `runs/closure.rst`.
 
 ## Status
 
-The RTL of release 1.4 is that of commit f5e08ba (release 1.3: db44eda,
-release 1.2: a00907d). Release 1.2 is the release of record until release
-1.4 is signed off.
+The RTL of release 1.5 is that of commit bee4d61 (release 1.4: f5e08ba,
+release 1.3: db44eda, release 1.2: a00907d). Release 1.2 is the release of
+record until release 1.5 is signed off.
 
 Release 1.2 is the release of record. Its run of record is `make signoff
 FLOW_CORES=8` in a clean clone of commit 4d17086 (`runs/release_1_2.rst`),
@@ -362,7 +354,7 @@ Closed:
   (`runs/rate_switch.rst`).
 - The specification, interface, review and integration documents under
   `doc/`, every review finding (DR-1 to DR-18, R2-1 to R2-5, V-1 to V-7,
-  RV-1 to RV-5, RW-1 to RW-4, RX-1 to RX-7, RY-1 to RY-4) with its test or run in
+  RV-1 to RV-5, RW-1 to RW-4, RX-1 to RX-7, RY-1 to RY-4, RZ-1 and RZ-2) with its test or run in
   `doc/design_review.rst`.
 - CI (`.ci/run`) passed from a clean clone with an empty HOME and a bare
   environment on commit 4561ef4 (release 1.3 RTL, two-root clock tree) in
@@ -373,28 +365,45 @@ Known weaknesses:
 
 - Depth 5 runs at 868 beats per kcycle in 200G with the pointer crossing
   delays counted, a listed miss (depth 6 is built).
-- The die is 54,252 um2 against the goal of 44,300 to 45,800 um2, which
-  was derived before the staging descriptors were built in flops
-  (`signoff/pending`).
-- Two generation bits tell a command from the three before it with the
-  same tag. An event of an aborted command that is still held after three
-  more releases of its tag, the last two by CMD_ABORT, counts for the
-  fourth command after it ("Tag generations"). A read whose descriptor
-  transfers after its own command's CQE must not be answered (integration
-  notes, What the chip must guarantee), since it takes the next command's
-  generation.
+- After CMD_ABORT, a command for the same tag waits until the whole block
+  has been empty for a cycle, not only until the aborted command's own
+  events are in, and `cmd_` and `rdd_` are blocked for every tag and queue
+  pair meanwhile. The wait is bounded by the work in the block, since no new
+  read can transfer while the command is held, but a peer that stops
+  acknowledging now stalls every new command once an abort has acted. No
+  test measures the stall under load.
+- The quarantine's release is timed by the bench only where a write result
+  is the last event (`cmd_ready` rose 8 cycles after it, against the bench's
+  own limit of 16). Its busy sources are exercised as a held mirror packet
+  and a held write result there, and as a pending-ack entry in the
+  four-release case. A held placement window, or a beat still in the
+  matcher or the staging buffer at the abort, has no case of its own.
+- On the mended RTL the four-release case cannot reach the generation that
+  comes back, since the third command on the tag is held until the aborted
+  command's events are in, so there it checks that the fifth command
+  completes on its own events. The aliasing itself is shown on the RTL of
+  f5e08ba only.
+- The quarantine put a 256-way select of the busy and quarantine flags
+  between the held command's tag and the command table's address, which read
+  -131.8 ps at placement with ideal clocks; repair met it from the clock
+  tree stage on (`runs/release_1_5.rst`).
+- The `review_b` cases of releases 1.3 and 1.4 still wait without bound in
+  places, so a hang there ends at the run's watchdog rather than in a
+  failing line of its own.
 - The staging descriptor columns deliver an entry written on top of others
   to the bottom stage just in time, with no margin, by the argument in
   "Staging buffer". The bench cannot show that bound: a copy with 17 stages,
   which breaks it, still passed `test=backpressure`.
-- The cell count of 93,897 has no synthesis buffers, since placement
+- The cell count of 95,493 has no synthesis buffers, since placement
   buffers every net; on commit 4b36a1c ABC's buffers were 6,318 cells, and
   with them the netlist would stand above the ceiling of 100,000.
-- The new `review_b` cases for RY-1 run in 200G only, since the bench holds
-  its maximum of twelve runs and `review_b` is a 200G run.
+- The `review_b` cases for RY-1 and RZ-1 run in 200G only, since the bench
+  holds its maximum of twelve runs and `review_b` is a 200G run.
 - The protocol models (`make model`) have no CMD_ABORT and no command taken
-  for a busy tag, so the generation rule rests on the bench cases.
-- `rdd_ready` is low in the cycle after every `cmd_` transfer, which costs
+  for a busy tag, so the generation rule and the abort quarantine rest on
+  the bench cases and the argument in "Tag generations".
+- `rdd_ready` is low from the cycle after every `cmd_` transfer until the
+  command is installed, which costs
   one descriptor slot for each command (unrelated unaligned 2-beat responses
   run at 710 beats per kcycle against 711 before).
 - Until release 1.3 the bench took a command's transfer time one core edge
