@@ -74,3 +74,20 @@ M3 the fullest at 39.6%. Its repair ends at +35.1 ps setup and +10.0 ps
 hold in the flow's view, after 1,633 more hold buffers, so the pointer
 synchronisers left short at the tree stage are met there.
 
+Detailed route and final report
+-------------------------------
+
+Detailed route (35.9 min at 12 threads, 23.5 GB) ended with no violation
+and 1,106,105 um of wire. The base final report, with extracted wires,
+gives 123,699 standard cells and::
+
+    group   setup WNS  setup TNS  failing  hold WNS  hold TNS  failing
+    core_a       -1.2       -1.2        1      -7.8     -59.1       22
+    fabric       51.8        0.0        0       1.2       0.0        0
+    scan       1193.3        0.0        0      -7.8     -59.1       22
+
+The setup endpoint is the CQE read's error flag (``u_completion.pick_tag``
+to ``u_completion.read_error``), and the hold endpoints are stage-to-stage
+copies in the staging buffer's descriptor columns. The ECO rounds are
+written to repair both kinds.
+
