@@ -48,6 +48,9 @@ OR3 cells, and the result selects the command table's address::
     u_completion.held_tag[0]  ->  ...  u_completion.install_fire  ->  u_completion.u_table.u_macro
     -131.75   slack (VIOLATED)
 
+The picture is ``runs/release_1_5_placed.png`` (``flow/layout_image.py``,
+placed view of ``3_place.odb``).
+
 Clock tree
 ----------
 
