@@ -94,3 +94,40 @@ to ``u_completion.read_error``), and the hold endpoints are stage-to-stage
 copies in the staging buffer's descriptor columns. The ECO rounds are
 written to repair both kinds.
 
+ECO
+---
+
+The ECO stage reads the sign-off parasitics of the routed database and
+repairs in three rounds, each rerouting the nets of changed cells and their
+neighbours. Each round's detailed route finished at its first attempt
+(``FLW-0955``). The eco variant's final report after each round reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Database
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold failing
+     - Standard cells
+   * - Routed, before the ECO
+     - -1.2 (``core_a``)
+     - -7.8
+     - 22
+     - 123,699
+   * - After round 1 (1,067 hold buffers)
+     - +18.4
+     - -1.3
+     - 2
+     - 124,835
+   * - After round 2
+     - +18.3
+     - +8.5 (scan)
+     - 0
+     - 124,947
+
+Round 1 rerouted 2,196 nets of changed cells and 20,622 neighbours (31
+min), and round 2 212 and 3,215 (22 min). Round 3 started from a database
+with every group met and placed 15 hold buffers within the repair margin.
+
