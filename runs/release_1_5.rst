@@ -131,3 +131,48 @@ Round 1 rerouted 2,196 nets of changed cells and 20,622 neighbours (31
 min), and round 2 212 and 3,215 (22 min). Round 3 started from a database
 with every group met and placed 15 hold buffers within the repair margin.
 
+Round 3 routed at its first attempt. The eco variant's final report after
+it reads +18.3 ps setup (``core_a``) and +8.5 ps hold (scan) with no failing
+endpoint, 124,962 standard cells. The whole flow took 4 h 30 min.
+
+Own checks
+----------
+
+``make own-checks`` in the same clone, on the eco variant's database, took
+22 min. Every check passed except the clock report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Four-state reset simulation, depth simulation
+     - pass (RTL read through yosys read_slang, since Icarus rejects three
+       constructs of the RTL)
+   * - Minimum pulse width, both rate modes at SS, FF and TT
+     - 32,348 pins each, worst slack 412.1 ps (200G, SS)
+   * - Floorplan and scan rules
+     - 55 of 55
+   * - Spare cells
+     - 126 groups, 1,638 spares, every type within 32.77 um against 60 um
+   * - Scan shift through the 16 chains
+     - pass
+   * - Clock report, SS and FF
+     - miss, see below
+
+::
+
+    corner SS
+    func_200g  core_a   28505   407.1   322.4   84.7   343.4 to 373.9  MISS
+    func_200g  fabric    3702   351.2   286.9   64.4                -  MISS
+    scan_shift scan     32351   410.0   320.5   89.4   346.2 to 376.8  MISS
+    corner FF
+    scan_shift scan     32351   297.5   211.1   86.4   237.9 to 264.4  MISS
+
+The columns are registers, insertion, least arrival and skew in ps. The
+limits are 350 ps of insertion and 80 ps of skew. Release 1.2 met them on a
+die of 42,976 um2 (344.0 ps core, 347.7 ps scan); this die is 54,571 um2,
+and the tree keeps six levels with longer top nets that the flow does not
+hold to the upper layers. The row stays in ``signoff/pending``.
+

@@ -22,9 +22,16 @@ outline at 48% of its own synthesis (RZ-2). Its RTL is that of commit
 bee4d61, which passes the bench, coverage and mutant checks (`make function`
 on commit e8df42d: 12 bench runs, 99.3% of lines and 98.8% of branches, 30
 of 30 and 20 of 20 mutants caught). Its rebuild from a clean clone of
-bee4d61, by the stages of `make signoff FLOW_CORES=12`, is under way
-(`runs/release_1_5.rst`): global route ended with no overflow, +35.1 ps
-setup and +10.0 ps hold in the flow's view. Release 1.5 is **not signed
+bee4d61, by the stages of `make signoff FLOW_CORES=12` (4 h 30 min), routed
+with no violation, and its three ECO rounds each routed at their first
+attempt. The eco variant's final report meets setup (+18.3 ps) and hold
+(+8.5 ps) in every group (`runs/release_1_5.rst`,
+[placement picture](runs/release_1_5_placed.png)). Every own check passed
+on that database except the clock report: at SS the core clock's insertion
+is 407.1 ps with 84.7 ps of skew, the fabric clock's 351.2 ps and the scan
+clock's 410.0 ps with 89.4 ps of skew, against 350 ps and 80 ps
+(`signoff/pending`, row `clock_insertion`). The sign-off run on that
+database was running when this was written. Release 1.5 is **not signed
 off**.
 
 Release 1.4 (RTL of f5e08ba, `runs/release_1_4.rst`) was never signed off.
