@@ -176,3 +176,47 @@ die of 42,976 um2 (344.0 ps core, 347.7 ps scan); this die is 54,571 um2,
 and the tree keeps six levels with longer top nets that the flow does not
 hold to the upper layers. The row stays in ``signoff/pending``.
 
+Sign-off run
+------------
+
+``signoff run signoff/lympstone_wmr.toml --record --out build/signoff/full``
+in the same clone, brought to commit 3ac7d7d (bench, documents and run
+records only since bee4d61), took 78 min. It passed 28 checks and failed
+one::
+
+    ERROR faults       9 of 10 items passed, 1422 s
+            error carry_hold_limit_late: patch exited with 1: 1 out of 1 hunk FAILED
+    SIGNOFF FAIL lympstone_wmr (not signed off): 28 passed; failed: faults; not applicable: frozen, antenna, rebuilt, levels, record
+
+The fault patch's context still named the nine-bit tag of release 1.3
+(``BURST_WIDTH = 26 + 8 + 9 + 1``), so it had stopped applying with the
+release 1.4 RTL; the change is in the patch's context only. Every other
+check passed on the database, among them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Setup slack, worst mode and corner
+     - +18.5 ps (``func_200g``, SS)
+   * - Hold slack, worst mode and corner
+     - +8.5 ps (``scan_shift``, FF)
+   * - Placed cells, utilisation
+     - 124,962, 60.3%
+   * - Wire, vias, router violations
+     - 1,108,273 um, 1,368,208, 0
+   * - DRC
+     - 0 markers beyond stock blocks'
+   * - Static IR drop
+     - 0.81% (5.7 mV)
+   * - Power, ``test=workload``
+     - 91.7 mW
+   * - Die
+     - 54,571 um2, aspect 1.600 (goals pass)
+   * - Lines, branches, mutants
+     - 99.3%, 98.8%, 30 of 30 and 20 of 20
+
+The figures are in ``runs/signoff.csv``.
+
