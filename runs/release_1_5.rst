@@ -220,3 +220,19 @@ check passed on the database, among them:
 
 The figures are in ``runs/signoff.csv``.
 
+With the patch mended (commit bf44748), ``signoff run --only
+faults`` on the same database passed 10 of 10 faults (27 min). Every
+sign-off check has therefore passed on this database, but in two runs, not
+in one ``signoff run`` with a SIGNOFF PASS verdict, so release 1.5 is not
+signed off.
+
+Hand-off and rate switch
+------------------------
+
+``make handoff`` and ``make handoff-check`` on this database and the sign-off
+run's parasitics gave ``HANDOFF CHECK PASS (0 failures)``, every view read
+back. ``make rate-switch-sdf`` passed at SS and FF: 162 of 162 mirror
+packets, 69,510 of 69,510 local bytes, no byte duplicated and 48 of 48
+CQEs; the narrowest pulse at a sampled register clock pin was 453 ps (low)
+against at most 37.8 ps required. ``signoff run --release`` was not run.
+

@@ -30,9 +30,14 @@ attempt. The eco variant's final report meets setup (+18.3 ps) and hold
 on that database except the clock report: at SS the core clock's insertion
 is 407.1 ps with 84.7 ps of skew, the fabric clock's 351.2 ps and the scan
 clock's 410.0 ps with 89.4 ps of skew, against 350 ps and 80 ps
-(`signoff/pending`, row `clock_insertion`). The sign-off run on that
-database was running when this was written. Release 1.5 is **not signed
-off**.
+(`signoff/pending`, row `clock_insertion`). Its `signoff run --record`
+passed 28 checks and failed `faults` on a fault patch whose context had gone
+stale with release 1.4's wider tag; with the patch mended, `signoff run
+--only faults` passed 10 of 10 on the same database. Setup +18.5 ps, hold
++8.5 ps, IR drop 0.81%, 91.7 mW, 60.3% utilisation (`runs/signoff.csv`).
+`make handoff-check` and `make rate-switch-sdf` (SS and FF) passed on it.
+No single run has given SIGNOFF PASS, and the clock report misses, so
+release 1.5 is **not signed off**; `signoff run --release` was not run.
 
 Release 1.4 (RTL of f5e08ba, `runs/release_1_4.rst`) was never signed off.
 Its rebuild was routed with no violation and stopped in its ECO stage for
